@@ -1,0 +1,228 @@
+//==============================================================================
+// rast_feeder.sv
+// Lane rotation, broadcast and configuration switch
+//==============================================================================
+
+module rast_feeder (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         reset,
+
+  // Input FIFO
+  input  logic         fifo_not_empty,
+  input  logic [303:0] fifo_data,
+  output logic         fifo_read,
+
+  // Lane ports
+  output logic [7:0]   lane_wake,
+  output logic [7:0]   lane_valid,
+  output logic [303:0] lane_data,
+  input  logic [7:0]   lane_credit,
+  output logic [55:0]  lane_scissor,
+  output logic [1:0]   lane_cull,
+
+  // Configuration commit
+  input  logic         commit_request,
+  input  logic [55:0]  commit_scissor,
+  input  logic [1:0]   commit_cull,
+  input  logic [7:0]   commit_enables,
+  output logic         commit_pending,
+  output logic [7:0]   active_enables,
+
+  // Drain
+  input  logic         record_done,
+  output logic         restart,
+  output logic [7:0]   restart_lane,
+
+  // Rotation state, for checks
+  output logic [7:0]   pointer,
+  output logic         dispatch_ready
+);
+
+  logic [7:0]  credit;
+  logic [7:0]  credit_return;
+  logic [55:0] staged_scissor;
+  logic [1:0]  staged_cull;
+  logic [7:0]  staged_enables;
+  logic [10:0] in_flight;
+  logic        staged_clock;
+  logic        active_clock;
+  logic        pointer_clock;
+  logic        credit_clock;
+  logic        in_flight_clock;
+  logic        data_clock;
+
+  function automatic logic [7:0] lowest(input logic [7:0] lanes);
+    return lanes & (~lanes + 8'd1);
+  endfunction
+
+  // Next enabled lane above the current one, wrapping to the lowest
+  function automatic logic [7:0] rotate(input logic [7:0] current, input logic [7:0] enables);
+    logic [7:0] above;
+    above = enables & ~(current | (current - 8'd1));
+    return (above != 8'd0) ? lowest(above) : lowest(enables);
+  endfunction
+
+  //----------------------------------------------------------------------------
+  // Dispatch
+  //----------------------------------------------------------------------------
+
+  assign dispatch_ready = !commit_pending && (pointer & credit) != 8'd0;
+  assign fifo_read      = dispatch_ready && fifo_not_empty;
+
+  rast_clock_gate u_pointer_gate (
+    .clk     (clk),
+    .enable  (fifo_read || restart || reset),
+    .scan_en (scan_en),
+    .gclk    (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
+    if (reset)
+      pointer <= 8'h01;
+    else if (restart)
+      pointer <= restart_lane;
+    else
+      pointer <= rotate(pointer, active_enables);
+  end
+
+  //----------------------------------------------------------------------------
+  // Input credits
+  //----------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      credit_return <= 8'd0;
+    else
+      credit_return <= lane_credit;
+  end
+
+  rast_clock_gate u_credit_gate (
+    .clk     (clk),
+    .enable  (fifo_read || credit_return != 8'd0 || reset),
+    .scan_en (scan_en),
+    .gclk    (credit_clock)
+  );
+
+  always_ff @(posedge credit_clock) begin
+    if (reset)
+      credit <= 8'hff;
+    else
+      credit <= (credit | credit_return) & ~(pointer & {8{fifo_read}});
+  end
+
+  //----------------------------------------------------------------------------
+  // Wake and broadcast
+  //----------------------------------------------------------------------------
+
+  // Wake leaves one cycle ahead of the broadcast, from one register per lane
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_wake  <= 8'd0;
+      lane_valid <= 8'd0;
+    end
+    else begin
+      lane_wake  <= pointer & {8{fifo_read}};
+      lane_valid <= lane_wake;
+    end
+  end
+
+  rast_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (lane_wake != 8'd0),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    lane_data <= fifo_data;
+  end
+
+  //----------------------------------------------------------------------------
+  // Triangles between feeder and drain
+  //----------------------------------------------------------------------------
+
+  rast_clock_gate u_in_flight_gate (
+    .clk     (clk),
+    .enable  ((fifo_read != record_done) || reset),
+    .scan_en (scan_en),
+    .gclk    (in_flight_clock)
+  );
+
+  always_ff @(posedge in_flight_clock) begin
+    if (reset)
+      in_flight <= 11'd0;
+    else if (fifo_read)
+      in_flight <= in_flight + 11'd1;
+    else
+      in_flight <= in_flight - 11'd1;
+  end
+
+  //----------------------------------------------------------------------------
+  // Configuration switch
+  //----------------------------------------------------------------------------
+
+  // A newer commit overwrites the staged values while one is still pending
+  rast_clock_gate u_staged_gate (
+    .clk     (clk),
+    .enable  (commit_request),
+    .scan_en (scan_en),
+    .gclk    (staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
+    staged_scissor <= commit_scissor;
+    staged_cull    <= commit_cull;
+    staged_enables <= commit_enables;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      commit_pending <= 1'b0;
+    else
+      commit_pending <= commit_request || (commit_pending && !restart);
+  end
+
+  assign restart      = commit_pending && in_flight == 11'd0;
+  assign restart_lane = lowest(staged_enables);
+
+  rast_clock_gate u_active_gate (
+    .clk     (clk),
+    .enable  (restart || reset),
+    .scan_en (scan_en),
+    .gclk    (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    if (reset) begin
+      lane_scissor   <= {14'd16383, 14'd16383, 14'd0, 14'd0};
+      lane_cull      <= 2'd0;
+      active_enables <= 8'hff;
+    end
+    else begin
+      lane_scissor   <= staged_scissor;
+      lane_cull      <= staged_cull;
+      active_enables <= staged_enables;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Checks
+  //----------------------------------------------------------------------------
+
+  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (credit & credit_return) == 8'd0);
+
+  credit_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(fifo_read && (pointer & credit) == 8'd0));
+
+  in_flight_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(fifo_read && !record_done && in_flight == 11'h7ff));
+
+  in_flight_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(record_done && !fifo_read && in_flight == 11'd0));
+
+  pointer_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (pointer & ~active_enables) == 8'd0);
+
+endmodule

@@ -1,0 +1,1542 @@
+// =============================================================================
+//  rast_tb.sv          Self-checking top-level testbench for rast_top
+// =============================================================================
+
+module rast_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  //  Constants
+  // ===========================================================================
+
+  // register map
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_STATUS    = 12'h004;
+  localparam logic [11:0] ADDR_SCISSOR_X = 12'h008;
+  localparam logic [11:0] ADDR_SCISSOR_Y = 12'h00C;
+  localparam logic [11:0] ADDR_CONTROL   = 12'h010;
+  localparam logic [11:0] ADDR_TRI_IN    = 12'h020;
+  localparam logic [11:0] ADDR_TRI_OUT   = 12'h024;
+  localparam logic [11:0] ADDR_TRI_DROP  = 12'h028;
+  localparam logic [11:0] ADDR_BEAT_OUT  = 12'h02C;
+
+  // register values
+  localparam logic [31:0] ID_VALUE       = 32'h5241_5354;
+  localparam logic [31:0] SCISSOR_RESET  = 32'h3FFF_0000;
+  localparam logic [31:0] SCISSOR_MASK   = 32'h3FFF_3FFF;
+  localparam logic [31:0] CONTROL_RESET  = 32'h0000_00FF;
+  localparam logic [31:0] CONTROL_MASK   = 32'h0000_03FF;
+  localparam logic [63:0] CONFIG_RESET   = 64'h3FFF_0000_3FFF_0000;
+
+  // storage
+  localparam int TRI_WORDS    = 8192;
+  localparam int BEAT_WORDS   = 131072;
+
+  // design figures and bench limits
+  localparam int    INPUT_FIFO_DEPTH   = 128;
+  localparam int    SYNC_STAGES        = 3;
+  localparam int    HEAD_TO_PINS_BOUND = 5;
+  localparam int    APB_TIMEOUT        = 4000;
+  localparam int    COMMIT_BOUND       = 2000;
+  localparam int    ERROR_LIMIT        = 20;
+  localparam real   PCLK_PERIOD        = 5.0;
+  localparam real   PCLK_OFFSET        = 1.3;
+  localparam real   APB_SKEW           = 1.0;
+  localparam string CASE_FOLDER        = "tests/cases/";
+
+  // out_ready modes
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  // ===========================================================================
+  //  Design under test
+  // ===========================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         tri_valid = 1'b0;
+  logic [319:0] tri_data = '0;
+  wire          tri_ready;
+  wire          out_valid;
+  wire  [127:0] out_data;
+  logic         out_ready = 1'b0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  wire  [31:0]  prdata;
+  wire          pready;
+  wire          pslverr;
+  logic         scan_en = 1'b0;
+  logic [9:0]   scan_in = '0;
+  wire  [9:0]   scan_out;
+
+  rast_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .tri_valid (tri_valid),
+    .tri_data  (tri_data),
+    .tri_ready (tri_ready),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .out_ready (out_ready),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ===========================================================================
+  //  Clocks
+  // ===========================================================================
+
+  real core_period = 0.8889;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.8889;
+    forever begin
+      #(core_period / 2.0) clk = 1'b1;
+      #(core_period - core_period / 2.0) clk = 1'b0;
+    end
+  end
+
+  // pclk starts at an offset and drifts against clk
+  initial begin
+    #(PCLK_OFFSET);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ===========================================================================
+  //  Failure reporting
+  // ===========================================================================
+
+  int    error_count = 0;
+  string test_name = "";
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR %t cycle %0d: %s", $realtime, cycle, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors in test %s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // watchdog
+  longint watchdog_limit = 200000;
+
+  always @(posedge clk) begin
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  // ===========================================================================
+  //  Reset models
+  // ===========================================================================
+
+  // Each reset goes through a three-flop synchronizer, so the logic behind a
+  // port samples reset at an edge exactly when the pin was low three edges
+  // earlier. The histories below hold the pin as sampled at past edges.
+  logic [3:0] core_history = '0;
+  int         core_edges = 0;
+  bit         core_seen_reset = 1'b0;
+  bit         core_known = 1'b0;
+  logic [3:0] apb_history = '0;
+  int         apb_edges = 0;
+  bit         apb_seen_reset = 1'b0;
+  bit         apb_known = 1'b0;
+
+  wire core_logic_reset = (core_edges >= SYNC_STAGES) && !core_history[SYNC_STAGES-1];
+  wire core_settled     = (core_edges >= 4) && (core_history == 4'hF);
+  wire apb_logic_reset  = (apb_edges >= SYNC_STAGES) && !apb_history[SYNC_STAGES-1];
+
+  always @(posedge clk) begin
+    if (core_logic_reset) begin
+      core_seen_reset = 1'b1;
+      if (tri_ready === 1'b1)
+        fail("tri_ready high at an edge where the core logic is in reset");
+      if (out_valid === 1'b1)
+        fail("out_valid high at an edge where the core logic is in reset");
+    end
+    if (core_seen_reset && core_settled)
+      core_known = 1'b1;
+    if (core_known && ($isunknown(tri_ready) || $isunknown(out_valid)))
+      fail($sformatf("unknown value on tri_ready (%b) or out_valid (%b)", tri_ready, out_valid));
+    core_history <= {core_history[2:0], rst_n};
+    if (core_edges < 4)
+      core_edges <= core_edges + 1;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      apb_seen_reset = 1'b1;
+      if (pready === 1'b1)
+        fail("pready high at a pclk edge where the APB logic is in reset");
+    end
+    if (apb_seen_reset && apb_edges >= 4 && apb_history == 4'hF)
+      apb_known = 1'b1;
+    if (apb_known && ($isunknown(pready) || $isunknown(pslverr)))
+      fail($sformatf("unknown value on pready (%b) or pslverr (%b)", pready, pslverr));
+    apb_history <= {apb_history[2:0], presetn};
+    if (apb_edges < 4)
+      apb_edges <= apb_edges + 1;
+  end
+
+  // ===========================================================================
+  //  Random numbers
+  // ===========================================================================
+
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // ===========================================================================
+  //  Vectors
+  // ===========================================================================
+
+  logic [319:0] tri_mem    [TRI_WORDS];
+  logic [127:0] beat_mem   [BEAT_WORDS];
+
+  typedef struct {
+    int           tri_base;
+    int           tri_count;
+    int           beat_base;
+    int           beat_count;
+    int           record_count;
+    logic [63:0]  config_word;
+    logic [127:0] counts;
+  } vectors_t;
+
+  // The first word of a vector file, after any comment lines.
+  function automatic bit open_header(string path, output logic [319:0] header);
+    int    fd;
+    string line;
+    header = 'x;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", header) == 1)
+        break;
+    end
+    $fclose(fd);
+    if ($isunknown(header)) begin
+      fail($sformatf("%s has no readable first word", path));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Files are loaded at the given bases, so that two cases can be held at once.
+  task automatic load_case(input string name, input int tri_base, input int beat_base, output vectors_t vectors);
+    logic [319:0] header;
+    string        prefix;
+    prefix = {CASE_FOLDER, name};
+    vectors.tri_base = tri_base;
+    vectors.beat_base = beat_base;
+    vectors.tri_count = 0;
+    vectors.beat_count = 0;
+    vectors.record_count = 0;
+    vectors.config_word = CONFIG_RESET;
+    vectors.counts = '0;
+
+    if (!open_header({prefix, ".cfg.hex"}, header))
+      return;
+    vectors.config_word = header[63:0];
+
+    if (!open_header({prefix, ".cnt.hex"}, header))
+      return;
+    vectors.counts = header[127:0];
+
+    if (!open_header({prefix, ".tri.hex"}, header))
+      return;
+    if (header >= TRI_WORDS - 1 - tri_base) begin
+      fail($sformatf("%s.tri.hex holds %0d triangles, more than the bench stores", name, header));
+      return;
+    end
+    vectors.tri_count = int'(header);
+    $readmemh({prefix, ".tri.hex"}, tri_mem, tri_base, tri_base + vectors.tri_count);
+
+    if (!open_header({prefix, ".out.hex"}, header))
+      return;
+    if (header >= BEAT_WORDS - 1 - beat_base) begin
+      fail($sformatf("%s.out.hex holds %0d beats, more than the bench stores", name, header));
+      return;
+    end
+    vectors.beat_count = int'(header);
+    $readmemh({prefix, ".out.hex"}, beat_mem, beat_base, beat_base + vectors.beat_count);
+
+    for (int i = 1; i <= vectors.beat_count; i++)
+      if (beat_mem[beat_base + i][125])
+        vectors.record_count++;
+
+    note($sformatf("case %s: %0d triangles, %0d beats in %0d records, scissor x %0d..%0d y %0d..%0d, cull %0d",
+                   name, vectors.tri_count, vectors.beat_count, vectors.record_count,
+                   vectors.config_word[13:0], vectors.config_word[29:16],
+                   vectors.config_word[45:32], vectors.config_word[61:48], vectors.config_word[63:62]));
+  endtask
+
+  // ===========================================================================
+  //  Triangle source
+  // ===========================================================================
+
+  // The main process changes these controls only at falling edges of clk.
+  bit     tri_run = 1'b0;
+  int     tri_base = 0;
+  int     tri_total = 0;
+  int     tri_period = 1;
+  int     tri_next = 0;
+  int     tri_accepted = 0;
+  int     tri_gap = 0;
+  int     tri_wait = 0;
+  bit     tri_restart = 1'b0;
+  longint last_accept_cycle = 0;
+  longint accept_cycle [TRI_WORDS];
+  realtime accept_time [TRI_WORDS];
+
+  always @(posedge clk) begin : triangle_source
+    bit taken;
+    taken = (tri_valid === 1'b1) && (tri_ready === 1'b1);
+    if (taken) begin
+      if (core_logic_reset)
+        fail("triangle handshake at an edge where the core logic is in reset");
+      if (tri_accepted < TRI_WORDS) begin
+        accept_cycle[tri_accepted] = cycle;
+        accept_time[tri_accepted] = $realtime;
+      end
+      tri_accepted++;
+      tri_next++;
+      last_accept_cycle = cycle;
+      tri_wait = tri_gap;
+    end else if (tri_wait > 0) begin
+      tri_wait--;
+    end
+    if (!tri_valid || taken || tri_restart) begin
+      tri_restart = 1'b0;
+      if (tri_run && tri_next < tri_total && tri_wait == 0) begin
+        tri_valid <= 1'b1;
+        tri_data <= tri_mem[tri_base + 1 + tri_next % tri_period];
+      end else begin
+        tri_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  //  Output checker and out_ready
+  // ===========================================================================
+
+  string  expect_name = "";
+  bit     expect_active = 1'b0;
+  int     expect_base = 0;
+  int     expect_total = 0;
+  int     expect_period = 1;
+  int     expect_index = 0;
+  int     expect_record = 0;
+  int     record_beat = 0;
+  longint beats_seen = 0;
+  longint last_beat_cycle = 0;
+  longint beat_cycle [BEAT_WORDS];
+
+  int     ready_mode = READY_LOW;
+  int     ready_percent = 100;
+  bit     held = 1'b0;
+  logic [127:0] held_data = '0;
+
+  function automatic string beat_fields(logic [127:0] beat);
+    return $sformatf("type %0d last %0d index %0d tag %04h", beat[127:126], beat[125], beat[124:123], beat[15:0]);
+  endfunction
+
+  always @(posedge clk) begin : output_check
+    bit           taken;
+    logic [127:0] expected;
+    taken = (out_valid === 1'b1) && (out_ready === 1'b1);
+
+    if (taken) begin
+      if (core_logic_reset)
+        fail("output handshake at an edge where the core logic is in reset");
+      if (!expect_active) begin
+        fail($sformatf("unexpected beat %032h with no stream expected", out_data));
+      end else if (expect_index >= expect_total) begin
+        fail($sformatf("%s: extra beat %0d after the %0d expected: got %032h (%s)",
+                       expect_name, expect_index, expect_total, out_data, beat_fields(out_data)));
+      end else begin
+        expected = beat_mem[expect_base + 1 + expect_index % expect_period];
+        if (out_data !== expected)
+          fail($sformatf("%s: beat %0d (record %0d, beat %0d of it) expected %032h (%s) got %032h (%s)",
+                         expect_name, expect_index, expect_record, record_beat,
+                         expected, beat_fields(expected), out_data, beat_fields(out_data)));
+        if (expected[125]) begin
+          expect_record++;
+          record_beat = 0;
+        end else begin
+          record_beat++;
+        end
+      end
+      if (expect_index < BEAT_WORDS)
+        beat_cycle[expect_index] = cycle;
+      expect_index++;
+      beats_seen++;
+      last_beat_cycle = cycle;
+    end
+
+    // valid and data must hold until taken
+    if (held && core_settled && !core_logic_reset) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before its beat was taken");
+      else if (out_data !== held_data)
+        fail($sformatf("out_data changed from %032h to %032h while out_valid waited for out_ready", held_data, out_data));
+    end
+    held = (out_valid === 1'b1) && (out_ready !== 1'b1) && core_settled;
+    held_data = out_data;
+
+    case (ready_mode)
+      READY_HIGH: out_ready <= 1'b1;
+      READY_LOW:  out_ready <= 1'b0;
+      default:    out_ready <= (next_random() % 100) < ready_percent;
+    endcase
+  end
+
+  // ===========================================================================
+  //  APB master
+  // ===========================================================================
+
+  int core_accesses = 0;
+
+  function automatic bit needs_core(bit write, logic [11:0] address);
+    return address == ADDR_STATUS || (write && address == ADDR_CONTROL) ||
+           address == ADDR_TRI_IN || address == ADDR_TRI_OUT ||
+           address == ADDR_TRI_DROP || address == ADDR_BEAT_OUT;
+  endfunction
+
+  // APB inputs change APB_SKEW after a rising edge of pclk, and completions
+  // are taken at the edge by the monitor below. Verilator runs a nonblocking
+  // assignment in an initial process as a blocking one, so driving at the
+  // edge itself would race with the design.
+  int          apb_completions = 0;
+  logic [31:0] apb_rdata;
+  logic        apb_error;
+  realtime     pclk_rise_time = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+    if (psel === 1'b1 && penable === 1'b1 && pready === 1'b1) begin
+      apb_completions++;
+      apb_rdata = prdata;
+      apb_error = pslverr;
+    end
+  end
+
+  task automatic apb_align();
+    realtime since;
+    since = $realtime - pclk_rise_time;
+    if (since < APB_SKEW - 0.001 || since > PCLK_PERIOD - 0.5) begin
+      @(posedge pclk);
+      #(APB_SKEW);
+    end
+  endtask
+
+  // Starts the setup phase at once where that is clear of a pclk edge. A
+  // transfer that presetn interrupts returns with completed clear, as the
+  // master is reset with the slave.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error, output bit completed);
+    int waited;
+    int done_before;
+    apb_align();
+    completed = 1'b0;
+    rdata = 'x;
+    error = 'x;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? wdata : 32'h0;
+    @(posedge pclk);
+    #(APB_SKEW);
+    if (presetn !== 1'b1) begin
+      psel = 1'b0;
+      return;
+    end
+    penable = 1'b1;
+    done_before = apb_completions;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      #(APB_SKEW);
+      if (apb_completions != done_before) begin
+        rdata = apb_rdata;
+        error = apb_error;
+        completed = 1'b1;
+        break;
+      end
+      if (presetn !== 1'b1)
+        break;
+      waited++;
+      if (waited >= APB_TIMEOUT) begin
+        fail($sformatf("APB %s of 0x%03h: no pready after %0d pclk cycles", write ? "write" : "read", address, waited));
+        break;
+      end
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    if (completed && error === 1'b0 && needs_core(write, address))
+      core_accesses++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    bit   completed;
+    apb_transfer(1'b0, address, 32'h0, data, error, completed);
+    if (completed && error !== 1'b0)
+      fail($sformatf("APB read of 0x%03h: pslverr %b", address, error));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    bit          completed;
+    apb_transfer(1'b1, address, data, unused, error, completed);
+    if (completed && error !== 1'b0)
+      fail($sformatf("APB write of 0x%03h with %08h: pslverr %b", address, data, error));
+  endtask
+
+  task automatic apb_read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read 0x%03h gave %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+  endtask
+
+  // An access at an address outside the map must end with pslverr.
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] data;
+    logic        error;
+    bit          completed;
+    apb_transfer(write, address, wdata, data, error, completed);
+    if (!completed)
+      fail($sformatf("APB %s of 0x%03h did not complete", write ? "write" : "read", address));
+    else if (error !== 1'b1)
+      fail($sformatf("APB %s of unmapped 0x%03h: pslverr %b, expected 1", write ? "write" : "read", address, error));
+  endtask
+
+  // An access that needs the core during a core reset must end with pslverr and zero data.
+  task automatic apb_expect_core_reset_error(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] data;
+    logic        error;
+    bit          completed;
+    apb_transfer(write, address, wdata, data, error, completed);
+    if (!completed)
+      fail($sformatf("APB %s of 0x%03h during the core reset did not complete", write ? "write" : "read", address));
+    else if (error !== 1'b1)
+      fail($sformatf("APB %s of 0x%03h during the core reset: pslverr %b, expected 1", write ? "write" : "read", address, error));
+    else if (!write && data !== 32'h0)
+      fail($sformatf("APB read of 0x%03h during the core reset: prdata %08h, expected 0", address, data));
+  endtask
+
+  // Reads STATUS until the core answers, as it may still be seen in reset.
+  task automatic wait_core_visible(output logic [31:0] status);
+    logic        error;
+    bit          completed;
+    int          tries;
+    tries = 0;
+    forever begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, status, error, completed);
+      if (completed && error === 1'b0)
+        break;
+      tries++;
+      if (tries >= 100) begin
+        fail("STATUS still answered with pslverr 100 reads after the core reset ended");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_commit(input logic [7:0] enables, input logic [1:0] cull, input longint bound, output longint took);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (status[0] === 1'b0 && status[15:8] === enables && status[17:16] === cull)
+        break;
+      if (cycle - start > bound) begin
+        fail($sformatf("configuration commit not active after %0d cycles: STATUS %08h, expected enables %02h cull %0d",
+                       cycle - start, status, enables, cull));
+        break;
+      end
+    end
+    took = cycle - start;
+  endtask
+
+  // Writes the staging registers and commits them with the engine idle.
+  task automatic configure(input logic [63:0] config_word, input logic [7:0] enables);
+    logic [31:0] scissor_x;
+    logic [31:0] scissor_y;
+    logic [31:0] control;
+    longint      took;
+    scissor_x = config_word[31:0] & SCISSOR_MASK;
+    scissor_y = config_word[63:32] & SCISSOR_MASK;
+    control = {22'h0, config_word[63:62], enables};
+    apb_write(ADDR_SCISSOR_X, scissor_x);
+    apb_write(ADDR_SCISSOR_Y, scissor_y);
+    apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, scissor_x, "SCISSOR_X staging");
+    apb_read_expect(ADDR_SCISSOR_Y, SCISSOR_MASK, scissor_y, "SCISSOR_Y staging");
+    apb_write(ADDR_CONTROL, control);
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, control, "CONTROL staging");
+    wait_commit(enables, config_word[63:62], COMMIT_BOUND, took);
+  endtask
+
+  task automatic read_counters(output logic [127:0] counts);
+    apb_read(ADDR_TRI_IN,   counts[31:0]);
+    apb_read(ADDR_TRI_OUT,  counts[63:32]);
+    apb_read(ADDR_TRI_DROP, counts[95:64]);
+    apb_read(ADDR_BEAT_OUT, counts[127:96]);
+  endtask
+
+  // Counters are read until they match, which also shows that the engine has
+  // drained (every accepted triangle forwarded or dropped).
+  task automatic check_counters(input logic [127:0] expected, input string what);
+    logic [127:0] counts;
+    longint       start;
+    start = cycle;
+    forever begin
+      read_counters(counts);
+      if (counts === expected)
+        break;
+      if (cycle - start > 5000) begin
+        fail($sformatf("%s counters: TRI_IN %0d/%0d TRI_OUT %0d/%0d TRI_DROP %0d/%0d BEAT_OUT %0d/%0d (got/expected)",
+                       what, counts[31:0], expected[31:0], counts[63:32], expected[63:32],
+                       counts[95:64], expected[95:64], counts[127:96], expected[127:96]));
+        break;
+      end
+    end
+  endtask
+
+  function automatic logic [127:0] add_counts(logic [127:0] a, logic [127:0] b);
+    return {a[127:96] + b[127:96], a[95:64] + b[95:64], a[63:32] + b[63:32], a[31:0] + b[31:0]};
+  endfunction
+
+  // ===========================================================================
+  //  Stream control
+  // ===========================================================================
+
+  // A case streamed several times over expects its beats as often.
+  task automatic expect_stream(input string name, input vectors_t vectors, input int repeats = 1);
+    @(negedge clk);
+    expect_name = name;
+    expect_base = vectors.beat_base;
+    expect_total = vectors.beat_count * repeats;
+    expect_period = vectors.beat_count > 0 ? vectors.beat_count : 1;
+    expect_index = 0;
+    expect_record = 0;
+    record_beat = 0;
+    expect_active = 1'b1;
+  endtask
+
+  task automatic start_triangles(input vectors_t vectors, input int count, input int gap);
+    @(negedge clk);
+    tri_base = vectors.tri_base;
+    tri_total = count;
+    tri_period = vectors.tri_count > 0 ? vectors.tri_count : 1;
+    tri_next = 0;
+    tri_accepted = 0;
+    tri_gap = gap;
+    tri_wait = 0;
+    last_accept_cycle = cycle;
+    tri_run = 1'b1;
+  endtask
+
+  task automatic set_ready(input int mode, input int percent);
+    @(negedge clk);
+    ready_mode = mode;
+    ready_percent = percent;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (tri_accepted < count)
+      @(negedge clk);
+  endtask
+
+  // Waits for every triangle and beat. Stalls longer than quiet_limit fail.
+  task automatic wait_stream_done(input longint quiet_limit);
+    longint last_progress;
+    forever begin
+      @(negedge clk);
+      if (tri_accepted >= tri_total && expect_index >= expect_total)
+        break;
+      last_progress = last_accept_cycle > last_beat_cycle ? last_accept_cycle : last_beat_cycle;
+      if (cycle - last_progress > quiet_limit) begin
+        fail($sformatf("%s: no progress for %0d cycles: %0d of %0d triangles accepted, %0d of %0d beats received",
+                       expect_name, quiet_limit, tri_accepted, tri_total, expect_index, expect_total));
+        break;
+      end
+    end
+    wait_cycles(64);
+    @(negedge clk);
+    tri_run = 1'b0;
+  endtask
+
+  // Streams one case with the engine idle before and after.
+  task automatic run_case(input string name, input vectors_t vectors, input int gap, input longint quiet_limit,
+                          inout logic [127:0] counts);
+    configure(vectors.config_word, 8'hFF);
+    expect_stream(name, vectors);
+    start_triangles(vectors, vectors.tri_count, gap);
+    wait_stream_done(quiet_limit);
+    counts = add_counts(counts, vectors.counts);
+    check_counters(counts, name);
+  endtask
+
+  // ===========================================================================
+  //  Resets
+  // ===========================================================================
+
+  task automatic initial_reset();
+    logic [31:0] status;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    ready_mode = READY_LOW;
+    repeat (8) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (40) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    wait_core_visible(status);
+    if (status[15:8] !== 8'hFF || status[17:16] !== 2'b00 || status[0] !== 1'b0)
+      fail($sformatf("STATUS after reset is %08h, expected enables FF, cull 0, no commit pending", status));
+    set_ready(READY_HIGH, 100);
+  endtask
+
+  // ===========================================================================
+  //  Runs
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  //  workload: sustained rate
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    int           repeats;
+    int           first;
+    int           middle;
+    int           last;
+    longint       window;
+    longint       beats;
+    real          interval;
+    real          rate;
+
+    // The case is streamed four times over and measured on the last pass.
+    // Lanes that run ahead of the output fill the lane FIFOs for some
+    // thousands of triangles, and acceptance is only steady once they are full.
+    repeats = 4;
+    load_case("workload", 0, 0, vectors);
+    if (vectors.tri_count < 2 * INPUT_FIFO_DEPTH || repeats * vectors.tri_count > TRI_WORDS) begin
+      fail($sformatf("workload holds %0d triangles, outside the %0d to %0d that the steady window needs",
+                     vectors.tri_count, 2 * INPUT_FIFO_DEPTH, TRI_WORDS / repeats));
+      return;
+    end
+    watchdog_limit = cycle + 100000 + repeats * (20 * vectors.tri_count + 4 * vectors.beat_count);
+    configure(vectors.config_word, 8'hFF);
+    set_ready(READY_HIGH, 100);
+    expect_stream("workload", vectors, repeats);
+    start_triangles(vectors, repeats * vectors.tri_count, 0);
+    wait_stream_done(20000);
+    counts = '0;
+    repeat (repeats)
+      counts = add_counts(counts, vectors.counts);
+    check_counters(counts, "workload");
+
+    // window from the start of the last pass to the last acceptance
+    first = (repeats - 1) * vectors.tri_count;
+    last = repeats * vectors.tri_count - 1;
+    middle = (first + last) / 2;
+    window = accept_cycle[last] - accept_cycle[first];
+    beats = 0;
+    for (int i = 0; i < expect_index && i < BEAT_WORDS; i++)
+      if (beat_cycle[i] >= accept_cycle[first] && beat_cycle[i] < accept_cycle[last])
+        beats++;
+    interval = real'(window) / real'(last - first);
+    rate = real'(beats) / real'(window);
+    $display("FIGURE accept_interval_cycles %0.3f", interval);
+    $display("FIGURE output_beats_per_cycle %0.3f", rate);
+    $display("FIGURE workload_start_ns %0.1f", accept_time[first]);
+    $display("FIGURE workload_end_ns %0.1f", accept_time[last]);
+    note($sformatf("steady window: triangles %0d to %0d, %0d cycles, %0d beats, interval %0.3f then %0.3f cycles",
+                   first, last, window, beats,
+                   real'(accept_cycle[middle] - accept_cycle[first]) / real'(middle - first),
+                   real'(accept_cycle[last] - accept_cycle[middle]) / real'(last - middle)));
+    note($sformatf("first pass: interval %0.3f cycles",
+                   real'(accept_cycle[vectors.tri_count - 1] - accept_cycle[INPUT_FIFO_DEPTH]) /
+                   real'(vectors.tri_count - 1 - INPUT_FIFO_DEPTH)));
+    if (window > 5 * (last - first))
+      fail($sformatf("accept interval %0.3f cycles, above the limit of 5.0", interval));
+    if (beats < window)
+      fail($sformatf("output rate %0.3f beats per cycle, below the limit of 1.0", rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  idle: clock running, no traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_idle();
+    realtime start;
+    int      cycles;
+    cycles = 5000;
+    watchdog_limit = cycle + cycles + 20000;
+    configure(CONFIG_RESET, 8'hFF);
+    wait_cycles(16);
+    start = $realtime;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (out_valid !== 1'b0)
+        fail("out_valid high with no traffic");
+      if (tri_ready !== 1'b1)
+        fail("tri_ready low with an empty engine");
+    end
+    $display("FIGURE idle_start_ns %0.1f", start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_counters('0, "idle");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  quarter: one triangle every 20 cycles, two of eight lanes busy on average
+  // ---------------------------------------------------------------------------
+
+  task automatic test_quarter();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    int           first;
+    int           last;
+    int           spacing;
+    counts = '0;
+    spacing = 20;
+    load_case("quarter", 0, 0, vectors);
+    if (vectors.tri_count < 16) begin
+      fail("quarter holds too few triangles");
+      return;
+    end
+    watchdog_limit = cycle + 100000 + 2 * spacing * vectors.tri_count;
+    note($sformatf("quarter load: one triangle offered every %0d cycles", spacing));
+    run_case("quarter", vectors, spacing - 1, 20000, counts);
+    first = vectors.tri_count / 8;
+    last = vectors.tri_count - 1 - vectors.tri_count / 8;
+    $display("FIGURE quarter_accept_interval_cycles %0.3f",
+             real'(accept_cycle[last] - accept_cycle[first]) / real'(last - first));
+    $display("FIGURE quarter_start_ns %0.1f", accept_time[first]);
+    $display("FIGURE quarter_end_ns %0.1f", accept_time[last]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  backpressure: random out_ready and one long stall
+  // ---------------------------------------------------------------------------
+
+  bit          stall_access_done = 1'b0;
+  longint      stall_status_cycle = 0;
+  logic [31:0] stall_status = '0;
+
+  task automatic test_backpressure();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    logic [31:0]  control;
+    int           accepted_before;
+    longint       stall_start;
+    longint       release_cycle;
+    longint       took;
+    counts = '0;
+    load_case("backpressure", 0, 0, vectors);
+    watchdog_limit = cycle + 100000 + 40 * vectors.tri_count + 8 * vectors.beat_count;
+    control = {22'h0, vectors.config_word[63:62], 8'hFF};
+    configure(vectors.config_word, 8'hFF);
+    set_ready(READY_RANDOM, 60);
+    expect_stream("backpressure", vectors);
+    start_triangles(vectors, vectors.tri_count, 0);
+
+    // out_ready low for 2,000 cycles in mid-stream
+    wait_accepted(vectors.tri_count / 2);
+    set_ready(READY_LOW, 0);
+    stall_start = cycle;
+    accepted_before = tri_accepted;
+    wait_cycles(500);
+
+    // A commit of unchanged values cannot switch while beats wait in the
+    // lane FIFOs, so STATUS must show it pending until out_ready returns.
+    stall_access_done = 1'b0;
+    fork
+      begin
+        apb_write(ADDR_CONTROL, control);
+        apb_read(ADDR_STATUS, stall_status);
+        stall_status_cycle = cycle;
+        stall_access_done = 1'b1;
+      end
+    join_none
+    while (cycle - stall_start < 2000)
+      @(negedge clk);
+    note($sformatf("out_ready low for %0d cycles: %0d triangles accepted meanwhile, out_valid %b at the end",
+                   cycle - stall_start, tri_accepted - accepted_before, out_valid));
+    if (out_valid !== 1'b1 && expect_index < expect_total)
+      fail("no beat waiting at the pins after 2,000 cycles of out_ready low");
+    release_cycle = cycle;
+    set_ready(READY_RANDOM, 60);
+    wait (stall_access_done);
+    if (stall_status_cycle < release_cycle && stall_status[0] !== 1'b1)
+      fail($sformatf("STATUS %08h during the stall: a commit switched while beats waited in the lane FIFOs", stall_status));
+    else if (stall_status_cycle >= release_cycle)
+      note("the CONTROL write and STATUS read during the stall completed only after out_ready returned");
+    wait_commit(8'hFF, vectors.config_word[63:62], 4 * COMMIT_BOUND, took);
+    note($sformatf("commit active %0d cycles after out_ready returned", cycle - release_cycle));
+
+    wait_stream_done(20000);
+    counts = add_counts(counts, vectors.counts);
+    check_counters(counts, "backpressure");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  sparse: triangles 100 cycles apart
+  // ---------------------------------------------------------------------------
+
+  task automatic test_sparse();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    counts = '0;
+    load_case("sparse", 0, 0, vectors);
+    watchdog_limit = cycle + 100000 + 120 * vectors.tri_count;
+    run_case("sparse", vectors, 99, 20000, counts);
+    if (vectors.tri_count > 1)
+      note($sformatf("mean spacing %0.1f cycles",
+                     real'(accept_cycle[vectors.tri_count - 1] - accept_cycle[0]) / real'(vectors.tri_count - 1)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  edge: directed corner cases
+  // ---------------------------------------------------------------------------
+
+  task automatic test_edge();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    counts = '0;
+    load_case("edge", 0, 0, vectors);
+    watchdog_limit = cycle + 200000 + 20 * vectors.beat_count;
+    run_case("edge", vectors, 0, 20000, counts);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  cull: modes and scissor boxes committed between batches
+  // ---------------------------------------------------------------------------
+
+  // The case's triangles wait in the input FIFO with every lane disabled
+  // under a configuration that culls everything, and the case's own
+  // configuration is then committed, so every one of them must use it.
+  task automatic run_held_case(input string name, input vectors_t vectors, inout logic [127:0] counts);
+    logic [63:0] holding;
+    longint      start;
+    holding = {2'b11, 14'd7, 2'b00, 14'd0, 2'b00, 14'd7, 2'b00, 14'd0};
+    configure(holding, 8'h00);
+    expect_stream(name, vectors);
+    start_triangles(vectors, vectors.tri_count, 0);
+    start = cycle;
+    while (tri_accepted < vectors.tri_count && cycle - start < 4000)
+      @(negedge clk);
+    wait_cycles(100);
+    if (tri_accepted != vectors.tri_count)
+      fail($sformatf("%s: %0d of %0d triangles accepted with every lane disabled", name, tri_accepted, vectors.tri_count));
+    if (expect_index != 0)
+      fail($sformatf("%s: %0d beats came out with every lane disabled", name, expect_index));
+    apb_write(ADDR_SCISSOR_X, vectors.config_word[31:0] & SCISSOR_MASK);
+    apb_write(ADDR_SCISSOR_Y, vectors.config_word[63:32] & SCISSOR_MASK);
+    apb_write(ADDR_CONTROL, {22'h0, vectors.config_word[63:62], 8'hFF});
+    wait_stream_done(20000);
+    counts = add_counts(counts, vectors.counts);
+    check_counters(counts, name);
+  endtask
+
+  task automatic test_cull();
+    string        names [6];
+    vectors_t     vectors;
+    logic [127:0] counts;
+    names = '{"cull_front", "cull_back", "cull_both", "cull_none", "scissor_a", "scissor_b"};
+    counts = '0;
+    watchdog_limit = cycle + 400000;
+    foreach (names[i]) begin
+      load_case(names[i], 0, 0, vectors);
+      if ((names[i] == "cull_back" || names[i] == "scissor_b") && vectors.tri_count <= INPUT_FIFO_DEPTH)
+        run_held_case(names[i], vectors, counts);
+      else
+        run_case(names[i], vectors, i % 3, 20000, counts);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  apb: register access and lane enables
+  // ---------------------------------------------------------------------------
+
+  task automatic test_apb();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    logic [31:0]  patterns [4];
+    logic [11:0]  unmapped [12];
+    logic [31:0]  data;
+    logic         error;
+    bit           completed;
+    logic [1:0]   cull;
+    int           first_batch;
+    int           stalled_at;
+    logic [7:0]   late_enables [3];
+    longint       took;
+    longint       quiet;
+
+    // identity and reset values
+    apb_read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, SCISSOR_RESET, "SCISSOR_X after reset");
+    apb_read_expect(ADDR_SCISSOR_Y, SCISSOR_MASK, SCISSOR_RESET, "SCISSOR_Y after reset");
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, CONTROL_RESET, "CONTROL after reset");
+    apb_read_expect(ADDR_STATUS, 32'h0003_FF01, 32'h0000_FF00, "STATUS after reset");
+    check_counters('0, "apb after reset");
+
+    // staging read-back
+    patterns = '{32'h1234_0567, 32'hFFFF_FFFF, 32'h0000_0000, 32'h2AAA_1555};
+    foreach (patterns[i]) begin
+      apb_write(ADDR_SCISSOR_X, patterns[i]);
+      apb_write(ADDR_SCISSOR_Y, ~patterns[i]);
+      apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, patterns[i], "SCISSOR_X read-back");
+      apb_read_expect(ADDR_SCISSOR_Y, SCISSOR_MASK, ~patterns[i], "SCISSOR_Y read-back");
+    end
+    apb_write(ADDR_CONTROL, 32'h0000_02A5);
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, 32'h0000_02A5, "CONTROL read-back");
+    wait_commit(8'hA5, 2'd2, COMMIT_BOUND, took);
+    apb_write(ADDR_SCISSOR_X, 32'h0123_0045);
+    apb_write(ADDR_SCISSOR_Y, 32'h0678_0089);
+    apb_write(ADDR_CONTROL, 32'h0000_01FF);
+    wait_commit(8'hFF, 2'd1, COMMIT_BOUND, took);
+
+    // unmapped and unaligned addresses
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h03C, 12'h100, 12'h800, 12'hFFC,
+                 12'h001, 12'h00A, 12'h013, 12'h022};
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], 32'h0);
+      apb_expect_error(1'b1, unmapped[i], 32'h5555_5555 ^ i);
+    end
+    apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, 32'h0123_0045, "SCISSOR_X after unmapped writes");
+    apb_read_expect(ADDR_SCISSOR_Y, SCISSOR_MASK, 32'h0678_0089, "SCISSOR_Y after unmapped writes");
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, 32'h0000_01FF, "CONTROL after unmapped writes");
+    apb_read_expect(ADDR_STATUS, 32'h0003_FF01, 32'h0001_FF00, "STATUS after unmapped writes");
+
+    // writes to read-only registers change nothing
+    apb_transfer(1'b1, ADDR_ID, 32'h0, data, error, completed);
+    apb_transfer(1'b1, ADDR_TRI_IN, 32'hFFFF_FFFF, data, error, completed);
+    apb_transfer(1'b1, ADDR_STATUS, 32'h0000_0001, data, error, completed);
+    apb_read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    check_counters('0, "apb after a counter write");
+    apb_read_expect(ADDR_STATUS, 32'h0003_FF01, 32'h0001_FF00, "STATUS after a write");
+
+    // lane enables 0x00: the input FIFO fills and nothing comes out
+    late_enables = '{8'h7F, 8'h81, 8'hA5};
+    counts = '0;
+    load_case("apb", 0, 0, vectors);
+    watchdog_limit = cycle + 200000 + 30 * vectors.tri_count + 4 * vectors.beat_count;
+    cull = vectors.config_word[63:62];
+    configure(vectors.config_word, 8'h00);
+    set_ready(READY_HIGH, 100);
+    expect_stream("apb", vectors);
+    first_batch = vectors.tri_count < 200 ? vectors.tri_count : 200;
+    start_triangles(vectors, first_batch, 0);
+    quiet = 0;
+    stalled_at = 0;
+    while (quiet < 400 && tri_accepted < first_batch) begin
+      stalled_at = tri_accepted;
+      @(negedge clk);
+      quiet = (tri_accepted == stalled_at) ? quiet + 1 : 0;
+    end
+    note($sformatf("lane enables 0x00: %0d triangles accepted before tri_ready stayed low", tri_accepted));
+    if (expect_index != 0)
+      fail($sformatf("%0d beats came out with every lane disabled", expect_index));
+    if (first_batch > INPUT_FIFO_DEPTH + 4 &&
+        (tri_accepted > INPUT_FIFO_DEPTH || tri_accepted < INPUT_FIFO_DEPTH - 8))
+      fail($sformatf("%0d triangles accepted with every lane disabled, expected the input FIFO's %0d (at least %0d)",
+                     tri_accepted, INPUT_FIFO_DEPTH, INPUT_FIFO_DEPTH - 8));
+    apb_read_expect(ADDR_TRI_IN, 32'hFFFF_FFFF, tri_accepted, "TRI_IN with every lane disabled");
+    apb_read_expect(ADDR_STATUS, 32'h0003_FF01, {14'h0, cull, 8'h00, 8'h00}, "STATUS with every lane disabled");
+
+    // lane enables 0xFF with the input FIFO full
+    apb_write(ADDR_CONTROL, {22'h0, cull, 8'hFF});
+    wait_commit(8'hFF, cull, COMMIT_BOUND, took);
+    note($sformatf("lane enables 0xFF active %0d cycles after the write", took));
+    wait_accepted(first_batch);
+
+    // lane enables 0x7F in mid-run, then two sparse patterns
+    @(negedge clk);
+    tri_total = vectors.tri_count;
+    if (vectors.tri_count - first_batch >= 16) begin
+      foreach (late_enables[i]) begin
+        wait_accepted(first_batch + (vectors.tri_count - first_batch) * (i + 1) / 4);
+        apb_write(ADDR_CONTROL, {22'h0, cull, late_enables[i]});
+        wait_commit(late_enables[i], cull, COMMIT_BOUND, took);
+        note($sformatf("lane enables 0x%02h active %0d cycles after the write, %0d triangles accepted by then",
+                       late_enables[i], took, tri_accepted));
+      end
+    end else begin
+      fail("apb holds too few triangles for the enable writes in mid-run");
+    end
+
+    wait_stream_done(20000);
+    counts = add_counts(counts, vectors.counts);
+    check_counters(counts, "apb");
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, {22'h0, cull, 8'hA5}, "CONTROL at the end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  reset_core: rst_n alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int  accepted;      // triangles accepted before rst_n falls
+    int  in_flight;     // 0 none, 1 CONTROL write, 2 TRI_IN read
+    bit  parity;        // core accesses completed before the reset, odd or even
+    real fall_phase;    // fraction of the clk period after a rising edge
+    real rise_phase;
+    int  hold;          // cycles rst_n stays low at least
+  } core_episode_t;
+
+  task automatic core_reset_episode(input int number, input core_episode_t episode,
+                                    input vectors_t reset_case, input vectors_t after_case);
+    logic [31:0] scissor_x;
+    logic [31:0] scissor_y;
+    logic [31:0] control;
+    logic [31:0] control_now;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic        error;
+    logic        flight_error;
+    bit          completed;
+    bit          flight_completed;
+    longint      fall_cycle;
+    realtime     fall_time;
+    int          prefix;
+
+    scissor_x = reset_case.config_word[31:0] & SCISSOR_MASK;
+    scissor_y = reset_case.config_word[63:32] & SCISSOR_MASK;
+    control = {22'h0, reset_case.config_word[63:62], 8'hFF};
+    configure(reset_case.config_word, 8'hFF);
+    while (core_accesses % 2 != episode.parity)
+      apb_read(ADDR_STATUS, data);
+    set_ready(READY_HIGH, 100);
+    expect_stream("reset", reset_case);
+    start_triangles(reset_case, reset_case.tri_count, 0);
+    wait_accepted(episode.accepted < reset_case.tri_count ? episode.accepted : reset_case.tri_count);
+
+    // rst_n falls, with or without an access crossing to the core
+    flight_completed = 1'b1;
+    flight_error = 1'b0;
+    control_now = control;
+    fork
+      begin
+        if (episode.in_flight == 1)
+          apb_transfer(1'b1, ADDR_CONTROL, {22'h0, reset_case.config_word[63:62], 8'h00}, data, flight_error, flight_completed);
+        else if (episode.in_flight == 2)
+          apb_transfer(1'b0, ADDR_TRI_IN, 32'h0, data, flight_error, flight_completed);
+      end
+      begin
+        if (episode.in_flight != 0) begin
+          @(posedge pclk);
+          @(posedge pclk);
+        end
+        @(posedge clk);
+        #(episode.fall_phase * core_period);
+        rst_n = 1'b0;
+        fall_cycle = cycle;
+        fall_time = $realtime;
+      end
+    join
+    if (!flight_completed)
+      fail($sformatf("reset %0d: the access in flight did not complete", number));
+    else if (episode.in_flight == 1 && flight_error === 1'b0)
+      control_now = {22'h0, reset_case.config_word[63:62], 8'h00};
+    else if (episode.in_flight == 2 && flight_error === 1'b1 && data !== 32'h0)
+      fail($sformatf("reset %0d: TRI_IN read ended with pslverr and prdata %08h", number, data));
+    prefix = expect_index;
+
+    // APB keeps working while the core is in reset
+    while ($realtime - fall_time < 50.0)
+      @(negedge pclk);
+    apb_expect_core_reset_error(1'b0, ADDR_STATUS, 32'h0);
+    apb_expect_core_reset_error(1'b1, ADDR_CONTROL, {22'h0, ~reset_case.config_word[63:62], 8'h0F});
+    apb_expect_core_reset_error(1'b0, ADDR_TRI_IN, 32'h0);
+    apb_expect_core_reset_error(1'b0, ADDR_BEAT_OUT, 32'h0);
+    apb_read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during the core reset");
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, control_now, "CONTROL staging after a write refused in the core reset");
+    apb_write(ADDR_SCISSOR_X, scissor_x ^ 32'h0001_0001);
+    apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, scissor_x ^ 32'h0001_0001, "SCISSOR_X written during the core reset");
+    apb_write(ADDR_SCISSOR_X, scissor_x);
+    while (cycle - fall_cycle < episode.hold)
+      @(negedge clk);
+
+    // rst_n rises, then a triangle and a STATUS read at once
+    @(posedge clk);
+    #(episode.rise_phase * core_period);
+    rst_n = 1'b1;
+    tri_base = after_case.tri_base;
+    tri_total = after_case.tri_count;
+    tri_period = after_case.tri_count;
+    tri_next = 0;
+    tri_accepted = 0;
+    tri_gap = 0;
+    tri_wait = 0;
+    last_accept_cycle = cycle;
+    tri_restart = 1'b1;
+    expect_name = "reset_after";
+    expect_base = after_case.beat_base;
+    expect_total = after_case.beat_count;
+    expect_period = after_case.beat_count > 0 ? after_case.beat_count : 1;
+    expect_index = 0;
+    expect_record = 0;
+    record_beat = 0;
+    note($sformatf("reset %0d: rst_n low for %0d cycles from %0d triangles accepted, %0d beats of reset matched",
+                   number, cycle - fall_cycle, episode.accepted, prefix));
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, status, error, completed);
+    if (!completed)
+      fail($sformatf("reset %0d: STATUS read in the first cycle after the core reset did not complete", number));
+    else if (error === 1'b1 && status !== 32'h0)
+      fail($sformatf("reset %0d: STATUS read refused after the core reset with prdata %08h", number, status));
+    else if (error === 1'b0 && (status & 32'h0003_FF01) !== 32'h0000_FF00)
+      fail($sformatf("reset %0d: STATUS %08h right after the core reset, expected enables FF, cull 0, nothing pending", number, status));
+
+    // active configuration back to reset values, staging kept
+    wait_core_visible(status);
+    if ((status & 32'h0003_FF01) !== 32'h0000_FF00)
+      fail($sformatf("reset %0d: STATUS %08h after the core reset, expected enables FF, cull 0, nothing pending", number, status));
+    apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, scissor_x, "SCISSOR_X staging after the core reset");
+    apb_read_expect(ADDR_SCISSOR_Y, SCISSOR_MASK, scissor_y, "SCISSOR_Y staging after the core reset");
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, control_now, "CONTROL staging after the core reset");
+
+    wait_stream_done(20000);
+    check_counters(after_case.counts, "reset_after");
+  endtask
+
+  task automatic test_reset_core();
+    vectors_t      reset_case;
+    vectors_t      after_case;
+    core_episode_t episodes [6];
+    load_case("reset", 0, 0, reset_case);
+    load_case("reset_after", reset_case.tri_count + 1, reset_case.beat_count + 1, after_case);
+    if (after_case.config_word !== CONFIG_RESET) begin
+      fail("reset_after is not set for the reset configuration, yet its first triangle meets the core straight after the reset");
+      return;
+    end
+    watchdog_limit = cycle + 100000 + 6 * (20 * (reset_case.tri_count + after_case.tri_count) + 4 * after_case.beat_count);
+    episodes[0] = '{accepted: 20,  in_flight: 0, parity: 1'b0, fall_phase: 0.25, rise_phase: 0.60, hold: 200};
+    episodes[1] = '{accepted: 57,  in_flight: 1, parity: 1'b1, fall_phase: 0.50, rise_phase: 0.30, hold: 150};
+    episodes[2] = '{accepted: 101, in_flight: 2, parity: 1'b0, fall_phase: 0.75, rise_phase: 0.90, hold: 300};
+    episodes[3] = '{accepted: 3,   in_flight: 0, parity: 1'b1, fall_phase: 0.10, rise_phase: 0.45, hold: 120};
+    episodes[4] = '{accepted: 250, in_flight: 0, parity: 1'b0, fall_phase: 0.60, rise_phase: 0.15, hold: 250};
+    episodes[5] = '{accepted: 160, in_flight: 1, parity: 1'b1, fall_phase: 0.95, rise_phase: 0.75, hold: 180};
+    foreach (episodes[i])
+      core_reset_episode(i, episodes[i], reset_case, after_case);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  reset_apb: presetn alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int  fraction;      // episode starts once tri_count / fraction triangles are accepted
+    int  in_flight;     // 0 none, 1 STATUS read, 2 CONTROL write
+    bit  parity;
+    real fall_phase;    // fraction of the pclk period after a rising edge
+    int  hold;          // pclk cycles presetn stays low
+  } apb_episode_t;
+
+  task automatic apb_reset_episode(input int number, input apb_episode_t episode, input vectors_t vectors);
+    logic [31:0] scissor_x;
+    logic [31:0] scissor_y;
+    logic [31:0] control;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic        error;
+    bit          completed;
+    longint      accepted_before;
+    longint      beats_before;
+    longint      took;
+
+    scissor_x = vectors.config_word[31:0] & SCISSOR_MASK;
+    scissor_y = vectors.config_word[63:32] & SCISSOR_MASK;
+    control = {22'h0, vectors.config_word[63:62], 8'hFF};
+    while (core_accesses % 2 != episode.parity)
+      apb_read(ADDR_STATUS, data);
+
+    // presetn falls, with or without an access in flight
+    fork
+      begin
+        if (episode.in_flight == 1)
+          apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, completed);
+        else if (episode.in_flight == 2)
+          apb_transfer(1'b1, ADDR_CONTROL, control, data, error, completed);
+      end
+      begin
+        if (episode.in_flight != 0) begin
+          @(posedge pclk);
+          @(posedge pclk);
+        end
+        @(posedge pclk);
+        #(episode.fall_phase * PCLK_PERIOD);
+        presetn = 1'b0;
+        accepted_before = tri_accepted;
+        beats_before = beats_seen;
+      end
+    join
+    repeat (episode.hold) @(posedge pclk);
+    #(0.4 * PCLK_PERIOD);
+    if (tri_accepted == accepted_before && beats_seen == beats_before && tri_accepted < tri_total)
+      fail($sformatf("APB reset %0d: core traffic stopped while presetn was low", number));
+
+    // presetn rises with an access in the same cycle
+    presetn = 1'b1;
+    note($sformatf("APB reset %0d: presetn low for %0d pclk cycles, %0d triangles and %0d beats passed meanwhile",
+                   number, episode.hold, tri_accepted - accepted_before, beats_seen - beats_before));
+    apb_read_expect(ADDR_SCISSOR_X, SCISSOR_MASK, SCISSOR_RESET, "SCISSOR_X after the APB reset");
+    apb_read_expect(ADDR_SCISSOR_Y, SCISSOR_MASK, SCISSOR_RESET, "SCISSOR_Y after the APB reset");
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, CONTROL_RESET, "CONTROL after the APB reset");
+    apb_read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the APB reset");
+
+    // the core keeps its configuration
+    wait_commit(8'hFF, vectors.config_word[63:62], COMMIT_BOUND, took);
+
+    // staging restored, then one commit of unchanged values in mid-traffic
+    apb_write(ADDR_SCISSOR_X, scissor_x);
+    apb_write(ADDR_SCISSOR_Y, scissor_y);
+    if (number == 2) begin
+      apb_write(ADDR_CONTROL, control);
+      wait_commit(8'hFF, vectors.config_word[63:62], COMMIT_BOUND, took);
+    end
+  endtask
+
+  task automatic test_reset_apb();
+    vectors_t     vectors;
+    apb_episode_t episodes [3];
+    int           gap;
+    // The case runs with a scissor box and cull mode away from the reset
+    // values, so a commit made up by the APB reset shows in the output.
+    load_case("scissor_b", 0, 0, vectors);
+    if (vectors.tri_count < 12 || vectors.config_word === CONFIG_RESET) begin
+      fail("scissor_b needs a dozen triangles and a configuration other than the reset one");
+      return;
+    end
+    gap = 4000 / vectors.tri_count;
+    watchdog_limit = cycle + 100000 + (gap + 20) * vectors.tri_count + 8 * vectors.beat_count;
+    configure(vectors.config_word, 8'hFF);
+    set_ready(READY_RANDOM, 75);
+    expect_stream("scissor_b", vectors);
+    start_triangles(vectors, vectors.tri_count, gap);
+    note($sformatf("reset_apb: triangles offered every %0d cycles", gap + 1));
+
+    episodes[0] = '{fraction: 6, in_flight: 1, parity: 1'b0, fall_phase: 0.3, hold: 8};
+    episodes[1] = '{fraction: 3, in_flight: 2, parity: 1'b1, fall_phase: 0.7, hold: 12};
+    episodes[2] = '{fraction: 2, in_flight: 0, parity: 1'b1, fall_phase: 0.5, hold: 6};
+    foreach (episodes[i]) begin
+      wait_accepted(vectors.tri_count / episodes[i].fraction);
+      apb_reset_episode(i, episodes[i], vectors);
+    end
+
+    wait_stream_done(20000);
+    check_counters(vectors.counts, "scissor_b");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  latency: idle engine
+  // ---------------------------------------------------------------------------
+
+  task automatic test_latency();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    int           singles;
+    int           burst;
+    int           samples;
+    longint       worst;
+    longint       total;
+    longint       latency;
+    longint       rise;
+    longint       first_gap;
+    longint       widest;
+    longint       previous;
+    longint       quiet;
+    longint       seen;
+
+    counts = '0;
+    load_case("latency", 0, 0, vectors);
+    watchdog_limit = cycle + 200000 + 3000 * vectors.tri_count;
+    configure(vectors.config_word, 8'hFF);
+    set_ready(READY_HIGH, 100);
+    expect_stream("latency", vectors);
+
+    // single triangles, acceptance to first beat
+    singles = vectors.tri_count < 12 ? vectors.tri_count : 12;
+    samples = 0;
+    worst = 0;
+    total = 0;
+    for (int i = 0; i < singles; i++) begin
+      seen = beats_seen;
+      @(negedge clk);
+      tri_base = vectors.tri_base;
+      tri_total = i + 1;
+      tri_period = vectors.tri_count;
+      tri_next = i;
+      tri_accepted = i;
+      tri_gap = 0;
+      tri_wait = 0;
+      tri_run = 1'b1;
+      wait_accepted(i + 1);
+      while (beats_seen == seen && cycle - accept_cycle[i] < 3000)
+        @(negedge clk);
+      if (beats_seen != seen) begin
+        latency = last_beat_cycle - accept_cycle[i];
+        samples++;
+        total += latency;
+        if (latency > worst)
+          worst = latency;
+      end
+      quiet = 0;
+      while (quiet < 200) begin
+        @(negedge clk);
+        quiet = (cycle - last_beat_cycle > 1 && out_valid !== 1'b1) ? quiet + 1 : 0;
+      end
+    end
+    if (samples == 0) begin
+      fail("latency: no single triangle gave a beat");
+    end else begin
+      $display("FIGURE latency_first_beat_cycles %0d", worst);
+      note($sformatf("acceptance to first beat over %0d triangles: worst %0d, mean %0.1f cycles",
+                     samples, worst, real'(total) / real'(samples)));
+    end
+
+    // a burst into the lane FIFOs with out_ready low, then released
+    burst = vectors.tri_count - singles < 16 ? vectors.tri_count - singles : 16;
+    if (burst < 8) begin
+      fail("latency holds too few triangles for a burst over every lane");
+    end else begin
+      set_ready(READY_LOW, 0);
+      @(negedge clk);
+      tri_total = singles + burst;
+      wait_accepted(singles + burst);
+      wait_cycles(1500);
+      if (out_valid !== 1'b1)
+        fail("latency: no beat at the pins after the burst was held back");
+      seen = beats_seen;
+      set_ready(READY_HIGH, 100);
+      rise = cycle + 1;
+      while (beats_seen == seen && cycle - rise < 100)
+        @(negedge clk);
+      first_gap = last_beat_cycle - rise + 1;
+      widest = first_gap;
+      previous = last_beat_cycle;
+      while (cycle - last_beat_cycle < 50) begin
+        @(negedge clk);
+        if (last_beat_cycle != previous) begin
+          if (last_beat_cycle - previous > widest)
+            widest = last_beat_cycle - previous;
+          previous = last_beat_cycle;
+        end
+      end
+      $display("FIGURE head_to_pins_cycles %0d", widest);
+      note($sformatf("released burst: first beat %0d cycles after out_ready rose, widest spacing %0d cycles over %0d beats",
+                     first_gap, widest, beats_seen - seen));
+      if (widest > HEAD_TO_PINS_BOUND)
+        fail($sformatf("%0d cycles from a lane FIFO's head to the pins, above the bound of %0d", widest, HEAD_TO_PINS_BOUND));
+    end
+
+    // the rest at full rate
+    @(negedge clk);
+    tri_total = vectors.tri_count;
+    wait_stream_done(20000);
+    counts = add_counts(counts, vectors.counts);
+    check_counters(counts, "latency");
+  endtask
+
+  // ===========================================================================
+  //  Main
+  // ===========================================================================
+
+  initial begin : main
+    int seed;
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.8889;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = (32'h9E37_79B9 ^ seed) | 32'h1;
+    note($sformatf("test %s, clk period %0.4f ns, pclk period %0.1f ns", test_name, core_period, PCLK_PERIOD));
+
+    initial_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "quarter":      test_quarter();
+      "backpressure": test_backpressure();
+      "sparse":       test_sparse();
+      "edge":         test_edge();
+      "cull":         test_cull();
+      "apb":          test_apb();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "latency":      test_latency();
+      default:        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+#==============================================================================
+# rast_lane.func.sdc
+# Lane constraints, functional mode
+#==============================================================================
+
+if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
+
+set period         888.9
+set setup_margin   26.7
+set hold_margin    8.0
+
+#------------------------------------------------------------------------------
+# Core clock
+#------------------------------------------------------------------------------
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_margin [get_clocks clk]
+set_clock_uncertainty -hold  $hold_margin  [get_clocks clk]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+#------------------------------------------------------------------------------
+# Derates
+#------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+#------------------------------------------------------------------------------
+# Drivers and loads
+#------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+#------------------------------------------------------------------------------
+# Test mode
+#------------------------------------------------------------------------------
+
+# Scan enable is held low in this mode. The shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]
+
+#------------------------------------------------------------------------------
+# Port budgets on clk
+#------------------------------------------------------------------------------
+
+# Every lane port is registered on both sides. The top takes 60% of the
+# period, since its wires cross the strip and fan out to eight lanes, and the
+# lane 40% less the uncertainty, so both halves of a path fit one period.
+set outside_in     [expr {0.60 * $period}]
+set outside_out    [expr {0.60 * $period}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# triangle input
+set_input_delay  {*}$outside -max $outside_in  [get_ports {tri_wake tri_valid tri_data[*]}]
+set_input_delay  {*}$outside -min 0.0          [get_ports {tri_wake tri_valid tri_data[*]}]
+set_output_delay {*}$outside -max $outside_out [get_ports tri_credit]
+set_output_delay {*}$outside -min 0.0          [get_ports tri_credit]
+
+# configuration
+set_input_delay  {*}$outside -max $outside_in  [get_ports {cfg_scissor[*] cfg_cull[*]}]
+set_input_delay  {*}$outside -min 0.0          [get_ports {cfg_scissor[*] cfg_cull[*]}]
+
+# link to the output FIFO
+set_input_delay  {*}$outside -max $outside_in  [get_ports link_credit]
+set_input_delay  {*}$outside -min 0.0          [get_ports link_credit]
+set_output_delay {*}$outside -max $outside_out [get_ports {link_valid link_data[*]}]
+set_output_delay {*}$outside -min 0.0          [get_ports {link_valid link_data[*]}]
+
+# reset, registered in the top and timed like data
+set_input_delay  {*}$outside -max $outside_in  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0          [get_ports rst_n]
+
+# scan chain ends
+set_input_delay  {*}$outside -max $outside_in  [get_ports scan_in]
+set_input_delay  {*}$outside -min 0.0          [get_ports scan_in]
+set_output_delay {*}$outside -max $outside_out [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0          [get_ports scan_out]

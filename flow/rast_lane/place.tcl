@@ -1,0 +1,16 @@
+#==============================================================================
+# place.tcl
+# Lane global placement, timing driven
+#==============================================================================
+
+source flow/common.tcl
+
+load_stage 3_pdn
+
+global_placement -timing_driven -density $place_density
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_utilization $build/4_gplace.utilization.rpt
+save_stage 4_gplace

@@ -1,0 +1,136 @@
+#==============================================================================
+# settings.tcl
+# Top floorplan, grid and placement settings
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+# Share of the core outside the lanes that the top's cells, taps and SRAMs
+# fill after the scan swap.
+set utilization_pct            52.0
+set core_margin                1.08
+set site                       asap7sc7p5t
+set tap_cell                   TAPCELL_ASAP7_75t_L
+set tap_distance               25.0
+
+set lane_master                rast_lane
+set sram_master                fakeregfile_128x64
+set lane_columns               4
+set channel_min                5.0
+set channel_max                10.0
+
+# Rows stop this far from the north and south sides of lanes and SRAMs.
+set macro_halo_y               0.54
+
+# Free space west of every SRAM for the routes into its pin column. No rows
+# are made there.
+set sram_pin_space             4.0
+
+# Lanes snap to sites (0.054 um) and M5 tracks (0.048 um) in x, SRAMs to
+# M3 and M5 tracks (0.036 and 0.048 um), and both to rows (0.27 um) and M4
+# tracks (0.048 um) in y.
+set macro_grid_x               0.432
+set sram_grid_x                0.144
+set macro_grid_y               2.16
+
+# The strip's rows must hold the top's cells after repair, which added
+# about half to them at the first placement, and the SRAM hold buffers, at
+# no more than this density.
+set repair_growth              0.5
+set row_density_max            0.70
+
+#------------------------------------------------------------------------------
+# Hold-buffer room at the SRAM inputs
+#------------------------------------------------------------------------------
+
+# The SRAM view asks 50 ps of hold at every corner, which takes about five
+# buffers on each data, address and enable input. Placement density stays
+# at this level next to each pin column, so that they fit later.
+set hold_buffers_per_pin       5
+set hold_buffer_cell           BUFx2_ASAP7_75t_L
+set hold_room_width            3.0
+set hold_room_density          40
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+set side_pin_layers            {M4 M6}
+set south_pin_layer            M7
+set pin_pitch_tracks           2
+set pin_corner_space           1.0
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+set signal_layers              M2-M7
+set clock_layers               M4-M7
+
+# Share of each layer's tracks held back from global routing. M4 and M6
+# carry the east-west buses and keep the most, while M2 and M3 give half
+# and a third to the pin access of the strip's cells.
+set layer_adjustments          {M2 0.50 M3 0.35 M4 0.20 M5 0.30 M6 0.15 M7 0.25}
+
+#------------------------------------------------------------------------------
+# Grid
+#------------------------------------------------------------------------------
+
+set supply_pin_layer           M9
+
+# The platform gives M8 and M9 no resistance. These are the extraction
+# rules' values, in the units of the platform's own settings.
+set m8_resistance              8.4e-3
+set m9_resistance              8.9e-3
+
+# Assumed power of each SRAM, as in the specification's limits
+set sram_power_mw              1.2
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density              0.60
+set tie_ports                  {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set tie_separation             0.5
+
+set dont_use_cells             {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*}
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+# Chains 0 to 7 run through lanes 0 to 7, chain 8 through the top's flops
+# on the core clock and chain 9 through those on the APB clock, so no chain
+# crosses a clock domain. The third field names the lane or the clock.
+set scan_chains {
+    {scan_in[0] scan_out[0] u_lane0}
+    {scan_in[1] scan_out[1] u_lane1}
+    {scan_in[2] scan_out[2] u_lane2}
+    {scan_in[3] scan_out[3] u_lane3}
+    {scan_in[4] scan_out[4] u_lane4}
+    {scan_in[5] scan_out[5] u_lane5}
+    {scan_in[6] scan_out[6] u_lane6}
+    {scan_in[7] scan_out[7] u_lane7}
+    {scan_in[8] scan_out[8] clk}
+    {scan_in[9] scan_out[9] pclk}
+}
+
+# Synchronizer stages are found in the netlist at stitching, not listed.
+set scan_ordered               {}
+set scan_bin                   5.0
+set scan_hop_limit             10.0
+set scan_hop_buffer            BUFx2_ASAP7_75t_L
+set scan_enable_buffer         BUFx4_ASAP7_75t_L
+set scan_enable_tile           16.0
+set scan_enable_region         64.0
+set scan_enable_region_buffer  BUFx12f_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
+# Views of hardened blocks
+#------------------------------------------------------------------------------
+
+set macro_lefs                 {build/rast_lane/views/rast_lane.lef}
+set macro_views                {build/rast_lane/views/rast_lane_ss.lib}

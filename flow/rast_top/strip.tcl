@@ -1,0 +1,87 @@
+#==============================================================================
+# strip.tcl
+# Lanes, strip geometry and top utilization by query
+#==============================================================================
+
+# Instances sorted by name, numbers in names taken by value
+proc insts_by_name {insts} {
+    set pairs [lmap inst $insts { list [$inst getName] $inst }]
+    lmap pair [lsort -dictionary -index 0 $pairs] { lindex $pair 1 }
+}
+
+# Lane instances in index order: lanes 0 to 3 form the south row from west
+# to east, lanes 4 to 7 the north row.
+proc top_lanes {} {
+    global lane_master
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $lane_master} {
+            lappend found $inst
+        }
+    }
+    insts_by_name $found
+}
+
+# {bottom top} of the strip in microns, between the two placed lane rows
+proc strip_span {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set bottom {}
+    set top {}
+    foreach lane [top_lanes] {
+        set box [$lane getBBox]
+        if {[$lane getOrient] eq "R0"} {
+            lappend bottom [$box yMax]
+        } else {
+            lappend top [$box yMin]
+        }
+    }
+    list [expr {double([tcl::mathfunc::max {*}$bottom]) / $dbu}] \
+         [expr {double([tcl::mathfunc::min {*}$top]) / $dbu}]
+}
+
+# {west east} in microns of each lane column
+proc lane_column_spans {} {
+    global lane_columns
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set spans {}
+    foreach lane [lrange [top_lanes] 0 [expr {$lane_columns - 1}]] {
+        set box [$lane getBBox]
+        lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+    return $spans
+}
+
+# The project's figures, and the utilization of the core outside the lanes,
+# which is what the top's target counts.
+proc report_top_utilization {{file ""}} {
+    global lane_master
+    set figures [layout_area_figures]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set lane_um2 0.0
+    foreach lane [top_lanes] {
+        set master [$lane getMaster]
+        set lane_um2 [expr {$lane_um2 + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set used [expr {[dict get $figures cell_um2] + [dict get $figures tap_um2] + [dict get $figures macro_um2] - $lane_um2}]
+    set outside [expr {[dict get $figures core_um2] - $lane_um2}]
+    dict set figures lane_um2 $lane_um2
+    dict set figures outside_um2 $outside
+    dict set figures top_utilization_pct [expr {100.0 * $used / $outside}]
+
+    set text ""
+    dict for {name value} $figures {
+        if {[string is integer $value]} {
+            append text [format "%-20s %12d\n" $name $value]
+        } else {
+            append text [format "%-20s %12.2f\n" $name $value]
+        }
+    }
+    puts -nonewline $text
+    if {$file ne ""} {
+        set channel [open $file w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    return $figures
+}

@@ -5,7 +5,7 @@
 import struct
 from dataclasses import dataclass, field
 
-TILES_PER_CYCLE = 2
+TILES_PER_CYCLE = 3
 GRID_PIXELS     = 16384
 GRID_TILES      = 2048
 

@@ -6,7 +6,7 @@
 package rast_pkg;
 
   // Coarse tiles tested per lane per cycle, set from trial synthesis (1 to 4)
-  localparam int TILES_PER_CYCLE = 2;
+  localparam int TILES_PER_CYCLE = 3;
 
   // Setup record kinds
   localparam logic [1:0] KIND_WALK     = 2'd0;

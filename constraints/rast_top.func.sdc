@@ -100,13 +100,18 @@ set_output_delay {*}$outside -min 0.0                         [get_ports {scan_o
 #------------------------------------------------------------------------------
 
 # rst_n is asynchronous to clk and enters the three-flop reset synchronizer
-# only. Its wire to the first stage is bounded by one core period.
+# only. Its wire to the first stage is bounded by one core period. The zero
+# input delay gives the port an arrival, without which the first stage's D
+# is an unconstrained endpoint.
+set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is asynchronous to pclk and enters its own reset synchronizer only.
-# Its wire to the first stage is bounded by one APB period.
+# Its wire to the first stage is bounded by one APB period, and it gets an
+# arrival as rst_n does.
+set_input_delay {*}[at_mean_arrival pclk] 0.0 [get_ports presetn]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 # An asynchronous reset has no hold relation to pclk.
 set_false_path -hold -from [get_ports presetn]

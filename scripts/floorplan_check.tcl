@@ -8,8 +8,9 @@
 #------------------------------------------------------------------------------
 
 # Port patterns per edge: edge, layers, patterns. A port must match exactly
-# one row. Partitions are hardened levels placed here, and first stages the
-# names of synchronizer flops on which no chain may end.
+# one row. Partitions are hardened levels placed here. No chain may end on a
+# synchronizer's first stage: those match a first_stages pattern, or lead a
+# group of the file that the stitch stage writes (sync_groups).
 set targets {
     rast_lane {
         utilization_pct 58.0
@@ -20,7 +21,9 @@ set targets {
         chains          {{scan_in scan_out}}
         macros          {}
         partitions      {}
+        channel_max     {}
         first_stages    {}
+        sync_groups     {}
     }
     rast_top {
         utilization_pct 52.0
@@ -43,7 +46,9 @@ set targets {
             {rast_lane          {R0 MX}}
         }
         partitions      {rast_lane}
+        channel_max     10.0
         first_stages    {*/stage1*}
+        sync_groups     5_stitch.sync_groups.txt
     }
 }
 
@@ -92,9 +97,15 @@ proc check_settings {target} {
     judge settings/supply_layer \
         [expr {[layer_level $supply_pin_layer] <= [layer_level [dict get $target supply_layer]]}] \
         "supply pins on $supply_pin_layer"
-    set ends [lmap chain $scan_chains { lrange $chain 0 1 }]
-    judge settings/scan_chains [expr {[lsort $ends] eq [lsort [dict get $target chains]]}] \
-        "[llength $ends] chains, [llength [dict get $target chains]] wanted"
+    # Port names such as scan_in[0] come back braced from lrange, so the
+    # ends are compared as plain strings.
+    set ends   [lsort [lmap chain $scan_chains { join [lrange $chain 0 1] " to " }]]
+    set wanted [lsort [lmap chain [dict get $target chains] { join $chain " to " }]]
+    set extra   [lmap end $ends { expr {$end in $wanted ? [continue] : $end} }]
+    set missing [lmap end $wanted { expr {$end in $ends ? [continue] : $end} }]
+    judge settings/scan_chains [expr {$ends eq $wanted}] \
+        [expr {$ends eq $wanted ? "[llength $ends] chains" :
+               "[llength $missing] missing, such as [lindex $missing 0], [llength $extra] extra"}]
     if {[info exists ::pin_edge]} {
         set row [lindex [dict get $target pins] 0]
         judge settings/pins [expr {[llength [dict get $target pins]] == 1 && $::pin_edge eq [lindex $row 0] && $::pin_layer in [lindex $row 1]}] \
@@ -102,26 +113,24 @@ proc check_settings {target} {
     }
 }
 
-# Cells, taps and macros over the core, as percent. Hardened levels placed
-# here are no part of it, and their outlines leave the core.
-proc utilization_of {masters partitions} {
-    set core [[ord::get_db_block] getCoreArea]
-    set free [expr {[um [$core dx]] * [um [$core dy]]}]
-    set used 0.0
-    foreach master $masters {
-        set name [$master getName]
-        set um2 [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-        if {$name in $partitions} {
-            set free [expr {$free - $um2}]
-        } elseif {![string match FILLER* $name] && ![string match DECAP* $name]} {
-            set used [expr {$used + $um2}]
-        }
+# A DEF holds no core area, and the one read back is the outline of the
+# rows, which stop at the macros. The core then takes in the macros too.
+proc core_um2 {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [$core xMin]; set y0 [$core yMin]; set x1 [$core xMax]; set y1 [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
     }
-    expr {100.0 * $used / $free}
+    expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}
 }
 
 # Starting utilization: the cells of the floorplan DEF, which holds the
-# netlist with its scan flops, taps and grid, over the placed core.
+# netlist with its scan flops, taps and grid, over the placed core. The
+# project's own figures are used, with the partitions out of both.
 proc check_utilization {target floorplan} {
     global utilization_tolerance
     set db [ord::get_db]
@@ -141,12 +150,24 @@ proc check_utilization {target floorplan} {
         }
         lappend masters $master
     }
+    if {![llength $masters]} {
+        error "$floorplan has no cells"
+    }
+
     set partitions [dict get $target partitions]
-    set start_pct [utilization_of $masters $partitions]
+    set core_um2 [core_um2]
+    set figures [area_figures $masters $core_um2 $partitions]
+    set start_pct [dict get $figures utilization_pct]
     set wanted [dict get $target utilization_pct]
     judge design/start_utilization [expr {abs($start_pct - $wanted) <= $utilization_tolerance}] \
         [format "%.2f%% against %.1f%% +- %.1f" $start_pct $wanted $utilization_tolerance]
-    set placed [utilization_of [lmap inst [[ord::get_db_block] getInsts] { $inst getMaster }] $partitions]
+    if {[llength $partitions]} {
+        puts [format "info  %-28s %.1f um2 of cells and macros in %.1f um2 outside the partitions" \
+            design/start_area [expr {[dict get $figures cell_um2] + [dict get $figures tap_um2] + [dict get $figures macro_um2]}] \
+            [dict get $figures free_um2]]
+    }
+    set placed_masters [lmap inst [[ord::get_db_block] getInsts] { $inst getMaster }]
+    set placed [dict get [area_figures $placed_masters $core_um2 $partitions] utilization_pct]
     puts [format "info  %-28s %.2f%%" design/placed_utilization $placed]
 }
 
@@ -281,6 +302,61 @@ proc check_keepouts {target} {
         [expr {[llength $crowded] ? "[llength $crowded] cells, such as [lindex $crowded 0]" : "no cell in a macro or its halo"}]
 }
 
+# Every partition's pins face the middle of the die, where the strip
+# between the rows lies, and plain channels between neighbours in a row stay
+# within their limit.
+proc check_partitions {target} {
+    set names [dict get $target partitions]
+    if {![llength $names]} return
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+
+    set found {}
+    set facing_away {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $names} continue
+        lappend found $inst
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set sum 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count || ($sum / $count - $middle) * ($die_middle - $middle) <= 0} {
+            lappend facing_away "[$inst getName] in [$inst getOrient]"
+        }
+    }
+    judge design/partitions [expr {[llength $found] > 0}] "[llength $found] of [join $names {, }]"
+    judge design/partition_pins [expr {[llength $found] && ![llength $facing_away]}] \
+        [expr {[llength $facing_away] ? "[llength $facing_away] face away from the strip, such as [lindex $facing_away 0]" :
+               "every partition's pins face the strip"}]
+
+    set limit [dict get $target channel_max]
+    if {$limit eq "" || [llength $found] < 2} return
+    set rows {}
+    foreach inst $found {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set widths {}
+    dict for {y spans} $rows {
+        set spans [lsort -integer -index 0 $spans]
+        foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+            lappend widths [um [expr {[lindex $right 0] - [lindex $left 1]}]]
+        }
+    }
+    if {![llength $widths]} return
+    set widest [tcl::mathfunc::max {*}$widths]
+    set narrowest [tcl::mathfunc::min {*}$widths]
+    judge design/channels [expr {$widest <= $limit && $narrowest >= 0}] \
+        [format "%.3f to %.3f um against at most %.1f um" $narrowest $widest $limit]
+}
+
 proc check_layers {target} {
     set block [ord::get_db_block]
     set top [layer_level [dict get $target top_layer]]
@@ -310,24 +386,26 @@ proc check_layers {target} {
         [expr {[llength $high] ? [lindex $high 0] : "grid up to [dict get $target supply_layer]"}]
 }
 
-# The scan successors of a net: SI pins and the chain's output port,
-# through buffers and inverters that repairs may have put between.
-proc scan_next {net out_port seen} {
+# The scan successors of a net: SI pins, the scan inputs of partitions and
+# the chain's output port, through buffers and inverters that repairs may
+# have put between.
+proc scan_next {net out_port partitions seen} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found $inst
-        } elseif {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in"} {
+        } elseif {$master in $partitions && $pin eq "scan_in"} {
             lappend found $inst
         } elseif {[regexp {^(BUF|HB\d|INV|CKINV)} $master]} {
             if {[dict exists $seen $inst]} continue
             dict set seen $inst 1
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[scan_next [$output getNet] $out_port $seen]
+                    lappend found {*}[scan_next [$output getNet] $out_port $partitions $seen]
                 }
             }
         }
@@ -340,16 +418,51 @@ proc scan_next {net out_port seen} {
     return $found
 }
 
-proc check_scan {target} {
+# Synchronizer groups, each a list of flop names from the first stage on:
+# those of the settings, and those that the stitch stage found and wrote as
+# lines of chain input and flop names. A level that names the file must
+# have it.
+proc sync_groups {target build} {
     global scan_ordered
-    set block [ord::get_db_block]
-    set first_stages [dict get $target first_stages]
+    set groups {}
     foreach group $scan_ordered {
-        if {[llength $group] > 1} {
-            lappend first_stages [lindex $group 0]
-        }
+        lappend groups [list "" {*}$group]
     }
+    set file [dict get $target sync_groups]
+    if {$file eq ""} {
+        return $groups
+    }
+    if {![file exists $build/$file]} {
+        error "no synchronizer groups in $build/$file"
+    }
+    set channel [open $build/$file]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        if {[llength $line] < 2} {
+            close $channel
+            error "$build/$file: no flops in {$line}"
+        }
+        lappend groups $line
+    }
+    close $channel
+    if {![llength $groups]} {
+        error "$build/$file holds no groups"
+    }
+    return $groups
+}
+
+proc check_scan {target build} {
+    set block [ord::get_db_block]
+    set partitions [dict get $target partitions]
+    set patterns [dict get $target first_stages]
+    set groups [sync_groups $target $build]
+    set heads {}
+    foreach group $groups {
+        dict set heads [lindex $group 1] 1
+    }
+
     set visited {}
+    set position {}
     foreach chain [dict get $target chains] {
         lassign $chain in_port out_port
         set bterm [$block findBTerm $in_port]
@@ -358,11 +471,12 @@ proc check_scan {target} {
             continue
         }
         set net [$bterm getNet]
-        set length 0
+        set flops 0
+        set through {}
         set last ""
         set problem ""
         while {1} {
-            set next [scan_next $net $out_port {}]
+            set next [scan_next $net $out_port $partitions {}]
             if {[llength $next] != 1} {
                 set problem "[llength $next] successors after [expr {$last eq {} ? $in_port : [$last getName]}]"
                 break
@@ -374,9 +488,18 @@ proc check_scan {target} {
                 break
             }
             dict set visited $next 1
-            incr length
+            dict set position [$next getName] [list $in_port [dict size $visited]]
             set last $next
-            set output [expr {[[$next getMaster] isBlock] ? "scan_out" : "QN"}]
+
+            # A partition's own check follows its chain inside, so the
+            # trace goes on from its scan output.
+            if {[[$next getMaster] getName] in $partitions} {
+                lappend through [$next getName]
+                set output scan_out
+            } else {
+                incr flops
+                set output QN
+            }
             set net [[$next findITerm $output] getNet]
             if {$net eq "NULL"} {
                 set problem "[$next getName] has no $output net"
@@ -384,14 +507,51 @@ proc check_scan {target} {
             }
         }
         if {$problem eq "" && $last ne ""} {
-            foreach pattern $first_stages {
-                if {[string match $pattern [$last getName]]} {
-                    set problem "ends on the first synchronizer stage [$last getName]"
+            set name [$last getName]
+            if {[dict exists $heads $name]} {
+                set problem "ends on the first synchronizer stage $name"
+            }
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set problem "ends on the first synchronizer stage $name"
                 }
             }
         }
-        judge scan/$in_port [expr {$problem eq "" && $length > 0}] \
-            [expr {$problem eq "" ? "$length flops to $out_port" : $problem}]
+        set detail [expr {[llength $through] ? "through [join $through {, }]" : "$flops flops"}]
+        if {$flops && [llength $through]} {
+            set detail "$flops flops and $detail"
+        }
+        judge scan/$in_port [expr {$problem eq "" && $last ne ""}] \
+            [expr {$problem eq "" ? "$detail to $out_port" : $problem}]
+    }
+
+    # The stages of a synchronizer follow one another in one chain, so that
+    # a first stage drives only the next stage.
+    set split {}
+    foreach group $groups {
+        set in_port [lindex $group 0]
+        set names [lrange $group 1 end]
+        set first [expr {[dict exists $position [lindex $names 0]] ? [dict get $position [lindex $names 0]] : {}}]
+        if {$first eq ""} {
+            lappend split "[lindex $names 0] is in no chain"
+            continue
+        }
+        if {$in_port ne "" && [lindex $first 0] ne $in_port} {
+            lappend split "[lindex $names 0] is not on $in_port"
+        }
+        set index 0
+        foreach name $names {
+            set expected [list [lindex $first 0] [expr {[lindex $first 1] + $index}]]
+            if {![dict exists $position $name] || [dict get $position $name] ne $expected} {
+                lappend split "$name does not follow [lindex $names [expr {$index - 1}]]"
+                break
+            }
+            incr index
+        }
+    }
+    if {[llength $groups]} {
+        judge scan/sync_groups [expr {![llength $split]}] \
+            [expr {[llength $split] ? "[llength $split] broken, such as [lindex $split 0]" : "[llength $groups] groups in order"}]
     }
 
     set plain {}
@@ -448,8 +608,9 @@ if {[catch {
     check_aspect $target
     check_pins $target
     check_keepouts $target
+    check_partitions $target
     check_layers $target
-    check_scan $target
+    check_scan $target $build
 } message]} {
     puts "FLOORPLAN CHECK CANNOT RUN: $message"
     exit 2

@@ -13,7 +13,9 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
@@ -21,17 +23,23 @@ check_placement -verbose
 # Reports at the slow corner
 #------------------------------------------------------------------------------
 
+# Hold is reported for information only. The SRAM hold buffers and the rest
+# of the hold repair follow the clock tree.
 estimate_parasitics -placement
 set reports $build/6_place
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1  > $reports.paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports.hold.rpt
+    -fields {slew cap input_pins fanout} -digits 1                 > $reports.paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1       > $reports.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.rpt
-report_wns -digits 1
-report_tns -digits 1
-report_wns -digits 1 > $reports.wns.rpt
-report_tns -digits 1 > $reports.tns.rpt
-report_cell_usage -verbose > $reports.cells.rpt
+report_cell_usage -verbose                                         > $reports.cells.rpt
+
+report_worst_slack -max -digits 1 >  $reports.slack.rpt
+report_worst_slack -min -digits 1 >> $reports.slack.rpt
+report_wns -digits 1              >> $reports.slack.rpt
+report_tns -digits 1              >> $reports.slack.rpt
+set channel [open $reports.slack.rpt]
+puts [string trim [read $channel]]
+close $channel
 report_top_utilization $reports.utilization.rpt
 
 #------------------------------------------------------------------------------
@@ -55,6 +63,8 @@ set channel [open $lane_power_file r]
 set lane_power_mw [lindex [read $channel] 1]
 close $channel
 
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_power_activity -global -activity 0.1

@@ -88,6 +88,10 @@ set m9_resistance              8.9e-3
 # Assumed power of each SRAM, as in the specification's limits
 set sram_power_mw              1.2
 
+# The SRAM view is characterized at 0.7 V, so the drop analysis is given
+# the slow corner's supply.
+set supply_voltage             0.63
+
 #------------------------------------------------------------------------------
 # Placement
 #------------------------------------------------------------------------------

@@ -51,37 +51,9 @@ proc lane_column_spans {} {
     return $spans
 }
 
-# The project's figures, and the utilization of the core outside the lanes,
-# which is what the top's target counts.
+# The project's figures with the lanes left out of the core, which is what
+# the top's target counts.
 proc report_top_utilization {{file ""}} {
     global lane_master
-    set figures [layout_area_figures]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set lane_um2 0.0
-    foreach lane [top_lanes] {
-        set master [$lane getMaster]
-        set lane_um2 [expr {$lane_um2 + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    set used [expr {[dict get $figures cell_um2] + [dict get $figures tap_um2] + [dict get $figures macro_um2] - $lane_um2}]
-    set outside [expr {[dict get $figures core_um2] - $lane_um2}]
-    dict set figures lane_um2 $lane_um2
-    dict set figures outside_um2 $outside
-    dict set figures top_utilization_pct [expr {100.0 * $used / $outside}]
-
-    set text ""
-    dict for {name value} $figures {
-        if {[string is integer $value]} {
-            append text [format "%-20s %12d\n" $name $value]
-        } else {
-            append text [format "%-20s %12.2f\n" $name $value]
-        }
-    }
-    puts -nonewline $text
-    if {$file ne ""} {
-        set channel [open $file w]
-        puts -nonewline $channel $text
-        close $channel
-    }
-    return $figures
+    report_utilization $file [list $lane_master]
 }

@@ -92,10 +92,10 @@ module rast_apb (
   logic [31:0] triangles_dropped;
   logic [31:0] beats_out;
   logic        read_data_clock;
-  logic        triangles_in_clock;
-  logic        triangles_out_clock;
-  logic        triangles_dropped_clock;
-  logic        beats_out_clock;
+
+  // Counters, in the order TRI_IN, TRI_OUT, TRI_DROP, BEAT_OUT
+  logic [3:0]       count_event;
+  logic [3:0][31:0] count_value;
 
   //============================================================================
   // APB side
@@ -347,60 +347,61 @@ module rast_apb (
   // Counters
   //----------------------------------------------------------------------------
 
-  rast_clock_gate u_triangles_in_gate (
-    .clk     (clk),
-    .enable  (count_triangle_in || core_reset),
-    .scan_en (scan_en),
-    .gclk    (triangles_in_clock)
-  );
+  // Each counter is two 16-bit halves. The low half registers its own
+  // all-ones flag, so the high half steps at the same edge as the carry
+  // without a 32-bit carry chain and a read never sees a torn value.
+  assign count_event = {count_beat_out, count_triangle_drop, count_triangle_out, count_triangle_in};
 
-  always_ff @(posedge triangles_in_clock) begin
-    if (core_reset)
-      triangles_in <= 32'd0;
-    else
-      triangles_in <= triangles_in + 32'd1;
+  for (genvar index = 0; index < 4; index++) begin : g_counter
+
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+    logic        low_clock;
+    logic        high_clock;
+
+    rast_clock_gate u_low_gate (
+      .clk     (clk),
+      .enable  (count_event[index] || core_reset),
+      .scan_en (scan_en),
+      .gclk    (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      if (core_reset) begin
+        low      <= 16'd0;
+        low_full <= 1'b0;
+      end
+      else begin
+        low      <= low + 16'd1;
+        low_full <= low == 16'hfffe;
+      end
+    end
+
+    rast_clock_gate u_high_gate (
+      .clk     (clk),
+      .enable  ((count_event[index] && low_full) || core_reset),
+      .scan_en (scan_en),
+      .gclk    (high_clock)
+    );
+
+    always_ff @(posedge high_clock) begin
+      if (core_reset)
+        high <= 16'd0;
+      else
+        high <= high + 16'd1;
+    end
+
+    assign count_value[index] = {high, low};
+
+    low_full_flag : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+      low_full == (low == 16'hffff));
+
   end
 
-  rast_clock_gate u_triangles_out_gate (
-    .clk     (clk),
-    .enable  (count_triangle_out || core_reset),
-    .scan_en (scan_en),
-    .gclk    (triangles_out_clock)
-  );
-
-  always_ff @(posedge triangles_out_clock) begin
-    if (core_reset)
-      triangles_out <= 32'd0;
-    else
-      triangles_out <= triangles_out + 32'd1;
-  end
-
-  rast_clock_gate u_triangles_dropped_gate (
-    .clk     (clk),
-    .enable  (count_triangle_drop || core_reset),
-    .scan_en (scan_en),
-    .gclk    (triangles_dropped_clock)
-  );
-
-  always_ff @(posedge triangles_dropped_clock) begin
-    if (core_reset)
-      triangles_dropped <= 32'd0;
-    else
-      triangles_dropped <= triangles_dropped + 32'd1;
-  end
-
-  rast_clock_gate u_beats_out_gate (
-    .clk     (clk),
-    .enable  (count_beat_out || core_reset),
-    .scan_en (scan_en),
-    .gclk    (beats_out_clock)
-  );
-
-  always_ff @(posedge beats_out_clock) begin
-    if (core_reset)
-      beats_out <= 32'd0;
-    else
-      beats_out <= beats_out + 32'd1;
-  end
+  assign triangles_in      = count_value[0];
+  assign triangles_out     = count_value[1];
+  assign triangles_dropped = count_value[2];
+  assign beats_out         = count_value[3];
 
 endmodule

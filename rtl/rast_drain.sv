@@ -31,34 +31,42 @@ module rast_drain (
   output logic [127:0]      out_data
 );
 
-  localparam logic [1:0] BeatDrop = 2'd2;
+  localparam logic [1:0] BeatDrop  = 2'd2;
+  localparam int         Slices    = 4;
+  localparam int         SliceBits = 128 / Slices;
 
-  logic [7:0]   current;
-  logic         head_present;
-  logic [127:0] head_selected;
-  logic         head_last;
-  logic         head_drop;
-  logic         take;
-  logic         advance;
-  logic         select_valid;
-  logic [127:0] select_data;
-  logic         select_room;
-  logic         select_load;
-  logic         select_move;
-  logic         east_valid;
-  logic [127:0] east_data;
-  logic         east_room;
-  logic         east_move;
-  logic         skid_valid;
-  logic [127:0] skid_data;
-  logic         skid_load;
-  logic         output_free;
-  logic         output_load;
-  logic         current_clock;
-  logic         select_clock;
-  logic         east_clock;
-  logic         skid_clock;
-  logic         output_clock;
+  logic [7:0]             current;
+  logic [7:0]             current_next;
+  logic [Slices-1:0][7:0] slice_lane;
+  logic [127:0]           head_selected;
+  logic [2:0]             head_flags;
+  logic                   head_present;
+  logic                   head_last;
+  logic                   head_drop;
+  logic                   take;
+  logic                   advance;
+  logic                   select_valid;
+  logic                   select_valid_next;
+  logic [127:0]           select_data;
+  logic                   select_room;
+  logic                   select_load;
+  logic                   select_move;
+  logic                   east_valid;
+  logic                   east_valid_next;
+  logic [127:0]           east_data;
+  logic                   east_room;
+  logic                   east_move;
+  logic                   skid_valid;
+  logic                   skid_valid_next;
+  logic [127:0]           skid_data;
+  logic                   skid_load;
+  logic                   output_free;
+  logic                   output_load;
+  logic                   current_clock;
+  logic                   select_clock;
+  logic                   east_clock;
+  logic                   skid_clock;
+  logic                   output_clock;
 
   function automatic logic [7:0] lowest(input logic [7:0] lanes);
     return lanes & (~lanes + 8'd1);
@@ -75,25 +83,40 @@ module rast_drain (
   // Lane select
   //----------------------------------------------------------------------------
 
+  // Each 32-bit slice of the beat has its own copy of the one-hot lane, which
+  // moves with current, so that no register drives more than 32 mux inputs.
+  // current itself drives only the flags, the FIFO pops and the rotation.
   always_comb begin
     head_selected = 128'd0;
+    for (int slice = 0; slice < Slices; slice++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        head_selected[slice*SliceBits +: SliceBits] = head_selected[slice*SliceBits +: SliceBits]
+          | (head_data[lane][slice*SliceBits +: SliceBits] & {SliceBits{slice_lane[slice][lane]}});
+      end
+    end
+  end
+
+  // Type and last bits of the head beat
+  always_comb begin
+    head_flags = 3'd0;
     for (int lane = 0; lane < 8; lane++) begin
-      head_selected = head_selected | (head_data[lane] & {128{current[lane]}});
+      head_flags = head_flags | (head_data[lane][127:125] & {3{current[lane]}});
     end
   end
 
   assign head_present = (head_valid & current) != 8'd0;
-  assign head_last    = head_selected[125];
-  assign head_drop    = head_selected[127:126] == BeatDrop;
+  assign head_last    = head_flags[0];
+  assign head_drop    = head_flags[2:1] == BeatDrop;
 
   // Ready chain, from registers only
   assign east_room   = !east_valid || !skid_valid;
   assign east_move   = east_valid && !skid_valid;
-  assign select_room = !select_valid || east_room;
   assign select_move = select_valid && east_room;
 
+  // The FIFO ignores a pop while its head is empty, so pop leaves out
+  // head_valid and does not wait for it to come back across the strip.
   assign take        = head_present && select_room;
-  assign pop         = current & head_valid & {8{select_room}};
+  assign pop         = current & {8{select_room}};
   assign select_load = take && !head_drop;
   assign advance     = take && head_last;
 
@@ -104,13 +127,17 @@ module rast_drain (
     .gclk    (current_clock)
   );
 
+  assign current_next = restart ? restart_lane : rotate(current, active_enables);
+
   always_ff @(posedge current_clock) begin
-    if (reset)
-      current <= 8'h01;
-    else if (restart)
-      current <= restart_lane;
-    else
-      current <= rotate(current, active_enables);
+    if (reset) begin
+      current    <= 8'h01;
+      slice_lane <= {Slices{8'h01}};
+    end
+    else begin
+      current    <= current_next;
+      slice_lane <= {Slices{current_next}};
+    end
   end
 
   //----------------------------------------------------------------------------
@@ -139,14 +166,21 @@ module rast_drain (
     east_data <= select_data;
   end
 
+  assign select_valid_next = select_load || (select_valid && !select_move);
+  assign east_valid_next   = select_move || (east_valid && !east_move);
+
+  // select_room has a register of its own, equal to !select_valid ||
+  // east_room, because it drives the pops of all eight FIFOs.
   always_ff @(posedge clk) begin
     if (reset) begin
       select_valid <= 1'b0;
       east_valid   <= 1'b0;
+      select_room  <= 1'b1;
     end
     else begin
-      select_valid <= select_load || (select_valid && !select_move);
-      east_valid   <= select_move || (east_valid && !east_move);
+      select_valid <= select_valid_next;
+      east_valid   <= east_valid_next;
+      select_room  <= !select_valid_next || !east_valid_next || !skid_valid_next;
     end
   end
 
@@ -154,11 +188,12 @@ module rast_drain (
   // Output register and skid
   //----------------------------------------------------------------------------
 
-  // out_ready arrives late, so it only reaches the two gate enables and two
-  // valid flags here. The skid register takes the beat that out_ready refused.
-  assign output_free = !out_valid || out_ready;
-  assign output_load = output_free && (skid_valid || east_move);
-  assign skid_load   = east_move && !output_free;
+  // out_ready arrives late, so it only reaches the two gate enables and three
+  // flags here. The skid register takes the beat that out_ready refused.
+  assign output_free     = !out_valid || out_ready;
+  assign output_load     = output_free && (skid_valid || east_move);
+  assign skid_load       = east_move && !output_free;
+  assign skid_valid_next = !output_free && (skid_valid || east_move);
 
   rast_clock_gate u_skid_gate (
     .clk     (clk),
@@ -189,7 +224,7 @@ module rast_drain (
     if (reset)
       skid_valid <= 1'b0;
     else
-      skid_valid <= !output_free && (skid_valid || east_move);
+      skid_valid <= skid_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -208,15 +243,15 @@ module rast_drain (
       beat_event   <= 1'b0;
       record_event <= 1'b0;
       drop_event   <= 1'b0;
+      record_done  <= 1'b0;
     end
     else begin
       beat_event   <= select_load;
       record_event <= select_load && head_last;
       drop_event   <= take && head_drop;
+      record_done  <= take && (head_last || head_drop);
     end
   end
-
-  assign record_done = record_event || drop_event;
 
   //----------------------------------------------------------------------------
   // Checks
@@ -234,5 +269,17 @@ module rast_drain (
 
   current_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (current & ~active_enables) == 8'd0);
+
+  current_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (current & (current - 8'd1)) == 8'd0);
+
+  slice_lane_copies : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    slice_lane == {Slices{current}});
+
+  select_room_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    select_room == (!select_valid || east_room));
+
+  record_done_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    record_done == (record_event || drop_event));
 
 endmodule

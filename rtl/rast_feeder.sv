@@ -4,39 +4,39 @@
 //==============================================================================
 
 module rast_feeder (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic         reset,
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic              reset,
 
   // Input FIFO
-  input  logic         fifo_not_empty,
-  input  logic [303:0] fifo_data,
-  output logic         fifo_read,
+  input  logic              fifo_not_empty,
+  input  logic [303:0]      fifo_data,
+  output logic              fifo_read,
 
-  // Lane ports
-  output logic [7:0]   lane_wake,
-  output logic [7:0]   lane_valid,
-  output logic [303:0] lane_data,
-  input  logic [7:0]   lane_credit,
-  output logic [55:0]  lane_scissor,
-  output logic [1:0]   lane_cull,
+  // Lane ports, with the broadcast once per lane column
+  output logic [7:0]        lane_wake,
+  output logic [7:0]        lane_valid,
+  output logic [3:0][303:0] column_data,
+  input  logic [7:0]        lane_credit,
+  output logic [55:0]       lane_scissor,
+  output logic [1:0]        lane_cull,
 
   // Configuration commit
-  input  logic         commit_request,
-  input  logic [55:0]  commit_scissor,
-  input  logic [1:0]   commit_cull,
-  input  logic [7:0]   commit_enables,
-  output logic         commit_pending,
-  output logic [7:0]   active_enables,
+  input  logic              commit_request,
+  input  logic [55:0]       commit_scissor,
+  input  logic [1:0]        commit_cull,
+  input  logic [7:0]        commit_enables,
+  output logic              commit_pending,
+  output logic [7:0]        active_enables,
 
   // Drain
-  input  logic         record_done,
-  output logic         restart,
-  output logic [7:0]   restart_lane,
+  input  logic              record_done,
+  output logic              restart,
+  output logic [7:0]        restart_lane,
 
   // Rotation state, for checks
-  output logic [7:0]   pointer,
-  output logic         dispatch_ready
+  output logic [7:0]        pointer,
+  output logic              dispatch_ready
 );
 
   logic [7:0]  credit;
@@ -45,12 +45,13 @@ module rast_feeder (
   logic [1:0]  staged_cull;
   logic [7:0]  staged_enables;
   logic [10:0] in_flight;
+  logic        in_flight_zero;
+  logic [3:0]  column_load;
   logic        staged_clock;
   logic        active_clock;
   logic        pointer_clock;
   logic        credit_clock;
   logic        in_flight_clock;
-  logic        data_clock;
 
   function automatic logic [7:0] lowest(input logic [7:0] lanes);
     return lanes & (~lanes + 8'd1);
@@ -118,24 +119,38 @@ module rast_feeder (
   // Wake leaves one cycle ahead of the broadcast, from one register per lane
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_wake  <= 8'd0;
-      lane_valid <= 8'd0;
+      lane_wake   <= 8'd0;
+      lane_valid  <= 8'd0;
+      column_load <= 4'd0;
     end
     else begin
-      lane_wake  <= pointer & {8{fifo_read}};
-      lane_valid <= lane_wake;
+      lane_wake   <= pointer & {8{fifo_read}};
+      lane_valid  <= lane_wake;
+      column_load <= (pointer[3:0] | pointer[7:4]) & {4{fifo_read}};
     end
   end
 
-  rast_clock_gate u_data_gate (
-    .clk     (clk),
-    .enable  (lane_wake != 8'd0),
-    .scan_en (scan_en),
-    .gclk    (data_clock)
-  );
+  // Lanes c and c+4 face each other across the strip in column c. The
+  // broadcast register has one copy per column, next to both lanes, with its
+  // own gate enable register, and only the copy of the chosen lane loads.
+  for (genvar column = 0; column < 4; column++) begin : g_column
 
-  always_ff @(posedge data_clock) begin
-    lane_data <= fifo_data;
+    logic [303:0] broadcast;
+    logic         data_clock;
+
+    rast_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (column_load[column]),
+      .scan_en (scan_en),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      broadcast <= fifo_data;
+    end
+
+    assign column_data[column] = broadcast;
+
   end
 
   //----------------------------------------------------------------------------
@@ -149,13 +164,21 @@ module rast_feeder (
     .gclk    (in_flight_clock)
   );
 
+  // in_flight_zero keeps in_flight == 0 in a register, so that restart,
+  // which crosses the die to the drain, leaves from two registers.
   always_ff @(posedge in_flight_clock) begin
-    if (reset)
-      in_flight <= 11'd0;
-    else if (fifo_read)
-      in_flight <= in_flight + 11'd1;
-    else
-      in_flight <= in_flight - 11'd1;
+    if (reset) begin
+      in_flight      <= 11'd0;
+      in_flight_zero <= 1'b1;
+    end
+    else if (fifo_read) begin
+      in_flight      <= in_flight + 11'd1;
+      in_flight_zero <= 1'b0;
+    end
+    else begin
+      in_flight      <= in_flight - 11'd1;
+      in_flight_zero <= in_flight == 11'd1;
+    end
   end
 
   //----------------------------------------------------------------------------
@@ -183,7 +206,7 @@ module rast_feeder (
       commit_pending <= commit_request || (commit_pending && !restart);
   end
 
-  assign restart      = commit_pending && in_flight == 11'd0;
+  assign restart      = commit_pending && in_flight_zero;
   assign restart_lane = lowest(staged_enables);
 
   rast_clock_gate u_active_gate (
@@ -222,7 +245,13 @@ module rast_feeder (
   in_flight_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(record_done && !fifo_read && in_flight == 11'd0));
 
+  in_flight_zero_flag : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    in_flight_zero == (in_flight == 11'd0));
+
   pointer_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (pointer & ~active_enables) == 8'd0);
+
+  column_load_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    column_load == (lane_wake[3:0] | lane_wake[7:4]));
 
 endmodule

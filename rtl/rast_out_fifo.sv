@@ -136,7 +136,9 @@ module rast_out_fifo (
   // Read stage and head register
   //----------------------------------------------------------------------------
 
-  // The macro output holds a read beat until the head register takes it
+  // The macro output holds a read beat until the head register takes it. The
+  // drain sends pop without head_valid, and a pop of an empty head changes
+  // nothing here.
   assign head_load   = read_valid && (!head_valid || pop);
   assign read_enable = count != 8'd0 && (!read_valid || head_load);
 

@@ -41,7 +41,7 @@ module rast_top (
   logic              core_reset;
   logic              apb_port_clear;
   logic              apb_reset;
-  logic              lane_reset_n;
+  logic [7:0]        lane_reset_n;
   logic              input_valid;
   logic [319:0]      input_data;
   logic [7:0]        fifo_count;
@@ -50,7 +50,7 @@ module rast_top (
   logic [303:0]      fifo_data;
   logic [7:0]        lane_wake;
   logic [7:0]        lane_valid;
-  logic [303:0]      lane_data;
+  logic [3:0][303:0] column_data;
   logic [7:0]        lane_credit;
   logic [55:0]       lane_scissor;
   logic [1:0]        lane_cull;
@@ -96,9 +96,10 @@ module rast_top (
     .reset      (apb_reset)
   );
 
-  // One register stage to the lanes, timed like data
+  // One register stage to the lanes, timed like data, with one register per
+  // lane so that each can be placed next to its lane
   always_ff @(posedge clk) begin
-    lane_reset_n <= !core_reset;
+    lane_reset_n <= {8{!core_reset}};
   end
 
   //----------------------------------------------------------------------------
@@ -139,7 +140,7 @@ module rast_top (
     .fifo_read      (fifo_read),
     .lane_wake      (lane_wake),
     .lane_valid     (lane_valid),
-    .lane_data      (lane_data),
+    .column_data    (column_data),
     .lane_credit    (lane_credit),
     .lane_scissor   (lane_scissor),
     .lane_cull      (lane_cull),
@@ -160,17 +161,18 @@ module rast_top (
   // Lanes
   //----------------------------------------------------------------------------
 
-  // Lane scan outputs stay open until the chains are stitched
+  // Column c holds lanes c and c+4, which share the column's broadcast
+  // register. Lane scan outputs stay open until the chains are stitched.
   /* verilator lint_off PINCONNECTEMPTY */
   rast_lane u_lane0 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[0]),
     .scan_out    (),
     .tri_wake    (lane_wake[0]),
     .tri_valid   (lane_valid[0]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[0]),
     .tri_credit  (lane_credit[0]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -181,13 +183,13 @@ module rast_top (
 
   rast_lane u_lane1 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[1]),
     .scan_out    (),
     .tri_wake    (lane_wake[1]),
     .tri_valid   (lane_valid[1]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[1]),
     .tri_credit  (lane_credit[1]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -198,13 +200,13 @@ module rast_top (
 
   rast_lane u_lane2 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[2]),
     .scan_out    (),
     .tri_wake    (lane_wake[2]),
     .tri_valid   (lane_valid[2]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[2]),
     .tri_credit  (lane_credit[2]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -215,13 +217,13 @@ module rast_top (
 
   rast_lane u_lane3 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3]),
     .scan_out    (),
     .tri_wake    (lane_wake[3]),
     .tri_valid   (lane_valid[3]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[3]),
     .tri_credit  (lane_credit[3]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -232,13 +234,13 @@ module rast_top (
 
   rast_lane u_lane4 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[4]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4]),
     .scan_out    (),
     .tri_wake    (lane_wake[4]),
     .tri_valid   (lane_valid[4]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[0]),
     .tri_credit  (lane_credit[4]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -249,13 +251,13 @@ module rast_top (
 
   rast_lane u_lane5 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[5]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[5]),
     .scan_out    (),
     .tri_wake    (lane_wake[5]),
     .tri_valid   (lane_valid[5]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[1]),
     .tri_credit  (lane_credit[5]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -266,13 +268,13 @@ module rast_top (
 
   rast_lane u_lane6 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[6]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[6]),
     .scan_out    (),
     .tri_wake    (lane_wake[6]),
     .tri_valid   (lane_valid[6]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[2]),
     .tri_credit  (lane_credit[6]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -283,13 +285,13 @@ module rast_top (
 
   rast_lane u_lane7 (
     .clk         (clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_reset_n[7]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7]),
     .scan_out    (),
     .tri_wake    (lane_wake[7]),
     .tri_valid   (lane_valid[7]),
-    .tri_data    (lane_data),
+    .tri_data    (column_data[3]),
     .tri_credit  (lane_credit[7]),
     .cfg_scissor (lane_scissor),
     .cfg_cull    (lane_cull),
@@ -455,13 +457,24 @@ module rast_top (
   // Checks
   //----------------------------------------------------------------------------
 
+  // Tag in the broadcast copy of the column that holds the lanes given
+  function automatic logic [15:0] column_tag(input logic [7:0] lanes, input logic [3:0][303:0] data);
+    logic [15:0] tag;
+    tag = 16'd0;
+    for (int column = 0; column < 4; column++) begin
+      if (lanes[column] || lanes[column + 4])
+        tag = tag | data[column][303:288];
+    end
+    return tag;
+  endfunction
+
   // A triangle taken with the input register and FIFO empty and its lane free
   // is at that lane's tri_valid for the fourth edge.
   accept_to_lane : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !($past(tri_valid && tri_ready && !input_valid && fifo_count == 8'd0 && dispatch_ready, 4)
       && $past(dispatch_ready, 3) && $past(dispatch_ready, 2)
       && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3))
-    || (lane_valid == $past(pointer, 4) && lane_data[303:288] == $past(tri_data[303:288], 4)));
+    || (lane_valid == $past(pointer, 4) && column_tag(lane_valid, column_data) == $past(tri_data[303:288], 4)));
 
   // No handshake completes at an edge where the logic behind the port is in reset
   no_triangle_in_reset : assert property (@(posedge clk)

@@ -79,7 +79,9 @@ if {[llength $gates]} {
 # leaves room for what the layout loses after placement.
 set_layout_estimate -figures {leak_price 0.1 derate 0.05}
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it
+# is.
+synthesize -effort high -stages $out/stages
 
 file mkdir $out
 write_netlist $out/$top.v

@@ -1,0 +1,120 @@
+#!/bin/sh
+#==============================================================================
+# check.sh
+# Equivalence of a placed stage with the RTL
+#==============================================================================
+
+set -eu
+
+level=$1
+stage=$2
+build=$3
+boxes=${4:-}
+python=${PYTHON:-python3}
+layout_run=${LAYOUT_RUN:-laypnr -exit -no_init -threads 8}
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real path of the folder and reads from in/.
+folder=$(realpath -m "$build")/$level/equivalence
+rm -rf "$folder"
+mkdir -p "$folder/in"
+
+fail() {
+    tail -n 20 "$1"
+    echo "$level equivalence: $2, see $1"
+    exit 1
+}
+
+#------------------------------------------------------------------------------
+# Netlist
+#------------------------------------------------------------------------------
+
+echo "$level equivalence: netlist of $stage"
+LEVEL=$level STAGE=$stage NETLIST_DIR=$folder/in PORT_LIST=$folder/scan_outputs.txt \
+    SCAN_OUTPUTS=${SCAN_OUTPUTS:-scan_out*} \
+    $layout_run tools/eqcheck/netlist.tcl > "$folder/netlist.log" 2>&1 ||
+    fail "$folder/netlist.log" "no netlist"
+
+#------------------------------------------------------------------------------
+# Reference
+#------------------------------------------------------------------------------
+
+files=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json)
+clocks=$($python -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$level.json)
+
+libdir=$FLOW_HOME/platforms/asap7/lib/NLDM
+liberty=""
+for vt in LVT SLVT; do
+    liberty="$liberty $libdir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+    liberty="$liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+    liberty="$liberty $libdir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
+    liberty="$liberty $libdir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
+    liberty="$liberty $libdir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+done
+liberty="$liberty $libdir/fakeregfile_128x64.lib"
+
+options=""
+for file in $liberty; do
+    options="$options --lib $file"
+done
+for box in $boxes; do
+    options="$options --blackbox $box"
+done
+while read -r port; do
+    options="$options --remove-port $port"
+done < "$folder/scan_outputs.txt"
+
+echo "$level equivalence: reference"
+# shellcheck disable=SC2086
+gatesyn ref --threads 8 --top "$level" $options --findings "$folder/in/ref.v.findings" \
+    -o "$folder/in/ref.v" $files > "$folder/reference.log" 2>&1 ||
+    fail "$folder/reference.log" "no reference"
+
+# The synthesis stages guide the search
+if [ ! -d "$build/$level/synth/stages" ]; then
+    echo "$level equivalence: no synthesis stages in $build/$level/synth"
+    exit 1
+fi
+cp -r "$build/$level/synth/stages" "$folder/in/stages"
+
+#------------------------------------------------------------------------------
+# Job
+#------------------------------------------------------------------------------
+
+# An unknown value in the reference may be matched by any value, and with
+# several clocks the guard against pulses is off.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/ref.v.findings"; then
+    golden_x=dont_care
+fi
+control_rule=on
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+    control_rule=off
+fi
+
+quoted() {
+    printf "'%s', " "$@" | sed 's/, $//'
+}
+
+# shellcheck disable=SC2086
+sed -e "s|@TOP@|$level|g" \
+    -e "s|@LIBERTY@|$(quoted $liberty)|" \
+    -e "s|@CLOCKS@|$(quoted $clocks)|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@CONTROL_RULE@|$control_rule|" \
+    tools/eqcheck/job.yaml > "$folder/job.yaml"
+
+#------------------------------------------------------------------------------
+# Check
+#------------------------------------------------------------------------------
+
+# Only exit 0 is a proof. A difference ends as 1, and no answer as 2 and up.
+echo "$level equivalence: running"
+status=0
+(cd "$folder" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+grep -E 'Verdict|Found difference|diagnosis' "$folder/run.log" || tail -n 15 "$folder/run.log"
+if [ "$status" -ne 0 ]; then
+    echo "$level equivalence: failed with exit $status, see $folder"
+    exit 1
+fi
+echo "$level equivalence: pass"

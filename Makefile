@@ -64,10 +64,12 @@ $(LEVELS:%=synth-%): synth-%:
 # Layout
 #------------------------------------------------------------------------------
 
-# Stages in order, with the script of each under flow/LEVEL/
+# Stages in order, with the script of each under flow/LEVEL/. A level has
+# the stages whose scripts it has.
 FLOORPLAN_STAGES := 1_floorplan 2_scan 3_pdn
 PLACE_STAGES     := 4_gplace 5_stitch 6_place
-STAGES           := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
+ROUTE_STAGES     := 7_cts 8_groute 9_route 10_final
+STAGES           := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES)
 
 script_1_floorplan := floorplan
 script_2_scan      := scan_swap
@@ -75,10 +77,14 @@ script_3_pdn       := pdn
 script_4_gplace    := place
 script_5_stitch    := stitch
 script_6_place     := detail
+script_7_cts       := cts
+script_8_groute    := groute
+script_9_route     := route
+script_10_final    := final
 
 # Files that every layout stage of a level reads: the common scripts, and
 # the level's own files that are not stage scripts, such as its settings
-LEVEL_SCRIPTS = $(foreach stage,$(STAGES),flow/$(1)/$(script_$(stage)).tcl) flow/$(1)/views.tcl
+LEVEL_SCRIPTS = $(foreach stage,$(STAGES),flow/$(1)/$(script_$(stage)).tcl) flow/$(1)/views.tcl flow/$(1)/timing.tcl
 LAYOUT_COMMON = flow/common.tcl flow/scan.tcl scripts/utilization.tcl constraints/$(1).func.sdc \
                 tools/hooks/stage_checks.tcl \
                 $(filter-out $(LEVEL_SCRIPTS),$(sort $(wildcard flow/$(1)/*.tcl)))
@@ -99,6 +105,10 @@ stage_input_3_pdn       = $(BUILD)/$(1)/2_scan.sum
 stage_input_4_gplace    = $(BUILD)/$(1)/3_pdn.sum
 stage_input_5_stitch    = $(BUILD)/$(1)/4_gplace.sum
 stage_input_6_place     = $(BUILD)/$(1)/5_stitch.sum
+stage_input_7_cts       = $(BUILD)/$(1)/6_place.sum
+stage_input_8_groute    = $(BUILD)/$(1)/7_cts.sum
+stage_input_9_route     = $(BUILD)/$(1)/8_groute.sum
+stage_input_10_final    = $(BUILD)/$(1)/9_route.sum
 
 stage_before_1_floorplan = synth-$(1) $(HARD_MACROS_$(1):%=views-%)
 stage_before_2_scan      = 1_floorplan-$(1)
@@ -106,24 +116,85 @@ stage_before_3_pdn       = 2_scan-$(1)
 stage_before_4_gplace    = 3_pdn-$(1)
 stage_before_5_stitch    = 4_gplace-$(1)
 stage_before_6_place     = 5_stitch-$(1)
+stage_before_7_cts       = 6_place-$(1)
+stage_before_8_groute    = 7_cts-$(1)
+stage_before_9_route     = 8_groute-$(1)
+stage_before_10_final    = 9_route-$(1)
+
+# Files that a stage writes besides its database and DEF: the hand-off
+# netlist, DEF and parasitics of the final layout
+stage_output_10_final = $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef
 
 define layout_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(call stage_before_$(2),$(1))
 	$$(call stage,$(1),$(2),$$(call LAYOUT_COMMON,$(1)) flow/$(1)/$(script_$(2)).tcl $$(call stage_input_$(2),$(1)),\
-	  $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def,\
+	  $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(call stage_output_$(2),$(1)),\
 	  $$(LAYOUT_STAGE_RUN) flow/$(1)/$(script_$(2)).tcl,$$(LAYOUT_VERSION))
 endef
 
-$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(STAGES),\
+  $(if $(wildcard flow/$(level)/$(script_$(stage)).tcl),$(eval $(call layout_stage,$(level),$(stage))))))
 
-.PHONY: floorplan place $(LAYOUT_LEVELS:%=floorplan-%) $(LAYOUT_LEVELS:%=place-%)
+# Levels that have each group of stages
+ROUTE_LEVELS := $(patsubst flow/%/route.tcl,%,$(wildcard flow/*/route.tcl))
+FINAL_LEVELS := $(patsubst flow/%/final.tcl,%,$(wildcard flow/*/final.tcl))
+
+.PHONY: floorplan place route final $(LAYOUT_LEVELS:%=floorplan-%) $(LAYOUT_LEVELS:%=place-%) \
+        $(ROUTE_LEVELS:%=route-%) $(FINAL_LEVELS:%=final-%)
 
 floorplan: $(LAYOUT_LEVELS:%=floorplan-%)
 place: $(LAYOUT_LEVELS:%=place-%)
+route: $(ROUTE_LEVELS:%=route-%)
+final: $(FINAL_LEVELS:%=final-%)
 
 $(LAYOUT_LEVELS:%=floorplan-%): floorplan-%: 3_pdn-%
 $(LAYOUT_LEVELS:%=place-%): place-%: 6_place-%
+$(ROUTE_LEVELS:%=route-%): route-%: 9_route-%
+$(FINAL_LEVELS:%=final-%): final-%: 10_final-% gds-%
+
+# GDS of the final layout: the DEF streamed with the kit's cell layouts by
+# KLayout, outside the layout tool
+GDS_MERGE      := $(PYTHON) scripts/gds_merge.py
+KLAYOUT_VERSION := $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
+
+.PHONY: $(FINAL_LEVELS:%=gds-%)
+
+$(FINAL_LEVELS:%=gds-%): gds-%: 10_final-%
+	$(call stage,$*,gds,scripts/gds_merge.py $(BUILD)/$*/10_final.sum,$(BUILD)/$*/final/$*.gds,\
+	  $(GDS_MERGE),$(KLAYOUT_VERSION))
+
+# Timing of the final layout in each mode, at SS and FF, on extracted
+# parasitics and with the committed constraints as sign-off reads them
+TIMING_MODES  := func shift
+TIMING_LEVELS := $(patsubst flow/%/timing.tcl,%,$(wildcard flow/*/timing.tcl))
+
+define timing_mode
+.PHONY: timing_$(2)-$(1)
+timing_$(2)-$(1): 10_final-$(1)
+	$$(call stage,$(1),timing_$(2),$$(call LAYOUT_COMMON,$(1)) flow/$(1)/timing.tcl constraints/$(1).$(2).sdc $(BUILD)/$(1)/10_final.sum,\
+	  $(BUILD)/$(1)/timing/$(2).summary.rpt,\
+	  MODE=$(2) $$(LAYOUT_RUN) flow/$(1)/timing.tcl,$$(LAYOUT_VERSION))
+endef
+
+$(foreach level,$(TIMING_LEVELS),$(foreach mode,$(TIMING_MODES),$(eval $(call timing_mode,$(level),$(mode)))))
+
+.PHONY: timing $(TIMING_LEVELS:%=timing-%)
+
+timing: $(TIMING_LEVELS:%=timing-%)
+
+$(TIMING_LEVELS:%=timing-%): timing-%: $(foreach mode,$(TIMING_MODES),timing_$(mode)-%)
+
+# Pictures of the placed levels for the documents, drawn by OpenROAD from
+# the DEF without a display
+IMAGE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+.PHONY: images $(LAYOUT_LEVELS:%=image-%)
+
+images: $(LAYOUT_LEVELS:%=image-%)
+
+$(LAYOUT_LEVELS:%=image-%): image-%: place-%
+	LEVEL=$* $(IMAGE_RUN) scripts/layout_image.tcl
 
 #------------------------------------------------------------------------------
 # Views of hardened levels
@@ -172,3 +243,114 @@ all: synth place check-floorplan
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
+
+#------------------------------------------------------------------------------
+# Verification
+#------------------------------------------------------------------------------
+
+.PHONY: model-test cases-check bench bench-four-state
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The vectors are committed with their generator, so a new run must give the
+# same files, none more and none fewer.
+cases-check:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	@changed=$$(git status --porcelain --untracked-files=all -- tests/cases); \
+	if [ -n "$$changed" ]; then \
+	    echo "$$changed"; \
+	    echo "tests/cases differs from what model/gen_cases.py writes"; \
+	    exit 1; \
+	fi
+
+# The top's bench with the simulation models of the SRAM and the clock gate
+bench_field  = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/rast_top.json")); print($(1))')
+BENCH_TOP    = $(call bench_field,design["bench"]["top"])
+BENCH_FILES  = $(call rtl_files,rast_top) sim/fakeregfile_128x64.v sim/asap7_cells.v \
+               $(call bench_field," ".join(design["bench"]["files"]))
+BENCH_PERIOD = +period_ns=$(call bench_field,design["clocks"][0]["period_ns"])
+SIM_DIR     := $(BUILD)/sim
+
+# Each entry of the bench's plusargs is one run, with the core clock period
+# added last. A run passes when it exits cleanly and prints BENCH PASS, and
+# neither BENCH FAIL nor an error.
+#   $(call bench_runs,COMMAND,LOG FOLDER)
+define bench_runs
+	@mkdir -p $(2)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/rast_top.json"))["bench"]["plusargs"]))' \
+	    > $(2)/runs.txt
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	    name=$$(echo $$arguments | tr -d + | tr ' ' ,); \
+	    log=$(2)/$$name.log; \
+	    if $(1) $$arguments $(BENCH_PERIOD) < /dev/null > $$log 2>&1 && \
+	       grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	        passed=$$((passed + 1)); \
+	        echo "pass  $$name"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "FAIL  $$name, see $$log"; \
+	    fi; \
+	done < $(2)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+# Two-state runs, as at sign-off
+bench:
+	@mkdir -p $(SIM_DIR)/two_state
+	@echo "bench: building"
+	@$(call sim_build,$(BENCH_TOP),$(SIM_DIR)/two_state/obj) $(BENCH_FILES) \
+	    > $(SIM_DIR)/two_state/build.log 2>&1 || \
+	    { tail -n 30 $(SIM_DIR)/two_state/build.log; \
+	      echo "bench: build failed, see $(SIM_DIR)/two_state/build.log"; exit 1; }
+	$(call bench_runs,$(SIM_DIR)/two_state/obj/bench,$(SIM_DIR)/two_state)
+
+# Four-state runs, in which an unknown that reaches a check fails it
+bench-four-state:
+	$(call bench_runs,$(call four_state_run,$(BENCH_TOP),$(SIM_DIR)/four_state/cache) $(BENCH_FILES),$(SIM_DIR)/four_state)
+
+# Equivalence of the stitched placement with the RTL
+EQUIV_STAGE        := 5_stitch
+EQUIV_SCAN_OUTPUTS := scan_out*
+
+.PHONY: $(LAYOUT_LEVELS:%=equivalence-%)
+
+$(LAYOUT_LEVELS:%=equivalence-%): equivalence-%: $(EQUIV_STAGE)-%
+	$(call equiv_check,$*,$(EQUIV_STAGE),$(SYNTH_BLACKBOX_$*),$(EQUIV_SCAN_OUTPUTS))
+
+#------------------------------------------------------------------------------
+# CI
+#------------------------------------------------------------------------------
+
+# Sign-off groups of every landing, by level. Mutants joined once the bench
+# passed.
+CI_CHECKS_rast_lane := lock,design,bench,mutants
+CI_CHECKS_rast_top  := lock,design,bench,mutants
+
+.PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
+
+ci: tools-check $(LEVELS:%=ci-signoff-%) model-test cases-check bench-four-state \
+    4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane
+
+tools-check:
+	@for tool in $(TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# Each run empties build/signoff/NAME, so they run one after the other.
+$(LEVELS:%=ci-signoff-%): ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j 8
+
+# Constraints and taps before routing: the lane on its placed DEF, and the
+# top, which CI does not place, on its synthesized netlist
+CI_EARLY_rast_lane := $(BUILD)/rast_lane/6_place.def
+CI_EARLY_rast_top  := $(BUILD)/rast_top/synth/rast_top.v
+
+ci-early-rast_lane: place-rast_lane
+ci-early-rast_top: synth-rast_top
+
+$(LEVELS:%=ci-early-%): ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(CI_EARLY_$*) -j 8

@@ -14,8 +14,9 @@ and no target was relaxed. The Crewkerne-RAST Specification carries the fixes.
 1. Findings
 ===========
 
-The findings, their fixes and the runs that cover them are listed below. The
-run names are testbench runs, named by the plusarg that selects them.
+The findings, their fixes and the runs that cover them are listed below.
+Testbench runs are named by the plusarg that selects them, and layout runs by
+their name in the table of runs.
 
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | ID  | Failing case                             | Severity | Fix, or reason for none            | Covered by                   |
@@ -57,13 +58,15 @@ run names are testbench runs, named by the plusarg that selects them.
 |     | projection divides by zero. A projection |          | projection is clamped to tiles 0   |                              |
 |     | can also leave the tile range.           |          | to 2047.                           |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
-| R6  | The edge origins were taken before the   | serious  | Setup order is conversion,         | ``+test=workload``, with a   |
-|     | region was known, so a one-tile triangle |          | cofactors with projection and      | stretch near the far corner  |
-|     | near pixel (10004, 5004) would be        |          | region, determinant and origin     | of a full-size scissor box,  |
-|     | stepped from the scissor corner for      |          | products at the first tile of the  | printing                     |
-|     | about 1,250 cycles against 40. The       |          | region, classification, walk. The  | ``accept_interval_cycles``   |
-|     | product count left out the determinant.  |          | setup count is budgeted at 35      | of 5.0.                      |
-|     |                                          |          | cycles at most (Specification,     |                              |
+| R6  | The edge origins were taken before the   | serious  | Setup runs conversion, then the    | ``+test=workload``, with a   |
+|     | region was known, so a one-tile triangle |          | cofactors alongside the projection | stretch near the far corner  |
+|     | near pixel (10004, 5004) would be        |          | and region, then the determinant,  | of a full-size scissor box.  |
+|     | stepped from the scissor corner for      |          | polarity and class, then the       | It measured                  |
+|     | about 1,250 cycles against 40. The       |          | origin products at the first tile  | ``accept_interval_cycles``   |
+|     | product count left out the determinant.  |          | of the region, and hands over to   | 4.999 against 5.0 at commit  |
+|     |                                          |          | the walk. It takes 20 cycles from  | ``0b1ba08``.                 |
+|     |                                          |          | the input register load, within    |                              |
+|     |                                          |          | the budget of 35 (Specification,   |                              |
 |     |                                          |          | section 7.4).                      |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | R7  | With the scissor right edge at x = 1365, | serious  | The walker compares the pixel span | ``+test=edge``, with scissor |
@@ -72,18 +75,23 @@ run names are testbench runs, named by the plusarg that selects them.
 |     | although pixels 1366 and 1367 lie        |          | sends the span.                    |                              |
 |     | outside the box.                         |          |                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
-| R8  | The outline did not close. Rows of 87,   | serious  | Lanes of 58 x 88 um, a strip of 50 | The floorplan check of       |
-|     | 42 and 87 um gave 216 um against 225 um, |          | um, a die of 248 x 226 um, and the | utilization and aspect, and  |
-|     | the top registers alone took most of its |          | top sized from its registers and   | the hold-buffer count of the |
-|     | 1,540 um2, and the SRAM hold buffers     |          | hold buffers (Specification,       | first placed top.            |
-|     | were left out, so the top started 5 to 9 |          | section 9).                        |                              |
-|     | points over 52%.                         |          |                                    |                              |
+| R8  | The outline did not close. Rows of 87,   | serious  | Lanes sized from their synthesized | The floorplan check of run   |
+|     | 42 and 87 um gave 216 um against 225 um, |          | area at 58% (69.606 x 104.220 um), | top-place-2, with the        |
+|     | the top registers alone took most of its |          | a strip sized for the top's cells  | hold-buffer room of the      |
+|     | 1,540 um2, and the SRAM hold buffers     |          | after repair and the SRAM hold     | 1,680 SRAM inputs. Aspect    |
+|     | were left out, so the top started 5 to 9 |          | buffers (54.81 um), and a die of   | 1.116 and channels of 5.13   |
+|     | points over 52%.                         |          | 296.19 x 265.41 um (Specification, | um pass. The starting        |
+|     |                                          |          | section 9).                        | utilization of 42.09% misses |
+|     |                                          |          |                                    | 52% and is listed as         |
+|     |                                          |          |                                    | pending.                     |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | R9  | The routing layers contradicted the kit. | minor    | East-west buses on M6 and M4,      | The floorplan check of pin   |
 |     | M5 and M7 run north to south, so the     |          | south pins on M7, M5 only in       | layers, and the global route |
 |     | east-west buses could not use them, and  |          | channels, and a track count for    | of the top with lane         |
-|     | south pins on M5 would land on lane      |          | each cut (Specification, section   | abstracts.                   |
-|     | obstructions.                            |          | 8.4).                              |                              |
+|     | south pins on M5 would land on lane      |          | each cut (Specification, section   | abstracts. Run top-place-2   |
+|     | obstructions.                            |          | 8.4).                              | left 0.5% of the die above   |
+|     |                                          |          |                                    | detailed-route capacity,     |
+|     |                                          |          |                                    | tightest 112%.               |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | R10 | ``tri_ready`` is still 1 in the first    | minor    | The port handshake registers are   | ``+test=reset_core``, and an |
 |     | reset cycle, so a triangle offered then  |          | cleared by either synchronizer     | assertion that no handshake  |
@@ -107,19 +115,20 @@ run names are testbench runs, named by the plusarg that selects them.
 |     | differently from the logic that counts   |          |                                    |                              |
 |     | the transfer.                            |          |                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
-| S3  | Scissor and cull writes had no switch    | serious  | One CONTROL write commits scissor, | ``+test=cull``, with scissor |
-|     | point. A scissor write during a walk     |          | cull and enables together at the   | and cull changes committed   |
-|     | clips some tiles of a triangle to the    |          | drained switch point. Triangles    | between batches.             |
-|     | old box and the rest to the new one, and |          | still in the input FIFO use the    |                              |
-|     | a cull write changes triangles already   |          | new values.                        |                              |
+| S3  | Scissor and cull writes had no switch    | serious  | One CONTROL write commits scissor, | ``+test=cull``, which holds  |
+|     | point. A scissor write during a walk     |          | cull and enables together at the   | triangles in the input FIFO  |
+|     | clips some tiles of a triangle to the    |          | drained switch point. Triangles    | while a commit waits, then   |
+|     | old box and the rest to the new one, and |          | still in the input FIFO use the    | commits scissor and cull     |
+|     | a cull write changes triangles already   |          | new values.                        | changes between batches.     |
 |     | in the lanes.                            |          |                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
-| S4  | The static IR-drop analysis of the top   | serious  | The analysis of the top takes the  | The static IR-drop check of  |
-|     | counted its own cells and the 21 SRAMs   |          | current of each lane as a load at  | the top in the sign-off run, |
-|     | only. The eight lanes draw their current |          | its strap pins (Specification,     | with lane power from the     |
-|     | through the grid of the top, so the top  |          | section 8.5).                      | sustained run.               |
-|     | could pass its 2.0% share while the drop |          |                                    |                              |
-|     | at the lane straps is larger.            |          |                                    |                              |
+| S4  | The static IR-drop analysis of the top   | serious  | The drop analysis of the top takes | The static IR-drop check of  |
+|     | counted its own cells and the 21 SRAMs   |          | each lane instance as a load, from | the top in its sign-off run, |
+|     | only. The eight lanes draw their current |          | the power of the lane's            | which is still to come.      |
+|     | through the grid of the top, so the top  |          | typical-corner view in the flow    |                              |
+|     | could pass its 2.0% share while the drop |          | and from the lane's own workload   |                              |
+|     | at the lane straps is larger.            |          | power at sign-off (Specification,  |                              |
+|     |                                          |          | section 8.5).                      |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | S5  | A walked triangle that touches no tile   | serious  | A plane record without tiles is    | ``+test=edge``, with plane   |
 |     | sends only its plane record. No beat     |          | legal. The emit stage holds its    | records without tiles.       |
@@ -127,9 +136,15 @@ run names are testbench runs, named by the plusarg that selects them.
 |     | lane forever.                            |          | last when no tile follows.         |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 
+S1, S2, S3 and S5 are fixed in the RTL and covered by the testbench runs
+named. S4 is handled in the flow, and its check waits for the sign-off run of
+the top.
+
 The review found these sound: the rounding headroom and the 36-bit and 56-bit
 widths, the acceptance schedule (setup at edge 5 against 8), three edges from
 an output FIFO head to the pins against 5, the 21 SRAMs, the throughput
 arithmetic (exactly 1.0 beat per cycle, with no margin), the port budgets net
 of uncertainty, about 500 lane pins against the M5 edge of the lane, the
-IR-drop split, the power ratios and the scan chain lengths.
+IR-drop split, the power ratios and the scan chain lengths. The measured
+figures for these items are given in the Crewkerne-RAST Specification,
+sections 7, 9 and 10.

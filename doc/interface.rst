@@ -43,10 +43,19 @@ scan_in       in   10            south  scan chain inputs
 scan_out      out  10            south  scan chain outputs, 0 in the RTL
 ============  ===  =====  =====  =====  =============================================
 
-Scan chains 0 to 7 run through lanes 0 to 7, chain 8 through the core
-registers of the top and chain 9 through the APB registers, so no chain crosses
-a clock domain. The chains are stitched in the layout, so ``scan_out`` is tied
-to 0 in the RTL.
+The ten scan chains are listed below. No chain crosses a clock domain. The
+chains are stitched in the layout, so ``scan_out`` is tied to 0 in the RTL.
+
+======  ===============================  ======  ============  ============
+Chain   Through                          Clock   Flops         Run
+======  ===============================  ======  ============  ============
+0 to 7  lanes 0 to 7, one chain each     clk     3,627 each    lane-place-2
+8       core registers of the top        clk     4,745         top-place-2
+9       APB registers of the top         pclk    179           top-place-2
+======  ===============================  ======  ============  ============
+
+The stages of each of the 69 synchronizer groups of the top stay in order on
+their chain (run top-place-2).
 
 
 ==============
@@ -292,12 +301,15 @@ staging register and sends SCISSOR_X, SCISSOR_Y and the new CONTROL to the core
 as one set. The access ends once the core holds the set, and STATUS bit 0 reads
 1 from then until the switch.
 
-The core pauses dispatch from the input FIFO and switches once no triangle lies
-between the feeder and the drain, which needs every lane idle and every output
-FIFO empty. The output must therefore drain, and while ``out_ready`` stays 0
-the switch waits. At the switch the three settings change together, STATUS
-bit 0 returns to 0, and the lane rotation restarts at the lowest enabled lane.
-Triangles continue to be accepted while a commit is pending.
+The core pauses dispatch from the input FIFO and switches once the drain has
+taken the last beat (or the drop beat) of every triangle dispatched, which
+needs every lane idle and every output FIFO empty. Up to four beats that the
+drain has taken may still wait for ``out_ready`` at the switch. The output must
+therefore drain down to those four beats, and while ``out_ready`` stays 0 with
+more beats left the switch waits. At the switch the three settings change
+together, STATUS bit 0 returns to 0, and the lane rotation restarts at the
+lowest enabled lane. Triangles continue to be accepted while a commit is
+pending.
 
 Each triangle uses the settings below.
 
@@ -328,10 +340,15 @@ reset clears them and an APB reset leaves them unchanged.
 Counter     Increments once for every
 ==========  =================================================================
 TRI_IN      triangle accepted at the triangle input
-TRI_OUT     record forwarded, at the transfer of its last beat
+TRI_OUT     record whose last beat the drain takes for the output
 TRI_DROP    drop beat removed by the drain
-BEAT_OUT    beat transferred at the output
+BEAT_OUT    beat that the drain takes for the output
 ==========  =================================================================
+
+The drain takes a beat from the head of an output FIFO into its select
+register, and the beat reaches ``out_data`` two edges later at the earliest. Up
+to four taken beats can wait for ``out_ready``. TRI_OUT and BEAT_OUT therefore
+count a beat before its transfer at the output, by up to four beats.
 
 A read returns the value at the cycle when the request reaches the core, which
 lies between the start and the end of the access. Two counters read one after

@@ -6,10 +6,10 @@ Crewkerne-RAST is the coarse rasterizer of one raster engine of a desktop GPU.
 It takes triangles in clip space, finds the 8x8-pixel tiles that each one
 touches on a fixed 16,384 x 16,384-pixel grid, and sends the edge functions and
 the tile list to the fine rasterizer. The block is one ASAP7 hard macro at
-1.125 GHz with about 230,000 placed cells and 21 SRAMs. The top level
-(``rast_top``) holds the input path, the SRAMs, the feeder, the drain and the
-APB registers, and places one hardened lane partition (``rast_lane``) eight
-times.
+1.125 GHz with 21 SRAMs and about 246,000 cells at placement (section 9). The
+top level (``rast_top``) holds the input path, the SRAMs, the feeder, the drain
+and the APB registers, and places one hardened lane partition (``rast_lane``)
+eight times.
 
 Ports, beat formats and registers are specified bit by bit in the
 Crewkerne-RAST Interface.
@@ -35,32 +35,35 @@ Unit                 Function
                      drives ``tri_ready`` from a register, writes the input FIFO.
 ``rast_in_fifo``     128 triangles of 320 bits in five ``rast_sram_128x64``.
 ``rast_feeder``      Rotation over the enabled lanes, one input credit per lane,
-                     wake one cycle ahead of the broadcast, configuration switch.
+                     wake one cycle ahead of the broadcast, one broadcast copy
+                     per lane column, configuration switch.
 ``rast_out_fifo``    One per lane. Captures the link in a register, 128 beats in
                      two ``rast_sram_128x64``, head beat in output registers,
                      one ``link_credit`` pulse for every entry freed.
-``rast_drain``       Same rotation as the feeder, forwards beats, advances on the
-                     beat marked last, removes drop beats, feeds the counters.
+``rast_drain``       Same rotation as the feeder, one-hot lane select copied for
+                     each 32-bit slice, advances on the beat marked last,
+                     removes drop beats, feeds the counters.
 ``rast_apb``         APB3 slave on ``pclk``, staging registers, four-phase
-                     request and acknowledge crossings through ``rast_sync``.
+                     request and acknowledge crossings through ``rast_sync``,
+                     event counters in 16-bit halves.
 ===================  ==========================================================
 
-The lane holds one triangle in its input register while the previous one is
-walked, so setup and walk overlap. Its units are listed below with their cell
-counts. These counts are the plan's estimates and are replaced by those of the
-first synthesis.
+A lane can hold three triangles, one in its input register, one in setup and
+one in the walker, so setup and walk overlap. Its units are listed below with
+their synthesized cell counts at ``TILES_PER_CYCLE`` = 3 (run lane-place-2).
 
-===================  =======================================================  ======
-Unit                 Work                                                      Cells
-===================  =======================================================  ======
-``rast_convert``     Nine FP32 values to 18-bit integers under one exponent     2,500
-``rast_adjoint``     21 setup products and 8 origin products on one array       9,000
-``rast_classify``    Reject, cull, polarity, projection and walk region         2,500
-``rast_walk``        Tile tests at ``TILES_PER_CYCLE`` tiles per cycle          8,000
-``rast_emit``        Plane, tile and drop beats, link credits                   3,000
-lane glue            Port and input registers, clock gates                      2,000
-total                                                                          27,000
-===================  =======================================================  ======
+===================  ========================================================  ======
+Unit                 Work                                                       Cells
+===================  ========================================================  ======
+``rast_convert``     Nine FP32 values to 18-bit integers under one exponent      2,883
+``rast_adjoint``     Cofactors, determinant and origin values on two units       7,616
+``rast_classify``    Reject, cull, projection and walk region                    2,536
+``rast_walk``        Tile tests at ``TILES_PER_CYCLE`` tiles per cycle          11,531
+``rast_emit``        Plane, tile and drop beats, link credits                    1,022
+lane glue            Port and input registers                                    1,898
+clock gates          14 ``rast_clock_gate`` wrappers                                33
+total                                                                           27,519
+===================  ========================================================  ======
 
 
 ==========
@@ -123,10 +126,24 @@ p = (k+1) mod 3 and q = (k+2) mod 3::
 
 When det < 0 the coefficients of all three edges are negated (polarity), so
 that the inside of the triangle is the side where every edge function is at
-least zero. The 18 cofactor products (18 x 18 bits) and the 3 determinant
-products (18 x 35 bits) share one multiplier array, whose operands are held
-while it is idle. The 8 origin products (36 x 15 bits) use the same array at the
-first tile of the walk region.
+least zero.
+
+The products run on two multiplier units. Each unit has one 18 x 19-bit and one
+18 x 18-bit multiplier, and an operation either takes the difference of the two
+products (one cofactor) or joins them into one product of an 18-bit and a
+36-bit operand, with the low half of the 36-bit operand unsigned on the
+19-bit multiplier. Setup makes the unit operations below. Operand registers
+load only when an operation starts, so the units hold still between triangles.
+
+==============  ======  ===================================================
+Work            Count   Products
+==============  ======  ===================================================
+cofactors       9       a_k, b_k and c_k, two 18 x 18 products each
+determinant     3       x_0*a_0, y_0*b_0 and w_0*c_0, 18 x 36 each
+origin values   6       a_k*X and b_k*Y for k = 0 to 2, 36 x 15 each
+==============  ======  ===================================================
+
+The origin values and the operands X and Y are given in section 3.6.
 
 The carried widths cover the true ranges as follows.
 
@@ -205,8 +222,18 @@ also when it is empty.
 The walk visits rows ty0 to ty1 in ascending order and, within a row, tiles
 tx0 to tx1 in ascending order, testing ``TILES_PER_CYCLE`` tiles per cycle. The
 value of an edge at the origin of tile (tx, ty) is ``16*a*tx + 16*b*ty + C``.
-The origin products give it at the first tile, and the walker adds 8A per column
-and 8B per row after that. The exact extremes over the 64 sample points are::
+At the first tile of the region setup computes it as follows, with the
+constant of C folded into the operands X and Y::
+
+   F_k(8*tx0, 8*ty0) = a_k*X + b_k*Y + 16384*c_k
+   X = 16*tx0 - 16383
+   Y = 16*ty0 - 16383
+
+X and Y lie in -16383 to 16369 and fit 15 bits signed, and 16384*c_k is a
+shift. W at the first tile is ``F_0 + F_1 + F_2`` exactly and needs no
+product, so six products give all four origin values. The walker adds 8A per
+column and 8B per row after that. The exact extremes over the 64 sample points
+are::
 
    F_max = F_org + max(0, 7A) + max(0, 7B)
    F_min = F_org + min(0, 7A) + min(0, 7B)
@@ -234,19 +261,31 @@ tile of the row fails. This changes timing only, never the output.
 =======================================
 
 The feeder deals triangles to the enabled lanes in ascending lane index with
-wrap-around. The drain follows the same rotation. It forwards every beat of the
-current lane, moves to the next enabled lane after the beat marked last, and
-removes drop beats, which are always marked last. It holds the head beats of the
-current and the next lane in registers, so a change of lane costs no cycle.
+wrap-around, one triangle for each input credit of a lane. Lanes c and c+4
+face each other across the strip in column c and share a broadcast register.
+The register has one copy for each of the four columns, each behind a clock
+gate with its own enable register, and only the copy of the chosen lane's
+column loads. The wake and valid of each lane leave from registers of their
+own.
+
+The drain follows the same rotation. It forwards every beat of the current
+lane, moves to the next enabled lane after the beat marked last, and removes
+drop beats, which are always marked last. Every output FIFO holds its head
+beat in a register, so a change of lane costs no cycle. The lane select is one
+hot and has a copy for each 32-bit slice of the beat, so that no select bit
+drives more than 32 multiplexer inputs. The drain reports the end of each
+record (its last beat or a drop beat) to the feeder through a register, and
+the feeder counts the triangles dispatched and not yet ended.
 
 Scissor, cull and lane enables change together. A write of CONTROL sends the
 staging scissor, cull and enables to the core as one set and marks a commit
-pending. Dispatch then pauses, and the switch happens once no triangle lies
-between the feeder and the drain (lanes idle and output FIFOs empty). The input
-FIFO is not counted, so a full input FIFO never holds the switch back, and
-triangles still in it at the switch use the new values. Both rotations restart
-at the lowest enabled lane after the switch and after a core reset. With all
-lanes disabled, dispatch stops. The ordering rules at the ports are given in the
+pending. Dispatch then pauses, and the switch happens once that count is zero,
+which means that every lane is idle and every output FIFO is empty. Up to four
+beats may then still wait in the registers of the drain. The input FIFO is not
+counted, so a full input FIFO never holds the switch back, and triangles still
+in it at the switch use the new values. Both rotations restart at the lowest
+enabled lane after the switch and after a core reset. With all lanes disabled,
+dispatch stops. The ordering rules at the ports are given in the
 Crewkerne-RAST Interface, section 7.
 
 
@@ -270,6 +309,10 @@ Address  Register      Content
 0x028    TRI_DROP      drop beats removed
 0x02C    BEAT_OUT      beats forwarded
 =======  ============  =======================================================
+
+Each counter is two 16-bit halves. The low half keeps a registered flag that
+it is all ones, so the high half steps at the same edge as the carry without
+a 32-bit carry chain, and a read never sees a torn value.
 
 
 ====================
@@ -301,9 +344,10 @@ asynchronous reset. Each reset pin enters a three-flop synchronizer
 handshake registers (``tri_ready``, ``out_valid``, ``pready``) are cleared while
 stage 2 or stage 3 is in reset, so they fall one cycle before the logic enters
 reset and rise no earlier than it leaves. All other logic resets from stage 3.
-The core reset reaches each lane through one register in the top, timed like
-data, and one register on the ungated clock of the lane. Every clock-gate enable
-includes the synchronous reset.
+The core reset reaches each lane through a register of its own in the top,
+timed like data so that it can be placed next to its lane, and one register on
+the ungated clock of the lane. Every clock-gate enable includes the synchronous
+reset.
 
 A reset of one domain leaves the other running. Its effects are listed below.
 
@@ -341,7 +385,7 @@ Edge   Event
 1      stage 1 low
 2      stage 2 low
 3      port handshake registers cleared, stage 3 low
-4      top logic reset, lane reset register in the top loaded
+4      top logic reset, lane reset registers in the top loaded
 5      reset register inside each lane loaded
 6      lane clock gates open on the reset, every lane register reset
 =====  =======================================================================
@@ -383,60 +427,109 @@ Edge   Event
 0      triangle captured in the input register
 1      written to the input FIFO
 2      read from the input FIFO, target lane chosen, wake registered
-3      broadcast register loaded, ``tri_wake`` registered in the lane
+3      broadcast copy of the lane's column loaded, ``tri_wake`` registered in
+       the lane
 4      lane input register loaded behind the opened root gate
 5      setup starts
 =====  ========================================================================
 
 Setup starts at edge 5 against the specification's bound of 8, a margin of
-3 cycles.
+3 cycles. An assertion in the top checks that a triangle accepted into an
+empty input path reaches ``tri_valid`` of its lane at edge 3, so that the lane
+loads it at edge 4.
 
 7.2 Output FIFO to pins
 -----------------------
 
 A beat at the head of an output FIFO sits in the output registers of the FIFO.
 It reaches the pins in three edges (select register, east register, output
-register) against the specification's bound of 5, a margin of 2 cycles.
+register) against the specification's bound of 5, a margin of 2 cycles. An
+assertion in the drain checks the three edges, and they held in the testbench
+run ``+test=latency`` at commit ``0b1ba08``. That run also measured
+``latency_first_beat_cycles`` 34, the worst time from acceptance to the first
+beat at the pins on an idle engine, for which the specification sets no bound.
 
 7.3 Throughput
 --------------
 
-A lane accepts a triangle that touches one or two tiles every 40 cycles, so
-eight lanes accept one every 5 cycles. Such a triangle produces four plane
-beats and one tile beat, since two tiles share a beat. The output then carries
-five beats every five cycles, exactly 1.0 beat per cycle, which is the most
-that a valid/ready port can carry. There is no margin, so the drain must change
-lanes without a bubble and the output path must never stall while ``out_ready``
-is high. The sustained run of the testbench prints
-``FIGURE accept_interval_cycles`` and ``FIGURE output_beats_per_cycle`` over a
-steady window, bounded at 5.0 and 1.0.
+The specification asks each lane to accept a triangle that touches one or two
+tiles every 40 cycles, so that eight lanes accept one every 5 cycles. Such a
+triangle produces four plane beats and one tile beat, since two tiles share a
+beat. The output then carries five beats every five cycles, exactly 1.0 beat
+per cycle, which is the most that a valid/ready port can carry. There is no
+margin, so the drain must change lanes without a bubble and the output path
+must never stall while ``out_ready`` is high.
 
-7.4 Setup budget and input credit loop
---------------------------------------
+The lane is faster than it needs to be. Setup takes a triangle every 21 cycles
+when it is the bottleneck (section 7.4), and a one-tile triangle reaches its
+last beat 5 cycles after the walker accepts it. The output port therefore sets
+the rate of the engine. The results of the sustained run
+are listed below.
 
-The input register of a lane frees, and ``tri_credit`` pulses, no later than the
-end of setup. The next triangle then needs the following edges to start its
-setup, counted from the edge t at which the register frees.
+================================  ==========  ==========  ======================
+Figure                            Bound       Measured    Run
+================================  ==========  ==========  ======================
+``accept_interval_cycles``        5.0         4.999       ``+test=workload``
+``output_beats_per_cycle``        1.0         1.000       ``+test=workload``
+================================  ==========  ==========  ======================
+
+Both figures are taken over a steady window of the run at commit ``0b1ba08``.
+
+7.4 Setup schedule and input credit loop
+----------------------------------------
+
+Setup takes 20 cycles from the load of the input register to ``setup_valid``
+in the RTL of commit ``0b1ba08``. The schedule is given below in edges from
+acceptance, and operands are listed at the edge at which they load. Each unit operation
+lands two edges after its operands are loaded.
+
+========  =====================================================================
+Edge      Event
+========  =====================================================================
+4         input register loaded
+5         conversion stage 1, exponent maxima of each vertex and invalid flag
+6         conversion stage 2, largest exponent E
+7         conversion stage 3, alignment, input register freed, ``tri_credit``
+          set
+8         conversion stage 4, rounding, converted vertices registered
+9 to 11   cofactor operands (a0, b0), (c0, a1) and (b1, c1), projection
+          dividers loaded at 9, two quotient bits a cycle from 10
+12        determinant operands x0*a0 and y0*b0
+13        determinant operands w0*c0, cofactor operands a2
+14        cofactor operands (b2, c2), last quotient bits
+15        bounding box of the projected vertices
+16        determinant and all cofactors complete, walk region clipped to the
+          scissor tiles
+17        polarity applied, class registered
+18 to 20  origin operands a_k*X and b_k*Y for k = 0, 1, 2
+21 to 23  F_0, F_1 and F_2 at the first tile registered
+24        W registered, ``setup_valid`` set
+========  =====================================================================
+
+The walker takes the setup record at edge 25 if it is free, and the next setup
+starts at edge 26. When setup is the bottleneck a lane therefore takes a
+triangle every 21 cycles, 19 cycles inside the 40-cycle lane interval. The
+walker takes the next record only after the last beat of the current one has
+been sent. A triangle with many tiles holds the walker and then setup, and the
+input credit holds the feeder.
+
+The input register frees at edge 7, long before setup ends. The next triangle
+then needs the following edges to reach the lane, counted from the edge t at
+which the register frees.
 
 =====  ========================================================================
 Edge   Event
 =====  ========================================================================
 t      input register free, ``tri_credit`` register set in the lane
 t+1    credit registered in the top
-t+2    feeder chooses the lane and reads the input FIFO (edge 2 of 7.1)
-t+3    broadcast register loaded
-t+4    lane input register loaded
-t+5    setup starts
+t+2    credit of the lane set in the feeder
+t+3    feeder chooses the lane and reads the input FIFO (edge 2 of 7.1)
+t+4    broadcast copy loaded
+t+5    lane input register loaded
 =====  ========================================================================
 
-The input credit loop is 5 cycles. A lane that frees its input register only at
-the end of setup starts a setup every S + 5 cycles, where S is the setup cycle
-count. The 40-cycle lane interval therefore bounds S at 35 cycles. Setup runs in
-the order that its data allows: conversion, then the cofactors alongside the
-projection and the region, then the determinant and the origin products at the
-first tile of the region, then the classification signs and the hand-off to the
-walker. The split of the 35 cycles among these steps is free. The walk and emit
-of a one- or two-tile triangle overlap the next setup and take far fewer cycles.
+The next triangle can therefore wait in the input register from edge 12, and
+it starts its setup as soon as the walker takes the current record.
 
 
 =========================
@@ -451,18 +544,20 @@ full width of the die and holds the 21 SRAMs and the top logic. The south row
 holds lanes 0 to 3 and the north row lanes 4 to 7, each from west to east, so
 column c holds lanes c and c+4. North lanes are mirrored about the x axis, so
 the pins of every lane face the strip. The channels between lane columns are
-5 um, within the specification's 10 um. The outline figures are derived in
-section 9.
+5.13 um (run top-place-2), within the specification's 10 um. The outline
+figures are derived in section 9.
 
 8.2 Strip and SRAM order
 ------------------------
 
-The strip is 50 um high. The SRAMs stand in one row through its middle with
-their pins facing west, which leaves a logic band of 8.2 um above and below
-the row. Each SRAM (8.36 x 33.6 um) takes a pitch of 10.4 um, the extra 2 um
-holding the escape of its west pins, so the row takes 218 um of the 248 um
-width. The input register sits at the west end and the drain at the east end,
-next to their pins. The SRAMs are placed in this order from west to east.
+The strip is 54.81 um high (run top-place-2, derived in section 9.3). The
+SRAMs stand in one row through its middle with their pins facing west, which
+leaves a logic band of about 10.6 um above and below the row. Each SRAM
+(8.36 x 33.6 um) takes a pitch of 12.384 um, which holds 4 um of free space
+west of it for the routes into its pin column, so the row takes 264.2 um of
+the 294.0 um core width. No rows are made in that free space. The width left
+over goes to the west and east ends, where the input register and the drain
+sit next to their pins. The SRAMs are placed in this order from west to east.
 
 ==========  ==================  ===========================================
 Positions   Owner               Bits
@@ -476,7 +571,8 @@ Positions   Owner               Bits
 
 Low and high are output FIFO bits 63:0 and 127:64. The feeder sits in the logic
 bands just east of the input FIFO, and the link capture register of each output
-FIFO sits in the band next to the pins of its lane.
+FIFO sits in the band next to the pins of its lane. The broadcast copy of each
+column drives only the two lanes of that column.
 
 8.3 Pins and layers
 -------------------
@@ -495,39 +591,45 @@ scan                   21      M7         south edge, crossing the south lanes
 lane ports             500     M5         lane edge facing the strip
 =====================  ======  =========  ==========================================
 
-At two-track spacing the west edge of the strip offers 520 sites on M4 and 390
-on M6, so the 322 input pins use 35% of them. The top uses M5 only inside the
+At two-track spacing the west edge of the strip offers 570 sites on M4 and 428
+on M6, so the 322 input pins use 32% of them. The top uses M5 only inside the
 channels and the strip, never over a lane.
 
 8.4 Tracks across the strip
 ---------------------------
 
-Each cut is a north-south line across the strip. The strip offers 781 M6 tracks
-over its full height and 341 M4 tracks in its two logic bands, 1,122 in all. M6
-over each lane row offers 1,375 more. The broadcast (304 data bits, a valid and
-a wake per lane), the configuration (58 bits), the lane reset, the input
-credits and the read pulses of the drain run in the strip. The head beats of
-the eight output FIFOs (128 bits and a valid each) run to the select register
-next to the drain on M6 over the lane rows. The wires at each cut are counted
-below.
+Each cut is a north-south line across the strip. The strip offers 856 M6
+tracks over its full height and 441 M4 tracks in its two logic bands, 1,297 in
+all. M6 over each lane row offers 1,628 more. The wires below are the main
+buses of the RTL and estimate the demand. The broadcast data (304
+bits) runs from the input FIFO to the four column copies. The configuration
+(58 bits), the core reset, the wake and valid of each lane and the enable of
+each column copy run east in the strip, together with the restart, the restart
+lane and the active enables that the feeder sends to the drain (17 wires).
+The input credits, the read pulses of the drain and the record end run west.
+The head beats of the eight output FIFOs (128 bits and a valid each) run to the
+select register next to the drain on M6 over the lane rows. The APB and scan
+wires are left out.
 
 ====================  =======  ========  =================  ==================
-Cut                   East     West      Strip (of 1,122)   Over lanes (2,750)
+Cut                   East     West      Strip (of 1,297)   Over lanes (3,256)
 ====================  =======  ========  =================  ==================
-west edge pins        321      1         322 (29%)          0
-feeder to column 0    379      8         387 (34%)          0
-column 0 to 1         375      8         383 (34%)          258 (9%)
-column 1 to 2         371      8         379 (34%)          516 (19%)
-column 2 to 3         367      8         375 (33%)          774 (28%)
-column 3 to drain     0        8         8 (1%)             1,032 (38%)
-east edge pins        129      1         130 (12%)          0
+west edge pins        321      1         322 (25%)          0
+feeder to column 0    400      9         409 (32%)          0
+column 0 to 1         395      9         404 (31%)          258 (8%)
+column 1 to 2         390      9         399 (31%)          516 (16%)
+column 2 to 3         385      9         394 (30%)          774 (24%)
+column 3 to drain     17       9         26 (2%)            1,032 (32%)
+east edge pins        129      1         130 (10%)          0
 ====================  =======  ========  =================  ==================
 
-North to south, the 500 pins of each lane meet 1,208 M5 tracks in the strip
+North to south, the 500 pins of each lane meet 1,450 M5 tracks in the strip
 under its column. The wires of the north lane run from the bus to the north
 edge of the strip and those of the south lane to the south edge, so a track
-serves both and the demand is 41%. The global route of the top with lane
-abstracts is the check.
+serves both and the demand is 34%. The global route of the top with lane
+abstracts is the check. In run top-place-2 it left 0.5% of the die above
+detailed-route capacity, with the tightest spot (112%) at the pin columns of
+the output-FIFO SRAMs of lanes 2 and 6.
 
 8.5 Power grid and IR drop
 --------------------------
@@ -538,8 +640,10 @@ and M9 carry the main grid of the top. The specification's 3% static IR drop
 per rail is split as 1.0% in the lane and 2.0% in the top, because the drops
 of the two levels add. The lane is analysed alone with an ideal supply at its
 M5 straps. The analysis of the top takes its own cells, 1.2 mW for each SRAM
-(25.2 mW in all) and the current of each lane as a load at its strap pins,
-since the lanes draw most of the current through the top grid.
+(25.2 mW in all) and each lane instance as a load, since the lanes draw most
+of the current through the top grid. The load of a lane is the power of its
+typical-corner view during layout and its own workload power at sign-off. No
+drop figure exists yet, because the sign-off run of the top is still to come.
 
 8.6 Clock tree and gating
 -------------------------
@@ -551,68 +655,134 @@ clock tree balances to the lane registers through it. ``pclk`` drives only the
 APB slave.
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
-its own busy state and by the reset. Register-group gates below it cover the
-input register, the adjoint operands, the tile evaluators and the emit stage,
-whose inputs hold their values when there is no work. The ``tri_wake``,
-``link_credit`` and configuration port registers, the link credit counter and
-the lane reset register run on the ungated clock, so no event is lost while the
-root gate is closed. The gates are ``rast_clock_gate`` wrappers of the ICG cell
-with the test enable on ``scan_en``. At least 92% of flops sit behind a gate.
+its own busy state and by the reset. Below it, gates cover the input register,
+conversion, the adjoint units, classification, the walker and the emit stage.
+The walker has five more (triangle registers, bound constants, evaluator
+bases, next-row origins and test results) and the emit stage two (held tiles
+and link registers), 14 in all. The multiplier operands and tile evaluators
+hold their values when there is no work. The ``tri_wake``, ``link_credit``
+and configuration port registers, the 8-bit link credit counter and the lane
+reset register run on the ungated clock, so no event is lost while the root
+gate is closed. The gates are ``rast_clock_gate`` wrappers of the ICG cell with
+the test enable on ``scan_en``.
+
+The specification asks for at least 92% of flops behind a gate. In the lane,
+69 of the 3,627 flops run on the ungated clock (``rst``, ``tri_wake_q``,
+``link_credit_q``, 58 configuration bits and the credit counter), so 98.1% sit
+behind a gate (run lane-place-2). The share of the top has not been measured.
 
 
 ====================
 9. Sizes and margins
 ====================
 
-The sizes below are derived from the plan's cell counts and cell area. Every
-figure marked as the plan's estimate is replaced by the figure of the first
-synthesis, and the figures derived from it are then worked out again with the
-same rules. The kit figures stay.
+The sizes below come from the placement runs lane-place-2 and top-place-2 at
+commit ``0b1ba08``, at the slow corner (0.63 V, 100 C) with LVT and SLVT cells.
+Flops are counted at the size of their scan twins from the floorplan on, and
+utilization counts the taps. The kit figures stay. Figures that rest on the
+typical-only SRAM view are estimates.
 
-================================  ============================  ===========  ===============
-Figure                            Derivation                    Value        Basis
-================================  ============================  ===========  ===============
-lane cells                                                      27,000       plan's estimate
-mean placed cell area                                           0.11 um2     plan's estimate
-lane cell area                    27,000 x 0.11                 2,970 um2    derived
-lane area at 58%                  2,970 / 0.58                  5,121 um2    derived
-lane outline                      nearest to 5,121 um2          58 x 88 um   derived
-lane utilization                  2,970 / 5,104                 58.2%        derived
-top own cells                                                   14,000       plan's estimate
-top registers                     3,200 x 0.29 um2              930 um2      plan's estimate
-top cell area                     registers and 10,800 cells    2,000 um2    plan's estimate
-SRAM area                         21 x 8.36 x 33.6              5,899 um2    kit
-top area at 52%                   (2,000 + 5,899) / 0.52        15,190 um2   derived
-die width                         4 x 58 + 3 x 5 + 2 x 0.5      248 um       derived
-die height                        2 x 88 + 50                   226 um       derived
-die area                          248 x 226                     56,048 um2   derived
-top area                          56,048 - 8 x 5,104            15,216 um2   derived
-top utilization                   7,899 / 15,216                51.9%        derived
-aspect                            248 / 226                     1.10         derived
-placed cells                      8 x 27,000 + 14,000           230,000      derived
-================================  ============================  ===========  ===============
+9.1 Lane
+--------
 
-The top registers (input, broadcast, link capture, FIFO heads, drain and APB)
-are sized at the 0.29 um2 of a ``DFFHQNx1`` cell, and the other 10,800 cells,
-the hold buffers on the SRAM inputs included, at about 0.1 um2 each. This is
-the plan's estimate. The SRAM views are typical only and ask 50 ps of hold at
-every corner, so the first placed top records its hold-buffer count.
+The lane is sized from its synthesized area at the specification's 58%, with a
+core 1.517 times as high as wide. The figures are listed below.
 
-The lane pins set the smallest lane width. The figures below rest on the lane
-width of 58 um, which is the plan's estimate.
+==============================  ============================  ===================  ============
+Figure                          Derivation                    Value                Basis
+==============================  ============================  ===================  ============
+``TILES_PER_CYCLE``             section 11                    3                    lane-tiles-3
+synthesized cells                                             27,519               lane-place-2
+registers                                                     3,627                lane-place-2
+synthesized cell area                                         3,695.4 um2          lane-place-2
+SLVT share, synthesized                                       14.2%                lane-place-2
+core                            378 rows of 0.27 um           67.446 x 102.060 um  lane-place-2
+outline                         core and 1.08 um margins      69.606 x 104.220 um  lane-place-2
+core area                       67.446 x 102.060              6,883.5 um2          derived
+starting utilization            after the scan swap           58.01%               lane-place-2
+placed cells                                                  28,843               lane-place-2
+placed cell area                                              4,096.6 um2          lane-place-2
+placed utilization                                            59.99%               lane-place-2
+mean placed cell area           4,096.6 / 28,843              0.142 um2            derived
+SLVT share, placed              against 28%                   14.3%                lane-place-2
+==============================  ============================  ===================  ============
 
-================================  ============================  ===========  ===============
-Figure                            Derivation                    Value        Basis
-================================  ============================  ===========  ===============
-lane pins                         ports of ``rast_lane``        500          RTL
-M5 tracks on the 58 um edge       58 / 0.048                    1,208        derived
-tracks for pins                   500 x 2, two-track spacing    1,000        derived
-tracks left for supply straps     1,208 - 1,000                 208 (10 um)  derived
-edge used by pins                 1,000 x 0.048                 48 um (83%)  derived
-================================  ============================  ===========  ===============
+The plan's estimate was 27,000 cells at a mean of 0.11 um2, which gave a lane
+of 58 x 88 um. The synthesized cells average 0.134 um2, so the lane came out
+20% wider and 18% taller than planned.
+
+9.2 Top
+-------
+
+The die holds four lane columns and three channels in width, and two lane rows
+and the strip in height. The figures are listed below.
+
+==============================  ============================  ==============  ============
+Figure                          Derivation                    Value           Basis
+==============================  ============================  ==============  ============
+synthesized cells, own                                        10,871          top-place-2
+registers                                                     4,924           top-place-2
+synthesized area with SRAMs                                   7,642.4 um2     top-place-2
+SRAM area                       21 x 8.36 x 33.6              5,898.8 um2     kit
+synthesized cell area           7,642.4 - 5,898.8             1,743.6 um2     derived
+channels                                                      5.13 um         top-place-2
+die width                       4 x 69.606 + 3 x 5.13         296.19 um       top-place-2
+                                + 2.38 of margins
+strip                           section 9.3                   54.81 um        top-place-2
+die height                      2 x 104.220 + 54.81           265.41 um       top-place-2
+                                + 2 x 1.08
+aspect                          296.19 / 265.41               1.116           derived
+core outside the lanes          294.03 x 263.25               19,368.7 um2    derived
+                                - 8 x 69.606 x 104.220
+cells, taps and SRAMs           after the scan swap           8,152.2 um2     top-place-2
+starting utilization            8,152.2 / 19,368.7            42.09%          top-place-2
+placed cells, own                                             15,525          top-place-2
+placed cell area, own                                         2,589.9 um2     top-place-2
+placed cells, whole block       8 x 28,843 + 15,525           246,269         derived
+==============================  ============================  ==============  ============
+
+The plan's estimates were 14,000 cells and 3,200 registers of the top, and the
+synthesized top has fewer cells but more registers. The starting utilization
+misses the specification's 52%, and the miss is listed as pending. The reason
+is given in section 9.3.
+
+9.3 Strip height
+----------------
+
+The strip takes the larger of two heights. The first brings the core outside
+the lanes to the specification's 52%, which gives 42.39 um. The second gives
+the rows of the strip room for the top's cells after repair and for the hold
+buffers of the SRAMs, at a row density of at most 70%. Repair added about half
+to the top's cells at the first placement, so the rows are sized for 1.5 times
+the synthesized cells. The SRAM view asks 50 ps of hold at every corner, which
+takes about five ``BUFx2`` cells on each of the 1,680 SRAM data, address and
+enable inputs, about 612 um2 in all. This hold-buffer area rests on the
+typical-only SRAM view and is an estimate. Together they need 5,637 um2 of
+rows, which takes a strip of 54.81 um. Both heights come from run
+top-place-2. A strip of 42.39 um
+could not hold the placed cells (2,589.9 um2) and the hold buffers in its rows,
+so the larger height stands and the top starts at 42.09%.
+
+9.4 Lane edge
+-------------
+
+The lane pins are placed at two-track spacing on M5 along the north edge of
+the lane, which faces the strip. The figures below rest on the lane width of
+lane-place-2.
+
+================================  ============================  =============  ============
+Figure                            Derivation                    Value          Basis
+================================  ============================  =============  ============
+lane pins                         ports of ``rast_lane``        500            RTL
+M5 tracks on the 69.606 um edge   69.606 / 0.048                1,450          derived
+tracks for pins                   500 x 2, two-track spacing    1,000          derived
+tracks left for supply straps     1,450 - 1,000                 450 (21.6 um)  derived
+edge used by pins                 1,000 x 0.048 + 2 x 1.0       50 um (72%)    derived
+================================  ============================  =============  ============
 
 The pins need 48 um of the edge and 1 um at each corner, which sets the
-narrowest lane at 50 um whatever the first synthesis gives.
+narrowest lane at 50 um. The lane area sets the width instead, and run
+lane-place-2 placed all 500 pins on M5 on the north edge.
 
 
 =====================
@@ -620,23 +790,33 @@ narrowest lane at 50 um whatever the first synthesis gives.
 =====================
 
 Every lane port is registered inside the lane and in the top. The period less
-the 26.7 ps setup uncertainty is divided between the top wire and the lane as
+the 26.7 ps setup uncertainty is divided between the top and the lane as
 follows.
 
 ===========================  ===========  ==========================================
 Constraint on ``rast_lane``  Value        Meaning
 ===========================  ===========  ==========================================
-input delay, max             533 ps       top register and top wire (60%)
-output delay, max            533 ps       top wire and top register setup (60%)
+input delay, max             533.3 ps     top register and top wire (60%)
+output delay, max            533.3 ps     top wire and top register setup (60%)
 input and output delay, min  0 ps         hold is fixed in the top
-lane share                   329 ps       888.9 - 533.3 - 26.7
+lane share                   328.9 ps     888.9 - 533.3 - 26.7
 ===========================  ===========  ==========================================
 
-The longest lane port path runs from the broadcast register at the west end of
-the strip to the pins of lane 3 or 7, about 200 um. The credit returns over the
-same distance. The terms below are the plan's estimates at the slow corner, with
-the typical wire RC of the platform, and are replaced by the flat timing of the
-first placed top.
+The top takes the larger share because its wires cross the strip and fan out
+to eight lanes. The broadcast path starts at the copy of the lane's own
+column, which drives only lanes c and c+4 across the strip, so its wire is
+about one strip height (54.81 um) rather than the 200 um from the west end to
+lanes 3 and 7 of the plan's single register. The longest lane-port wire is now
+the configuration, whose 58 registers in the feeder each drive all eight lanes,
+with 224 um between the pins of columns 0 and 3 (three column pitches of
+74.74 um in run top-place-2). The long wires of the broadcast move inside the top, from the input
+FIFO to the copies of columns 2 and 3, where they are timed from the SRAM
+read.
+
+The terms below are the plan's estimates for a 200 um lane-port path at the
+slow corner, with the typical wire RC of the platform. They remain the budget
+check for the configuration wires, which a register placed between the
+columns can keep within 200 um of every lane.
 
 ================================================  ===========  ===========
 Term                                              Input path   Output path
@@ -650,10 +830,29 @@ setup uncertainty                                 26.7 ps      26.7 ps
 total against 888.9 ps                            377 ps       377 ps
 ================================================  ===========  ===========
 
-The top part of the input path is 305 ps against its 533 ps, and the lane part
-is 45 ps against 329 ps. Each side keeps more than 200 ps in hand. Because
-``tri_wake`` lands on a port register, the path into the root clock gate of the
-lane starts inside the lane and never rides the broadcast wire.
+The top part of the input path is 305 ps against its 533.3 ps, and the lane
+part is 45 ps against 328.9 ps. Because ``tri_wake`` lands on a port register,
+the path into the root clock gate of the lane starts inside the lane and never
+rides the broadcast wire.
+
+The placed results of both levels are listed below, with ideal clocks. The top
+was timed with the lane views of lane-place-2, so its figures cover every lane
+port from both sides.
+
+=====  ===============  =======  ==========  ============
+Level  Worst setup ps   TNS ps   Hold ps     Run
+=====  ===============  =======  ==========  ============
+lane   +35.5            0        n/a         lane-place-2
+top    +181.9           0        -8.0        top-place-2
+=====  ===============  =======  ==========  ============
+
+The worst path of the lane runs from a walker bound register through the
+56-bit carry chain into the walker's ``remaining`` count. The worst path of the
+top is ``scan_en`` into a lane pin, on which the lane's view asks 400 ps of
+setup.
+Hold is informational until the clock trees are built. The figures of the top
+rest on the typical-only SRAM view, so those of paths through the SRAMs are
+estimates.
 
 
 ===================
@@ -662,23 +861,25 @@ lane starts inside the lane and never rides the broadcast wire.
 
 ``TILES_PER_CYCLE`` is the number of tiles that a lane tests per cycle. It is
 set once in ``rtl/rast_pkg.sv`` and never overridden at instantiation. The RTL
-starts at 2. Any value from 1 to 4 keeps the 40-cycle lane interval for
-triangles that touch one or two tiles, whose regions hold a few tiles and take a
-few cycles to walk.
+sets 3. Any value from 1 to 4 keeps the 40-cycle lane interval for triangles
+that touch one or two tiles, whose regions hold a few tiles and take a few
+cycles to walk. The emitter packs two tiles a beat whatever the value, so a
+third tile found in one cycle waits for the next beat.
 
-The value is chosen by this rule. Each value from 1 to 4 that is tried is
-synthesized in a full lane, and the value whose lane comes nearest 27,000 cells
-is taken. A tie goes to the larger value. The results of the first synthesis are
-entered in the table below.
+The value is chosen by this rule. Each value from 1 to 4 is synthesized in a
+full lane, and the value whose lane comes nearest 27,000 cells is taken. A tie
+goes to the larger value. The trial synthesis (runs lane-tiles-1 to
+lane-tiles-4, lane RTL of commit ``4c35c4e``) gave the results below.
 
-==================  ===================  ====================  ==========
-TILES_PER_CYCLE     Lane cells           Difference            Chosen
-==================  ===================  ====================  ==========
-1
-2
-3
-4
-==================  ===================  ====================  ==========
+==================  ===========  ============  ============  ==========
+TILES_PER_CYCLE     Lane cells   Area um2      Difference    Chosen
+==================  ===========  ============  ============  ==========
+1                   24,028       3,310.1       -2,972
+2                   26,220       3,561.8       -780
+3                   27,519       3,695.4       +519          yes
+4                   28,046       3,763.9       +1,046
+==================  ===========  ============  ============  ==========
 
-The difference is the lane cell count less 27,000. Section 9 is then derived
-again from the cells and area of the chosen lane.
+The difference is the lane cell count less 27,000. Three tiles a cycle comes
+nearest, 519 cells over against 780 under at two, so ``TILES_PER_CYCLE`` is 3.
+Section 9 is derived from the lane at that value.

@@ -16,10 +16,16 @@ SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 LAYOUT           := laypnr
 LAYOUT_VERSION   := $(shell $(LAYOUT) -version 2>/dev/null | head -n 1)
 LAYOUT_RUN        = $(LAYOUT) -exit -no_init -threads 8
-# STA-3792 is allowed: the lane's cfg_scissor pins switch together at reset,
-# but every lane port feeds only its own port register, so no gate inside
-# the lane sees two of them at once.
-LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess --allow STA-3792 -exit -no_init -threads 8
+# Allowed messages, each a known condition rather than a guess:
+#   STA-3792  the lane's cfg_scissor pins switch together at reset, but every
+#             lane port feeds only its own port register
+#   STA-9719  the fast-corner libraries repeat the slow corner's cell names,
+#             as a second corner must
+#   STA-1556  with two corners loaded the stage-end check names no corner
+#   DRT-9890  the technology LEF's M5 and pad density rules, which no routing
+#             step implements; metal density is left to the DRC deck
+LAYOUT_ALLOW      = --allow STA-3792 --allow STA-9719 --allow STA-1556 --allow DRT-9890
+LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess $(LAYOUT_ALLOW) -exit -no_init -threads 8
 
 # Sign-off
 SIGNOFF       := signoff

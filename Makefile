@@ -155,7 +155,7 @@ $(FINAL_LEVELS:%=final-%): final-%: 10_final-% gds-%
 
 # GDS of the final layout: the DEF streamed with the kit's cell layouts by
 # KLayout, outside the layout tool
-GDS_MERGE      := $(PYTHON) scripts/gds_merge.py
+GDS_MERGE       := $(PYTHON) scripts/gds_merge.py
 KLAYOUT_VERSION := $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
 
 .PHONY: $(FINAL_LEVELS:%=gds-%)
@@ -202,7 +202,7 @@ $(LAYOUT_LEVELS:%=image-%): image-%: place-%
 
 # Timing views at each corner and the abstract, from the level's last stage,
 # one corner a session
-VIEW_STAGE   := 6_place
+VIEW_STAGE   := 10_final
 VIEW_LEVELS  := $(patsubst flow/%/views.tcl,%,$(wildcard flow/*/views.tcl))
 
 define view_corner

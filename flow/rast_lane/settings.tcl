@@ -1,6 +1,6 @@
 #==============================================================================
 # settings.tcl
-# Lane floorplan, grid and placement settings
+# Lane settings from floorplan to final layout
 #==============================================================================
 
 #------------------------------------------------------------------------------
@@ -59,6 +59,54 @@ set scan_hop_limit     10.0
 set scan_hop_buffer    BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_tile   8.0
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# Sign-off holds the port registers within 5% of the period (44 ps) of the
+# mean arrival, and clock pins to 60 ps of slew at TT. The tree aims at
+# 70 ps at SS, which leaves that limit some room. The trunks are priced on
+# M5, whose 19 ohm/um the platform's clock wire estimate of 51 ohm/um would
+# overstate.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_max_skew     30.0
+set clock_max_slew     70.0
+set clock_wire_layer   M5
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+
+# Hold at FF is padded well beyond the 8 ps uncertainty. Routing takes a
+# few ps of it, and flat timing with the top reads hold inside the lane 4 to
+# 6 ps worse than the lane alone. The names differ from the constraints'
+# own margins, which are read later in the same scope.
+set setup_slack_margin 10.0
+set hold_slack_margin  18.0
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Each M5 strap has a via stack down to the M2 rail of every row, whose M4
+# pads already take about one M4 track in six across the strap. With the
+# platform's reserve of 0.25 on top, a few gcell edges beside the straps
+# stayed one track over, though the detailed router finished clean either
+# way.
+set route_adjustment   0.10
+
+#------------------------------------------------------------------------------
+# Final layout
+#------------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells put in after routing can break
+# spacing to the wires. Gaps beside SLVT cells take SLVT fillers, so that
+# the implant stays whole.
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set netlist_skip_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
 
 #------------------------------------------------------------------------------
 # Views of hardened blocks

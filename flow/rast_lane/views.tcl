@@ -90,8 +90,14 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# The timer sees extracted wires only once they are read back as SPEF.
 if {$routed} {
+    set spef $views/${level}_${corner}.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }
@@ -124,9 +130,16 @@ if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# The top's drop analysis counts each lane as a load of this power. Until
-# the bench's activity is at hand every net toggles at 0.1 per cycle.
+# Sign-off limits the registers' clock-pin slew at TT. The top's drop
+# analysis counts each lane as a load of this power. Until the bench's
+# activity is at hand every net toggles at 0.1 per cycle.
 if {$corner eq "tt"} {
+    set clock_slew 0.0
+    foreach pin [all_registers -clock_pins] {
+        set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+    }
+    puts [format "views: %s register clock-pin slew at TT at most %.1f ps" $level $clock_slew]
+
     set_power_activity -global -activity 0.1
     report_power > $views/${level}_power.rpt
     set total_mw [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]

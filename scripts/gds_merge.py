@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+#==============================================================================
+# gds_merge.py
+# Final DEF streamed to GDS with the kit's cells
+#==============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+level = os.environ["LEVEL"]
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+final = os.path.join("build", level, "final")
+def_file = os.path.join(final, level + ".def")
+gds_file = os.path.join(final, level + ".gds")
+
+#------------------------------------------------------------------------------
+# Kit files
+#------------------------------------------------------------------------------
+
+lef_files = [
+    os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
+    os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
+]
+cell_gds_files = [
+    os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
+    os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
+]
+for path in [def_file] + lef_files + cell_gds_files:
+    if not os.path.isfile(path):
+        sys.exit(f"gds merge: {path} is missing")
+
+#------------------------------------------------------------------------------
+# Reading the DEF
+#------------------------------------------------------------------------------
+
+# The platform's technology gives the layer map. Its LEF paths count from the
+# folder of the DEF, so every LEF is named here by its full path instead, and
+# the cells are taken from the kit's GDS rather than from their LEF views.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lef_files
+lefdef.read_lef_with_def = False
+lefdef.macro_layout_files = cell_gds_files
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(level)
+if top is None:
+    sys.exit(f"gds merge: {def_file} holds no design {level}")
+
+#------------------------------------------------------------------------------
+# Cells
+#------------------------------------------------------------------------------
+
+# Every placed cell of the LEF must come from the kit's GDS. One that it
+# lacks would be streamed from its LEF view alone, without devices. The
+# other cells that the reader makes hold the DEF's vias.
+lef_cells = set()
+for path in lef_files:
+    with open(path) as lef:
+        lef_cells.update(line.split()[1] for line in lef if line.startswith("MACRO "))
+
+kit_cells = set()
+for path in cell_gds_files:
+    library = db.Layout()
+    library.read(path)
+    kit_cells.update(cell.name for cell in library.each_cell())
+
+placed = {layout.cell(index).name.split("$")[0] for index in top.called_cells()} & lef_cells
+missing = sorted(placed - kit_cells)
+if missing:
+    sys.exit(f"gds merge: {len(missing)} masters have no layout in the kit's GDS, first {missing[0]}")
+
+# Cells of the kit's files that the design does not place are dropped, so
+# that the design is the only top cell.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+# The stream puts pin shapes on their own datatype (251) only. They are drawn
+# on the metal layers too, so that a wire of the parent that ends on a pin
+# meets drawn metal there.
+pin_datatype = 251
+drawn_datatype = 0
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != pin_datatype:
+        continue
+    pins = top.shapes(index)
+    if pins.is_empty():
+        continue
+    drawn = top.shapes(layout.layer(info.layer, drawn_datatype))
+    for shape in pins.each(db.Shapes.SBoxes | db.Shapes.SPolygons | db.Shapes.SPaths):
+        drawn.insert(shape)
+        copied += 1
+
+#------------------------------------------------------------------------------
+# Writing
+#------------------------------------------------------------------------------
+
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
+
+print(f"gds merge: {gds_file}, {len(placed)} masters, {copied} pin shapes drawn, "
+      f"{len(layout.top_cells())} top cell")

@@ -55,7 +55,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=latency"
+      "+test=latency",
+      "+test=walk"
     ],
     "instance": "dut.u_lane0"
   },

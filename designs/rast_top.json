@@ -45,7 +45,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=latency"
+      "+test=latency",
+      "+test=walk"
     ]
   },
   "spec": "doc/specification.rst",

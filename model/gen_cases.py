@@ -436,6 +436,168 @@ def edge(maker):
 
 
 # -----------------------------------------------------------------------------
+#  Walk rate
+# -----------------------------------------------------------------------------
+
+# 240 x 64 tiles, on tile boundaries
+WALK_BOX = rm.Scissor(4800, 2400, 6719, 2911)
+
+
+# A strip runs from the segment PQ on the top or bottom row of the box to the
+# point at infinity D, so the triangle is external and walks every tile of
+# the box. Its right side is the edge opposite P, and the order of the
+# vertices sets which edge ends a row.
+def strip(maker, left, width, order, down=True):
+    row = WALK_BOX.y0 + 1.0 if down else WALK_BOX.y1 - 1.0
+    corners = {"P": clip(left, row, 2.0), "Q": clip(left + width, row, 2.0),
+               "D": (0.0, 1.0 if down else -1.0, 0.0)}
+    values = []
+    for name in order:
+        values.extend(corners[name])
+    return maker.floats(values)
+
+
+def walk_set(maker):
+    rng = maker.rng
+    triangles = []
+
+    # Narrow strips, each order once in every lane. The columns move round
+    # the lanes, and those one past a group boundary put a pair of tiles in
+    # the last two slots of a group.
+    columns = (0, 1, 5, 19, 1, 44, 4, 7)
+    for index, order in enumerate(("PQD", "QDP", "DPQ", "QPD", "PDQ", "DQP")):
+        for lane in range(8):
+            column = columns[(lane + index) % 8]
+            left = WALK_BOX.x0 + 8 * column + rng.uniform(3.5, 6.0)
+            triangles.append(strip(maker, left, rng.uniform(4.0, 10.0), order))
+
+    # strips 24 tiles wide, whose rows hand over three tiles a group
+    for index, order in enumerate(("PQD", "QDP", "DPQ", "QPD", "PDQ", "DQP", "PQD", "DPQ")):
+        left = WALK_BOX.x0 + rng.uniform(0.5, 4.0)
+        triangles.append(strip(maker, left, 192.0, order, index % 2 == 0))
+    return triangles
+
+
+# -----------------------------------------------------------------------------
+#  Arithmetic corners
+# -----------------------------------------------------------------------------
+
+# The bench streams each of these cases eight times over, so each holds an
+# odd number of triangles and every triangle meets every lane.
+
+SMALL = 2.0 ** -15
+
+
+# A value 16 binades below E keeps only its guard bit, the hidden one, so it
+# converts to 1 when any fraction bit is set and to 0 on the tie.
+def sticky_value(bit, negative):
+    value = (1.0 + 2.0 ** (bit - 23)) * 2.0 ** -16
+    return -value if negative else value
+
+
+ROUNDING_BOX = rm.Scissor(8192, 8192, 8199, 8199)
+
+
+# Every fraction bit in each of the nine positions, one vertex at a time. The
+# other two vertices lie on one row, with w = 1.0 in the first setting E.
+def rounding(maker):
+    triangles = []
+    for bit in range(23):
+        for vertex in range(3):
+            values = [0.0] * 9
+            values[3 * vertex:3 * vertex + 3] = [sticky_value(bit, (bit + index) % 2 == 1) for index in range(3)]
+            values[3 * ((vertex + 1) % 3):3 * ((vertex + 1) % 3) + 3] = [0.625, 0.5, 1.0]
+            values[3 * ((vertex + 2) % 3):3 * ((vertex + 2) % 3) + 3] = [-0.125, 0.25, 0.5]
+            triangles.append(maker.floats(values))
+    return triangles
+
+
+# Projection clamps with a far vertex of tiny w. The scissor box keeps one
+# tile column (or row) at the far side, so the region is empty in that axis
+# and plane beat 3 shows the clamped tiles of the other without a walk.
+CLAMP_X_BOX = rm.Scissor(0, 16376, 16383, 16383)
+CLAMP_Y_BOX = rm.Scissor(16376, 0, 16383, 16383)
+# Numerator and weight pairs far past the far side of the grid (ABOVE) or the
+# near side (BELOW), whose quotient would give a tile well inside the grid if
+# the projection missed the clamp
+CLAMP_ABOVE = ((32816, 64), (33265, 658), (33477, 867), (34324, 1920), (33660, 1045))
+CLAMP_BELOW = ((-32816, 64), (-40000, 91), (-65535, 200), (-49152, 3))
+
+
+def clamped(maker, vertex, axis, numerator, weight):
+    values = [0.1, 0.2, 0.5, -0.1, 0.3, 0.4, 0.05, -0.15, 0.6]
+    values[3 * vertex:3 * vertex + 3] = [0.0, 0.0, weight * SMALL]
+    values[3 * vertex + axis] = numerator * SMALL
+    return maker.floats(values)
+
+
+def clamp(maker, axis):
+    triangles = []
+    for vertex in range(3):
+        for index in range(2):
+            triangles.append(clamped(maker, vertex, axis, *CLAMP_ABOVE[(vertex + index) % 4]))
+            triangles.append(clamped(maker, vertex, axis, *CLAMP_BELOW[(vertex + 2 * index) % 4]))
+    triangles.append(clamped(maker, 1, axis, *CLAMP_ABOVE[4]))
+    return triangles
+
+
+# Edges between two vertices of small integer coordinates under the exponent
+# of a far vertex have slopes of a few units, so the bounds of the tiles
+# along them fall within a few hundred of zero.
+FINE_BOX = rm.Scissor(8160, 8160, 8223, 8223)
+
+
+def fine(maker):
+    rng = maker.rng
+    triangles = []
+    for index in range(27):
+        edge = index % 3
+        while True:
+            near = []
+            for _ in range(2):
+                w = rng.randrange(3, 12)
+                near.append([rng.randrange(-w + 1, w), rng.randrange(-w + 1, w), w])
+            # near vertices on both sides of the centre of the box
+            if near[0][0] * near[1][0] > 0 and near[0][1] * near[1][1] > 0:
+                near[1][0], near[1][1] = -near[1][0], -near[1][1]
+            far = [rng.uniform(-0.8, 0.8), rng.uniform(-0.8, 0.8), 1.0]
+            vertices = [None] * 3
+            vertices[edge] = far
+            vertices[(edge + 1) % 3] = [value * SMALL for value in near[0]]
+            vertices[(edge + 2) % 3] = [value * SMALL for value in near[1]]
+            triangle = maker.floats([value for vertex in vertices for value in vertex])
+            result = rm.rasterize(triangle, FINE_BOX)
+            if result.setup.kind == rm.KIND_WALK and 8 <= len(result.tiles) < 64:
+                break
+            maker.count -= 1
+        triangles.append(triangle)
+    return triangles
+
+
+# A far vertex in the box with near vertices of tiny w makes W small on the
+# full tiles around it, and each triangle keeps one whose lower W bound is
+# below 2^28.
+def deep(maker, count):
+    rng = maker.rng
+    triangles = []
+    while len(triangles) < count:
+        centre = 8192.0 + rng.uniform(-24, 24), 8192.0 + rng.uniform(-24, 24)
+        values = list(clip(*centre, 2.0 ** rng.uniform(4, 6)))
+        for _ in range(2):
+            values.extend(clip(rng.uniform(0, 16384), rng.uniform(0, 16384), 2.0 ** rng.uniform(-12, -4)))
+        triangle = maker.floats(values)
+        result = rm.rasterize(triangle, FINE_BOX)
+        if result.setup.kind == rm.KIND_WALK and 4 <= len(result.tiles) < 64:
+            w_function = rm.pixel_functions(result.setup.a, result.setup.b, result.setup.c)[3]
+            if any(tile.full and rm.tile_bounds(w_function, tile.tx, tile.ty)[0] < 2 ** 28
+                   for tile in result.tiles):
+                triangles.append(triangle)
+                continue
+        maker.count -= 1
+    return triangles
+
+
+# -----------------------------------------------------------------------------
 #  Files
 # -----------------------------------------------------------------------------
 
@@ -504,6 +666,13 @@ def main():
     results["reset"] = write_case("reset", one_tile_stream(Maker(109, 0x8000), 300))
     results["reset_after"] = write_case("reset_after", one_tile_stream(Maker(110, 0x9000), 100))
     results["latency"] = write_case("latency", one_tile_stream(Maker(111, 0xA000), 20))
+
+    results["walk"] = write_case("walk", walk_set(Maker(112, 0xB000)), WALK_BOX)
+    results["rounding"] = write_case("rounding", rounding(Maker(113, 0xC000)), ROUNDING_BOX)
+    results["clamp_x"] = write_case("clamp_x", clamp(Maker(114, 0xC100), 0), CLAMP_X_BOX)
+    results["clamp_y"] = write_case("clamp_y", clamp(Maker(115, 0xC200), 1), CLAMP_Y_BOX)
+    fine_maker = Maker(116, 0xC300)
+    results["fine"] = write_case("fine", fine(fine_maker) + deep(fine_maker, 10), FINE_BOX)
 
     largest = max(((len(r.tiles), name, r.setup.tag) for name, case in results.items()
                    for r in case), key=lambda item: item[0])

@@ -37,6 +37,10 @@ module rast_tb;
   localparam int    INPUT_FIFO_DEPTH   = 128;
   localparam int    SYNC_STAGES        = 3;
   localparam int    HEAD_TO_PINS_BOUND = 5;
+  localparam int    SETUP_START_BOUND  = 8;
+  localparam int    SETUP_BUDGET       = 35;
+  localparam int    LINK_TO_HEAD       = 8;     // link register and lane FIFO, bench allowance
+  localparam int    TILES_PER_CYCLE    = rast_pkg::TILES_PER_CYCLE;
   localparam int    APB_TIMEOUT        = 4000;
   localparam int    COMMIT_BOUND       = 2000;
   localparam int    ERROR_LIMIT        = 20;
@@ -707,9 +711,15 @@ module rast_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // A stall of 20,000 cycles fails, so that a dead lane ends the run early.
   task automatic wait_accepted(input int count);
-    while (tri_accepted < count)
+    while (tri_accepted < count) begin
       @(negedge clk);
+      if (cycle - last_accept_cycle > 20000) begin
+        fail($sformatf("%0d of %0d triangles accepted, none in the last 20000 cycles", tri_accepted, count));
+        break;
+      end
+    end
   endtask
 
   // Waits for every triangle and beat. Stalls longer than quiet_limit fail.
@@ -733,12 +743,13 @@ module rast_tb;
 
   // Streams one case with the engine idle before and after.
   task automatic run_case(input string name, input vectors_t vectors, input int gap, input longint quiet_limit,
-                          inout logic [127:0] counts);
+                          inout logic [127:0] counts, input int repeats = 1);
     configure(vectors.config_word, 8'hFF);
-    expect_stream(name, vectors);
-    start_triangles(vectors, vectors.tri_count, gap);
+    expect_stream(name, vectors, repeats);
+    start_triangles(vectors, repeats * vectors.tri_count, gap);
     wait_stream_done(quiet_limit);
-    counts = add_counts(counts, vectors.counts);
+    repeat (repeats)
+      counts = add_counts(counts, vectors.counts);
     check_counters(counts, name);
   endtask
 
@@ -967,13 +978,28 @@ module rast_tb;
   //  edge: directed corner cases
   // ---------------------------------------------------------------------------
 
+  // The arithmetic corners go round the rotation eight times. Their triangle
+  // counts are odd, so every triangle meets every lane.
   task automatic test_edge();
+    string        corners [4];
     vectors_t     vectors;
     logic [127:0] counts;
     counts = '0;
     load_case("edge", 0, 0, vectors);
-    watchdog_limit = cycle + 200000 + 20 * vectors.beat_count;
+    watchdog_limit = cycle + 400000 + 20 * vectors.beat_count;
     run_case("edge", vectors, 0, 20000, counts);
+
+    corners = '{"rounding", "clamp_x", "clamp_y", "fine"};
+    foreach (corners[i]) begin
+      if (error_count > 0)
+        break;
+      load_case(corners[i], 0, 0, vectors);
+      if (vectors.tri_count % 2 == 0) begin
+        fail($sformatf("%s holds %0d triangles, which leaves some lanes out", corners[i], vectors.tri_count));
+        continue;
+      end
+      run_case(corners[i], vectors, 0, 20000, counts, 8);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1268,6 +1294,63 @@ module rast_tb;
     check_counters(after_case.counts, "reset_after");
   endtask
 
+  // The setup phase of a STATUS read or a CONTROL write starts 0 to 7 pclk
+  // cycles after rst_n falls, so one of them meets the pclk edge at which the
+  // APB side first sees the core in reset. Each must end while rst_n is
+  // still low, with pslverr and zero data unless the core took it first, and
+  // never wait for the core to come back.
+  task automatic core_reset_sweep();
+    logic [31:0] control;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic        error;
+    bit          completed;
+    bit          write;
+    string       access;
+    realtime     done_time;
+    realtime     rise_time;
+    int          hold;
+
+    hold = 40;
+    apb_read(ADDR_CONTROL, control);
+    for (int step = 0; step < 16; step++) begin
+      write = step % 2;
+      access = write ? "CONTROL write" : "STATUS read";
+      wait_cycles(20);
+      apb_align();
+      rst_n = 1'b0;
+      done_time = 0.0;
+      rise_time = 0.0;
+      completed = 1'b0;
+      fork
+        begin
+          repeat (step / 2) @(posedge pclk);
+          #(APB_SKEW);
+          apb_transfer(write, write ? ADDR_CONTROL : ADDR_STATUS, control, data, error, completed);
+          done_time = $realtime;
+        end
+        begin
+          repeat (hold) @(posedge pclk);
+          #(APB_SKEW + 0.7);
+          rst_n = 1'b1;
+          rise_time = $realtime;
+        end
+      join
+      if (!completed)
+        fail($sformatf("reset sweep %0d: %s did not complete", step, access));
+      else if (done_time > rise_time)
+        fail($sformatf("reset sweep %0d: %s set up %0d pclk cycles into the core reset ended only after rst_n rose",
+                       step, access, step / 2));
+      else if (error === 1'b1 && !write && data !== 32'h0)
+        fail($sformatf("reset sweep %0d: STATUS read ended with pslverr and prdata %08h", step, data));
+      wait_core_visible(status);
+      if ((status & 32'h0003_FF01) !== 32'h0000_FF00)
+        fail($sformatf("reset sweep %0d: STATUS %08h after the core reset, expected enables FF, cull 0, nothing pending",
+                       step, status));
+    end
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, control, "CONTROL staging after the reset sweep");
+  endtask
+
   task automatic test_reset_core();
     vectors_t      reset_case;
     vectors_t      after_case;
@@ -1287,6 +1370,7 @@ module rast_tb;
     episodes[5] = '{accepted: 160, in_flight: 1, parity: 1'b1, fall_phase: 0.95, rise_phase: 0.75, hold: 180};
     foreach (episodes[i])
       core_reset_episode(i, episodes[i], reset_case, after_case);
+    core_reset_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1394,6 +1478,153 @@ module rast_tb;
 
     wait_stream_done(20000);
     check_counters(vectors.counts, "scissor_b");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  walk: time of single walks
+  // ---------------------------------------------------------------------------
+
+  // Bound on the cycles from acceptance to the last beat of the record held
+  // at beat_mem[first] to beat_mem[last]. A row is tested in groups of
+  // TILES_PER_CYCLE tiles from tx0, and a group costs one cycle, or one for
+  // every two touched tiles handed on. Each row then takes two groups more
+  // for the test that proves the rest of the row fails, and a row with no
+  // touched tile is walked to its end. The tiles of a record come in walk
+  // order. The fixed part is the start of setup, the setup budget, the link
+  // and lane FIFO, and the FIFO head to the pins.
+  function automatic longint walk_bound(int first, int last);
+    logic [127:0] plane;
+    logic [35:0]  entry;
+    int           tx0;
+    int           ty0;
+    int           tx1;
+    int           ty1;
+    int           whole_row;
+    int           row;
+    int           group;
+    int           count;
+    int           tile_row;
+    int           tile_group;
+    longint       bound;
+    plane = beat_mem[first + 3];
+    tx0 = plane[36:26];
+    ty0 = plane[47:37];
+    tx1 = plane[58:48];
+    ty1 = plane[69:59];
+    bound = SETUP_START_BOUND + SETUP_BUDGET + LINK_TO_HEAD + HEAD_TO_PINS_BOUND;
+    if (tx0 > tx1 || ty0 > ty1)
+      return bound;
+
+    whole_row = (tx1 - tx0 + TILES_PER_CYCLE) / TILES_PER_CYCLE + 2;
+    row = 0;
+    group = -1;
+    count = 0;
+    for (int index = first + 4; index <= last; index++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        entry = beat_mem[index][16 + 36 * slot +: 36];
+        if (!entry[35])
+          continue;
+        tile_row = int'(entry[21:11]) - ty0;
+        tile_group = (int'(entry[10:0]) - tx0) / TILES_PER_CYCLE;
+        if (tile_row == row && tile_group == group) begin
+          count++;
+          continue;
+        end
+
+        // close the open group, then the row if the tile starts another
+        if (group >= 0)
+          bound += count > 2 ? (count + 1) / 2 : 1;
+        if (tile_row != row) begin
+          bound += group >= 0 ? 2 : whole_row;
+          bound += longint'(tile_row - row - 1) * whole_row;
+          row = tile_row;
+          group = -1;
+        end
+        bound += tile_group - group - 1;
+        group = tile_group;
+        count = 1;
+      end
+    end
+    if (group >= 0)
+      bound += (count > 2 ? (count + 1) / 2 : 1) + 2;
+    else
+      bound += whole_row;
+    bound += longint'(ty1 - ty0 - row) * whole_row;
+    return bound;
+  endfunction
+
+  // Each triangle is sent alone to an idle engine. The strips of the case are
+  // wide external triangles whose rows end a few tiles in, so only a walker
+  // that leaves each row once an edge proves the rest empty meets the bound.
+  task automatic test_walk();
+    vectors_t     vectors;
+    logic [127:0] counts;
+    logic [15:0]  tag;
+    int           first;
+    int           last;
+    longint       bound;
+    longint       latency;
+    longint       slack;
+    longint       least_slack;
+    longint       limit;
+    int           measured;
+
+    counts = '0;
+    load_case("walk", 0, 0, vectors);
+    watchdog_limit = cycle + 200000 + 4 * vectors.beat_count + 1000 * vectors.tri_count;
+    configure(vectors.config_word, 8'hFF);
+    set_ready(READY_HIGH, 100);
+    expect_stream("walk", vectors);
+
+    first = 0;
+    measured = 0;
+    least_slack = 1000000;
+    for (int i = 0; i < vectors.tri_count; i++) begin
+      last = first;
+      while (last < vectors.beat_count - 1 && !beat_mem[vectors.beat_base + 1 + last][125])
+        last++;
+      tag = tri_mem[vectors.tri_base + 1 + i][303:288];
+      if (last - first < 3 || beat_mem[vectors.beat_base + 1 + first + 3][15:0] !== tag) begin
+        fail($sformatf("walk: triangle %0d (tag %04h) has no record of its own in the case", i, tag));
+        break;
+      end
+      bound = walk_bound(vectors.beat_base + 1 + first, vectors.beat_base + 1 + last);
+
+      @(negedge clk);
+      tri_base = vectors.tri_base;
+      tri_total = i + 1;
+      tri_period = vectors.tri_count;
+      tri_next = i;
+      tri_accepted = i;
+      tri_gap = 0;
+      tri_wait = 0;
+      last_accept_cycle = cycle;
+      tri_run = 1'b1;
+      wait_accepted(i + 1);
+
+      limit = 20 * bound + 4000;
+      while (expect_index <= last && cycle - accept_cycle[i] < limit)
+        @(negedge clk);
+      if (expect_index <= last) begin
+        fail($sformatf("walk: record of tag %04h not complete %0d cycles after acceptance, bound %0d",
+                       tag, limit, bound));
+        break;
+      end
+      latency = beat_cycle[last] - accept_cycle[i];
+      slack = bound - latency;
+      measured++;
+      if (slack < least_slack)
+        least_slack = slack;
+      if (latency > bound)
+        fail($sformatf("walk: tag %04h took %0d cycles from acceptance to its last beat, bound %0d",
+                       tag, latency, bound));
+      first = last + 1;
+    end
+    note($sformatf("walk: %0d records timed, least slack %0d cycles", measured, least_slack));
+
+    wait_stream_done(20000);
+    counts = add_counts(counts, vectors.counts);
+    check_counters(counts, "walk");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1534,6 +1765,7 @@ module rast_tb;
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "latency":      test_latency();
+      "walk":         test_walk();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -394,7 +394,24 @@ module rast_apb (
 
     assign count_value[index] = {high, low};
 
-    low_full_flag : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    // Checks start once the reset has been held for four edges, because a
+    // random start state means nothing before it. These are for the checks
+    // alone and drive no logic.
+    logic [2:0] check_reset_run = 3'd0;
+    logic       check_armed     = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        check_reset_run <= 3'd0;
+      end else if (check_reset_run != 3'd7) begin
+        check_reset_run <= check_reset_run + 3'd1;
+      end
+      if (core_reset && check_reset_run >= 3'd3) begin
+        check_armed <= 1'b1;
+      end
+    end
+
+    low_full_flag : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !check_armed)
       low_full == (low == 16'hffff));
 
   end

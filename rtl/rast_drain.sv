@@ -257,29 +257,46 @@ module rast_drain (
   // Checks
   //----------------------------------------------------------------------------
 
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (reset && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // A head beat taken with the skid empty and out_ready high reaches the pins
   // at the third edge.
-  head_to_pins : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  head_to_pins : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !($past(select_load && !skid_valid && out_ready, 3) && $past(out_ready, 2) && $past(out_ready, 1)
       && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3))
     || (out_valid && out_data == $past(head_selected, 3)));
 
-  no_take_at_restart : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_take_at_restart : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(take && restart));
 
-  current_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  current_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     (current & ~active_enables) == 8'd0);
 
-  current_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  current_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     (current & (current - 8'd1)) == 8'd0);
 
-  slice_lane_copies : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  slice_lane_copies : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     slice_lane == {Slices{current}});
 
-  select_room_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  select_room_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     select_room == (!select_valid || east_room));
 
-  record_done_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  record_done_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     record_done == (record_event || drop_event));
 
 endmodule

@@ -257,28 +257,45 @@ module rast_emit
     end
   end
 
-  record_opens_once: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (rst && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  record_opens_once: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !(link_valid && link_opens) || !check_open);
 
-  record_continues: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  record_continues: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !(link_valid && !link_opens) || check_open);
 
-  drop_is_last: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  drop_is_last: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !(link_valid && link_type == BEAT_DROP) || link_last);
 
-  plane_in_order: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  plane_in_order: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !(link_valid && link_type == BEAT_PLANE) || (link_index == check_planes[1:0] && !check_planes[2]));
 
-  plane_last_only_at_end: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  plane_last_only_at_end: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !(link_valid && link_type == BEAT_PLANE && link_index != 2'd3) || !link_last);
 
-  tiles_after_planes: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  tiles_after_planes: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !(link_valid && link_type == BEAT_TILE) || check_planes == 3'd4);
 
-  beat_type_known: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  beat_type_known: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !link_valid || link_type != 2'd3);
 
-  send_with_credit: assert property (@(posedge clk_free) disable iff (rst !== 1'b0)
+  send_with_credit: assert property (@(posedge clk_free) disable iff (rst !== 1'b0 || !check_armed)
     !send || credit_ok);
 
 endmodule

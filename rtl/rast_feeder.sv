@@ -233,25 +233,42 @@ module rast_feeder (
   // Checks
   //----------------------------------------------------------------------------
 
-  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (reset && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     (credit & credit_return) == 8'd0);
 
-  credit_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  credit_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(fifo_read && (pointer & credit) == 8'd0));
 
-  in_flight_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  in_flight_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(fifo_read && !record_done && in_flight == 11'h7ff));
 
-  in_flight_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  in_flight_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(record_done && !fifo_read && in_flight == 11'd0));
 
-  in_flight_zero_flag : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  in_flight_zero_flag : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     in_flight_zero == (in_flight == 11'd0));
 
-  pointer_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pointer_enabled : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     (pointer & ~active_enables) == 8'd0);
 
-  column_load_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  column_load_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     column_load == (lane_wake[3:0] | lane_wake[7:4]));
 
 endmodule

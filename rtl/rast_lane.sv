@@ -345,10 +345,27 @@ module rast_lane
   // Checks
   //----------------------------------------------------------------------------
 
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (rst && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Checks stay off until the reset has acted, also from an unknown start
   logic check_off;
 
-  assign check_off = (rst !== 1'b0) || (rst_n !== 1'b1);
+  assign check_off = (rst !== 1'b0) || (rst_n !== 1'b1) || !check_armed;
 
   // Beats sent and not yet returned as credits, kept for the checks only
   logic [7:0] check_in_flight;

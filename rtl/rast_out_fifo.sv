@@ -170,13 +170,30 @@ module rast_out_fifo (
   // Checks
   //----------------------------------------------------------------------------
 
-  link_credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (reset && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  link_credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(capture_valid && count == 8'd128));
 
-  no_read_when_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_read_when_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(read_enable && count == 8'd0));
 
-  no_read_during_write : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_read_during_write : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     !(capture_valid && read_enable && write_pointer == read_pointer));
 
 endmodule

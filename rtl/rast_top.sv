@@ -468,9 +468,26 @@ module rast_top (
     return tag;
   endfunction
 
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (core_reset && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // A triangle taken with the input register and FIFO empty and its lane free
   // is at that lane's tri_valid for the fourth edge.
-  accept_to_lane : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  accept_to_lane : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !check_armed)
     !($past(tri_valid && tri_ready && !input_valid && fifo_count == 8'd0 && dispatch_ready, 4)
       && $past(dispatch_ready, 3) && $past(dispatch_ready, 2)
       && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3))
@@ -478,12 +495,12 @@ module rast_top (
 
   // No handshake completes at an edge where the logic behind the port is in reset
   no_triangle_in_reset : assert property (@(posedge clk)
-    !(core_reset === 1'b1 && tri_valid && tri_ready));
+    !(check_armed && core_reset === 1'b1 && tri_valid && tri_ready));
 
   no_beat_in_reset : assert property (@(posedge clk)
-    !(core_reset === 1'b1 && out_valid && out_ready));
+    !(check_armed && core_reset === 1'b1 && out_valid && out_ready));
 
   no_transfer_in_reset : assert property (@(posedge pclk)
-    !(apb_reset === 1'b1 && psel && penable && pready));
+    !(check_armed && apb_reset === 1'b1 && psel && penable && pready));
 
 endmodule

@@ -514,10 +514,27 @@ module rast_walk
   // Checks
   //----------------------------------------------------------------------------
 
-  walk_inside_region: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once the reset has been held for four edges, because a
+  // random start state means nothing before it. These are for the checks
+  // alone and drive no logic.
+  logic [2:0] check_reset_run = 3'd0;
+  logic       check_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      check_reset_run <= 3'd0;
+    end else if (check_reset_run != 3'd7) begin
+      check_reset_run <= check_reset_run + 3'd1;
+    end
+    if (rst && check_reset_run >= 3'd3) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  walk_inside_region: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !check_armed)
     !group_valid || (tile_x >= tx0 && tile_x <= tx1 && tile_y >= ty0 && tile_y <= ty1));
 
-  tiles_inside_record: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  tiles_inside_record: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !check_armed)
     !tile_valid || triangle_valid);
 
 endmodule

@@ -24,7 +24,12 @@ LAYOUT_RUN        = $(LAYOUT) -exit -no_init -threads 8
 #   STA-1556  with two corners loaded the stage-end check names no corner
 #   DRT-9890  the technology LEF's M5 and pad density rules, which no routing
 #             step implements; metal density is left to the DRC deck
-LAYOUT_ALLOW      = --allow STA-3792 --allow STA-9719 --allow STA-1556 --allow DRT-9890
+#   STA-3793  the case analysis on scan_en reaches the lanes' scan_en pins,
+#             which their timing views model as plain inputs
+#   CTS-9357  the tree builder reports that it took out the pin latencies it
+#             had built as skew, as it does after every tree
+LAYOUT_ALLOW      = --allow STA-3792 --allow STA-9719 --allow STA-1556 --allow DRT-9890 \
+                    --allow STA-3793 --allow CTS-9357
 LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess $(LAYOUT_ALLOW) -exit -no_init -threads 8
 
 # Sign-off

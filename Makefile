@@ -158,11 +158,17 @@ $(FINAL_LEVELS:%=final-%): final-%: 10_final-% gds-%
 GDS_MERGE       := $(PYTHON) scripts/gds_merge.py
 KLAYOUT_VERSION := $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
 
+# The top's GDS takes in the lane's, so it follows the lane's merge and is
+# made again when the lane's layout changes.
+GDS_INPUTS_rast_top := $(BUILD)/rast_lane/final/rast_lane.gds
+
 .PHONY: $(FINAL_LEVELS:%=gds-%)
 
 $(FINAL_LEVELS:%=gds-%): gds-%: 10_final-%
-	$(call stage,$*,gds,scripts/gds_merge.py $(BUILD)/$*/10_final.sum,$(BUILD)/$*/final/$*.gds,\
+	$(call stage,$*,gds,scripts/gds_merge.py $(BUILD)/$*/10_final.sum $(GDS_INPUTS_$*),$(BUILD)/$*/final/$*.gds,\
 	  $(GDS_MERGE),$(KLAYOUT_VERSION))
+
+gds-rast_top: gds-rast_lane
 
 # Timing of the final layout in each mode, at SS and FF, on extracted
 # parasitics and with the committed constraints as sign-off reads them

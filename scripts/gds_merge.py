@@ -28,7 +28,24 @@ cell_gds_files = [
     os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
     os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
 ]
-for path in [def_file] + lef_files + cell_gds_files:
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+# Macros that a level places: the abstract that its DEF was made with, and
+# the layout merged in. The SRAM model has no layout of its own, so it goes
+# out as an empty cell, which sign-off takes as a black box.
+macros = {
+    "rast_top": {
+        "fakeregfile_128x64": (os.path.join(platform, "lef", "fakeregfile_128x64.lef"), None),
+        "rast_lane": (os.path.abspath(os.path.join("build", "rast_lane", "views", "rast_lane.lef")),
+                      os.path.abspath(os.path.join("build", "rast_lane", "final", "rast_lane.gds"))),
+    },
+}.get(level, {})
+macro_lef_files = [lef for lef, _ in macros.values()]
+macro_gds_files = [gds for _, gds in macros.values() if gds]
+
+for path in [def_file] + lef_files + cell_gds_files + macro_lef_files + macro_gds_files:
     if not os.path.isfile(path):
         sys.exit(f"gds merge: {path} is missing")
 
@@ -43,9 +60,9 @@ technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lef_files
+lefdef.lef_files = lef_files + macro_lef_files
 lefdef.read_lef_with_def = False
-lefdef.macro_layout_files = cell_gds_files
+lefdef.macro_layout_files = cell_gds_files + macro_gds_files
 
 layout = db.Layout()
 layout.read(def_file, options)
@@ -75,6 +92,20 @@ placed = {layout.cell(index).name.split("$")[0] for index in top.called_cells()}
 missing = sorted(placed - kit_cells)
 if missing:
     sys.exit(f"gds merge: {len(missing)} masters have no layout in the kit's GDS, first {missing[0]}")
+
+# A macro's own layout brings a second copy of each kit cell that it holds,
+# which the reader renames (NAME$1). Its instances are moved to the kit's
+# cell, so that every cell of the kit stands once, under its own name.
+merged = 0
+for cell in list(layout.each_cell()):
+    base = cell.name.split("$")[0]
+    if cell.name == base or base not in kit_cells or not layout.has_cell(base):
+        continue
+    kit_index = layout.cell(base).cell_index()
+    for parent in list(cell.each_parent_inst()):
+        parent.inst().cell_index = kit_index
+    cell.delete()
+    merged += 1
 
 # Cells of the kit's files that the design does not place are dropped, so
 # that the design is the only top cell.
@@ -113,5 +144,5 @@ save.format = "GDS2"
 save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 
-print(f"gds merge: {gds_file}, {len(placed)} masters, {copied} pin shapes drawn, "
-      f"{len(layout.top_cells())} top cell")
+print(f"gds merge: {gds_file}, {len(placed)} masters, {merged} macro copies of kit cells merged, "
+      f"{copied} pin shapes drawn, {len(layout.top_cells())} top cell")

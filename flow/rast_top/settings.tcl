@@ -1,6 +1,6 @@
 #==============================================================================
 # settings.tcl
-# Top floorplan, grid and placement settings
+# Top settings from floorplan to final layout
 #==============================================================================
 
 #------------------------------------------------------------------------------
@@ -133,8 +133,74 @@ set scan_enable_region         64.0
 set scan_enable_region_buffer  BUFx12f_ASAP7_75t_L
 
 #------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# The tree reaches the lanes' clock pins early by their own insertion, which
+# the tree builder reads from the lane views. Trunks are priced on the
+# layers that they will be routed on. The rest of the clock wire is
+# estimated on M5 (19 ohm/um) rather than at the platform's 51 ohm/um, since
+# M4 and M5 carried 57% of the trunk wire at global route.
+set clock_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer          BUFx12f_ASAP7_75t_L
+set clock_max_skew             30.0
+set clock_max_slew             70.0
+set clock_wire_layer           M5
+
+# The SRAM clock gates are built this far ahead of the registers. Every
+# SRAM input asks 50 ps of hold, the write side has hundreds of ps of setup
+# to spare, and the read side only gains, so the lead takes most of the hold
+# buffers off the pin columns.
+set sram_clock_lead            40.0
+
+# The lanes' clock pins are built this far behind. Their branch is four
+# levels deep against the registers' thirteen, and global routing added
+# 45 ps to the registers' latency at SS but only 16 ps to the lanes', which
+# left the lanes' registers 38 ps early and took 5,900 more hold buffers.
+set lane_clock_lag             30.0
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+
+# Routing costs a few ps of hold at FF, and the lanes' views stand in for
+# their routed netlists, so hold is padded beyond the 8 ps uncertainty.
+set setup_slack_margin         10.0
+set hold_slack_margin          10.0
+
+# Hold repair may add buffers up to this share of the cells. Port paths and
+# the SRAM inputs take several thousand, more than the default cap allows.
+set hold_buffer_percent        100
+
+# Sign-off wants a buffer at every port. An LVT buffer keeps the ports off
+# the SLVT share.
+set port_buffer_cell           BUFx4_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
+# Routing after the tree
+#------------------------------------------------------------------------------
+
+# The SRAMs stand on the M5 track grid, so an M5 track runs over each pin
+# column, and the router dropped a via onto every pin and stacked them on
+# that one track (7,645 violations). M5 is blocked from just west of the
+# pin column to the start of the SRAM's own M4 obstruction, so every pin is
+# reached on M4 from its channel.
+set pin_column_block           {0.012 0.100}
+
+#------------------------------------------------------------------------------
+# Final layout
+#------------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells put in after routing can break
+# spacing to the wires. Gaps beside SLVT cells take SLVT fillers.
+set fill_cells                 {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set netlist_skip_cells         [concat TAPCELL_ASAP7_75t_L $fill_cells]
+
+#------------------------------------------------------------------------------
 # Views of hardened blocks
 #------------------------------------------------------------------------------
 
 set macro_lefs                 {build/rast_lane/views/rast_lane.lef}
 set macro_views                {build/rast_lane/views/rast_lane_ss.lib}
+set macro_fast_views           {build/rast_lane/views/rast_lane_ff.lib}

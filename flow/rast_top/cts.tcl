@@ -1,0 +1,89 @@
+#==============================================================================
+# cts.tcl
+# Top clock tree, port buffers and repair at SS and FF
+#==============================================================================
+
+source flow/common.tcl
+source flow/rast_top/strip.tcl
+source flow/rast_top/corners.tcl
+
+load_stage 6_place
+load_fast_corner
+set block [ord::get_db_block]
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Every SRAM clock pin hangs on a clock gate of its own beside the SRAM, so
+# the tree reaches it over the register tree. The latencies on SRAM and lane
+# pins are built as skew and then removed by the tree builder.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "is_clock"]
+set lane_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $lane_master"] -filter "is_clock"]
+set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
+set_clock_latency $lane_clock_lag $lane_clock_pins
+
+# Only the root nets keep the doubled spacing. With it on half the levels,
+# about twenty more gcell edges went over capacity in the strip's middle.
+clock_tree_synthesis \
+    -buf_list       $clock_buffers \
+    -root_buf       $clock_root_buffer \
+    -max_skew       $clock_max_skew \
+    -max_slew       $clock_max_slew \
+    -apply_ndr      root_only \
+    -latency_as_skew
+report_cts -out_file $build/7_cts.tree.rpt
+
+# No net of the tree drives both a lane and an SRAM clock gate.
+set lane_nets {}
+foreach lane [top_lanes] {
+    dict set lane_nets [[$lane findITerm clk] getNet] 1
+}
+foreach pin $sram_clock_pins {
+    set gate_net [[$block findITerm [get_full_name $pin]] getNet]
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set feed [[[$iterm getInst] findITerm CLK] getNet]
+        if {[dict exists $lane_nets $feed]} {
+            error "cts: [get_full_name $pin] is clocked from the lanes' branch"
+        }
+    }
+}
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean arrival, so the constraints
+# are read again once the tree stands. They source the platform's wire
+# values, so the clock layer is set again after them.
+read_top_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Placement repairs took out the input buffers that stood alone. Sign-off
+# wants one on every port, so they are put back and kept.
+set_opt_config -keep_port_buffers 1
+buffer_ports -buffer_cell $port_buffer_cell
+
+#------------------------------------------------------------------------------
+# Repair at both corners
+#------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_slack_margin
+repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_connect
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 7_cts
+save_stage 7_cts

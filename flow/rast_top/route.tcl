@@ -1,0 +1,40 @@
+#==============================================================================
+# route.tcl
+# Top detailed route
+#==============================================================================
+
+source flow/common.tcl
+source flow/rast_top/strip.tcl
+source flow/rast_top/corners.tcl
+
+load_stage 8_groute
+load_fast_corner
+read_top_constraints
+
+#------------------------------------------------------------------------------
+# Detailed route
+#------------------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $build/9_route.drc.rpt \
+    -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+if {$violations > 0} {
+    error "detailed route: $violations violations, see $build/9_route.drc.rpt"
+}
+
+# Extraction drops the router's patches from the database, so the stage is
+# saved ahead of it.
+save_stage 9_route
+
+#------------------------------------------------------------------------------
+# Reports on extracted parasitics
+#------------------------------------------------------------------------------
+
+extract_corner_parasitics $build/9_route.spef
+report_stage 9_route

@@ -1,0 +1,32 @@
+#==============================================================================
+# timing.tcl
+# Final top timing of one mode at SS and FF
+#==============================================================================
+
+# Each mode (MODE=func or shift) runs in a session of its own, with its
+# committed constraints as sign-off reads them: scan enable held by the
+# mode's case analysis, clocks propagated, and every lane by its SS and FF
+# views.
+foreach name {LEVEL MODE} {
+    if {![info exists ::env($name)]} {
+        error "timing: $name is not set"
+    }
+}
+set mode $::env(MODE)
+
+source flow/common.tcl
+source flow/rast_top/strip.tcl
+source flow/rast_top/corners.tcl
+
+if {![file exists constraints/$level.$mode.sdc]} {
+    error "timing: no constraints for mode $mode"
+}
+
+read_db $build/10_final.odb
+load_fast_corner
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+read_corner_parasitics $build/final/$level.spef
+
+file mkdir $build/timing
+report_stage timing/$mode

@@ -72,3 +72,30 @@ TOOLS := $(SYNTH) $(LAYOUT) $(SIM) $(FOUR_STATE) $(EQUIV) $(SIGNOFF) $(PYTHON)
 .PHONY: bench-poppy
 bench-poppy: bench-four-state
 eqcheck-%: equivalence-% ;
+
+#------------------------------------------------------------------------------
+# Own checks
+#------------------------------------------------------------------------------
+
+# The own checks run beside the layout of other levels, so they take fewer
+# threads.
+CHECK_THREADS := 6
+
+# Four-state reset runs. The design's own assertions are left to the bench
+# runs: from an unknown start they also see the other domain's side of a
+# crossing, which no reset of this run reaches.
+#   $(call check_reset_run,TOP,CACHE DIR)
+check_reset_run  = $(FOUR_STATE) sim --timescale 1ns/1ps --messages verilator --no-assert \
+                   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --top $(1) --cache $(2)
+
+# Gate-level runs with the cell models that the checks write
+#   $(call check_gate_run,TOP,CACHE DIR)
+check_gate_run   = $(FOUR_STATE) sim --timescale 1ns/1ps --messages verilator \
+                   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --top $(1) --cache $(2)
+
+# Activity of one window as SAIF, from a run that stops at the window's
+# end. The power check fills in the fields in braces, times in ps.
+CHECK_ACTIVITY   = --activity {saif} --activity-scope {scope} --activity-from {begin_ps} -timeout {end_ps}
+
+# Timing and power sessions
+CHECK_LAYOUT_RUN = $(LAYOUT) -exit -no_init -threads $(CHECK_THREADS)

@@ -360,3 +360,109 @@ ci-early-rast_top: synth-rast_top
 
 $(LEVELS:%=ci-early-%): ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(CI_EARLY_$*) -j 8
+
+#------------------------------------------------------------------------------
+# Own checks
+#------------------------------------------------------------------------------
+
+# Targets of the specification that the sign-off command does not measure,
+# each held by a script of its own. A script fails on a miss and when it
+# cannot run.
+OWN_DIR    := $(BUILD)/own
+LANE_FINAL := $(BUILD)/rast_lane/final/rast_lane
+TOP_FINAL  := $(BUILD)/rast_top/final/rast_top
+
+# Until the top is final, its latest placed stage stands in. Its DEF is
+# written out as a netlist with the lanes as abstracts, and it has no
+# parasitics, so the timing and power checks say that their figures are
+# estimates. Its clocks propagate once its tree is built.
+TOP_PLACED_STAGES := 5_stitch 6_place 7_cts 8_groute 9_route 10_final
+TOP_LATEST_DEF     = $(lastword $(wildcard $(TOP_PLACED_STAGES:%=$(BUILD)/rast_top/%.def)))
+TOP_IS_FINAL       = $(and $(wildcard $(TOP_FINAL).v),$(wildcard $(TOP_FINAL).spef))
+TOP_NETLIST        = $(if $(TOP_IS_FINAL),$(TOP_FINAL).v,$(OWN_DIR)/rast_top/latest.v)
+TOP_SPEF           = $(if $(TOP_IS_FINAL),$(TOP_FINAL).spef)
+TOP_STATE          = $(if $(TOP_IS_FINAL),final,$(basename $(notdir $(TOP_LATEST_DEF))))
+TOP_CLOCK_TREE     = $(if $(filter final 7_cts 8_groute 9_route 10_final,$(TOP_STATE)),1,0)
+
+.PHONY: own-checks own-top-netlist four-state gating-share vt-share scan-shift \
+        scan-shift-rast_lane scan-shift-rast_top flat-timing power
+
+own-checks: four-state gating-share vt-share scan-shift flat-timing power
+
+own-top-netlist:
+	@mkdir -p $(OWN_DIR)/rast_top
+	@if [ -z "$(TOP_IS_FINAL)" ]; then \
+	    [ -n "$(TOP_LATEST_DEF)" ] || { echo "own checks: the top has no placed DEF"; exit 1; }; \
+	    echo "own checks: the top's netlist is written from $(TOP_LATEST_DEF)"; \
+	    TOP_DEF=$(TOP_LATEST_DEF) TOP_NETLIST=$(TOP_NETLIST) LANE_LEF=$(BUILD)/rast_lane/views/rast_lane.lef \
+	        $(CHECK_LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_DIR)/rast_top/latest.log 2>&1 || \
+	        { tail -n 20 $(OWN_DIR)/rast_top/latest.log; exit 1; }; \
+	fi
+
+# Control outputs after each reset, from an unknown start. The clock gate
+# model of the run keeps a gate closed on an unknown enable, so that only
+# the reset can open it.
+FOUR_STATE_SOURCES = $(call rtl_files,rast_top) sim/fakeregfile_128x64.v \
+                     tests/four_state/rast_icg_closed.v tests/four_state/rast_reset_tb.sv
+
+four-state:
+	FOUR_STATE_RUN="$(call check_reset_run,rast_reset_tb,$(OWN_DIR)/four_state/cache)" \
+	    bash scripts/four_state.sh $(OWN_DIR)/four_state $(FOUR_STATE_SOURCES)
+
+# Clock gating and threshold shares of each level, and of the top with its
+# eight lanes
+SHARE_ROWS = --row "lane synthesized" $(BUILD)/rast_lane/synth/rast_lane.v \
+             --row "lane final" $(LANE_FINAL).v \
+             --row "top synthesized" $(BUILD)/rast_top/synth/rast_top.v \
+             --row "top synthesized, eight lanes" $(BUILD)/rast_top/synth/rast_top.v $(BUILD)/rast_lane/synth/rast_lane.v \
+             --row "top $(TOP_STATE)" $(TOP_NETLIST) \
+             --row "top $(TOP_STATE), eight lanes" $(TOP_NETLIST) $(LANE_FINAL).v
+
+gating-share: own-top-netlist
+	$(PYTHON) scripts/gating_share.py $(SHARE_ROWS)
+
+vt-share: own-top-netlist
+	$(PYTHON) scripts/vt_share.py $(SHARE_ROWS)
+
+# Scan shift through every chain: the lane alone, and the top's ten chains
+# with the lanes in place
+scan-shift: scan-shift-rast_lane scan-shift-rast_top
+
+scan-shift-rast_lane:
+	SCAN_SHIFT_RUN="$(call check_gate_run,scan_shift_tb,$(abspath $(OWN_DIR))/scan/cache)" \
+	    $(PYTHON) scripts/scan_shift.py --netlist $(LANE_FINAL).v --clock clk --out $(OWN_DIR)/scan/rast_lane
+
+scan-shift-rast_top: own-top-netlist
+	SCAN_SHIFT_RUN="$(call check_gate_run,scan_shift_tb,$(abspath $(OWN_DIR))/scan/cache)" \
+	    $(PYTHON) scripts/scan_shift.py --netlist $(TOP_NETLIST) --block $(LANE_FINAL).v \
+	    --model sim/fakeregfile_128x64.v --clock clk --clock pclk --out $(OWN_DIR)/scan/rast_top
+
+# Flat timing of the top with its eight lanes, one corner and mode a session
+FLAT_CORNERS := ss ff
+FLAT_MODES   := func shift
+
+flat-timing: own-top-netlist
+	@mkdir -p $(OWN_DIR)/flat_timing
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	        log=$(OWN_DIR)/flat_timing/$$corner.$$mode.log; \
+	        CORNER=$$corner MODE=$$mode TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
+	        LANE_NETLIST=$(LANE_FINAL).v LANE_SPEF=$(LANE_FINAL).spef REPORTS=$(OWN_DIR)/flat_timing \
+	            $(CHECK_LAYOUT_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	        grep -A 20 '^corner ' $$log || { tail -n 20 $$log; failed=$$((failed + 1)); }; \
+	    done; \
+	done; \
+	echo "flat timing of the top $(TOP_STATE): $$failed of 4 sessions failed"; \
+	[ $$failed -eq 0 ]
+
+# Standard-cell power of the idle, quarter-load and sustained runs, from
+# gate-level activity in each run's window
+power: own-top-netlist
+	POWER_SIM_RUN="$(call check_gate_run,rast_tb,$(abspath $(OWN_DIR))/power/cache)" \
+	POWER_ACTIVITY="$(CHECK_ACTIVITY)" POWER_TOOL_RUN="$(CHECK_LAYOUT_RUN)" TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
+	    $(PYTHON) scripts/power.py --netlist $(TOP_NETLIST) $(if $(TOP_SPEF),--spef $(TOP_SPEF)) \
+	    --block $(LANE_FINAL).v --block-spef $(LANE_FINAL).spef \
+	    --model sim/fakeregfile_128x64.v --model $(filter %_pkg.sv,$(call rtl_files,rast_top)) \
+	    $(foreach file,$(call bench_field," ".join(design["bench"]["files"])),--bench $(file)) \
+	    --plusarg $(BENCH_PERIOD) --out $(OWN_DIR)/power

@@ -1,0 +1,25 @@
+name,figure,value
+rast_lane,bench_accept_interval_cycles,4.999
+rast_lane,bench_cycles,32514
+rast_lane,bench_head_to_pins_cycles,1
+rast_lane,bench_idle_end_ns,4701.1
+rast_lane,bench_idle_start_ns,261.1
+rast_lane,bench_latency_first_beat_cycles,34
+rast_lane,bench_output_beats_per_cycle,1
+rast_lane,bench_quarter_accept_interval_cycles,20
+rast_lane,bench_quarter_end_ns,4903.1
+rast_lane,bench_quarter_start_ns,907.1
+rast_lane,bench_workload_end_ns,27105.8
+rast_lane,bench_workload_start_ns,20007.1
+rast_lane,cell_area_um2,4349.61
+rast_lane,core_area_um2,6883.54
+rast_lane,die_area_um2,7254.34
+rast_lane,excepted_endpoints,0
+rast_lane,exceptions,2
+rast_lane,hold_slack_ns,0.015907
+rast_lane,period_ns,0.8889
+rast_lane,power_mw,3.34641
+rast_lane,setup_slack_ns,0.044446
+rast_lane,synth_cells,27519
+rast_lane,timed_endpoints,14798
+rast_lane,wire_length_um,158615

@@ -32,6 +32,51 @@ input_pct  = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
 # ------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[14]", "pwdata[15]", "pwdata[30]", "pwdata[31]"]
+reason = "the register map has no field in these bits: the scissor coordinates are 14 bits wide in each half-word and CONTROL uses bits 9 to 0, so an APB write ignores them"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+reason = "the core reset enters its three-stage synchronizer only"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1"]
+reason = "the APB reset enters its three-stage synchronizer only"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+reason = "four-phase request level from the APB side into a two-flop synchronizer in the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ack", "u_apb.armed"]
+reason = "acknowledge and core-ready levels from the core into a two-flop synchronizer in the APB clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.commit_enables", "u_apb.commit_cull", "u_apb.commit_scissor", "u_apb.holding_write", "u_apb.holding_word"]
+reason = "loaded before the request rises and held until the acknowledge returns; the core samples them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.read_data"]
+reason = "loaded by the core before it raises the acknowledge and held until the request falls; the APB side takes it only on the synchronized acknowledge"
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 [[macro]]

@@ -13,32 +13,38 @@ lane partition (`rast_lane`) placed eight times under the top (`rast_top`).
 
 ![Top level after placement: eight lanes in two rows around the SRAM strip](doc/images/rast_top_placed.png)
 
-The design is **not signed off**. It is placed at full size at both levels;
-clock trees, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. The lane passes its whole sign-off run
+(SIGNOFF PASS at commit `335b950`); the top is routed with the lanes' GDS
+merged in, and its first whole sign-off run is the next work to finish.
 
 ## Targets and results
 
-The figures below come from commit `0b1ba08` (runs `lane-place-2` and
-`top-place-2` in `runs/`, and the bench in Verilator), at the slow corner
-(0.63 V, 100 C) with 5% OCV, 3% setup uncertainty, scan flops and clock gates,
-and ideal clocks.
+Placement figures come from commit `0b1ba08` (runs `lane-place-2` and
+`top-place-2` in `runs/`), routed figures from `335b950` for the lane (the
+sign-off command's) and `db30027` for the top (the layout tool's on extracted
+parasitics, run `top-route-1`), the project's own checks from `ce250eb` (flat timing from `06b6403`), and
+the bench figures from the Verilator runs. All timing is at the slow corner
+(0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold at the fast corner.
 
-| Target                          | Specification      | Lane              | Top               | Status |
-|---------------------------------|--------------------|-------------------|-------------------|--------|
-| Clock                           | 1.125 GHz          | +35.5 ps placed   | +181.9 ps placed  | placed only |
-| Placed WNS within 5% of period  | no worse than -44 ps | +35.5 ps        | +181.9 ps         | met |
-| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 28,843 placed | 10,871 synth, 15,525 placed | - |
-| Cell area, placed               | -                  | 4,097 um2         | 2,590 um2 (+5,899 um2 SRAM) | - |
-| Starting utilization            | 58% lane, 52% top  | 58.01%            | 42.09%            | top open |
-| Outline                         | near 1.1:1         | 69.6 x 104.2 um   | 296.2 x 265.4 um (1.116) | met |
-| Channels                        | at most 10 um      | -                 | 5.13 um           | met |
-| SLVT share                      | at most 28%        | 14.3%             | 0.1%              | met |
-| Flops behind clock gates        | at least 92%       | 98.1% (69 of 3,627 registers on the free clock) | not measured | top to measure |
-| Accept interval                 | at most 5.0 cycles | -                 | 4.999             | met (bench) |
-| Output beats per cycle          | at least 1.0       | -                 | 1.000             | met (bench) |
-| Acceptance to setup start       | at most 8 cycles   | edge 5, asserted in the RTL | -     | met (bench) |
-| Lane FIFO head to output pins   | at most 5 cycles   | -                 | 3 edges, asserted in the RTL | met (bench) |
-| Hold at FF, IR drop, power ratios, DRC, LVS | see the specification | - | - | not yet run |
+| Target                          | Specification        | Lane                        | Top                         | Status |
+|---------------------------------|----------------------|-----------------------------|-----------------------------|--------|
+| Setup at SS, routed             | met at 1.125 GHz     | +44.4 ps (sign-off)         | +47.3 ps (layout tool)      | met |
+| Hold at FF, routed              | met                  | +15.9 ps (sign-off)         | +9.0 ps (layout tool)       | met |
+| Placed WNS within 5% of period  | no worse than -44 ps | +35.5 ps                    | +181.9 ps                   | met |
+| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,871 synth, 23,364 routed | - |
+| Starting utilization            | 58% lane, 52% top    | 58.01%                      | 42.09%                      | top open |
+| Outline                         | near 1.1:1           | 69.6 x 104.2 um             | 296.2 x 265.4 um (1.116)    | met |
+| Channels                        | at most 10 um        | -                           | 5.13 um                     | met |
+| SLVT share (routed)             | at most 28%          | 12.64%                      | 11.61% whole design         | met |
+| Flops behind clock gates        | at least 92%         | 98.10%                      | 98.09% whole design         | met |
+| Power, idle / full load         | at most 15%          | -                           | 4.50 / 35.90 mW = 12.5%     | met |
+| Power, quarter / full load      | at most 40%          | -                           | 11.29 / 35.90 mW = 31.5%    | met |
+| Accept interval                 | at most 5.0 cycles   | -                           | 4.999                       | met (bench) |
+| Output beats per cycle          | at least 1.0         | -                           | 1.000                       | met (bench) |
+| Acceptance to setup start       | at most 8 cycles     | edge 5, asserted in the RTL | -                           | met (bench) |
+| Lane FIFO head to output pins   | at most 5 cycles     | -                           | 3 edges, asserted in the RTL | met (bench) |
+| Static IR drop                  | 1.0% lane, 2.0% top  | passes sign-off             | whole run not finished      | lane met |
+| DRC, LVS                        | clean                | pass                        | LVS: lane cell differs in the top GDS | top open |
 
 `TILES_PER_CYCLE` is 3, the value whose lane came nearest 27,000 cells in the
 trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4; record
@@ -46,7 +52,7 @@ trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4; record
 
 ## What is closed and what is open
 
-Closed at `0b1ba08`:
+Closed:
 
 - the specification (`doc/specification.rst`), the interface description
   (`doc/interface.rst`) and the review table (`doc/design_review.rst`);
@@ -54,24 +60,33 @@ Closed at `0b1ba08`:
   (`tests/cases/`);
 - the whole RTL at full size (`rtl/`), with RTL assertions at the internal
   latency events;
-- the self-checking testbench: eleven runs pass in Verilator and in the
-  four-state simulator;
+- the self-checking testbench: twelve runs pass in Verilator and in the
+  four-state simulator; mutants pass at both levels (lane 29 of 30 and 17 of
+  20 in control logic, top 27 of 30 and 18 of 20);
 - constraints of both levels in the functional and shift modes;
-- the flow of both levels through placement, with the floorplan check and the
-  stage checks;
-- equivalence of the lane's stitched, placed netlist with its RTL;
-- CI (`.ci/run`), green in 17 minutes on an empty build folder.
+- the lane from RTL to GDS, with SIGNOFF PASS (excerpt in
+  `runs/signoff/rast_lane.txt`);
+- the top from placement to a routed layout and GDS with the lanes merged;
+- the project's own checks (`make own-checks`): four-state after each reset,
+  scan shift through every chain, clock-gated share, SLVT share, power ratios
+  and flat timing;
+- CI (`.ci/run`), green on an empty build folder.
 
 Open, each in `signoff/pending` with its figure:
 
-- mutants: the lane catches 25 of 30 over all modules (26 needed) and the top
-  13 of 20 in control logic (14 needed); directed tests are being added;
 - the top's starting utilization, 42.09% against the specification's 52%,
   because at 52% the strip's rows cannot hold the top's placed cells and the
   SRAM hold buffers;
-- everything after placement: clock trees, hold repair, routing, GDS, the
-  lanes' views from the routed lane, the whole sign-off run of both levels in
-  both modes, flat timing, coverage, power and the scan shift simulation.
+- the top's whole sign-off run. Its first run (commit `db30027`) found faults
+  in the shift-mode constraints (hold of the resets), the crossing list and the
+  unread APB data bits; these were mended in `06b6403`, and a second run of
+  those checks passes structure, slack and crossings. Not mended: the lane
+  cell in the top's merged GDS differs from the lane's own GDS (LVS,
+  `gds/cells`). The whole run has to be repeated on the mended files.
+
+Flat timing across both levels (`make flat-timing`, commit `06b6403`): func
+setup +17.0 ps at SS and hold +9.0 ps at FF, shift setup +243.8 ps and hold
++9.0 ps; every path across the lane boundary meets.
 
 ## Building and testing
 

@@ -137,8 +137,10 @@ their name in the table of runs.
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 
 S1, S2, S3 and S5 are fixed in the RTL and covered by the testbench runs
-named. S4 is handled in the flow, and its check waits for the sign-off run of
-the top.
+named. S4 is handled in the flow, and the top's sign-off configuration gives
+each lane the power of the lane's own sign-off run (3.35 mW). The first whole
+sign-off run of the top passed its drop check before that setting, with the
+lanes' Liberty power only, so it does not cover S4 yet.
 
 The review found these sound: the rounding headroom and the 36-bit and 56-bit
 widths, the acceptance schedule (setup at edge 5 against 8), three edges from

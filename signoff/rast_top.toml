@@ -32,6 +32,15 @@ input_pct  = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
 # ------------------------------------------------------------------
+# Power of the lanes in the top's drop analysis
+# ------------------------------------------------------------------
+# Each lane draws its current through the top's grid. Its power is that of
+# the lane's own sign-off run on the sustained workload, with all eight
+# lanes busy (3.35 mW at the typical corner).
+[power]
+macro_mw.rast_lane = 3.35
+
+# ------------------------------------------------------------------
 # Netlist structure
 # ------------------------------------------------------------------
 [[allow]]

@@ -78,9 +78,10 @@ Open, each in `signoff/pending` with its figure:
   because at 52% the strip's rows cannot hold the top's placed cells and the
   SRAM hold buffers;
 - the top's whole sign-off run. Its first run (commit `db30027`) found faults
-  in the shift-mode constraints (hold of the resets), the crossing list and the
-  unread APB data bits; these were mended in `06b6403`, and a second run of
-  those checks passes structure, slack and crossings. Not mended: the lane
+  in the shift-mode constraints (hold of the resets), the crossing list, the
+  unread APB data bits and two shift-mode exception comments; these were
+  mended in `06b6403`, and a second run of those checks passes structure,
+  slack, crossings, exceptions, constrained and sdc. Not mended: the lane
   cell in the top's merged GDS differs from the lane's own GDS (LVS,
   `gds/cells`). The whole run has to be repeated on the mended files.
 

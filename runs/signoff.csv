@@ -23,3 +23,28 @@ rast_lane,setup_slack_ns,0.044446
 rast_lane,synth_cells,27519
 rast_lane,timed_endpoints,14798
 rast_lane,wire_length_um,158615
+rast_top,bench_accept_interval_cycles,4.999
+rast_top,bench_cycles,32514
+rast_top,bench_head_to_pins_cycles,1
+rast_top,bench_idle_end_ns,4701.1
+rast_top,bench_idle_start_ns,261.1
+rast_top,bench_latency_first_beat_cycles,34
+rast_top,bench_output_beats_per_cycle,1
+rast_top,bench_quarter_accept_interval_cycles,20
+rast_top,bench_quarter_end_ns,4903.1
+rast_top,bench_quarter_start_ns,907.1
+rast_top,bench_workload_end_ns,27105.8
+rast_top,bench_workload_start_ns,20007.1
+rast_top,cell_area_um2,3361.8
+rast_top,core_area_um2,15798.2
+rast_top,die_area_um2,78611.8
+rast_top,excepted_endpoints,548
+rast_top,exceptions,14
+rast_top,hold_slack_ns,-0.009369
+rast_top,max_delays_ns,5.8889
+rast_top,period_ns,0.8889
+rast_top,power_mw,54.275
+rast_top,setup_slack_ns,0.04956
+rast_top,synth_cells,10842
+rast_top,timed_endpoints,29504
+rast_top,wire_length_um,491986

@@ -82,8 +82,14 @@ Open, each in `signoff/pending` with its figure:
   unread APB data bits and two shift-mode exception comments; these were
   mended in `06b6403`, and a second run of those checks passes structure,
   slack, crossings, exceptions, constrained and sdc. Not mended: the lane
-  cell in the top's merged GDS differs from the lane's own GDS (LVS,
-  `gds/cells`). The whole run has to be repeated on the mended files.
+  cell in the top's merged GDS differs from the lane's own GDS (LVS and DRC
+  `gds/cells`, and so `levels`), and the DRC deck finds 35 latch-up and
+  65,351 M1 minimum-area markers in the merged GDS that stock blocks do not
+  have. 22 checks passed, among them bench, coverage, mutants, gatesim,
+  equivalence, power, IR drop (without the lanes' power, which the
+  configuration now adds), macros, routing and clocks (excerpt in
+  `runs/signoff/rast_top.txt`). The whole run has to be repeated on the
+  mended files.
 
 Flat timing across both levels (`make flat-timing`, commit `06b6403`): func
 setup +17.0 ps at SS and hold +9.0 ps at FF, shift setup +243.8 ps and hold

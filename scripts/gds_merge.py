@@ -93,19 +93,54 @@ missing = sorted(placed - kit_cells)
 if missing:
     sys.exit(f"gds merge: {len(missing)} masters have no layout in the kit's GDS, first {missing[0]}")
 
-# A macro's own layout brings a second copy of each kit cell that it holds,
-# which the reader renames (NAME$1). Its instances are moved to the kit's
-# cell, so that every cell of the kit stands once, under its own name.
-merged = 0
-for cell in list(layout.each_cell()):
+# A macro's own layout brings a second copy of each kit cell and each via
+# cell that it holds, which the reader renames (NAME$1). Where the copy is
+# drawn exactly as the cell of that name, the macro's instances are moved to
+# that cell, so that each cell stands once, under its own name, and the macro
+# is drawn as in its own GDS. A copy that differs is kept and counted.
+# Geometry is compared as merged regions, since the DEF reader stores as
+# polygons what the GDS holds as boxes.
+def same_drawing(first, second):
+    for index in layout.layer_indexes():
+        one, other = first.shapes(index), second.shapes(index)
+        if (db.Region(one) ^ db.Region(other)).is_empty() is False:
+            return False
+        texts = [sorted(str(shape.text) for shape in shapes.each(db.Shapes.STexts))
+                 for shapes in (one, other)]
+        if texts[0] != texts[1]:
+            return False
+    children = [sorted((layout.cell(inst.cell_index).name, str(inst.trans), str(inst.cplx_trans))
+                       for inst in cell.each_inst()) for cell in (first, second)]
+    return children[0] == children[1]
+
+replacement = {}
+kept = []
+for cell in layout.each_cell():
     base = cell.name.split("$")[0]
-    if cell.name == base or base not in kit_cells or not layout.has_cell(base):
+    if cell.name == base or not layout.has_cell(base):
         continue
-    kit_index = layout.cell(base).cell_index()
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = kit_index
+    original = layout.cell(base)
+    if same_drawing(cell, original):
+        replacement[cell.cell_index()] = original.cell_index()
+    else:
+        kept.append(cell.name)
+
+parents = set()
+for index in replacement:
+    parents.update(layout.cell(index).each_parent_cell())
+moved = 0
+for index in parents:
+    parent = layout.cell(index)
+    for inst in list(parent.each_inst()):
+        if inst.cell_index in replacement:
+            inst.cell_index = replacement[inst.cell_index]
+            moved += 1
+for index in replacement:
+    cell = layout.cell(index)
+    if not cell.is_top():
+        sys.exit(f"gds merge: {cell.name} is still placed after its instances were moved")
     cell.delete()
-    merged += 1
+merged = len(replacement)
 
 # Cells of the kit's files that the design does not place are dropped, so
 # that the design is the only top cell.
@@ -144,5 +179,6 @@ save.format = "GDS2"
 save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 
-print(f"gds merge: {gds_file}, {len(placed)} masters, {merged} macro copies of kit cells merged, "
+print(f"gds merge: {gds_file}, {len(placed)} masters, {merged} copies of cells merged "
+      f"({moved} instances moved), {len(kept)} differing copies kept {kept[:5]}, "
       f"{copied} pin shapes drawn, {len(layout.top_cells())} top cell")

@@ -195,12 +195,15 @@ $(TIMING_LEVELS:%=timing-%): timing-%: $(foreach mode,$(TIMING_MODES),timing_$(m
 # the DEF without a display
 IMAGE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: images $(LAYOUT_LEVELS:%=image-%)
+.PHONY: images $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%)
 
-images: $(LAYOUT_LEVELS:%=image-%)
+images: $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%)
 
 $(LAYOUT_LEVELS:%=image-%): image-%: place-%
-	LEVEL=$* $(IMAGE_RUN) scripts/layout_image.tcl
+	LEVEL=$* STATE=placed $(IMAGE_RUN) scripts/layout_image.tcl
+
+$(FINAL_LEVELS:%=image_routed-%): image_routed-%: final-%
+	LEVEL=$* STATE=routed $(IMAGE_RUN) scripts/layout_image.tcl
 
 #------------------------------------------------------------------------------
 # Views of hardened levels
@@ -237,7 +240,7 @@ $(LAYOUT_LEVELS:%=check-floorplan-%): check-floorplan-%: place-%
 
 # Constraints and taps on the placed level
 $(LAYOUT_LEVELS:%=early-%): early-%: place-%
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_place.def
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(BUILD)/signoff/$*.early
 
 #------------------------------------------------------------------------------
 # All results
@@ -245,7 +248,9 @@ $(LAYOUT_LEVELS:%=early-%): early-%: place-%
 
 .PHONY: all clean
 
-all: synth place check-floorplan
+# Every result: both levels to GDS, their timing and pictures, the floorplan
+# checks and the project's own checks
+all: synth place check-floorplan final timing images own-checks
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
@@ -332,7 +337,8 @@ $(LAYOUT_LEVELS:%=equivalence-%): equivalence-%: $(EQUIV_STAGE)-%
 #------------------------------------------------------------------------------
 
 # Sign-off groups of every landing, by level. Mutants joined once the bench
-# passed.
+# passed. Each run has a folder of its own, so
+# that a whole run under build/signoff survives them.
 CI_CHECKS_rast_lane := lock,design,bench,mutants
 CI_CHECKS_rast_top  := lock,design,bench,mutants
 
@@ -346,9 +352,9 @@ tools-check:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# Each run empties build/signoff/NAME, so they run one after the other.
+# Each run empties its folder, so they run one after the other.
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j 8
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j 8 --out $(BUILD)/signoff-ci/$*
 
 # Constraints and taps before routing: the lane on its placed DEF, and the
 # top, which CI does not place, on its synthesized netlist
@@ -359,7 +365,7 @@ ci-early-rast_lane: place-rast_lane
 ci-early-rast_top: synth-rast_top
 
 $(LEVELS:%=ci-early-%): ci-early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(CI_EARLY_$*) -j 8
+	$(SIGNOFF) run signoff/$*.toml --early $(CI_EARLY_$*) -j 8 --out $(BUILD)/signoff-ci/$*.early
 
 #------------------------------------------------------------------------------
 # Own checks

@@ -1,12 +1,18 @@
 #==============================================================================
 # layout_image.tcl
-# Picture of a placed level
+# Picture of a placed or a routed level
 #==============================================================================
 
+# STATE is placed (the last placement stage) or routed (the final layout).
 set level    $::env(LEVEL)
+set state    $::env(STATE)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set def      build/$level/6_place.def
-set image    doc/images/${level}_placed.png
+set defs     {placed 6_place.def routed final/%s.def}
+if {![dict exists $defs $state]} {
+    error "layout image: STATE $state is none of [dict keys $defs]"
+}
+set def      build/$level/[format [dict get $defs $state] $level]
+set image    doc/images/${level}_${state}.png
 set width    800
 
 # The lane's cells fill every pixel, so a narrower picture keeps it small.
@@ -25,7 +31,7 @@ foreach lef $macro_lefs {
 }
 read_def $def
 
-# The supply grid would hide the cells, and signal wires are not routed yet.
+# The supply grid would hide the cells and the signal wires.
 set options {}
 foreach option {
     {Nets/Power false}

@@ -337,10 +337,10 @@ $(LAYOUT_LEVELS:%=equivalence-%): equivalence-%: $(EQUIV_STAGE)-%
 #------------------------------------------------------------------------------
 
 # Sign-off groups of every landing, by level. Mutants joined once the bench
-# passed. Each run has a folder of its own, so
+# passed, coverage at the RTL freeze. Each run has a folder of its own, so
 # that a whole run under build/signoff survives them.
-CI_CHECKS_rast_lane := lock,design,bench,mutants
-CI_CHECKS_rast_top  := lock,design,bench,mutants
+CI_CHECKS_rast_lane := lock,design,bench,coverage,mutants
+CI_CHECKS_rast_top  := lock,design,bench,coverage,mutants
 
 .PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
 

@@ -883,3 +883,24 @@ TILES_PER_CYCLE     Lane cells   Area um2      Difference    Chosen
 The difference is the lane cell count less 27,000. Three tiles a cycle comes
 nearest, 519 cells over against 780 under at two, so ``TILES_PER_CYCLE`` is 3.
 Section 9 is derived from the lane at that value.
+
+
+==============
+12. RTL freeze
+==============
+
+The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit
+``335b950``, the last change that a test asked for (RTL checks armed only after
+the reset has been held for four edges). Both levels' layouts, the lane's
+whole sign-off run and the top's are built from it.
+
+From the freeze on:
+
+- an RTL change needs a reason from a report, a review or a failing test, and
+  its commit message names that reason;
+- the bench's line and branch coverage is judged in CI at both levels by the
+  sign-off command, against the specification's 90% of lines and of branches.
+  At the freeze the lane's whole sign-off run measured 100% of 702 lines and
+  100% of 262 branches;
+- a change to the RTL reopens the levels whose layout it changes: their
+  layouts are rebuilt and their whole sign-off runs repeated.

@@ -95,6 +95,15 @@ Flat timing across both levels (`make flat-timing`, commit `06b6403`): func
 setup +17.0 ps at SS and hold +9.0 ps at FF, shift setup +243.8 ps and hold
 +9.0 ps; every path across the lane boundary meets.
 
+## RTL freeze
+
+The RTL is frozen at the content of `rtl/` in commit `335b950`
+(specification, section 12). Since the freeze, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and CI judges
+the bench's line and branch coverage at both levels with the sign-off command
+(at least 90% each; the lane's whole run measured 100% of 702 lines and of
+262 branches).
+
 ## Building and testing
 
 The test command is

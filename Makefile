@@ -472,3 +472,18 @@ power: own-top-netlist
 	    --model sim/fakeregfile_128x64.v --model $(filter %_pkg.sv,$(call rtl_files,rast_top)) \
 	    $(foreach file,$(call bench_field," ".join(design["bench"]["files"])),--bench $(file)) \
 	    --plusarg $(BENCH_PERIOD) --out $(OWN_DIR)/power
+
+# Each own check run on bad inputs, which it must fail with its own message.
+# The probes run beside whole layout and sign-off runs, so they take four
+# threads.
+PROBE_DIR := $(OWN_DIR)/probes
+
+.PHONY: probes
+
+probes: CHECK_THREADS := 4
+probes:
+	FOUR_STATE_RUN="$(call check_reset_run,rast_reset_tb,$(abspath $(PROBE_DIR))/cache/four_state)" \
+	SCAN_SHIFT_RUN="$(call check_gate_run,scan_shift_tb,$(abspath $(PROBE_DIR))/cache/scan)" \
+	POWER_SIM_RUN="$(call check_gate_run,rast_tb,$(abspath $(PROBE_DIR))/cache/power)" \
+	POWER_ACTIVITY="$(CHECK_ACTIVITY)" CHECK_LAYOUT_RUN="$(CHECK_LAYOUT_RUN)" PYTHON=$(PYTHON) \
+	    $(PYTHON) tests/probes/run_probes.py --out $(PROBE_DIR) --four-state-sources $(FOUR_STATE_SOURCES)

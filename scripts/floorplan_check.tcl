@@ -137,6 +137,10 @@ proc check_utilization {target floorplan} {
     set channel [open $floorplan]
     set text [read $channel]
     close $channel
+    # A DEF cut short after its components would still give a figure.
+    if {![regexp {\nEND DESIGN\s*$} $text]} {
+        error "$floorplan is cut short, it does not end with END DESIGN"
+    }
     set start [string first "\nCOMPONENTS " $text]
     set end [string first "\nEND COMPONENTS" $text]
     if {$start < 0 || $end < 0} {

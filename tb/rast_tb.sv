@@ -979,7 +979,8 @@ module rast_tb;
   // ---------------------------------------------------------------------------
 
   // The arithmetic corners go round the rotation eight times. Their triangle
-  // counts are odd, so every triangle meets every lane.
+  // counts are odd, so every triangle meets every lane. The horizon
+  // triangles follow.
   task automatic test_edge();
     string        corners [4];
     vectors_t     vectors;
@@ -1000,6 +1001,9 @@ module rast_tb;
       end
       run_case(corners[i], vectors, 0, 20000, counts, 8);
     end
+
+    if (error_count == 0)
+      test_horizon(counts);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1478,6 +1482,205 @@ module rast_tb;
 
     wait_stream_done(20000);
     check_counters(vectors.counts, "scissor_b");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  edge, horizon part: external triangles whose W test decides tiles
+  // ---------------------------------------------------------------------------
+
+  // FP32 word of an integer below 2^24 in magnitude, which it holds exactly
+  function automatic logic [31:0] integer_word(int value);
+    int unsigned magnitude;
+    int          top;
+    magnitude = value < 0 ? -value : value;
+    if (magnitude == 0)
+      return 32'h0;
+    top = $clog2(magnitude + 1) - 1;
+    return {value < 0, 8'(127 + top), 23'((magnitude << (23 - top)) & 32'h7F_FFFF)};
+  endfunction
+
+  // Builds one external triangle and its record at base 0. Every value is an
+  // integer and the largest lies in 2^15 to 2^16, so E is 142 and each
+  // value converts to itself. The record then follows from the adjoint,
+  // the scissor tiles and the walk rules alone.
+  task automatic build_external(input int vertex [9], input logic [15:0] tag, input logic [63:0] config_word,
+                                output vectors_t vectors);
+    longint       x [3];
+    longint       y [3];
+    longint       w [3];
+    longint       a [3];
+    longint       b [3];
+    longint       c [3];
+    longint       slope_x [4];
+    longint       slope_y [4];
+    longint       constant [4];
+    longint       det;
+    longint       origin;
+    longint       high;
+    longint       low;
+    int           largest;
+    int           tx0;
+    int           ty0;
+    int           tx1;
+    int           ty1;
+    int           scissor_x0;
+    int           scissor_y0;
+    int           scissor_x1;
+    int           scissor_y1;
+    int           span [4];
+    int           decided;
+    bit           flipped;
+    bit           top_left;
+    bit           touched;
+    bit           full;
+    bit           edges_pass;
+    logic [35:0]  entries [$];
+    logic [319:0] word;
+    logic [127:0] beat;
+
+    vectors.tri_base = 0;
+    vectors.beat_base = 0;
+    vectors.config_word = config_word;
+    largest = 0;
+    word = '0;
+    foreach (vertex[i]) begin
+      word[32 * i +: 32] = integer_word(vertex[i]);
+      if ((vertex[i] < 0 ? -vertex[i] : vertex[i]) > largest)
+        largest = vertex[i] < 0 ? -vertex[i] : vertex[i];
+    end
+    word[303:288] = tag;
+    tri_mem[1] = word;
+    vectors.tri_count = 1;
+    if (largest < 32768 || largest > 65535)
+      fail($sformatf("horizon: triangle %04h has largest value %0d, outside 2^15 to 2^16", tag, largest));
+
+    // adjoint and polarity
+    for (int i = 0; i < 3; i++) begin
+      x[i] = vertex[3 * i];
+      y[i] = vertex[3 * i + 1];
+      w[i] = vertex[3 * i + 2];
+    end
+    for (int k = 0; k < 3; k++) begin
+      int p;
+      int q;
+      p = (k + 1) % 3;
+      q = (k + 2) % 3;
+      a[k] = y[p] * w[q] - y[q] * w[p];
+      b[k] = w[p] * x[q] - w[q] * x[p];
+      c[k] = x[p] * y[q] - x[q] * y[p];
+    end
+    det = x[0] * a[0] + y[0] * b[0] + w[0] * c[0];
+    flipped = det < 0;
+    if (flipped)
+      for (int k = 0; k < 3; k++) begin
+        a[k] = -a[k];
+        b[k] = -b[k];
+        c[k] = -c[k];
+      end
+    if (det == 0 || (w[0] > 0 && w[1] > 0 && w[2] > 0) || (w[0] <= 0 && w[1] <= 0 && w[2] <= 0)
+        || config_word[63:62] != 2'b00)
+      fail($sformatf("horizon: triangle %04h is not an external triangle that walks", tag));
+
+    // region from the scissor tiles
+    scissor_x0 = config_word[13:0];
+    scissor_x1 = config_word[29:16];
+    scissor_y0 = config_word[45:32];
+    scissor_y1 = config_word[61:48];
+    tx0 = scissor_x0 >> 3;
+    tx1 = scissor_x1 >> 3;
+    ty0 = scissor_y0 >> 3;
+    ty1 = scissor_y1 >> 3;
+
+    // plane beats
+    for (int k = 0; k < 3; k++)
+      beat_mem[1 + k] = {2'd0, 1'b0, 2'(k), 15'd0, 36'(c[k]), 36'(b[k]), 36'(a[k])};
+    beat_mem[4] = {2'd0, 1'b0, 2'd3, 53'(det), 11'(ty1), 11'(tx1), 11'(ty0), 11'(tx0),
+                   flipped, 1'b1, 8'd142, tag};
+
+    // pixel functions, then W as their sum
+    slope_x[3] = 0;
+    slope_y[3] = 0;
+    constant[3] = 0;
+    for (int k = 0; k < 3; k++) begin
+      slope_x[k] = 2 * a[k];
+      slope_y[k] = 2 * b[k];
+      constant[k] = 16384 * c[k] - 16383 * (a[k] + b[k]);
+      slope_x[3] += slope_x[k];
+      slope_y[3] += slope_y[k];
+      constant[3] += constant[k];
+    end
+
+    // walk
+    decided = 0;
+    for (int ty = ty0; ty <= ty1; ty++) begin
+      for (int tx = tx0; tx <= tx1; tx++) begin
+        touched = 1'b1;
+        full = 1'b1;
+        edges_pass = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          origin = 8 * slope_x[k] * tx + 8 * slope_y[k] * ty + constant[k];
+          high = origin + (slope_x[k] > 0 ? 7 * slope_x[k] : 0) + (slope_y[k] > 0 ? 7 * slope_y[k] : 0);
+          low = origin + (slope_x[k] < 0 ? 7 * slope_x[k] : 0) + (slope_y[k] < 0 ? 7 * slope_y[k] : 0);
+          if (k < 3) begin
+            top_left = slope_x[k] > 0 || (slope_x[k] == 0 && slope_y[k] > 0);
+            edges_pass &= high > 0 || (high == 0 && top_left);
+            full &= low > 0 || (low == 0 && top_left);
+          end else begin
+            touched = edges_pass && high > 0;
+            full &= low > 0;
+          end
+        end
+        if (edges_pass && !touched)
+          decided++;
+        if (!touched)
+          continue;
+        span[0] = (scissor_x0 > 8 * tx ? scissor_x0 : 8 * tx) - 8 * tx;
+        span[1] = (scissor_x1 < 8 * tx + 7 ? scissor_x1 : 8 * tx + 7) - 8 * tx;
+        span[2] = (scissor_y0 > 8 * ty ? scissor_y0 : 8 * ty) - 8 * ty;
+        span[3] = (scissor_y1 < 8 * ty + 7 ? scissor_y1 : 8 * ty + 7) - 8 * ty;
+        full &= span[0] == 0 && span[1] == 7 && span[2] == 0 && span[3] == 7;
+        entries.push_back({1'b1, 3'(span[3]), 3'(span[2]), 3'(span[1]), 3'(span[0]), full, 11'(ty), 11'(tx)});
+      end
+    end
+    if (decided == 0)
+      fail($sformatf("horizon: no tile of triangle %04h passes every edge and fails W", tag));
+
+    // tile beats, two tiles each, and the last flag
+    vectors.beat_count = 4;
+    for (int i = 0; i < entries.size(); i += 2) begin
+      beat = {2'd1, 1'b0, 2'd0, 35'd0, 36'd0, entries[i], tag};
+      if (i + 1 < entries.size())
+        beat[87:52] = entries[i + 1];
+      vectors.beat_count++;
+      beat_mem[vectors.beat_count] = beat;
+    end
+    beat_mem[vectors.beat_count][125] = 1'b1;
+    vectors.record_count = 1;
+    vectors.counts = {32'(vectors.beat_count), 32'd0, 32'd1, 32'd1};
+    note($sformatf("horizon: triangle %04h touches %0d of the %0d tiles of its box, W decides %0d",
+                   tag, entries.size(), (tx1 - tx0 + 1) * (ty1 - ty0 + 1), decided));
+  endtask
+
+  // Each triangle has the vertex behind the eye projected past the vanishing
+  // point of the opposite edge, so the tiles round that projection pass every
+  // edge test and only W rejects them. W's slope along y is small against
+  // its value there. Each is committed with its own scissor box and sent
+  // eight times, so every lane walks it once.
+  task automatic test_horizon(inout logic [127:0] counts);
+    int           vertices [3][9];
+    logic [63:0]  boxes [3];
+    vectors_t     vectors;
+    watchdog_limit = cycle + 100000;
+    vertices[0] = '{-1275, 176, 20886, 14518, 1092, 52141, -30257, -1478, -34092};
+    vertices[1] = '{7566, 10862, 22773, 6187, 9228, 47313, 9422, 12742, -36334};
+    vertices[2] = '{2188, 11826, 29822, 4825, -404, 52781, -2761, 18372, -21403};
+    boxes[0] = {2'b00, 14'd8575, 2'b00, 14'd8480, 2'b00, 14'd15511, 2'b00, 14'd15408};
+    boxes[1] = {2'b00, 14'd5343, 2'b00, 14'd5232, 2'b00, 14'd6119, 2'b00, 14'd6016};
+    boxes[2] = {2'b00, 14'd1191, 2'b00, 14'd1080, 2'b00, 14'd9303, 2'b00, 14'd9200};
+    foreach (boxes[i]) begin
+      build_external(vertices[i], 16'h4800 + 16'(i), boxes[i], vectors);
+      run_case("horizon", vectors, 0, 20000, counts, 8);
+    end
   endtask
 
   // ---------------------------------------------------------------------------

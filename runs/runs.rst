@@ -26,10 +26,29 @@ lane-route-1      lane   final      b583779   +44.4       0         +15.9       
 top-route-1       top    final      db30027   +47.3       0         +9.0        0.4%   0          3,362
 ================  =====  =========  ========  ==========  ========  ==========  =====  =========  =========================
 
-The whole sign-off run of the lane at commit ``335b950`` gave SIGNOFF PASS
-(excerpt in ``signoff/rast_lane.txt``, figures in ``signoff.csv``).
+Whole sign-off runs judge a level at every corner and in both modes. Setup is
+at SS and hold at FF, IR drop on the worst rail, DRC the markers judged in the
+sampled windows, and mutants the share caught over all modules and in
+control logic.
+
+=================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
+Run                Level  Commit    Verdict      Setup ps   Hold ps   IR %    Power mW    DRC    Mutants %     Excerpt
+=================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
+lane-signoff-1     lane   335b950   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   (replaced by run 2)
+top-signoff-1      top    db30027   FAIL         +49.6      -9.4      pass    54.3        65610  90.0 / 90.0   ``signoff/rast_top_1.txt``
+top-signoff-2      top    4076ccd   FAIL (rows)  +49.6      +8.8      0.65    81.1        0      90.0 / 90.0   ``signoff/rast_top_2.txt``
+lane-signoff-2     lane   cb75694   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
+top-signoff-3      top    cb75694   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``signoff/rast_top.txt``
+=================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
+
+Top sign-off 1 failed on shift-mode reset hold, the crossing list, unread APB
+bits, two exception comments and a GDS merge that dropped the lanes' cells;
+run 2 had only empty pending rows and old recorded figures left (record
+``top_signoff_2.rst``). Lane sign-off 2 repeats the lane's run with the bench
+that holds the horizon triangles (record ``bench_mutants.rst``).
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
-``lane_route_1.rst``, ``top_route_1.rst``. Runs marked
+``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
+``bench_mutants.rst``, ``own_check_probes.rst``. Runs marked
 "before" ran on RTL that was changed before its first commit.

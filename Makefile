@@ -248,9 +248,10 @@ $(LAYOUT_LEVELS:%=early-%): early-%: place-%
 
 .PHONY: all clean
 
-# Every result: both levels to GDS, their timing and pictures, the floorplan
-# checks and the project's own checks
-all: synth place check-floorplan final timing images own-checks
+# Every result: both levels to GDS, their timing and pictures, the project's
+# own checks and the floorplan checks. The floorplan checks come last, since
+# the top's misses its starting utilization (a listed miss) and stops make.
+all: synth place final timing images own-checks check-floorplan
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)

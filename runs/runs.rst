@@ -50,5 +50,5 @@ that holds the horizon triangles (record ``bench_mutants.rst``).
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
 ``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
-``bench_mutants.rst``, ``own_check_probes.rst``. Runs marked
+``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``. Runs marked
 "before" ran on RTL that was changed before its first commit.

@@ -41,7 +41,7 @@ vt_share.py          lane final netlist cut at a third         netlist cannot be
 scan_shift.py        ``scan_stuck.v``, one SE tied low         shifted pattern wrong       ``scan_in to scan_out 4 yes 21 15 0 FAIL``             pass
 scan_shift.py        ``scan_open.v``, one SI undriven          broken chain                ``the chain meets an undriven net or another port``    pass
 scan_shift.py        netlist path missing                      cannot run                  ``cannot prepare the run: missing ...``                pass
-scan_shift.py        simulator command missing                 cannot run                  ``FileNotFoundError: ... no-such-simulator``           pass
+scan_shift.py        simulator command missing                 cannot run                  ``cannot start the simulator: ... no-such-simulator``  pass
 four_state.sh        ``rast_apb.sv`` copy, pslverr not reset   unknown output after reset  ``four_state: FAIL, 4 runs failed``                    pass
 four_state.sh        testbench path missing                    cannot run                  ``four_state: missing ...``                            pass
 four_state.sh        testbench cut at half                     no verdict                  ``four_state: FAIL, 6 runs failed``                    pass
@@ -53,6 +53,7 @@ flat_timing.tcl      lane SPEF cut after three of five nets    cannot run       
 power.py             same traffic in every run                 idle over 15% of full load  ``idle ... 100.0% 15% FAIL``                           pass
 power.py             lane SPEF path missing                    cannot run                  ``power: cannot prepare the runs: missing ...``        pass
 power.tcl            activity file cut at 3 kB                 cannot run                  ``[ERROR STA-0169] ... a bad entry``                   pass
+power.tcl            lane SPEF cut after three of five nets    cannot run                  ``16 of 24 lane drivers have no parasitics``           pass
 floorplan_check.tcl  lane ``3_pdn.def``, every fifth cell out  start utilization off 58%   ``MISS design/start_utilization 46.41%``               pass
 floorplan_check.tcl  top ``6_place.def``, u_lane1 5 um right   channel over 10 um          ``MISS design/channels 0.130 to 10.130 um``            pass
 floorplan_check.tcl  placed lane database missing              cannot run                  ``FLOORPLAN CHECK CANNOT RUN: ORD-0007``               pass
@@ -64,10 +65,12 @@ utilization.tcl      left out of the tree                      cannot run       
 ===================  ========================================  ==========================  =====================================================  ======
 
 The channel probe runs on the top as placed, which already misses its start
-utilization (42.09% against 52.0%), so that miss shows in its log too. A
-missing simulator ends ``scan_shift.py`` with a Python traceback and exit 1.
-It fails as it must, but without a message of its own.
+utilization (42.09% against 52.0%), so that miss shows in its log too.
 
-Not checked: a lane SPEF cut between nets in ``power.tcl``, which reads it
-as the flat timing did and has no such count, and a top SPEF cut between
-nets in either script.
+After the first run two more gaps were closed. The power check now counts
+the lane drivers without parasitics as flat timing does (the count is
+shared in ``scripts/lane_parasitics.tcl``), and the scan shift check names a
+simulator that cannot be started instead of ending with a traceback. The
+last run passes all 30 probes, and the real flat timing and power checks
+give their earlier figures. Not checked: a top SPEF cut between nets, in
+either script.

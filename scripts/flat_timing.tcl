@@ -87,38 +87,8 @@ foreach lane $lanes {
     read_spef -path $lane $::env(LANE_SPEF)
 }
 
-# A lane SPEF cut short between two nets reads without an error, and the
-# nets after the cut would then time as pin loads. The extractor leaves out
-# a few nets of a whole lane too (35 full adder outputs, 0.1% of its
-# drivers), so up to five times that share may lack parasitics.
-set unannotated_max_pct 0.5
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set listed 0
-set unannotated 0
-foreach line [split $annotation \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line all partially]} {
-        set listed [expr {$partially eq ""}]
-        continue
-    }
-    if {!$listed} continue
-    set name [string trim $line]
-    foreach lane $lanes {
-        if {[string first $lane/ $name] == 0} {
-            incr unannotated
-            break
-        }
-    }
-}
-set drivers 0
-foreach lane $lanes {
-    incr drivers [llength [get_pins -of_objects [get_cells $lane/*] -filter "direction == output"]]
-}
-set unannotated_pct [expr {$drivers ? 100.0 * $unannotated / $drivers : 100.0}]
-if {$unannotated_pct > $unannotated_max_pct} {
-    puts [format "flat_timing: %d of %d lane drivers have no parasitics (%.2f%%, at most %.1f%%)" \
-        $unannotated $drivers $unannotated_pct $unannotated_max_pct]
-    exit 2
-}
+source scripts/lane_parasitics.tcl
+check_lane_parasitics flat_timing $lanes
 
 # Without the top's parasitics its wires count as pin loads alone. Clocks
 # stay ideal, the lanes' too, until the top has a tree.

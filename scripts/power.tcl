@@ -58,6 +58,8 @@ if {[llength $lanes] != 8} {
 foreach lane $lanes {
     read_spef -path $lane $::env(LANE_SPEF)
 }
+source scripts/lane_parasitics.tcl
+check_lane_parasitics power $lanes
 
 if {$top_spef ne ""} {
     read_spef $top_spef

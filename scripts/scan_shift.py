@@ -298,6 +298,10 @@ def main():
                                     stdin=subprocess.DEVNULL, timeout=3600).returncode
         except subprocess.TimeoutExpired:
             status = 'time-out'
+        except OSError as error:
+            print(f'scan_shift: cannot start the simulator: {error}')
+            print('scan_shift: FAIL')
+            return 2
     with open(os.path.join(out, 'sim.log')) as log:
         finished = 'SCAN SHIFT DONE' in log.read()
     if status != 0 or not finished or not os.path.exists(samples_path):

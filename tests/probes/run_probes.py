@@ -186,10 +186,10 @@ def probes(options, out):
                         '--out', folder('scan_missing')],
               {2}, r'^scan_shift: cannot prepare the run: missing .*$', environment=scan_environment),
         Probe('scan_shift.py', 'scan_no_simulator', 'SCAN_SHIFT_RUN naming a command that does not exist',
-              'simulation failed',
+              'cannot start',
               python + [script('scan_shift.py'), '--netlist', 'tests/probes/scan_stuck.v', '--clock', 'clk',
                         '--out', folder('scan_no_simulator')],
-              {1}, r'^(scan_shift: the simulation failed.*|FileNotFoundError: .*)$',
+              {2}, r'^scan_shift: cannot start the simulator: .*$',
               environment={'SCAN_SHIFT_RUN': folder('scan_no_simulator/no-such-simulator')}),
     ]
 
@@ -279,6 +279,14 @@ def probes(options, out):
               layout + ['scripts/power.tcl'], {1, 2}, r'^\[ERROR STA-\d+\] .*$', environment=saif,
               prepare=lambda: copy_cut(folder('power_ratio/workload.saif'), saif['SAIF'],
                                        3000 / os.path.getsize(folder('power_ratio/workload.saif')))),
+        Probe('power.tcl', 'power_spef_cut_net', 'probe_lane.spef cut cleanly after three of five nets',
+              'cannot run', layout + ['scripts/power.tcl'], {2},
+              r'^power: \d+ of \d+ lane drivers have no parasitics.*$',
+              environment=dict(saif, SAIF=folder('power_ratio/workload.saif'),
+                               LANE_SPEF=folder('power_spef_cut_net/rast_lane.spef'),
+                               REPORT=folder('power_spef_cut_net/workload.power.json')),
+              prepare=lambda: copy_nets_cut('tests/probes/probe_lane.spef',
+                                            folder('power_spef_cut_net/rast_lane.spef'), 3)),
     ]
 
     # Floorplan and utilization, on copies of the placed levels

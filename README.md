@@ -86,9 +86,10 @@ Closed:
 Open, in `signoff/pending` with its figure:
 
 - the top's starting utilization, 42.09% against the specification's 52%.
-  At 52% the SRAM strip would be 42.39 um high, and its rows could not hold
-  the top's placed cells and the SRAM hold buffers; the derivation is in the
-  specification, section 9.
+  The row of 21 SRAMs spans 264 of the strip's 294 um, so the top's rows lie
+  above, below and beside it. At 52% the strip would be 42.39 um high with
+  about 2,000 um2 of rows, against 3,362 um2 of the top's routed cells; the
+  derivation is in the specification, section 9.
 
 Weaknesses and checks not made:
 
@@ -104,10 +105,8 @@ Weaknesses and checks not made:
 - the DRC deck runs on a sample of each die's windows, as the sign-off
   command draws them (36 of 77 for the lane, 162 of 810 for the top); the
   remaining windows were not checked.
-- the power check reads the lanes' parasitics without counting unannotated
-  nets, so a lane SPEF cut between nets would not be noticed there (flat
-  timing counts them); the scan shift check ends with a traceback, not its
-  own message, when the simulator is missing.
+- flat timing and the power check would not notice a top SPEF cut between
+  two nets (a lane SPEF cut so is caught by both).
 - the SRAM is the kit's register-file abstract with an own simulation model;
   its power (1.2 mW) and timing are estimates.
 

@@ -24,7 +24,8 @@ Routed and sign-off figures come from the whole sign-off runs (runs
 `lane-signoff-2` and `top-signoff-3` at `cb75694` in `runs/`),
 placement figures from commit `0b1ba08` (runs `lane-place-2` and
 `top-place-2`), the project's own checks (`make own-checks`) from commit
-`97a0e56` on the same final layouts, and the bench figures from the
+`97a0e56` on the same final layouts (flat timing and power again, with the
+same figures, at `2ba7574`), and the bench figures from the
 Verilator runs. Timing is at the slow corner (0.63 V, 100 C) with 5% OCV and
 3% setup uncertainty, hold at the fast corner.
 

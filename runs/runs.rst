@@ -39,6 +39,8 @@ top-signoff-1      top    db30027   FAIL         +49.6      -9.4      pass    54
 top-signoff-2      top    4076ccd   FAIL (rows)  +49.6      +8.8      0.65    81.1        0      90.0 / 90.0   ``signoff/rast_top_2.txt``
 lane-signoff-2     lane   cb75694   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
 top-signoff-3      top    cb75694   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-release-1     lane   1aff771   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_1.rst``
+top-release-1      top    1aff771   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``release_1.rst``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 1 failed on shift-mode reset hold, the crossing list, unread APB
@@ -50,5 +52,6 @@ that holds the horizon triangles (record ``bench_mutants.rst``).
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
 ``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
-``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``. Runs marked
+``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
+``release_1.rst``. Runs marked
 "before" ran on RTL that was changed before its first commit.

@@ -14,7 +14,9 @@ lane partition (`rast_lane`) placed eight times under the top (`rast_top`).
 ![Top level after routing: eight lanes in two rows around the SRAM strip](doc/images/rast_top_routed.png)
 
 Both levels pass their whole sign-off runs (`signoff run`) with SIGNOFF PASS
-at commit `cb75694`, the lane first and then the top. One target of the
+at commit `cb75694`, the lane first and then the top. A fresh clone of
+`1aff771` rebuilt both layouts byte for byte from an empty build folder and
+passed `signoff run --release` at both levels (`runs/release_1.rst`). One target of the
 specification that the sign-off command does not judge stays open: the top's
 starting utilization (42.09% against 52%), listed in `signoff/pending`.
 
@@ -104,8 +106,9 @@ Weaknesses and checks not made:
   stitching equivalent to the RTL with `scan_en` held at 0, but not the
   routed netlist.
 - the DRC deck runs on a sample of each die's windows, as the sign-off
-  command draws them (36 of 77 for the lane, 162 of 810 for the top); the
-  remaining windows were not checked.
+  command draws them (36 of 77 for the lane, 162 of 810 for the top). A
+  second draw (`--seed 2`) passes too; windows that neither draw took were
+  not checked.
 - flat timing and the power check would not notice a top SPEF cut between
   two nets (a lane SPEF cut so is caught by both).
 - the SRAM is the kit's register-file abstract with an own simulation model;

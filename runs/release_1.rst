@@ -31,7 +31,7 @@ passing lane run. Both were run again on the finished build.
 Level        First run              Second run
 ===========  =====================  ===================================
 lane         FAIL (no GDS yet)      SIGNOFF PASS, 26 passed
-top          FAIL (levels only)     RELEASE_TOP
+top          FAIL (levels only)     SIGNOFF PASS, 29 passed
 ===========  =====================  ===================================
 
 A second draw of DRC windows (``--seed 2``) on the signed-off layouts also

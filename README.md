@@ -83,8 +83,8 @@ Closed:
   scan shift through every chain, clock-gated share, SLVT share, power ratios
   and flat timing, each seen to fail on bad inputs (`make probes`, record
   `runs/own_check_probes.rst`);
-- CI (`.ci/run`), green on an empty build folder at `cb75694` in about 20
-  minutes.
+- CI (`.ci/run`), green on an empty build folder at `a7b9102` in about 20
+  minutes, with bench, coverage and mutants of both levels.
 
 Open, in `signoff/pending` with its figure:
 

@@ -23,3 +23,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+# Outline: 58% starting utilization on the frozen RTL's synthesized area
+# (6,883.5 um2 of core and 1.08 um margins give 7,254.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 7300.0

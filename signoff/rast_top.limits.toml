@@ -88,3 +88,10 @@ max = 5.0
 [[goal]]
 figure = "bench_output_beats_per_cycle"
 min = 1.0
+
+# Outline: 52% starting utilization outside the lanes on the frozen RTL's
+# synthesized area (8,152.2 um2 of cells, taps and SRAMs need 15,677 um2;
+# with eight lanes of 7,254.3 um2 and 1.08 um margins the die is 74,893 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 75000.0

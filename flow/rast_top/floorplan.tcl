@@ -134,10 +134,45 @@ proc snap_down {value grid} {
     expr {floor($value / $grid + 1e-9) * $grid}
 }
 
-# The SRAM row, with the pin space west of each, must fit the strip, which
-# is as wide as the lane columns. Channels widen for it up to their limit.
-set sram_pitch [snap_up [expr {$sram_width + $sram_pin_space}] $sram_grid_x]
-set sram_row   [expr {[llength $srams] * $sram_pitch + $sram_pin_space + $sram_grid_x}]
+# Offsets and orientations of the SRAMs along their row. In pairs, the
+# first of each pair is mirrored so that its pins face its partner's, and
+# the two share one pin space. An odd row starts with a single upright SRAM.
+proc sram_row_layout {count} {
+    global sram_pairs sram_pin_space sram_back_space sram_width sram_grid_x
+    set layout {}
+    set x $sram_pin_space
+    if {!$sram_pairs} {
+        for {set index 0} {$index < $count} {incr index} {
+            set x [snap_up $x $sram_grid_x]
+            lappend layout [list $x R0]
+            set x [expr {$x + $sram_width + $sram_pin_space}]
+        }
+        return [list $layout [expr {$x - $sram_pin_space}]]
+    }
+    if {$count % 2} {
+        set x [snap_up $x $sram_grid_x]
+        lappend layout [list $x R0]
+        set x [expr {$x + $sram_width}]
+        incr count -1
+    } else {
+        set x 0.0
+    }
+    for {set index 0} {$index < $count} {incr index 2} {
+        if {[llength $layout]} {
+            set x [expr {$x + $sram_back_space}]
+        }
+        set x [snap_up $x $sram_grid_x]
+        lappend layout [list $x MY]
+        set x [snap_up [expr {$x + $sram_width + $sram_pin_space}] $sram_grid_x]
+        lappend layout [list $x R0]
+        set x [expr {$x + $sram_width}]
+    }
+    list $layout $x
+}
+
+# The SRAM row must fit the strip, which is as wide as the lane columns.
+# Channels widen for it up to their limit.
+lassign [sram_row_layout [llength $srams]] sram_layout sram_row
 set lanes_wide [expr {$lane_columns * $lane_width}]
 set channel    [expr {max($channel_min, ($sram_row - $lanes_wide) / ($lane_columns - 1))}]
 if {$channel > $channel_max} {
@@ -153,35 +188,41 @@ set channels [lmap left [lrange $lane_x 0 end-1] right [lrange $lane_x 1 end] {
     expr {$right - $left - $lane_width}
 }]
 
-# Rows stop this far from the sides of lanes and SRAMs, which clears the
-# channels and the pin space between SRAMs of rows.
-set macro_halo_x [expr {max([tcl::mathfunc::max {*}$channels] / 2.0, $sram_pin_space) + $site_width}]
-
 # The strip takes the larger of two heights. The first brings the core
 # outside the lanes to the target utilization. The second gives the rows of
-# the logic bands and beside the SRAM row room for the top's cells after
+# the strip, its ends and the channels room for the top's cells after
 # repair, and for the SRAM hold buffers, at the highest row density that
 # still routes. Taps stand at both ends of every row piece and, staggered,
 # every second tap distance.
-set sram_rows [expr {round($sram_height / $row_height)}]
+set sram_rows    [expr {round($sram_height / $row_height)}]
+set channel_rows [expr {2 * round(min($lane_height, $channel_row_reach) / $row_height)}]
 set tap_estimate 0.0
 foreach pass {1 2} {
     set outside_um2 [expr {($cell_um2 + $sram_um2 + $tap_estimate) * 100.0 / $utilization_pct}]
     set target_height [snap_up [expr {($outside_um2 + $lane_um2) / $core_width - 2 * $lane_height}] $row_height]
     set band_rows [expr {round($target_height / $row_height) - $sram_rows}]
-    set tap_estimate [expr {($band_rows * (2 + $core_width / (2 * $tap_distance)) + 4 * $sram_rows) * $tap_um2}]
+    set tap_estimate [expr {($band_rows * (2 + $core_width / (2 * $tap_distance)) +
+                             4 * $sram_rows + 2 * ($lane_columns - 1) * $channel_rows) * $tap_um2}]
 }
 
-set end_rows_um2 [expr {max(0.0, $core_width - $sram_row - 2 * $macro_halo_x) * $sram_height}]
-set rows_um2     [expr {($cell_um2 * (1 + $repair_growth) + $hold_um2) / $row_density_max}]
-set room_height  [snap_up [expr {$sram_height + 4 * $macro_halo_y + $macro_grid_y +
-                                 max(0.0, $rows_um2 - $end_rows_um2) / $core_width}] $row_height]
-set strip_height [expr {max($target_height, $room_height)}]
-puts [format "strip %.2f um for %.0f%% utilization, %.2f um for %.0f um2 of rows" \
-    $target_height $utilization_pct $room_height $rows_um2]
+set end_rows_um2     [expr {max(0.0, $core_width - $sram_row - 2 * $lane_halo_x) * $sram_height}]
+set channel_rows_um2 [expr {($lane_columns - 1) * max(0.0, $channel - 2 * $lane_halo_x) * 2 * min($lane_height, $channel_row_reach)}]
+set rows_um2         [expr {($cell_um2 * (1 + $repair_growth) + $hold_um2) / $row_density_max}]
+set room_height      [snap_up [expr {$sram_height + 4 * $macro_halo_y + $macro_grid_y +
+                                     max(0.0, $rows_um2 - $end_rows_um2 - $channel_rows_um2) / $core_width}] $row_height]
+# The outline has a limit of its own. Where the strip for the target
+# utilization would pass it, the strip stops at the limit and the core
+# starts a little above the target.
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set strip_limit  [snap_down [expr {$die_area_max / $die_width - 2 * $core_margin - 2 * $lane_height}] $row_height]
+set strip_height [expr {min(max($target_height, $room_height), $strip_limit)}]
+puts [format "strip %.2f um for %.0f%% utilization, %.2f um for %.0f um2 of rows (ends %.0f, channels %.0f), %.2f um for %.0f um2 of die" \
+    $target_height $utilization_pct $room_height $rows_um2 $end_rows_um2 $channel_rows_um2 $strip_limit $die_area_max]
+if {$room_height > $strip_limit} {
+    puts "floorplan: the rows need a strip of [format %.2f $room_height] um, above the outline's limit"
+}
 
 set core_height [expr {2 * $lane_height + $strip_height}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \
     -site      $site \
@@ -191,8 +232,8 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-puts [format "top outline %.3f x %.3f um (aspect %.3f), strip %.3f um, channels %s um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $strip_height \
+puts [format "top outline %.3f x %.3f um (aspect %.3f, %.0f um2), strip %.3f um, SRAM row %.3f um, channels %s um" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $strip_height $sram_row \
     [join [lmap width $channels { format %.3f $width }] " "]]
 puts [format "top cells %.1f um2 with scan, SRAMs %.1f um2, lanes %.1f um2, taps about %.1f um2" \
     $cell_um2 $sram_um2 $lane_um2 $tap_estimate]
@@ -266,19 +307,32 @@ set drain_um2 [module_um2 [port_module out_valid]]
 set spare [expr {$core_width - $sram_row}]
 set west_end [expr {$spare * $input_um2 / max(1.0, $input_um2 + $drain_um2)}]
 
-set sram_y [snap_down [expr {($strip_bottom + $strip_top - $sram_height) / 2}] $macro_grid_y]
-set x [snap_up [expr {$core_margin + $west_end + $sram_pin_space}] $sram_grid_x]
-foreach sram $srams {
-    place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0
+# The row is centred in the strip on the M4 track grid, so that both bands
+# get the same number of rows.
+set sram_y [snap_down [expr {($strip_bottom + $strip_top - $sram_height) / 2}] $sram_grid_y]
+set row_west [expr {$core_margin + $west_end}]
+foreach sram $srams place $sram_layout {
+    lassign $place offset orient
+    set x [snap_up [expr {$row_west + $offset}] $sram_grid_x]
+    place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orient
     $sram setPlacementStatus FIRM
-    set x [expr {$x + $sram_pitch}]
 }
 
-# The keep-outs are kept on the macros too, where checks find them.
-set halo_x [expr {round($macro_halo_x * $dbu)}]
-set halo_y [expr {round($macro_halo_y * $dbu)}]
-foreach macro [concat $lanes $srams] {
-    odb::dbBox_create $macro $halo_x $halo_y $halo_x $halo_y
+# The keep-outs are kept on the macros too, where checks find them. An
+# SRAM's pin space is part of its keep-out.
+proc set_halo {macro west south east north} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbBox_create $macro {*}[lmap side [list $west $south $east $north] { expr {round($side * $dbu)} }]
+}
+foreach lane $lanes {
+    set_halo $lane $lane_halo_x $macro_halo_y $lane_halo_x $macro_halo_y
+}
+foreach sram $srams {
+    if {[sram_pin_side $sram] eq "west"} {
+        set_halo $sram $sram_pin_space $macro_halo_y $lane_halo_x $macro_halo_y
+    } else {
+        set_halo $sram $lane_halo_x $macro_halo_y $sram_pin_space $macro_halo_y
+    }
 }
 
 #------------------------------------------------------------------------------
@@ -291,11 +345,58 @@ source flow/rast_top/pins.tcl
 # Taps and rows
 #------------------------------------------------------------------------------
 
+# Rows are cut around every macro, and then out of each SRAM's pin space
+# over the SRAM's height, before the taps go in.
+cut_rows -halo_width_x $lane_halo_x -halo_width_y $macro_halo_y
+
+proc cut_rows_across {west south east north} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value [list $west $south $east $north] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set west_sites [expr {($x0 - $origin_x) / $spacing}]
+        set east_start [expr {$origin_x + (($x1 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {([$box xMax] - $east_start) / $spacing}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_start $origin_y $orient HORIZONTAL $east_sites $spacing
+        }
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach sram $srams {
+    set box [$sram getBBox]
+    lassign [sram_pin_space_span $sram] west east
+    cut_rows_across $west [expr {double([$box yMin]) / $dbu - $macro_halo_y}] \
+                    $east [expr {double([$box yMax]) / $dbu + $macro_halo_y}]
+}
+
+lassign [strip_span] strip_south strip_north
+set core [$block getCoreArea]
+foreach left [lrange [lane_column_spans] 0 end-1] right [lrange [lane_column_spans] 1 end] {
+    set west [lindex $left 1]
+    set east [lindex $right 0]
+    cut_rows_across $west [expr {double([$core yMin]) / $dbu}] $east [expr {$strip_south - $channel_row_reach}]
+    cut_rows_across $west [expr {$strip_north + $channel_row_reach}] $east [expr {double([$core yMax]) / $dbu}]
+}
+
 tapcell \
     -distance       $tap_distance \
     -tapcell_master $tap_cell \
     -endcap_master  $tap_cell \
-    -halo_width_x   $macro_halo_x \
+    -halo_width_x   $lane_halo_x \
     -halo_width_y   $macro_halo_y
 
 report_top_utilization $build/1_floorplan.utilization.rpt

@@ -23,9 +23,14 @@ set blocked 0
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne $sram_master} continue
     set box [$sram getBBox]
-    odb::dbObstruction_create $block $m5 \
-        [expr {[$box xMin] - round($block_west * $dbu)}] [$box yMin] \
-        [expr {[$box xMin] + round($block_east * $dbu)}] [$box yMax]
+    if {[sram_pin_side $sram] eq "west"} {
+        set x0 [expr {[$box xMin] - round($block_west * $dbu)}]
+        set x1 [expr {[$box xMin] + round($block_east * $dbu)}]
+    } else {
+        set x0 [expr {[$box xMax] - round($block_east * $dbu)}]
+        set x1 [expr {[$box xMax] + round($block_west * $dbu)}]
+    }
+    odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
     incr blocked
 }
 puts "M5 blocked over $blocked SRAM pin columns"

@@ -49,20 +49,31 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 #------------------------------------------------------------------------------
 
 # M5 straps cross the SRAM's M4 supply bars and reach the M6 straps above.
-# They start a micron in from the west edge, so that the pin column stays
-# open to vias, and the grid keeps out of the pin space west of it.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
+# They keep a micron clear of the pin column, so that it stays open to
+# vias, and the grid keeps out of the pin space. Mirrored SRAMs have their
+# pins on the east side.
+define_pdn_grid -name sram -macro -cells $sram_master -orient {R0} -voltage_domains CORE \
     -halo [list $sram_pin_space 0 0 0]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+if {$sram_pairs} {
+    define_pdn_grid -name sram_mirrored -macro -cells $sram_master -orient {MY} -voltage_domains CORE \
+        -halo [list 0 0 $sram_pin_space 0]
+    add_pdn_stripe -grid sram_mirrored -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+    add_pdn_connect -grid sram_mirrored -layers {M4 M5}
+    add_pdn_connect -grid sram_mirrored -layers {M5 M6}
+}
 
 #------------------------------------------------------------------------------
 # Lanes
 #------------------------------------------------------------------------------
 
 # The lane's supply pins are its M5 straps, which the top's M6 straps cross.
-define_pdn_grid -name lane -macro -cells $lane_master -voltage_domains CORE
+# The halo keeps the top's own straps out of the narrow channels.
+define_pdn_grid -name lane -macro -cells $lane_master -voltage_domains CORE \
+    -halo [list $channel_min 0 $channel_min 0]
 add_pdn_connect -grid lane -layers {M5 M6}
 
 pdngen

@@ -43,11 +43,11 @@ set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set hold_rooms {}
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne $sram_master} continue
-    set west [expr {double([[$sram getBBox] xMin]) / $dbu - $sram_pin_space}]
-    set room_west [expr {max($core_west, $west - $hold_room_width)}]
-    if {$west - $room_west < $hold_room_width / 2} continue
+    lassign [sram_pin_space_span $sram] west east
+    set room_west [expr {max($core_west, $west - $hold_room_width / 2)}]
+    set room_east [expr {$east + $hold_room_width / 2}]
     lappend hold_rooms [create_blockage \
-        -region [list $room_west $strip_bottom $west $strip_top] \
+        -region [list $room_west $strip_bottom $room_east $strip_top] \
         -max_density $hold_room_density]
 }
 
@@ -89,7 +89,11 @@ foreach sram [$block getInsts] {
             if {![$driver isOutputSignal]} continue
             set gate [$driver getInst]
             set gate_box [$gate getBBox]
-            set x [expr {[$pin_box xMin] - [$gate_box dx]}]
+            if {[sram_pin_side $sram] eq "west"} {
+                set x [expr {[$pin_box xMin] - [$gate_box dx]}]
+            } else {
+                set x [$pin_box xMax]
+            }
             if {[$pin_box yMin] > $middle} {
                 set y [expr {[$sram_box yMax] + round($macro_halo_y * $dbu)}]
             } else {

@@ -8,8 +8,9 @@
 #------------------------------------------------------------------------------
 
 # Share of the core outside the lanes that the top's cells, taps and SRAMs
-# fill after the scan swap.
+# fill after the scan swap, and the specification's limit of the outline
 set utilization_pct            52.0
+set die_area_max               75000.0
 set core_margin                1.08
 set site                       asap7sc7p5t
 set tap_cell                   TAPCELL_ASAP7_75t_L
@@ -18,26 +19,38 @@ set tap_distance               25.0
 set lane_master                rast_lane
 set sram_master                fakeregfile_128x64
 set lane_columns               4
-set channel_min                5.0
+set channel_min                1.296
 set channel_max                10.0
 
-# Rows stop this far from the north and south sides of lanes and SRAMs.
+# Channels between lane columns are as narrow as the lanes' keep-outs
+# allow. Their core counts towards the utilization, and the strip, which
+# carries the east-west buses, is the better place for it: with 5 um
+# channels and rows in them the strip came to 43 um and its global route
+# went 10,000 gcell edges into the routing reserve.
 set macro_halo_y               0.54
+set lane_halo_x                0.54
 
-# Free space west of every SRAM for the routes into its pin column. No rows
-# are made there.
+# Rows in the channels would reach this far from the strip. None are made.
+set channel_row_reach          0.0
+
+# Each SRAM stands upright with a pin space of its own west of it, where no
+# rows are made. Mirrored pairs that share one pin space (sram_pairs 1,
+# backs this far apart) shorten the row but put 420 pins into one space.
+set sram_pairs                 0
 set sram_pin_space             4.0
+set sram_back_space            0.864
 
 # Lanes snap to sites (0.054 um) and M5 tracks (0.048 um) in x, SRAMs to
-# M3 and M5 tracks (0.036 and 0.048 um), and both to rows (0.27 um) and M4
-# tracks (0.048 um) in y.
+# M3 and M5 tracks (0.036 and 0.048 um). In y lanes snap to rows (0.27 um)
+# and M4 tracks (0.048 um), SRAMs to M4 tracks alone.
 set macro_grid_x               0.432
 set sram_grid_x                0.144
+set sram_grid_y                0.048
 set macro_grid_y               2.16
 
-# The strip's rows must hold the top's cells after repair, which added
-# about half to them at the first placement, and the SRAM hold buffers, at
-# no more than this density.
+# The rows of the strip, its ends and the channels must hold the top's
+# cells after repair, which added about half to them at the first
+# placement, and the SRAM hold buffers, at no more than this density.
 set repair_growth              0.5
 set row_density_max            0.70
 
@@ -96,7 +109,8 @@ set supply_voltage             0.63
 # Placement
 #------------------------------------------------------------------------------
 
-set place_density              0.60
+# The strip's rows are fuller than at 42% utilization.
+set place_density              0.65
 set tie_ports                  {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set tie_separation             0.5
 

@@ -57,3 +57,22 @@ proc report_top_utilization {{file ""}} {
     global lane_master
     report_utilization $file [list $lane_master]
 }
+
+# Side of an SRAM that holds its pin column: west when upright, east when
+# mirrored about the y axis
+proc sram_pin_side {sram} {
+    expr {[$sram getOrient] eq "MY" ? "east" : "west"}
+}
+
+# {west east} in microns of the pin space beside an SRAM
+proc sram_pin_space_span {sram} {
+    global sram_pin_space
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$sram getBBox]
+    if {[sram_pin_side $sram] eq "west"} {
+        set edge [expr {double([$box xMin]) / $dbu}]
+        return [list [expr {$edge - $sram_pin_space}] $edge]
+    }
+    set edge [expr {double([$box xMax]) / $dbu}]
+    list $edge [expr {$edge + $sram_pin_space}]
+}

@@ -228,7 +228,7 @@ proc corner_slacks {} {
 proc hold_buffer_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+        if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
             incr count
         }
     }

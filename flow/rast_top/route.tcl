@@ -28,6 +28,27 @@ if {$violations > 0} {
     error "detailed route: $violations violations, see $build/9_route.drc.rpt"
 }
 
+#------------------------------------------------------------------------------
+# Hold on extracted wires
+#------------------------------------------------------------------------------
+
+unset_dont_use $hold_delay_cells
+# The kit's LEF states no antenna rule, so the repair's antenna pass is
+# left out.
+repair_routed_timing \
+    -skip_antennas \
+    -hold_margin  $routed_hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -hold_args    [list -hold_missed_only] \
+    -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+set_dont_use $hold_delay_cells
+
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route violations after hold repair: $violations"
+if {$violations > 0} {
+    error "detailed route: $violations violations after hold repair"
+}
+
 # Extraction drops the router's patches from the database, so the stage is
 # saved ahead of it.
 save_stage 9_route

@@ -163,9 +163,11 @@ set clock_wire_layer           M5
 
 # The SRAM clock gates are built this far ahead of the registers. Every
 # SRAM input asks 50 ps of hold, the write side has hundreds of ps of setup
-# to spare, and the read side only gains, so the lead takes most of the hold
-# buffers off the pin columns.
-set sram_clock_lead            40.0
+# to spare, and the read side only gains. The lead is built at SS and
+# shrinks with the tree at FF, where 40 ps left the SRAM inputs 19 ps early
+# and took 1,308 hold buffers. At 60 ps, FF hold after extraction moved by
+# 5 ps with the repair margin, and at 50 ps it did not.
+set sram_clock_lead            50.0
 
 # The lanes' clock pins are built this far behind. Their branch is four
 # levels deep against the registers' thirteen, and global routing added
@@ -179,8 +181,21 @@ set lane_clock_lag             30.0
 
 # Routing costs a few ps of hold at FF, and the lanes' views stand in for
 # their routed netlists, so hold is padded beyond the 8 ps uncertainty.
+# Repair pads only the ends below the margin: without that, the repair on
+# global routes also padded about 3,000 lane-to-top, port and scan ends that
+# already met it. The margin after global routing is the larger, since FF
+# hold lost up to 3 ps from global routes to extraction.
 set setup_slack_margin         10.0
-set hold_slack_margin          10.0
+set cts_hold_slack_margin      10.0
+set hold_slack_margin          15.0
+
+# After detailed routing, hold is repaired again on extracted wires, where
+# a few lane-to-top ends came out 8 ps below the margin of global routing.
+set routed_hold_margin         10.0
+
+# Hold repair may also use the kit's hold buffers, which the thin-cell rule
+# of synthesis leaves out. One replaces a string of small buffers.
+set hold_delay_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Hold repair may add buffers up to this share of the cells. Port paths and
 # the SRAM inputs take several thousand, more than the default cap allows.

@@ -28,8 +28,10 @@ LAYOUT_RUN        = $(LAYOUT) -exit -no_init -threads 8
 #             which their timing views model as plain inputs
 #   CTS-9357  the tree builder reports that it took out the pin latencies it
 #             had built as skew, as it does after every tree
+#   ANT-9700  the kit's LEF states no antenna rule, which the repair on
+#             routed wires reports when it checks antennas
 LAYOUT_ALLOW      = --allow STA-3792 --allow STA-9719 --allow STA-1556 --allow DRT-9890 \
-                    --allow STA-3793 --allow CTS-9357
+                    --allow STA-3793 --allow CTS-9357 --allow ANT-9700
 LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess $(LAYOUT_ALLOW) -exit -no_init -threads 8
 
 # Sign-off

@@ -34,6 +34,10 @@ LAYOUT_ALLOW      = --allow STA-3792 --allow STA-9719 --allow STA-1556 --allow D
                     --allow STA-3793 --allow CTS-9357 --allow ANT-9700
 LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess $(LAYOUT_ALLOW) -exit -no_init -threads 8
 
+# Timer settings that the timing sessions of the flow and of the own
+# checks read after their constraints
+export FLOW_TIMING_HOOK := tools/hooks/timing_setup.tcl
+
 # Sign-off
 SIGNOFF       := signoff
 

@@ -178,7 +178,7 @@ TIMING_LEVELS := $(patsubst flow/%/timing.tcl,%,$(wildcard flow/*/timing.tcl))
 define timing_mode
 .PHONY: timing_$(2)-$(1)
 timing_$(2)-$(1): 10_final-$(1)
-	$$(call stage,$(1),timing_$(2),$$(call LAYOUT_COMMON,$(1)) flow/$(1)/timing.tcl constraints/$(1).$(2).sdc $(BUILD)/$(1)/10_final.sum,\
+	$$(call stage,$(1),timing_$(2),$$(call LAYOUT_COMMON,$(1)) flow/$(1)/timing.tcl constraints/$(1).$(2).sdc $(BUILD)/$(1)/10_final.sum $$(FLOW_TIMING_HOOK),\
 	  $(BUILD)/$(1)/timing/$(2).summary.rpt,\
 	  MODE=$(2) $$(LAYOUT_RUN) flow/$(1)/timing.tcl,$$(LAYOUT_VERSION))
 endef

@@ -110,6 +110,11 @@ set_disable_timing $lane_clocks
 read_sdc constraints/rast_top.$mode.sdc
 unset_disable_timing $lane_clocks
 
+# The tool set-up may name a script of timer settings.
+if {[info exists ::env(FLOW_TIMING_HOOK)]} {
+    source $::env(FLOW_TIMING_HOOK)
+}
+
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------

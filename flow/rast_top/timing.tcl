@@ -28,5 +28,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 read_corner_parasitics $build/final/$level.spef
 
+# The tool set-up may name a script of timer settings.
+if {[info exists ::env(FLOW_TIMING_HOOK)]} {
+    source $::env(FLOW_TIMING_HOOK)
+}
+
 file mkdir $build/timing
 report_stage timing/$mode

@@ -257,6 +257,39 @@ clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
 #------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command's whole run on each, lane first,
+# since the top's run reads the lane's, and every own check. A failed step
+# does not stop the rest, and the summary judges them all against the
+# pending list. An own check may stand there as own:TARGET.
+SIGNOFF_STEPS := $(BUILD)/signoff/steps
+OWN_STEPS     := four-state scan-shift gating-share vt-share power flat-timing \
+                 $(LAYOUT_LEVELS:%=check-floorplan-%)
+
+.PHONY: signoff
+
+signoff: synth final timing images
+	@rm -rf $(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_STEPS)
+	@for level in $(LEVELS); do \
+	    echo "signoff: $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level \
+	        > $(SIGNOFF_STEPS)/signoff-$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STEPS)/signoff-$$level.status; \
+	    cp $(BUILD)/signoff/$$level/report.json $(SIGNOFF_STEPS)/report-$$level.json 2>/dev/null; \
+	    tail -n 1 $(SIGNOFF_STEPS)/signoff-$$level.log; \
+	done
+	@for step in $(OWN_STEPS); do \
+	    echo "own check: $$step"; \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEPS)/$$step.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STEPS)/$$step.status; \
+	done
+	@$(PYTHON) scripts/signoff_summary.py --steps $(SIGNOFF_STEPS) --pending signoff/pending \
+	    $(LEVELS:%=--level %) $(OWN_STEPS:%=--own %)
+
+#------------------------------------------------------------------------------
 # Verification
 #------------------------------------------------------------------------------
 

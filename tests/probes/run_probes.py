@@ -339,7 +339,33 @@ def probes(options, out):
               prepare=lambda: scratch_tree(folder('utilization_missing'), 'rast_lane',
                                            {'scripts/utilization.tcl': lambda source, target: None})),
     ]
+    # Sign-off summary
+    summary = python + [script('signoff_summary.py'), '--pending', 'tests/probes/empty_pending',
+                        '--level', 'rast_lane', '--own', 'power']
+    found += [
+        Probe('signoff_summary.py', 'summary_own_miss', 'power check exited 1, nothing pending',
+              'miss not listed', summary + ['--steps', folder('summary_own_miss/steps')],
+              {1}, r'^sign-off summary: 1 miss\(es\) that signoff/pending does not list$',
+              prepare=lambda: summary_steps(folder('summary_own_miss/steps'), {
+                  'signoff-rast_lane.log': 'SIGNOFF PASS rast_lane\n', 'signoff-rast_lane.status': '0\n',
+                  'power.status': '1\n'})),
+        Probe('signoff_summary.py', 'summary_no_verdict', 'sign-off log cut before its verdict',
+              'miss not listed', summary + ['--steps', folder('summary_no_verdict/steps')],
+              {1}, r'^signoff rast_lane +no verdict +MISS.*$',
+              prepare=lambda: summary_steps(folder('summary_no_verdict/steps'), {
+                  'signoff-rast_lane.log': 'PASS  lock\n', 'signoff-rast_lane.status': '0\n',
+                  'power.status': '0\n'})),
+    ]
     return found
+
+
+def summary_steps(folder, files):
+    """A step folder of the sign-off summary with the given files"""
+    os.makedirs(folder, exist_ok=True)
+    for name, text in files.items():
+        with open(os.path.join(folder, name), 'w') as channel:
+            channel.write(text)
+    return folder
 
 
 def copy_placed_levels(out):

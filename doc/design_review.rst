@@ -150,3 +150,145 @@ of uncertainty, about 500 lane pins against the M5 edge of the lane, the
 IR-drop split, the power ratios and the scan chain lengths. The measured
 figures for these items are given in the Crewkerne-RAST Specification,
 sections 7, 9 and 10.
+
+
+===========================
+2. Floorplan at 52 per cent
+===========================
+
+The top first started at 42.09% of its core outside the lanes on a die of
+78,612 um2, against the specification's 52% and 75,000 um2. The change of
+floorplan that meets both was reviewed in two passes by working concrete
+cases through it: area and pin counts, SRAM pin access, the east-west buses
+over M6 and M7, clock balance and the power grid. Findings F1 to F10 come
+from the first pass, on a strip of 43.2 um with rows in 5.2 um channels and
+mirrored SRAM pairs (attempt A1 of the record ``runs/top_floorplan_52.rst``).
+G1 to G11 come from the second pass, on the floorplan that was kept (A4):
+the signed-off lane, channels of 1.67 um without rows and a strip of
+51.57 um.
+
+The findings of the first pass are listed below. The floorplan that was kept
+answers F1, F2, F4, F6, F9 and F10 by its shape.
+
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none            | Covered by                   |
++=====+==========================================+==========+====================================+==============================+
+| F1  | Where a cut crosses the SRAM row only M6 | serious  | The channels' core goes to the     | Global route of A4: 51 edges |
+|     | runs east to west over the SRAMs. A      |          | strip, which grows to 51.57 um and | into the reserve, none over  |
+|     | 43.2 um strip offers about 990 tracks    |          | about 1,140 tracks after the       | the tracks; detailed route   |
+|     | there, 755 after the reserve, while      |          | reserve. At most 1,172 nets cross  | clean in 7 iterations.       |
+|     | 1,555 to 1,841 nets cross the cuts at x  |          | one cut of A4.                     |                              |
+|     | 200 to 250 um. Global route went 10,301  |          |                                    |                              |
+|     | edges into the reserve (landed layout:   |          |                                    |                              |
+|     | 74).                                     |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F2  | The plan routes the FIFO head beats to   | serious  | The strip is sized for the buses   | As F1. Specification,        |
+|     | the drain on M6 over the lane rows. The  |          | (F1), and the specification's      | section 8.4, now states the  |
+|     | router keeps them in the strip, since    |          | track table no longer counts on    | router's share.              |
+|     | every pin is there: overflow over the    |          | the lanes' M6.                     |                              |
+|     | lanes stays within 8 um of the strip.    |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F3  | Each lane's output-FIFO pair stands 6 to | minor    | Tried in A3 (pairs under their     | Record                       |
+|     | 61 um east or west of its lane, about    |          | lanes, input FIFO in the middle),  | ``runs/top_floorplan_52.rst``|
+|     | 27 to 31 mm of link wire in the strip.   |          | whose cuts in the west then took   | (A3).                        |
+|     |                                          |          | the triangle data and the backward |                              |
+|     |                                          |          | broadcast: 16,875 edges into the   |                              |
+|     |                                          |          | reserve. The links' length is      |                              |
+|     |                                          |          | accepted.                          |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F4  | A mirrored pair puts 420 connected pins  | serious  | Each SRAM keeps a 4 um pin space   | Detailed route of A4, clean. |
+|     | (data, addresses, enables, clocks and 64 |          | of its own, as in the routed       |                              |
+|     | tied mask pins each) into one pin space, |          | landed layout.                     |                              |
+|     | about 38 M5 tracks for 210 pins on each  |          |                                    |                              |
+|     | side.                                    |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F5  | The rows hold 4,870 um2 against the      | serious  | A4 has 5,124 um2 of rows, filled   | Stage reports of A4; G1 and  |
+|     | 5,637 um2 that the floorplan's 70% rule  |          | to 63% after routing, with 2,880   | G2.                          |
+|     | asks. At global route they are 75% full, |          | fewer hold buffers than the landed |                              |
+|     | the west end 93% and one channel 96%.    |          | layout.                            |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F6  | The SRAM row snapped down to a 2.16 um   | minor    | The row is centred on the M4 grid  | Floorplan of A4: bands of    |
+|     | grid and sat 1.3 um low, with 9 rows in  |          | alone.                             | 8.94 and 9.03 um.            |
+|     | the south band and 18 in the north.      |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F7  | M5 straps at 2.7 um stand in line with   | minor    | A4 has no channel rows and its M5  | Detailed route of A4, clean. |
+|     | 235 of the 2,000 pins of the south lanes,|          | straps are back at 5.4 um: 149     |                              |
+|     | which must then leave on M6.             |          | pins a row, which route.           |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F8  | The top registers' clock spread grows    | minor    | Hold repair pads only missed ends  | ``runs/top_hold_1.rst``      |
+|     | from 62 to 89 ps (SS) at global route,   |          | and repeats on extracted wires;    |                              |
+|     | and hold buffers from 3,213 to 5,957.    |          | hold buffers fall to 3,187 in all. |                              |
+|     |                                          |          | The spread still grows (G6).       |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F9  | The layout's own scan-enable constraint  | minor    | Not a sign-off path. In A4 it is   | Stage reports of A4.         |
+|     | misses by 25.5 ps at global route and    |          | +166.9 ps at global route.         |                              |
+|     | hides the functional figure.             |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| F10 | The outline leaves 15 um2 under the      | minor    | A4 leaves 66 um2, less than one    | Sign-off goal                |
+|     | limit, and a lane one row taller would   |          | strip row. The strip is derived    | ``die_area_um2`` of the top. |
+|     | break it.                                |          | from the lane's size at each       |                              |
+|     |                                          |          | floorplan, and the outline limit   |                              |
+|     |                                          |          | caps it.                           |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+
+The findings of the second pass are listed below.
+
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none            | Covered by                   |
++=====+==========================================+==========+====================================+==============================+
+| G1  | The west end of the strip is 6.1 um wide | minor    | None. The worst path ends there    | Sign-off timing of the top.  |
+|     | and 96% full at global route, with 297   |          | with +50.7 ps at global route, and |                              |
+|     | APB cells. 91 of the 320 input registers |          | the route is clean.                |                              |
+|     | move into the bands.                     |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G2  | The rows (5,124 um2) miss the            | minor    | The rule's growth of one half and  | Specification, section 9.3.  |
+|     | floorplan's own rule of 5,637 um2, and   |          | its 612 um2 of SRAM hold buffers   |                              |
+|     | the floorplan only prints the miss.      |          | came from the landed layout. The   |                              |
+|     |                                          |          | routed top fills 63% of the rows.  |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G3  | The 1.67 um channels leave six slivers   | minor    | None. Every shape is connected and | Detailed route of A4 and the |
+|     | of row with end caps only, and four M5   |          | the route is clean.                | DRC of the top's sign-off    |
+|     | strap stubs reach up to 1.47 um into     |          |                                    | run.                         |
+|     | them.                                    |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G4  | 149 of the 2,000 lane pins of a row lie  | minor    | None needed.                       | Detailed route of A4, clean. |
+|     | within 0.112 um of a band M5 strap.      |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G5  | The grid generator dropped 52 VSS vias   | sound    | None needed: many vias remain on   | IR drop of the top's         |
+|     | between the top's M6 and the south       |          | every strap.                       | sign-off run.                |
+|     | lanes' M5 straps.                        |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G6  | The top registers' clock spread still    | minor    | Hold is repaired again on          | ``runs/top_hold_1.rst``      |
+|     | grows from 64.8 to 105.9 ps (SS) at      |          | extracted wires after routing.     |                              |
+|     | global route, and FF hold is -3.7 ps     |          | Stitching the top's chain by clock |                              |
+|     | there.                                   |          | leaf was not tried.                |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G7  | The SRAM lead of 50 ps at SS is 31 ps at | sound    | None needed.                       | Sign-off hold at FF.         |
+|     | FF; the lanes sit 3.5 ps (SS) and 7 ps   |          |                                    |                              |
+|     | (FF) behind the top registers.           |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G8  | The output-FIFO pairs stand 6 to 59 um   | minor    | As F3.                             | As F3.                       |
+|     | from their lanes, about 26.4 mm of link  |          |                                    |                              |
+|     | wire.                                    |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G9  | At most 1,172 nets cross one cut, and    | sound    | None needed.                       | As F1.                       |
+|     | the router keeps about 70% of them in    |          |                                    |                              |
+|     | the strip, not the 34% of the plan's     |          |                                    |                              |
+|     | table. The strip has about 1,140 tracks  |          |                                    |                              |
+|     | after the reserve.                       |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G10 | 199 top nets route in the channels, and  | minor    | None. The lanes' views carry no    | Listed as a weakness in the  |
+|     | top wires cross the lanes on M6 and M7.  |          | coupling from the top, which       | README.                      |
+|     | Their coupling into the lanes is in no   |          | flat timing does not see either.   |                              |
+|     | lane timing view.                        |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+| G11 | The specification's band figures and     | minor    | Updated with the floorplan.        | Specification, sections 8    |
+|     | the pending list still describe the old  |          |                                    | and 9.                       |
+|     | floorplan.                               |          |                                    |                              |
++-----+------------------------------------------+----------+------------------------------------+------------------------------+
+
+The second pass found these sound: the outline (74,934 um2, aspect 1.090),
+the starting utilization of 51.85% as counted, the lane's 500 pins and the
+top's pins on their edges and layers, each SRAM's pin space with about 83 M5
+tracks and no strap, the grid (every shape connected, drop at placement
+1.26% against 2.0%), and the floorplan check, which passes every item.

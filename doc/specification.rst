@@ -544,20 +544,24 @@ full width of the die and holds the 21 SRAMs and the top logic. The south row
 holds lanes 0 to 3 and the north row lanes 4 to 7, each from west to east, so
 column c holds lanes c and c+4. North lanes are mirrored about the x axis, so
 the pins of every lane face the strip. The channels between lane columns are
-5.13 um (run top-place-2), within the specification's 10 um. The outline
-figures are derived in section 9.
+1.674 um, as narrow as the lanes' keep-outs of 0.54 um allow, and hold no
+rows, so that the core outside the lanes lies in the strip, which carries the
+east-west buses. Channels of 5.13 um held 3,200 um2 of core without rows, and
+channels with rows cost the strip the tracks that its buses need (record
+``runs/top_floorplan_52.rst``). The outline figures are derived in section 9.
 
 8.2 Strip and SRAM order
 ------------------------
 
-The strip is 54.81 um high (run top-place-2, derived in section 9.3). The
-SRAMs stand in one row through its middle with their pins facing west, which
-leaves a logic band of about 10.6 um above and below the row. Each SRAM
-(8.36 x 33.6 um) takes a pitch of 12.384 um, which holds 4 um of free space
-west of it for the routes into its pin column, so the row takes 264.2 um of
-the 294.0 um core width. No rows are made in that free space. The width left
-over goes to the west and east ends, where the input register and the drain
-sit next to their pins. The SRAMs are placed in this order from west to east.
+The strip is 51.57 um high (run top-final-2, derived in section 9.3). The
+SRAMs stand in one row through its middle with their pins facing west,
+centred on the M4 track grid, which leaves logic bands of 8.94 um below and
+9.03 um above the row. Each SRAM (8.36 x 33.6 um) takes a pitch of 12.384 um,
+which holds 4 um of free space west of it for the routes into its pin column,
+so the row takes 260.1 um of the 283.7 um core width. No rows are made in
+that free space. The width left over goes to the west and east ends, where
+the input register and the drain sit next to their pins. The SRAMs are placed
+in this order from west to east.
 
 ==========  ==================  ===========================================
 Positions   Owner               Bits
@@ -598,8 +602,8 @@ channels and the strip, never over a lane.
 8.4 Tracks across the strip
 ---------------------------
 
-Each cut is a north-south line across the strip. The strip offers 856 M6
-tracks over its full height and 441 M4 tracks in its two logic bands, 1,297 in
+Each cut is a north-south line across the strip. The strip offers 805 M6
+tracks over its full height and 352 M4 tracks in its two logic bands, 1,157 in
 all. M6 over each lane row offers 1,628 more. The wires below are the main
 buses of the RTL and estimate the demand. The broadcast data (304
 bits) runs from the input FIFO to the four column copies. The configuration
@@ -607,29 +611,33 @@ bits) runs from the input FIFO to the four column copies. The configuration
 each column copy run east in the strip, together with the restart, the restart
 lane and the active enables that the feeder sends to the drain (17 wires).
 The input credits, the read pulses of the drain and the record end run west.
-The head beats of the eight output FIFOs (128 bits and a valid each) run to the
-select register next to the drain on M6 over the lane rows. The APB and scan
-wires are left out.
+The head beats of the eight output FIFOs (128 bits and a valid each) run east
+to the select register next to the drain, in the strip or on M6 over the lane
+rows. The APB and scan wires are left out.
 
 ====================  =======  ========  =================  ==================
-Cut                   East     West      Strip (of 1,297)   Over lanes (3,256)
+Cut                   East     West      Strip (of 1,157)   Over lanes (3,256)
 ====================  =======  ========  =================  ==================
-west edge pins        321      1         322 (25%)          0
-feeder to column 0    400      9         409 (32%)          0
-column 0 to 1         395      9         404 (31%)          258 (8%)
-column 1 to 2         390      9         399 (31%)          516 (16%)
-column 2 to 3         385      9         394 (30%)          774 (24%)
+west edge pins        321      1         322 (28%)          0
+feeder to column 0    400      9         409 (35%)          0
+column 0 to 1         395      9         404 (35%)          258 (8%)
+column 1 to 2         390      9         399 (34%)          516 (16%)
+column 2 to 3         385      9         394 (34%)          774 (24%)
 column 3 to drain     17       9         26 (2%)            1,032 (32%)
-east edge pins        129      1         130 (10%)          0
+east edge pins        129      1         130 (11%)          0
 ====================  =======  ========  =================  ==================
 
 North to south, the 500 pins of each lane meet 1,450 M5 tracks in the strip
 under its column. The wires of the north lane run from the bus to the north
 edge of the strip and those of the south lane to the south edge, so a track
 serves both and the demand is 34%. The global route of the top with lane
-abstracts is the check. In run top-place-2 it left 0.5% of the die above
-detailed-route capacity, with the tightest spot (112%) at the pin columns of
-the output-FIFO SRAMs of lanes 2 and 6.
+abstracts is the check. The router keeps most of the head beats in the strip
+rather than on M6 over the lanes, so at most 1,172 nets cross one cut of the
+routed top, against about 1,140 tracks of the strip after the routing
+reserve. In run top-final-2 the global route went 51 gcell edges into the
+reserve and none over the tracks, with the tightest spot (113%) at one SRAM
+pin column. On the strip of 43.2 um that rows in the channels left, the same
+buses took 10,000 edges into the reserve and the detailed route stalled.
 
 8.5 Power grid and IR drop
 --------------------------
@@ -639,11 +647,14 @@ SRAM supply pins are M4 bars, which M5 straps of the top cross in the strip. M8
 and M9 carry the main grid of the top. The specification's 3% static IR drop
 per rail is split as 1.0% in the lane and 2.0% in the top, because the drops
 of the two levels add. The lane is analysed alone with an ideal supply at its
-M5 straps. The analysis of the top takes its own cells, 1.2 mW for each SRAM
-(25.2 mW in all) and each lane instance as a load, since the lanes draw most
-of the current through the top grid. The load of a lane is the power of its
-typical-corner view during layout and its own workload power at sign-off. No
-drop figure exists yet, because the sign-off run of the top is still to come.
+M5 straps. The analysis of the top takes its own cells, each SRAM and each
+lane instance as a load, since the lanes draw most of the current through the
+top grid. An SRAM draws its Liberty power on the workload (about 1.0 mW) plus
+the specification's assumed 1.2 mW, which the sign-off configuration adds to
+each instance, so the top's sign-off power holds about 2.2 mW an SRAM (record
+``runs/power_1.rst``). The load of a lane is the power of its typical-corner
+view during layout and its own workload power at sign-off (3.35 mW). The
+drop figures of the sign-off runs are in the README's table of targets.
 
 8.6 Clock tree and gating
 -------------------------
@@ -653,6 +664,15 @@ clock gates and the clock pin of each lane. The lane clock tree is built with
 the lane, and its insertion delay comes from the lane timing model, so the top
 clock tree balances to the lane registers through it. ``pclk`` drives only the
 APB slave.
+
+The SRAM clock gates are built 50 ps ahead of the top's registers at SS, since
+every SRAM input asks 50 ps of hold and the write side has setup to spare.
+The lead shrinks with the tree to about 31 ps at FF. The lanes' clock pins are
+built 30 ps behind, which leaves the lanes' registers 3.5 ps (SS) and 7 ps
+(FF) behind the top's. Hold repair pads only ends below its margin: 10 ps
+after the tree, 15 ps on global routes, and 10 ps again on extracted wires
+after detailed routing. The routed top holds 3,187 hold buffers, against
+7,073 with the first layout's repair (record ``runs/top_hold_1.rst``).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
 its own busy state and by the reset. Below it, gates cover the input register,
@@ -676,8 +696,9 @@ behind a gate (run lane-place-2). The share of the top has not been measured.
 9. Sizes and margins
 ====================
 
-The sizes below come from the placement runs lane-place-2 and top-place-2 at
-commit ``0b1ba08``, at the slow corner (0.63 V, 100 C) with LVT and SLVT cells.
+The lane's sizes below come from the placement run lane-place-2 at commit
+``0b1ba08``, and the top's from run top-final-2 at commit ``b167367``, at the
+slow corner (0.63 V, 100 C) with LVT and SLVT cells.
 Flops are counted at the size of their scan twins from the floorplan on, and
 utilization counts the taps. The kit figures stay. Figures that rest on the
 typical-only SRAM view are estimates.
@@ -720,48 +741,49 @@ and the strip in height. The figures are listed below.
 ==============================  ============================  ==============  ============
 Figure                          Derivation                    Value           Basis
 ==============================  ============================  ==============  ============
-synthesized cells, own                                        10,871          top-place-2
+synthesized cells, own                                        10,842          top-final-2
 registers                                                     4,924           top-place-2
-synthesized area with SRAMs                                   7,642.4 um2     top-place-2
 SRAM area                       21 x 8.36 x 33.6              5,898.8 um2     kit
-synthesized cell area           7,642.4 - 5,898.8             1,743.6 um2     derived
-channels                                                      5.13 um         top-place-2
-die width                       4 x 69.606 + 3 x 5.13         296.19 um       top-place-2
-                                + 2.38 of margins
-strip                           section 9.3                   54.81 um        top-place-2
-die height                      2 x 104.220 + 54.81           265.41 um       top-place-2
+cell area after the scan swap                                 2,222.4 um2     top-final-2
+taps                                                          29.0 um2        top-final-2
+channels                        lane keep-outs, snapped       1.674 um        top-final-2
+die width                       4 x 69.606 + 3 x 1.674        285.822 um      top-final-2
+                                + 2.16 of margins, snapped
+strip                           section 9.3                   51.57 um        top-final-2
+die height                      2 x 104.220 + 51.57           262.170 um      top-final-2
                                 + 2 x 1.08
-aspect                          296.19 / 265.41               1.116           derived
-core outside the lanes          294.03 x 263.25               19,368.7 um2    derived
+die area                        285.822 x 262.170             74,934 um2      derived
+aspect                          285.822 / 262.170             1.090           derived
+core outside the lanes          283.662 x 260.010             15,720.3 um2    top-final-2
                                 - 8 x 69.606 x 104.220
-cells, taps and SRAMs           after the scan swap           8,152.2 um2     top-place-2
-starting utilization            8,152.2 / 19,368.7            42.09%          top-place-2
-placed cells, own                                             15,525          top-place-2
-placed cell area, own                                         2,589.9 um2     top-place-2
-placed cells, whole block       8 x 28,843 + 15,525           246,269         derived
+cells, taps and SRAMs           after the scan swap           8,150.2 um2     top-final-2
+starting utilization            8,150.2 / 15,720.3            51.85%          top-final-2
+placed cells, own                                             16,228          top-final-2
+placed cell area, own                                         2,723.2 um2     top-final-2
+routed cells, own                                             21,827          top-final-2
+routed cell area, own                                         3,240.0 um2     top-final-2
+placed cells, whole block       8 x 28,843 + 16,228           246,972         derived
 ==============================  ============================  ==============  ============
 
 The plan's estimates were 14,000 cells and 3,200 registers of the top, and the
-synthesized top has fewer cells but more registers. The starting utilization
-misses the specification's 52%, and the miss is listed as pending. The reason
-is given in section 9.3.
+synthesized top has fewer cells but more registers. The die is within the
+specification's 75,000 um2 by 66 um2, less than one row of the strip, so the
+strip is derived again whenever the lane's size changes.
 
 9.3 Strip height
 ----------------
 
-The strip takes the larger of two heights. The first brings the core outside
-the lanes to the specification's 52%, which gives 42.39 um. The second gives
-the rows of the strip room for the top's cells after repair and for the hold
-buffers of the SRAMs, at a row density of at most 70%. Repair added about half
-to the top's cells at the first placement, so the rows are sized for 1.5 times
-the synthesized cells. The SRAM view asks 50 ps of hold at every corner, which
-takes about five ``BUFx2`` cells on each of the 1,680 SRAM data, address and
-enable inputs, about 612 um2 in all. This hold-buffer area rests on the
-typical-only SRAM view and is an estimate. Together they need 5,637 um2 of
-rows, which takes a strip of 54.81 um. Both heights come from run
-top-place-2. A strip of 42.39 um
-could not hold the placed cells (2,589.9 um2) and the hold buffers in its rows,
-so the larger height stands and the top starts at 42.09%.
+The strip takes the height that brings the core outside the lanes to the
+specification's 52%, capped by the outline of 75,000 um2. Both give 51.57 um
+on this floorplan, and the top starts at 51.85% once the height is snapped to
+the rows. A second height gives the rows room for the top's cells after
+repair and for the SRAM hold buffers at a row density of at most 70%, with
+repair adding half to the synthesized cells and about five ``BUFx2`` cells on
+each of the 1,680 SRAM data, address and enable inputs (612 um2). That asks
+55.35 um, above the outline's cap, so the floorplan reports it and keeps
+51.57 um. The rule came from the first layout, whose hold repair padded ends
+that already met their margin. The routed top has 3,240.0 um2 of cells,
+hold buffers included, in 5,124 um2 of rows, which is 63%.
 
 9.4 Lane edge
 -------------
@@ -805,11 +827,11 @@ lane share                   328.9 ps     888.9 - 533.3 - 26.7
 The top takes the larger share because its wires cross the strip and fan out
 to eight lanes. The broadcast path starts at the copy of the lane's own
 column, which drives only lanes c and c+4 across the strip, so its wire is
-about one strip height (54.81 um) rather than the 200 um from the west end to
+about one strip height (51.57 um) rather than the 200 um from the west end to
 lanes 3 and 7 of the plan's single register. The longest lane-port wire is now
 the configuration, whose 58 registers in the feeder each drive all eight lanes,
-with 224 um between the pins of columns 0 and 3 (three column pitches of
-74.74 um in run top-place-2). The long wires of the broadcast move inside the top, from the input
+with 213 um between the pins of columns 0 and 3 (three column pitches of
+71.28 um in run top-final-2). The long wires of the broadcast move inside the top, from the input
 FIFO to the copies of columns 2 and 3, where they are timed from the SRAM
 read.
 

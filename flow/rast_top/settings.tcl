@@ -191,7 +191,9 @@ set hold_slack_margin          15.0
 
 # After detailed routing, hold is repaired again on extracted wires, where
 # a few lane-to-top ends came out 8 ps below the margin of global routing.
-set routed_hold_margin         10.0
+# Sign-off read FF hold 1.6 ps below the flow's at an SRAM data pin, so the
+# margin is 12 ps.
+set routed_hold_margin         12.0
 
 # Hold repair may also use the kit's hold buffers, which the thin-cell rule
 # of synthesis leaves out. One replaces a string of small buffers.

@@ -38,6 +38,7 @@ unset_dont_use $hold_delay_cells
 repair_routed_timing \
     -skip_antennas \
     -hold_margin  $routed_hold_margin \
+    -setup_margin $routed_setup_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -hold_args    [list -hold_missed_only] \
     -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]

@@ -189,11 +189,14 @@ set setup_slack_margin         10.0
 set cts_hold_slack_margin      10.0
 set hold_slack_margin          15.0
 
-# After detailed routing, hold is repaired again on extracted wires, where
-# a few lane-to-top ends came out 8 ps below the margin of global routing.
-# Sign-off read FF hold 1.6 ps below the flow's at an SRAM data pin, so the
-# margin is 12 ps.
-set routed_hold_margin         12.0
+# After detailed routing, timing is repaired again on extracted wires, where
+# a few lane-to-top ends came out 8 ps below the hold margin of global
+# routing. Sign-off reads SRAM data pins 1.6 ps and the triangle input paths
+# 9 ps below the layout tool, so the margins keep the SRAM inputs' FF hold
+# and the worst setup at or above those of the first layout (about 12 ps and
+# +49.6 ps at sign-off).
+set routed_hold_margin         15.0
+set routed_setup_margin        60.0
 
 # Hold repair may also use the kit's hold buffers, which the thin-cell rule
 # of synthesis leaves out. One replaces a string of small buffers.

@@ -35,16 +35,16 @@ rast_top,bench_quarter_end_ns,4903.1
 rast_top,bench_quarter_start_ns,907.1
 rast_top,bench_workload_end_ns,27105.8
 rast_top,bench_workload_start_ns,20007.1
-rast_top,cell_area_um2,3245.33
+rast_top,cell_area_um2,3257.92
 rast_top,core_area_um2,14475.3
 rast_top,die_area_um2,74934
 rast_top,excepted_endpoints,548
 rast_top,exceptions,15
-rast_top,hold_slack_ns,0.009344
+rast_top,hold_slack_ns,0.013216
 rast_top,max_delays_ns,5.8889
 rast_top,period_ns,0.8889
-rast_top,power_mw,81.4048
-rast_top,setup_slack_ns,0.047384
+rast_top,power_mw,81.4132
+rast_top,setup_slack_ns,0.048479
 rast_top,synth_cells,10842
 rast_top,timed_endpoints,29502
-rast_top,wire_length_um,514106
+rast_top,wire_length_um,512320

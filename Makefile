@@ -249,8 +249,7 @@ $(LAYOUT_LEVELS:%=early-%): early-%: place-%
 .PHONY: all clean
 
 # Every result: both levels to GDS, their timing and pictures, the project's
-# own checks and the floorplan checks. The floorplan checks come last, since
-# the top's misses its starting utilization (a listed miss) and stops make.
+# own checks and the floorplan checks
 all: synth place final timing images own-checks check-floorplan
 
 clean:

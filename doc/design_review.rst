@@ -203,9 +203,9 @@ answers F1, F2, F4, F6, F9 and F10 by its shape.
 |     | side.                                    |          |                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F5  | The rows hold 4,870 um2 against the      | serious  | A4 has 5,124 um2 of rows, filled   | Stage reports of A4; G1 and  |
-|     | 5,637 um2 that the floorplan's 70% rule  |          | to 63% after routing, with 2,880   | G2.                          |
-|     | asks. At global route they are 75% full, |          | fewer hold buffers than the landed |                              |
-|     | the west end 93% and one channel 96%.    |          | layout.                            |                              |
+|     | 5,637 um2 that the floorplan's 70% rule  |          | to 63% after routing, with 3,458   | G2.                          |
+|     | asks. At global route they are 75% full, |          | hold buffers against the landed    |                              |
+|     | the west end 93% and one channel 96%.    |          | layout's 7,073.                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F6  | The SRAM row snapped down to a 2.16 um   | minor    | The row is centred on the M4 grid  | Floorplan of A4: bands of    |
 |     | grid and sat 1.3 um low, with 9 rows in  |          | alone.                             | 8.94 and 9.03 um.            |
@@ -217,7 +217,7 @@ answers F1, F2, F4, F6, F9 and F10 by its shape.
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F8  | The top registers' clock spread grows    | minor    | Hold repair pads only missed ends  | ``runs/top_hold_1.rst``      |
 |     | from 62 to 89 ps (SS) at global route,   |          | and repeats on extracted wires;    |                              |
-|     | and hold buffers from 3,213 to 5,957.    |          | hold buffers fall to 3,187 in all. |                              |
+|     | and hold buffers from 3,213 to 5,957.    |          | hold buffers fall to 3,458 in all. |                              |
 |     |                                          |          | The spread still grows (G6).       |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F9  | The layout's own scan-enable constraint  | minor    | Not a sign-off path. In A4 it is   | Stage reports of A4.         |

@@ -553,7 +553,7 @@ channels with rows cost the strip the tracks that its buses need (record
 8.2 Strip and SRAM order
 ------------------------
 
-The strip is 51.57 um high (run top-final-2, derived in section 9.3). The
+The strip is 51.57 um high (run top-final-4, derived in section 9.3). The
 SRAMs stand in one row through its middle with their pins facing west,
 centred on the M4 track grid, which leaves logic bands of 8.94 um below and
 9.03 um above the row. Each SRAM (8.36 x 33.6 um) takes a pitch of 12.384 um,
@@ -634,7 +634,7 @@ serves both and the demand is 34%. The global route of the top with lane
 abstracts is the check. The router keeps most of the head beats in the strip
 rather than on M6 over the lanes, so at most 1,172 nets cross one cut of the
 routed top, against about 1,140 tracks of the strip after the routing
-reserve. In run top-final-2 the global route went 51 gcell edges into the
+reserve. In run top-final-4 the global route went 51 gcell edges into the
 reserve and none over the tracks, with the tightest spot (113%) at one SRAM
 pin column. On the strip of 43.2 um that rows in the channels left, the same
 buses took 10,000 edges into the reserve and the detailed route stalled.
@@ -670,8 +670,9 @@ every SRAM input asks 50 ps of hold and the write side has setup to spare.
 The lead shrinks with the tree to about 31 ps at FF. The lanes' clock pins are
 built 30 ps behind, which leaves the lanes' registers 3.5 ps (SS) and 7 ps
 (FF) behind the top's. Hold repair pads only ends below its margin: 10 ps
-after the tree, 15 ps on global routes, and 10 ps again on extracted wires
-after detailed routing. The routed top holds 3,187 hold buffers, against
+after the tree, 15 ps on global routes, and 15 ps again on extracted wires
+after detailed routing, where sign-off reads SRAM pins 1.6 ps below the
+layout tool. The routed top holds 3,458 hold buffers, against
 7,073 with the first layout's repair (record ``runs/top_hold_1.rst``).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
@@ -697,7 +698,7 @@ behind a gate (run lane-place-2). The share of the top has not been measured.
 ====================
 
 The lane's sizes below come from the placement run lane-place-2 at commit
-``0b1ba08``, and the top's from run top-final-2 at commit ``b167367``, at the
+``0b1ba08``, and the top's from run top-final-4 at commit ``e4acf52``, at the
 slow corner (0.63 V, 100 C) with LVT and SLVT cells.
 Flops are counted at the size of their scan twins from the floorplan on, and
 utilization counts the taps. The kit figures stay. Figures that rest on the
@@ -741,27 +742,27 @@ and the strip in height. The figures are listed below.
 ==============================  ============================  ==============  ============
 Figure                          Derivation                    Value           Basis
 ==============================  ============================  ==============  ============
-synthesized cells, own                                        10,842          top-final-2
+synthesized cells, own                                        10,842          top-final-4
 registers                                                     4,924           top-place-2
 SRAM area                       21 x 8.36 x 33.6              5,898.8 um2     kit
-cell area after the scan swap                                 2,222.4 um2     top-final-2
-taps                                                          29.0 um2        top-final-2
-channels                        lane keep-outs, snapped       1.674 um        top-final-2
-die width                       4 x 69.606 + 3 x 1.674        285.822 um      top-final-2
+cell area after the scan swap                                 2,222.4 um2     top-final-4
+taps                                                          29.0 um2        top-final-4
+channels                        lane keep-outs, snapped       1.674 um        top-final-4
+die width                       4 x 69.606 + 3 x 1.674        285.822 um      top-final-4
                                 + 2.16 of margins, snapped
-strip                           section 9.3                   51.57 um        top-final-2
-die height                      2 x 104.220 + 51.57           262.170 um      top-final-2
+strip                           section 9.3                   51.57 um        top-final-4
+die height                      2 x 104.220 + 51.57           262.170 um      top-final-4
                                 + 2 x 1.08
 die area                        285.822 x 262.170             74,934 um2      derived
 aspect                          285.822 / 262.170             1.090           derived
-core outside the lanes          283.662 x 260.010             15,720.3 um2    top-final-2
+core outside the lanes          283.662 x 260.010             15,720.3 um2    top-final-4
                                 - 8 x 69.606 x 104.220
-cells, taps and SRAMs           after the scan swap           8,150.2 um2     top-final-2
-starting utilization            8,150.2 / 15,720.3            51.85%          top-final-2
-placed cells, own                                             16,228          top-final-2
-placed cell area, own                                         2,723.2 um2     top-final-2
-routed cells, own                                             21,827          top-final-2
-routed cell area, own                                         3,240.0 um2     top-final-2
+cells, taps and SRAMs           after the scan swap           8,150.2 um2     top-final-4
+starting utilization            8,150.2 / 15,720.3            51.85%          top-final-4
+placed cells, own                                             16,228          top-final-4
+placed cell area, own                                         2,723.2 um2     top-final-4
+routed cells, own                                             22,118          top-final-4
+routed cell area, own                                         3,257.9 um2     top-final-4
 placed cells, whole block       8 x 28,843 + 16,228           246,972         derived
 ==============================  ============================  ==============  ============
 
@@ -782,7 +783,7 @@ repair adding half to the synthesized cells and about five ``BUFx2`` cells on
 each of the 1,680 SRAM data, address and enable inputs (612 um2). That asks
 55.35 um, above the outline's cap, so the floorplan reports it and keeps
 51.57 um. The rule came from the first layout, whose hold repair padded ends
-that already met their margin. The routed top has 3,240.0 um2 of cells,
+that already met their margin. The routed top has 3,257.9 um2 of cells,
 hold buffers included, in 5,124 um2 of rows, which is 63%.
 
 9.4 Lane edge
@@ -831,7 +832,7 @@ about one strip height (51.57 um) rather than the 200 um from the west end to
 lanes 3 and 7 of the plan's single register. The longest lane-port wire is now
 the configuration, whose 58 registers in the feeder each drive all eight lanes,
 with 213 um between the pins of columns 0 and 3 (three column pitches of
-71.28 um in run top-final-2). The long wires of the broadcast move inside the top, from the input
+71.28 um in run top-final-4). The long wires of the broadcast move inside the top, from the input
 FIFO to the copies of columns 2 and 3, where they are timed from the SRAM
 read.
 

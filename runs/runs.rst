@@ -24,7 +24,21 @@ lane-place-2      lane   placed     0b1ba08   +35.5       0         n/a         
 top-place-2       top    placed     0b1ba08   +181.9      0         -8.0        0.5%   n/a        2,590
 lane-route-1      lane   final      b583779   +44.4       0         +15.9       0      0          4,350
 top-route-1       top    final      db30027   +47.3       0         +9.0        0.4%   0          3,362
+top-fp-a1         top    groute     scratch   -25.5       -148.5    +5.9        10301  stalled    3,587
+top-fp-a2         top    groute     scratch   -44.2       -976.8    -55.3       11056  n/a        3,844
+top-fp-a3         top    groute     scratch   -48.3       -158.5    -10.5       16875  n/a        3,362
+top-fp-a1b        top    groute     scratch   stopped     n/a       n/a         n/a    n/a        n/a
+top-final-2       top    final      b167367   +56.6       0         +10.2       51     0          3,240
+top-final-3       top    final      c90e6ef   +56.6       0         +11.9       51     0          3,245
+top-final-4       top    final      e4acf52   +58.2       0         +15.1       51     0          3,258
 ================  =====  =========  ========  ==========  ========  ==========  =====  =========  =========================
+
+For the runs top-fp-a1 to top-final-4, Ovfl counts gcell edges into the
+routing reserve at global route and hold is at FF (record
+``top_floorplan_52.rst``). The scratch runs ran the committed flow with the
+settings that the record names; A3's floorplan change is not in the
+repository. Top-fp-a1b stopped at global route on 3 gcell edges over their
+tracks.
 
 Whole sign-off runs judge a level at every corner and in both modes. Setup is
 at SS and hold at FF, IR drop on the worst rail, DRC the markers judged in the
@@ -41,9 +55,23 @@ lane-signoff-2     lane   cb75694   PASS         +44.4      +15.9     0.15    3.
 top-signoff-3      top    cb75694   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``signoff/rast_top.txt``
 lane-release-1     lane   1aff771   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_1.rst``
 top-release-1      top    1aff771   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``release_1.rst``
+top-signoff-4      top    b167367   FAIL (2)     +48.9      +8.6      0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
+lane-signoff-3     lane   c90e6ef   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   (as lane-signoff-2)
+top-signoff-5      top    c90e6ef   PASS         +47.4      +9.3      0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
+top-signoff-6      top    e4acf52   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
+lane-signoff-4     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
+top-signoff-7      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
-Top sign-off 1 failed on shift-mode reset hold, the crossing list, unread APB
+Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
+check found no finished lane run, and its recorded figures were the old
+floorplan's; every other check passed. Top sign-off 5 and 6 recorded the
+new figures in ``signoff.csv``, 6 after the repair on routed wires was
+raised to 15 ps of hold and 60 ps of setup (record ``top_hold_1.rst``).
+Lane sign-off 4 and top sign-off 7 are the whole runs of ``make signoff``
+(run make-signoff-1) in a fresh clone of ``ba1ea27`` with an empty build
+folder, which rebuilt both layouts byte for byte as top sign-off 6 judged
+them (record ``make_signoff_1.rst``). Top sign-off 1 failed on shift-mode reset hold, the crossing list, unread APB
 bits, two exception comments and a GDS merge that dropped the lanes' cells;
 run 2 had only empty pending rows and old recorded figures left (record
 ``top_signoff_2.rst``). Lane sign-off 2 repeats the lane's run with the bench
@@ -53,5 +81,6 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
 ``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
 ``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
-``release_1.rst``. Runs marked
+``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
+``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``. Runs marked
 "before" ran on RTL that was changed before its first commit.

@@ -105,32 +105,50 @@ known here.
 ===================
 
 The table compares the landed top with the top of the same RTL on the new
-floorplan (run top-final-2, commit ``b167367``). Both are the layout tool's
-figures on extracted wires; the sign-off figures follow in the runs table.
+floorplan, repaired after routing to 10 ps of hold (run top-final-2, commit
+``b167367``) and to 15 ps of hold and 60 ps of setup (run top-final-4,
+commit ``e4acf52``). The layout tool's figures are on extracted wires, and
+sign-off's come from whole runs (top-signoff-3, -4 and -6).
 
-======================  ==========================  ==========================
-Figure                  Landed (top-route-1)        New (top-final-2)
-======================  ==========================  ==========================
-Hold buffers            7,073                       3,187
- SRAM inputs            1,308                       696
- Lane to top            2,028                       93
- Top internal           464                         169
- From input ports       1,610                       656
- Scan                   1,418                       1,571
- Output ports           245                         2
-Setup at SS             +47.3 ps                    +56.6 ps
-Hold at SS              +27.9 ps                    +23.9 ps
-Setup at FF             +153.4 ps                   +161.1 ps
-Hold at FF              +9.0 ps                     +10.2 ps
-Cells, own              23,364                      21,827
-Cell area, own          3,362 um2                   3,240 um2
-======================  ==========================  ==========================
+======================  ===============  ===============  ===============
+Figure                  top-route-1      top-final-2      top-final-4
+======================  ===============  ===============  ===============
+Hold buffers            7,073            3,187            3,458
+ SRAM inputs            1,308            696              800
+ Lane to top            2,028            93               93
+ Top internal           464              169              205
+ From input ports       1,610            656              659
+ Scan                   1,418            1,571            1,699
+ Output ports           245              2                2
+Setup at SS             +47.3 ps         +56.6 ps         +58.2 ps
+Hold at SS              +27.9 ps         +23.9 ps         +24.4 ps
+Setup at FF             +153.4 ps        +161.1 ps        +160.3 ps
+Hold at FF              +9.0 ps          +10.2 ps         +15.1 ps
+Sign-off setup at SS    +49.6 ps         +48.9 ps         +48.5 ps
+Sign-off hold at FF     +8.8 ps          +8.6 ps          +13.2 ps
+Cells, own              23,364           21,827           22,118
+Cell area, own          3,362 um2        3,240 um2        3,258 um2
+======================  ===============  ===============  ===============
 
-Scan hops are now the largest class. The top's two chains are stitched by
+Sign-off read the FF hold of top-final-2 at an SRAM data pin
+(``u_out_fifo0/u_sram_high`` ``wdata_in[43]``) 1.6 ps below the layout tool,
+which left it 0.2 ps under the landed top and about 3 ps under the landed
+SRAM inputs. A run at 12 ps (top-final-3, ``c90e6ef``, sign-off +9.3 ps) was
+still short, so the repair after routing aims at 15 ps. Its worst sign-off
+hold ends are now SRAM data pins at +13.2 ps.
+
+Sign-off setup is 1.1 ps under the landed top's. The worst path runs from
+``tri_valid`` to ``u_input/input_valid`` at the west end of the strip. Two
+hold buffers (110 ps) pad it for the port's min input delay of 0, and the
+west end's registers are clocked 57 ps ahead of the register that the port's
+budget counts from. The setup target of the repair after routing (60 ps)
+was not reached there, since the hold buffers stay.
+
+Scan hops are now the largest class. The top's chains are stitched by
 location, so neighbours on one chain can sit on different clock leaves.
-Stitching them in clock-leaf order was not tried. The worst FF hold ends are
-scan hops from the broadcast copies into output-FIFO head registers (+10.16
-ps) and SRAM address and data pins (+10.26 ps).
+Stitching them in clock-leaf order was not tried. In top-final-4 the layout
+tool's worst FF hold ends are scan hops inside the input register and an
+output FIFO, at +15.1 ps.
 
 6. Not checked
 ==============

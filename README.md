@@ -13,53 +13,62 @@ lane partition (`rast_lane`) placed eight times under the top (`rast_top`).
 
 ![Top level after routing: eight lanes in two rows around the SRAM strip](doc/images/rast_top_routed.png)
 
-Both levels pass their whole sign-off runs (`signoff run`) with SIGNOFF PASS
-at commit `cb75694`, the lane first and then the top. A fresh clone of
-`1aff771` rebuilt both layouts byte for byte from an empty build folder and
-passed `signoff run --release` at both levels (`runs/release_1.rst`). One target of the
-specification that the sign-off command does not judge stays open: the top's
-starting utilization (42.09% against 52%), listed in `signoff/pending`.
+The project's sign-off is `make signoff`: it builds both levels to GDS, runs
+the sign-off command whole on the lane and then on the top, runs every own
+check and prints one summary. Run from a fresh clone of `ba1ea27` with an
+empty build folder, it rebuilt both layouts byte for byte as signed off, and
+gave SIGNOFF PASS at both levels with every own check passing in 47 minutes
+(run `make-signoff-1`, record `runs/make_signoff_1.rst`). Nothing stands in
+`signoff/pending`. The top now starts at 51.84% of its core outside the
+lanes, on a die of 74,934 um2 within the specification's 75,000 um2.
 
 ## Targets and results
 
-Routed and sign-off figures come from the whole sign-off runs (runs
-`lane-signoff-2` and `top-signoff-3` at `cb75694` in `runs/`),
-placement figures from commit `0b1ba08` (runs `lane-place-2` and
-`top-place-2`), the project's own checks (`make own-checks`) from commit
-`97a0e56` on the same final layouts (flat timing and power again, with the
-same figures, at `2ba7574`), and the bench figures from the
-Verilator runs. Timing is at the slow corner (0.63 V, 100 C) with 5% OCV and
-3% setup uncertainty, hold at the fast corner.
+Each figure names its run, and `runs/runs.rst` gives the commit of each run.
+Sign-off figures (setup, hold, IR drop, power, coverage, mutants, DRC and
+LVS) come from the whole runs of `make signoff` (runs `lane-signoff-4` and
+`top-signoff-7` of `make-signoff-1` at `ba1ea27`), the own checks (flat timing, power
+ratios, shares, floorplan) from the same run, placement figures from runs
+`lane-place-2` (`0b1ba08`) and `top-final-4` (`e4acf52`), and the bench
+figures from the bench runs of the sign-off command. Timing is at the slow
+corner (0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold at the
+fast corner.
 
-| Target                          | Specification        | Lane                        | Top                         | Status |
-|---------------------------------|----------------------|-----------------------------|-----------------------------|--------|
-| Setup at SS, routed             | met at 1.125 GHz     | +44.4 ps                    | +49.6 ps (lanes by views) | met |
-| Hold at FF, routed              | met                  | +15.9 ps                    | +8.8 ps                  | met |
-| Flat timing, both levels        | met                  | -                           | setup +17.0 ps SS, hold +9.0 ps FF | met (own check) |
-| Placed WNS within 5% of period  | no worse than -44 ps | +35.5 ps                    | +181.9 ps                   | met |
-| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,842 synth, 23,364 routed; 230,966 over both levels | - |
-| Starting utilization            | 58% lane, 52% top    | 58.01%                      | 42.09%                      | top open |
-| Final utilization               | -                    | 63.67%                      | 47.97%                      | - |
-| Outline                         | near 1.1:1           | 69.6 x 104.2 um             | 296.2 x 265.4 um (1.116)    | met |
-| Channels                        | at most 10 um        | -                           | 5.13 um                     | met |
-| SLVT share (routed)             | at most 28%          | 12.64%                      | 11.61% whole design         | met |
-| Flops behind clock gates        | at least 92%         | 98.10%                      | 98.09% whole design         | met |
-| Power, idle / full load         | at most 15%          | -                           | 4.50 / 35.90 mW = 12.5%     | met (own check) |
-| Power, quarter / full load      | at most 40%          | -                           | 11.29 / 35.90 mW = 31.5%    | met (own check) |
-| Power on the workload, TT       | -                    | 3.35 mW                     | 81.1 mW, lanes and SRAMs included | - |
-| Static IR drop                  | 1.0% lane, 2.0% top  | 0.15%                       | 0.65%                      | met |
-| Accept interval                 | at most 5.0 cycles   | -                           | 4.999                       | met (bench) |
-| Output beats per cycle          | at least 1.0         | -                           | 1.000                       | met (bench) |
-| Acceptance to setup start       | at most 8 cycles     | edge 5, asserted in the RTL | -                           | met (bench) |
-| Lane FIFO head to output pins   | at most 5 cycles     | -                           | 3 edges, asserted in the RTL | met (bench) |
-| Coverage, lines / branches      | at least 90%         | 100% / 100%                 | 99.9% / 99.7%                      | met |
-| Mutants caught, all / control   | at least 85% / 70%   | 96.7% / 85.0%               | 93.3% / 90.0%                      | met |
-| DRC, LVS                        | clean                | pass                        | pass                        | met |
+| Target                          | Specification        | Lane                        | Top                         | Run | Status |
+|---------------------------------|----------------------|-----------------------------|-----------------------------|-----|--------|
+| Setup at SS, routed             | met at 1.125 GHz     | +44.4 ps                  | +48.5 ps (lanes by views)  | lane-signoff-4, top-signoff-7 | met |
+| Hold at FF, routed              | met                  | +15.9 ps                   | +13.2 ps                    | lane-signoff-4, top-signoff-7 | met |
+| Flat timing, both levels        | met                  | -                           | setup +38.3 ps SS, hold +15.0 ps FF | make-signoff-1 (own check) | met |
+| Placed WNS within 5% of period  | no worse than -44 ps | +35.5 ps                    | +109.5 ps                   | lane-place-2, top-final-4 | met |
+| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,842 synth, 22,118 routed; 230,966 synthesized over both levels | lane-signoff-4, top-final-4 | - |
+| Starting utilization            | 58% lane, 52% top    | 58.01%                      | 51.84%                      | make-signoff-1 (floorplan check) | met |
+| Final utilization               | -                    | 63.67%                      | 58.43%                      | lane-route-1, top-final-4 | - |
+| Die area                        | 7,300 lane, 75,000 top um2 | 7,254.3 um2           | 74,934 um2                  | lane-signoff-4, top-signoff-7 | met |
+| Outline                         | near 1.1:1           | 69.6 x 104.2 um             | 285.8 x 262.2 um (1.090)    | top-final-4 | met |
+| Channels                        | at most 10 um        | -                           | 1.674 um                    | make-signoff-1 (floorplan check) | met |
+| SLVT share (routed)             | at most 28%          | 12.64%                      | 11.66% whole design     | make-signoff-1 (own check) | met |
+| Flops behind clock gates        | at least 92%         | 98.10%                      | 98.09% whole design    | make-signoff-1 (own check) | met |
+| Power, idle / full load         | at most 15%          | -                           | 5.218 / 36.252 mW = 14.4%                  | make-signoff-1 (own check) | met |
+| Power, quarter / full load      | at most 40%          | -                           | 11.918 / 36.252 mW = 32.9%               | make-signoff-1 (own check) | met |
+| Power on the workload, TT       | -                    | 3.35 mW                  | 81.41 mW, lanes and SRAMs included | lane-signoff-4, top-signoff-7 | - |
+| Static IR drop                  | 1.0% lane, 2.0% top  | 0.15%                     | 0.62%                      | lane-signoff-4, top-signoff-7 | met |
+| Hold buffers in the top         | -                    | -                           | 3,458 (7,073 before)        | top-final-4 | - |
+| Accept interval                 | at most 5.0 cycles   | -                           | 4.999                       | top-signoff-7 (bench) | met |
+| Output beats per cycle          | at least 1.0         | -                           | 1.000                       | top-signoff-7 (bench) | met |
+| Acceptance to setup start       | at most 8 cycles     | edge 5, asserted in the RTL | -                           | top-signoff-7 (bench) | met |
+| Lane FIFO head to output pins   | at most 5 cycles     | -                           | 3 edges, asserted in the RTL | top-signoff-7 (bench) | met |
+| Coverage, lines / branches      | at least 90%         | 100.0% / 100.0%                    | 99.9% / 99.7%                     | lane-signoff-4, top-signoff-7 | met |
+| Mutants caught, all / control   | at least 85% / 70%   | 96.7% / 85.0%                    | 93.3% / 90.0%                     | lane-signoff-4, top-signoff-7 | met |
+| DRC, LVS                        | clean                | pass                        | pass                        | lane-signoff-4, top-signoff-7 | met |
 
 The power figures of the own check are the standard cells of both levels
 from the bench's idle, quarter-load and sustained runs. The sign-off
-command's power adds each SRAM at the specification's assumed 1.2 mW and each
-lane at its own run's 3.35 mW.
+command's top power counts each SRAM at its Liberty power (about 1.0 mW on the
+workload) plus the specification's assumed 1.2 mW, and each lane at its own
+run's 3.35 mW; the two analyses agree within 1.6% on the top's own cells
+(record `runs/power_1.rst`). The idle ratio rose from 12.5% on the first
+layout, since the new top's clock tree has 773 buffers against 664 and idle
+power is mostly clock power.
 
 `TILES_PER_CYCLE` is 3, the value whose lane came nearest 27,000 cells in the
 trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4; record
@@ -70,29 +79,31 @@ trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4; record
 Closed:
 
 - the specification (`doc/specification.rst`), the interface description
-  (`doc/interface.rst`) and the review table (`doc/design_review.rst`);
+  (`doc/interface.rst`) and the review table (`doc/design_review.rst`, with
+  two review passes of the 52% floorplan);
 - the bit-exact reference model (`model/`) and the vectors it writes
   (`tests/cases/`);
 - the whole RTL at full size (`rtl/`), frozen (see below);
 - the self-checking testbench: twelve runs pass in Verilator and in the
   four-state simulator;
 - constraints of both levels in the functional and shift modes;
+- the top at its 52% start within the specification's outline: narrow
+  channels and a 51.57 um strip, after four other attempts that did not
+  route (record `runs/top_floorplan_52.rst`);
+- the top's hold repair: 3,458 hold buffers against 7,073, with FF hold at
+  +13.2 ps against the landed +8.8 ps (record `runs/top_hold_1.rst`);
+- flat timing and the two power figures reconciled with the levels' (records
+  `runs/flat_timing_1.rst` and `runs/power_1.rst`);
 - both levels from RTL to GDS, the lanes' GDS merged into the top's, with
   their whole sign-off runs (excerpts in `runs/signoff/`);
-- the project's own checks (`make own-checks`): four-state after each reset,
-  scan shift through every chain, clock-gated share, SLVT share, power ratios
-  and flat timing, each seen to fail on bad inputs (`make probes`, record
-  `runs/own_check_probes.rst`);
-- CI (`.ci/run`), green on an empty build folder at `a7b9102` in about 20
+- the project's own checks: four-state after each reset, scan shift through
+  every chain, clock-gated share, SLVT share, power ratios, flat timing and
+  the floorplan checks, each seen to fail on bad inputs (`make probes`,
+  record `runs/own_check_probes.rst`);
+- CI (`.ci/run`), green on an empty build folder at `ba1ea27` in 14
   minutes, with bench, coverage and mutants of both levels.
 
-Open, in `signoff/pending` with its figure:
-
-- the top's starting utilization, 42.09% against the specification's 52%.
-  The row of 21 SRAMs spans 264 of the strip's 294 um, so the top's rows lie
-  above, below and beside it. At 52% the strip would be 42.39 um high with
-  about 2,000 um2 of rows, against 3,362 um2 of the top's routed cells; the
-  derivation is in the specification, section 9.
+Open: nothing is listed in `signoff/pending`.
 
 Weaknesses and checks not made:
 
@@ -106,13 +117,21 @@ Weaknesses and checks not made:
   stitching equivalent to the RTL with `scan_en` held at 0, but not the
   routed netlist.
 - the DRC deck runs on a sample of each die's windows, as the sign-off
-  command draws them (36 of 77 for the lane, 162 of 810 for the top). A
-  second draw (`--seed 2`) passes too; windows that neither draw took were
-  not checked.
+  command draws them. Windows that the draw did not take were not checked.
 - flat timing and the power check would not notice a top SPEF cut between
   two nets (a lane SPEF cut so is caught by both).
+- top wires in the 1.674 um channels and on M6 and M7 over the lanes couple
+  into the lanes, and no timing view or flat session models that coupling.
+- the top's scan chains are stitched by location, and scan hops take 1,699
+  of its hold buffers; stitching by clock leaf was not tried.
+- setup at SS is +48.5 ps against +49.6 ps on the first layout. The worst
+  path runs from `tri_valid` through two hold buffers, which the port's min
+  input delay of 0 asks, into a register at the crowded west end of the
+  strip (record `runs/top_hold_1.rst`).
+- the die is within its outline limit by 66 um2, less than one row of the
+  strip, so a taller lane would break it.
 - the SRAM is the kit's register-file abstract with an own simulation model;
-  its power (1.2 mW) and timing are estimates.
+  its power and timing are estimates.
 
 ## RTL freeze
 
@@ -129,15 +148,22 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing. `make` rebuilds every
-result from the committed files: both levels from synthesis to GDS, their
-timing, the placed and routed pictures, the floorplan checks and the own
-checks. `make bench` runs the testbench and `make probes` the own checks on
-bad inputs. `build/` holds every result and is not committed.
+which `.ci/run` calls after installing what is missing. The sign-off of the
+project is
 
-The project needs the sign-off command `signoff`, which judges every level
-(`signoff run signoff/rast_lane.toml`, then `signoff/rast_top.toml`), and the
-synthesis, layout, simulation and equivalence tools named in
+    make signoff
+
+which rebuilds both levels from the committed files, runs the sign-off
+command whole on each (`signoff run signoff/rast_lane.toml`, then
+`signoff/rast_top.toml`) and every own check, and exits non-zero on any miss
+that `signoff/pending` does not list. `make` rebuilds every result without
+the sign-off runs: both levels from synthesis to GDS, their timing, the
+placed and routed pictures, the floorplan checks and the own checks. `make
+bench` runs the testbench and `make probes` the own checks on bad inputs.
+`build/` holds every result and is not committed.
+
+The project needs the sign-off command `signoff` and the synthesis, layout,
+simulation and equivalence tools named in
 [`tools/README.rst`](tools/README.rst), with their versions and the tool of
 each step. The ASAP7 kit is read where the installed flow keeps it.
 

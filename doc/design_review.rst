@@ -80,10 +80,10 @@ their name in the table of runs.
 |     | the top registers alone took most of its |          | a strip sized for the top's cells  | hold-buffer room of the      |
 |     | 1,540 um2, and the SRAM hold buffers     |          | after repair and the SRAM hold     | 1,680 SRAM inputs. Aspect    |
 |     | were left out, so the top started 5 to 9 |          | buffers (54.81 um), and a die of   | 1.116 and channels of 5.13   |
-|     | points over 52%.                         |          | 296.19 x 265.41 um (Specification, | um pass. The starting        |
-|     |                                          |          | section 9).                        | utilization of 42.09% misses |
-|     |                                          |          |                                    | 52% and is listed as         |
-|     |                                          |          |                                    | pending.                     |
+|     | points over 52%.                         |          | 296.19 x 265.41 um (Specification, | um passed. The start of      |
+|     |                                          |          | section 9).                        | 42.09% missed 52% until the  |
+|     |                                          |          |                                    | floorplan of section 2       |
+|     |                                          |          |                                    | (51.84%, run top-final-4).   |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | R9  | The routing layers contradicted the kit. | minor    | East-west buses on M6 and M4,      | The floorplan check of pin   |
 |     | M5 and M7 run north to south, so the     |          | south pins on M7, M5 only in       | layers, and the global route |

@@ -88,8 +88,10 @@ Closed:
   four-state simulator;
 - constraints of both levels in the functional and shift modes;
 - the top at its 52% start within the specification's outline: narrow
-  channels and a 51.57 um strip, after four other attempts that did not
-  route (record `runs/top_floorplan_52.rst`);
+  channels and a 51.57 um strip, after four attempts with rows in the
+  channels and a 43.2 um strip, whose global routes went 10,000 to 17,000
+  gcell edges into the routing reserve or over the tracks (record
+  `runs/top_floorplan_52.rst`);
 - the top's hold repair: 3,458 hold buffers against 7,073, with FF hold at
   +13.2 ps against the landed +8.8 ps (record `runs/top_hold_1.rst`);
 - flat timing and the two power figures reconciled with the levels' (records

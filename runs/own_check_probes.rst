@@ -55,22 +55,27 @@ power.py             lane SPEF path missing                    cannot run       
 power.tcl            activity file cut at 3 kB                 cannot run                  ``[ERROR STA-0169] ... a bad entry``                   pass
 power.tcl            lane SPEF cut after three of five nets    cannot run                  ``16 of 24 lane drivers have no parasitics``           pass
 floorplan_check.tcl  lane ``3_pdn.def``, every fifth cell out  start utilization off 58%   ``MISS design/start_utilization 46.41%``               pass
-floorplan_check.tcl  top ``6_place.def``, u_lane1 5 um right   channel over 10 um          ``MISS design/channels 0.130 to 10.130 um``            pass
+floorplan_check.tcl  top ``6_place.def``, u_lane1 9 um right   channel over 10 um          ``MISS design/channels -7.326 to 10.674 um``           pass
 floorplan_check.tcl  placed lane database missing              cannot run                  ``FLOORPLAN CHECK CANNOT RUN: ORD-0007``               pass
 floorplan_check.tcl  lane ``3_pdn.def`` cut at 30%             cannot run                  ``... is cut short, it does not end with END DESIGN``  pass
 floorplan_check.tcl  lane ``3_pdn.def`` cut at 10%             cannot run                  ``... is cut short, it does not end with END DESIGN``  pass
 floorplan_check.tcl  top ``6_place.def`` cut at 60%            cannot run                  ``FLOORPLAN CHECK CANNOT RUN: ODB-0421``               pass
 utilization.tcl      copy cut at half                          cannot run                  ``FLOORPLAN CHECK CANNOT RUN: missing close-brace``    pass
 utilization.tcl      left out of the tree                      cannot run                  ``couldn't read file "scripts/utilization.tcl"``       pass
+signoff_summary.py   power check exited 1, nothing pending     miss not listed             ``1 miss(es) that signoff/pending does not list``      pass
+signoff_summary.py   sign-off log without its verdict          miss not listed             ``signoff rast_lane no verdict MISS``                  pass
 ===================  ========================================  ==========================  =====================================================  ======
 
-The channel probe runs on the top as placed, which already misses its start
-utilization (42.09% against 52.0%), so that miss shows in its log too.
+The table is of the run at commit ``d1da331`` on the layouts of the 52%
+floorplan, whose channels are 1.674 um. The channel probe now moves u_lane1
+9 um east (it was 5 um), so that one channel passes 10 um; the next one
+overlaps, which the check takes as a miss too. The two probes of the
+sign-off summary came with ``make signoff``, and the channel probe was run
+again alone after its change.
 
 After the first run two more gaps were closed. The power check now counts
 the lane drivers without parasitics as flat timing does (the count is
 shared in ``scripts/lane_parasitics.tcl``), and the scan shift check names a
 simulator that cannot be started instead of ending with a traceback. The
-last run passes all 30 probes, and the real flat timing and power checks
-give their earlier figures. Not checked: a top SPEF cut between nets, in
+last run passes all 32 probes. Not checked: a top SPEF cut between nets, in
 either script.

@@ -89,5 +89,6 @@ its pattern through.
 
 The DRC deck ran on the windows that the sign-off command drew. The idle
 ratio has 0.6 points to its limit; the new top's clock tree, with 773
-buffers against 664, draws more of the idle power. No ``--release`` run was
-made of this commit.
+buffers against 664, draws more of the idle power. The same build passed
+``signoff run --release`` at both levels afterwards (record
+``release_2.rst``).

@@ -61,6 +61,8 @@ top-signoff-5      top    c90e6ef   PASS         +47.4      +9.3      0.62    81
 top-signoff-6      top    e4acf52   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
 lane-signoff-4     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
 top-signoff-7      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-release-2     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_2.rst``
+top-release-2      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_2.rst``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -82,5 +84,6 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
 ``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
-``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``. Runs marked
+``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
+``release_2.rst``. Runs marked
 "before" ran on RTL that was changed before its first commit.

@@ -18,9 +18,11 @@ the sign-off command whole on the lane and then on the top, runs every own
 check and prints one summary. Run from a fresh clone of `ba1ea27` with an
 empty build folder, it rebuilt both layouts byte for byte as signed off, and
 gave SIGNOFF PASS at both levels with every own check passing in 47 minutes
-(run `make-signoff-1`, record `runs/make_signoff_1.rst`). Nothing stands in
-`signoff/pending`. The top now starts at 51.84% of its core outside the
-lanes, on a die of 74,934 um2 within the specification's 75,000 um2.
+(run `make-signoff-1`, record `runs/make_signoff_1.rst`), and the same build
+passed `signoff run --release` at both levels (`runs/release_2.rst`).
+Nothing stands in `signoff/pending`. The top now starts at 51.84% of its
+core outside the lanes, on a die of 74,934 um2 within the specification's
+75,000 um2.
 
 ## Targets and results
 

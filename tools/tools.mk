@@ -38,6 +38,10 @@ LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-
 # checks read after their constraints
 export FLOW_TIMING_HOOK := tools/hooks/timing_setup.tcl
 
+# Options and commands of laypnr's own that the layout stages call through
+# the procs of this script
+export FLOW_LAYOUT_HOOK := tools/hooks/layout_options.tcl
+
 # Sign-off
 SIGNOFF       := signoff
 

@@ -86,7 +86,7 @@ script_10_final    := final
 # the level's own files that are not stage scripts, such as its settings
 LEVEL_SCRIPTS = $(foreach stage,$(STAGES),flow/$(1)/$(script_$(stage)).tcl) flow/$(1)/views.tcl flow/$(1)/timing.tcl
 LAYOUT_COMMON = flow/common.tcl flow/scan.tcl scripts/utilization.tcl constraints/$(1).func.sdc \
-                tools/hooks/stage_checks.tcl \
+                tools/hooks/stage_checks.tcl $(FLOW_LAYOUT_HOOK) \
                 $(filter-out $(LEVEL_SCRIPTS),$(sort $(wildcard flow/$(1)/*.tcl)))
 
 # Hardened levels placed inside a level, and the views that it reads of them

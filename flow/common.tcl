@@ -13,6 +13,13 @@ set_thread_count 8
 source flow/$level/settings.tcl
 source scripts/utilization.tcl
 
+# The tool set-up gives the options and commands of its own that the stages
+# call (tool_* procs).
+if {![info exists ::env(FLOW_LAYOUT_HOOK)]} {
+    error "common: FLOW_LAYOUT_HOOK names no script of the tool set-up"
+}
+source $::env(FLOW_LAYOUT_HOOK)
+
 #------------------------------------------------------------------------------
 # Slow corner views
 #------------------------------------------------------------------------------

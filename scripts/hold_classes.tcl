@@ -453,13 +453,11 @@ if {"tree" in $steps} {
     clock_tree_synthesis \
         -buf_list       $clock_buffers \
         -root_buf       $clock_root_buffer \
-        -max_skew       $clock_max_skew \
-        -max_slew       $clock_max_slew \
         -apply_ndr      root_only \
-        -latency_as_skew
+        {*}[tool_clock_tree_options $clock_max_skew $clock_max_slew 1]
     read_top_constraints
     set_wire_rc -clock -layer $clock_wire_layer
-    set_opt_config -keep_port_buffers 1
+    tool_keep_port_buffers
     buffer_ports -buffer_cell $port_buffer_cell
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_slack_margin
@@ -525,9 +523,7 @@ if {"route_hold" in $steps} {
     set route_hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 10.0}]
     report_short "routed" $route_hold_margin $prefix.route_short.tsv
     set before [llength [hold_buffers]]
-    repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $route_hold_margin \
-        -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent] \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    tool_repair_routed $route_hold_margin 0 [list -ext_model_file $platform/rcx_patterns.rules] {}
     puts "repair on routes: [expr {[llength [hold_buffers]] - $before}] hold buffers"
     extract_corner_parasitics $prefix.repaired.spef
 }

@@ -20,8 +20,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+    {*}[tool_clock_tree_options $clock_max_skew $clock_max_slew 0]
 report_cts -out_file $build/7_cts.tree.rpt
 
 #------------------------------------------------------------------------------

@@ -32,10 +32,8 @@ set_clock_latency $lane_clock_lag $lane_clock_pins
 clock_tree_synthesis \
     -buf_list       $clock_buffers \
     -root_buf       $clock_root_buffer \
-    -max_skew       $clock_max_skew \
-    -max_slew       $clock_max_slew \
     -apply_ndr      root_only \
-    -latency_as_skew
+    {*}[tool_clock_tree_options $clock_max_skew $clock_max_slew 1]
 report_cts -out_file $build/7_cts.tree.rpt
 
 # No net of the tree drives both a lane and an SRAM clock gate.
@@ -66,7 +64,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Placement repairs took out the input buffers that stood alone. Sign-off
 # wants one on every port, so they are put back and kept.
-set_opt_config -keep_port_buffers 1
+tool_keep_port_buffers
 buffer_ports -buffer_cell $port_buffer_cell
 
 #------------------------------------------------------------------------------
@@ -76,7 +74,7 @@ buffer_ports -buffer_cell $port_buffer_cell
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_slack_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $cts_hold_slack_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $cts_hold_slack_margin {*}[tool_hold_repair_options] -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
 detailed_placement
 global_connect

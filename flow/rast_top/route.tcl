@@ -29,19 +29,13 @@ if {$violations > 0} {
 }
 
 #------------------------------------------------------------------------------
-# Hold on extracted wires
+# Repair on extracted wires
 #------------------------------------------------------------------------------
 
 unset_dont_use $hold_delay_cells
-# The kit's LEF states no antenna rule, so the repair's antenna pass is
-# left out.
-repair_routed_timing \
-    -skip_antennas \
-    -hold_margin  $routed_hold_margin \
-    -setup_margin $routed_setup_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -hold_args    [list -hold_missed_only] \
-    -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+tool_repair_routed $routed_hold_margin $routed_setup_margin \
+    [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set_dont_use $hold_delay_cells
 
 set violations [drt::detailed_route_num_drvs]

@@ -84,7 +84,18 @@ load (11.918 mW), against the specification's 15% and 40%. Every four-state
 reset run ended with no unknown control output, and every scan chain shifted
 its pattern through.
 
-4. Not checked
+4. Second run
+=============
+
+The layout scripts named a few options and one command that only the layout
+tool has. They moved into a hook of the tool set-up (commit ``62c8721``),
+and ``make signoff`` ran again in a fresh clone of that commit with an empty
+build folder (run make-signoff-2, lane sign-off 5 and top sign-off 8). It
+rebuilt the same layouts byte for byte (the GDS, DEF and netlist digests of
+section 2) and printed the same summary, every step passing, in 43 minutes.
+CI passed in a second fresh clone of the same commit in 13 minutes.
+
+5. Not checked
 ==============
 
 The DRC deck ran on the windows that the sign-off command drew. The idle

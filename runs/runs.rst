@@ -63,6 +63,8 @@ lane-signoff-4     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.
 top-signoff-7      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top.txt``
 lane-release-2     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_2.rst``
 top-release-2      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_2.rst``
+lane-signoff-5     lane   62c8721   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``make_signoff_1.rst``
+top-signoff-8      top    62c8721   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``make_signoff_1.rst``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels

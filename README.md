@@ -20,7 +20,10 @@ empty build folder, it rebuilt both layouts byte for byte as signed off, and
 gave SIGNOFF PASS at both levels with every own check passing in 47 minutes
 (run `make-signoff-1`, record `runs/make_signoff_1.rst`), and the same build
 passed `signoff run --release` at both levels (`runs/release_2.rst`).
-Nothing stands in `signoff/pending`. The top now starts at 51.84% of its
+After the layout tool's own options moved into `tools/`, `make signoff` ran
+again from a fresh clone of `62c8721` (run `make-signoff-2`), rebuilt the
+same layouts byte for byte and passed every step in 43 minutes. Nothing
+stands in `signoff/pending`. The top now starts at 51.84% of its
 core outside the lanes, on a die of 74,934 um2 within the specification's
 75,000 um2.
 
@@ -104,7 +107,7 @@ Closed:
   every chain, clock-gated share, SLVT share, power ratios, flat timing and
   the floorplan checks, each seen to fail on bad inputs (`make probes`,
   record `runs/own_check_probes.rst`);
-- CI (`.ci/run`), green on an empty build folder at `ba1ea27` in 14
+- CI (`.ci/run`), green on an empty build folder at `62c8721` in 13
   minutes, with bench, coverage and mutants of both levels.
 
 Open: nothing is listed in `signoff/pending`.

@@ -68,12 +68,18 @@ FOUR_STATE_VERSION := $(shell $(FOUR_STATE) --version 2>/dev/null | head -n 1)
 four_state_run      = $(FOUR_STATE) sim --timescale 1ns/1ps --messages verilator \
                       --threads 8 --build-threads 8 --top $(1) --cache $(2)
 
-# Equivalence of a placed netlist with the RTL, in tools/eqcheck
-EQUIV         := eqcheck
-EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
+# Equivalence of a placed or routed netlist with the RTL, in tools/eqcheck.
+# The netlist session takes four threads and eqcheck eight, since other
+# work shares the machine.
+EQUIV            := eqcheck
+EQUIV_VERSION    := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
+EQUIV_LAYOUT_RUN  = $(LAYOUT) -exit -no_init -threads 4
 #   $(call equiv_check,LEVEL,STAGE,BLACK BOXES,SCAN OUTPUT PATTERNS)
-equiv_check    = PYTHON=$(PYTHON) LAYOUT_RUN="$(LAYOUT_RUN)" SCAN_OUTPUTS='$(4)' \
-                 sh tools/eqcheck/check.sh $(1) $(2) $(BUILD) "$(3)"
+equiv_check       = PYTHON=$(PYTHON) LAYOUT_RUN="$(EQUIV_LAYOUT_RUN)" SCAN_OUTPUTS='$(4)' \
+                    sh tools/eqcheck/check.sh $(1) $(2) $(BUILD) "$(3)"
+#   $(call equiv_probe,LEVEL,STAGE,BLACK BOXES,SCAN OUTPUT PATTERNS,FROM TO)
+equiv_probe       = PYTHON=$(PYTHON) LAYOUT_RUN="$(EQUIV_LAYOUT_RUN)" SCAN_OUTPUTS='$(4)' \
+                    EQUIV_SWAP='$(5)' sh tools/eqcheck/probe.sh $(1) $(2) $(BUILD) "$(3)"
 
 # Every tool that the build and CI call
 TOOLS := $(SYNTH) $(LAYOUT) $(SIM) $(FOUR_STATE) $(EQUIV) $(SIGNOFF) $(PYTHON)
@@ -82,6 +88,12 @@ TOOLS := $(SYNTH) $(LAYOUT) $(SIM) $(FOUR_STATE) $(EQUIV) $(SIGNOFF) $(PYTHON)
 .PHONY: bench-poppy
 bench-poppy: bench-four-state
 eqcheck-%: equivalence-% ;
+
+# The lane's routed netlist with one AND gate before a register turned into
+# an OR. The rule passes only when the equivalence check finds the difference.
+.PHONY: handoff-probe-equivalence
+handoff-probe-equivalence: final-rast_lane
+	$(call equiv_probe,rast_lane,10_final,,scan_out*,AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L)
 
 #------------------------------------------------------------------------------
 # Own checks

@@ -1,7 +1,7 @@
 #!/bin/sh
 #==============================================================================
 # check.sh
-# Equivalence of a placed stage with the RTL
+# Equivalence of a placed or routed stage with the RTL
 #==============================================================================
 
 set -eu
@@ -11,11 +11,18 @@ stage=$2
 build=$3
 boxes=${4:-}
 python=${PYTHON:-python3}
-layout_run=${LAYOUT_RUN:-laypnr -exit -no_init -threads 8}
+layout_run=${LAYOUT_RUN:-laypnr -exit -no_init -threads 4}
+swap=${EQUIV_SWAP:-}
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real path of the folder and reads from in/.
-folder=$(realpath -m "$build")/$level/equivalence
+# Each stage has a folder of its own, and a run with a swapped gate one
+# beside it.
+name=$stage
+if [ -n "$swap" ]; then
+    name=${stage}_swap
+fi
+folder=$(realpath -m "$build")/$level/equivalence/$name
 rm -rf "$folder"
 mkdir -p "$folder/in"
 
@@ -31,7 +38,7 @@ fail() {
 
 echo "$level equivalence: netlist of $stage"
 LEVEL=$level STAGE=$stage NETLIST_DIR=$folder/in PORT_LIST=$folder/scan_outputs.txt \
-    SCAN_OUTPUTS=${SCAN_OUTPUTS:-scan_out*} \
+    SCAN_OUTPUTS=${SCAN_OUTPUTS:-scan_out*} EQUIV_SWAP=$swap \
     $layout_run tools/eqcheck/netlist.tcl > "$folder/netlist.log" 2>&1 ||
     fail "$folder/netlist.log" "no netlist"
 
@@ -109,9 +116,13 @@ sed -e "s|@TOP@|$level|g" \
 #------------------------------------------------------------------------------
 
 # Only exit 0 is a proof. A difference ends as 1, and no answer as 2 and up.
-echo "$level equivalence: running"
+# The exit is kept for the probe, which needs a difference and nothing else.
+echo "$level equivalence: running on $stage"
+start=$(date +%s)
 status=0
 (cd "$folder" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+echo "$status" > "$folder/exit"
+echo "$level equivalence: exit $status after $(( $(date +%s) - start )) s"
 grep -E 'Verdict|Found difference|diagnosis' "$folder/run.log" || tail -n 15 "$folder/run.log"
 if [ "$status" -ne 0 ]; then
     echo "$level equivalence: failed with exit $status, see $folder"

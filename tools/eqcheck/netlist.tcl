@@ -1,6 +1,6 @@
 #==============================================================================
 # netlist.tcl
-# Netlist of a placed stage for the equivalence check
+# Netlist of a placed or routed stage for the equivalence check
 #==============================================================================
 
 set level  $::env(LEVEL)
@@ -14,17 +14,95 @@ set block [ord::get_db_block]
 # Physical cells
 #------------------------------------------------------------------------------
 
-# Taps, end caps and fill have no function and no Liberty view
+proc has_output {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] ne "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Fill, decaps, taps, end caps and antenna diodes have no function. A cell of
+# these classes that drives a pin stops the netlist rather than be dropped.
 set physical {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set kind   [$master getType]
-    if {[$master isFiller] || $kind eq "CORE_WELLTAP" || [string match ENDCAP* $kind]} {
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    set kind [$master getType]
+    if {[$master isFiller] || $kind in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+            || [string match ENDCAP* $kind]} {
+        if {[has_output $master]} {
+            error "netlist: [$master getName] ($kind) drives a pin"
+        }
         lappend physical [$master getName]
     }
 }
-set physical [lsort -unique $physical]
+set physical [lsort $physical]
 puts "netlist: left out [join $physical {, }]"
+
+# Count of what stays, by class
+array set count {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $physical} {
+        continue
+    }
+    set kind [$master getType]
+    if {[$master isBlock]} {
+        set kind "BLOCK [$master getName]"
+    } elseif {[$master isSequential]} {
+        set kind SEQUENTIAL
+    }
+    incr count($kind)
+}
+foreach kind [lsort [array names count]] {
+    puts [format "netlist: kept %-36s %7d" $kind $count($kind)]
+}
+
+#------------------------------------------------------------------------------
+# Swapped gate
+#------------------------------------------------------------------------------
+
+# With EQUIV_SWAP set to FROM TO, the first cell of master FROM by name that
+# drives the D pin of a register becomes a TO. Only the probe sets it.
+set swap [expr {[info exists ::env(EQUIV_SWAP)] ? $::env(EQUIV_SWAP) : ""}]
+if {[llength $swap]} {
+    lassign $swap from to
+    set target [[ord::get_db] findMaster $to]
+    if {$target eq "NULL"} {
+        error "netlist: no master $to"
+    }
+
+    set chosen ""
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                      [$block getInsts]] {
+        if {[[$inst getMaster] getName] ne $from} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach sink [$net getITerms] {
+                if {[[$sink getMTerm] getName] eq "D" && [[[$sink getInst] getMaster] isSequential]} {
+                    set chosen $inst
+                    break
+                }
+            }
+        }
+        if {$chosen ne ""} {
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "netlist: no $from drives a register"
+    }
+
+    if {![$chosen swapMaster $target]} {
+        error "netlist: $from and $to do not swap"
+    }
+    puts "netlist: swapped [$chosen getName] from $from to $to"
+}
 
 write_verilog -remove_cells $physical $folder/$level.full.v
 

@@ -19,6 +19,11 @@ from scan_shift import STANDARD_CELL, write_cell_models
 LIMITS_PCT = {'idle': 15.0, 'quarter': 40.0}
 RUNS = ('workload', 'quarter', 'idle')
 
+# Power that the specification assumes for each SRAM, which has no
+# measured figure
+SRAM_CELL = 'fakeregfile_128x64'
+SRAM_ASSUMED_MW = 1.2
+
 # Pins without activity from the simulation get the tool's default, which
 # would hide a netlist that the simulation did not match.
 UNANNOTATED_MAX_PCT = 0.1
@@ -42,6 +47,16 @@ def run(command, log_path, environment=None, timeout=7200):
             status = 'time-out'
     with open(log_path) as log:
         return status, log.read()
+
+
+def read_levels(path):
+    """Watts of the top's and the lanes' standard cells, or None."""
+    try:
+        with open(path) as channel:
+            fields = dict(line.split() for line in channel if line.strip())
+        return {level: float(fields[level]) for level in ('top', 'lanes')}
+    except (OSError, ValueError, KeyError):
+        return None
 
 
 def main():
@@ -69,6 +84,7 @@ def main():
 
         flat = Flat(Design([options.netlist, options.block]))
         cells = {cell for _, cell, _ in flat.leaves if STANDARD_CELL.search(cell) and not PHYSICAL_CELLS.match(cell)}
+        srams = sum(1 for _, cell, _ in flat.leaves if cell == SRAM_CELL)
         models = os.path.join(options.out, 'cells.v')
         write_cell_models(models, cells, default_libraries())
     except (OSError, ValueError, KeyError) as error:
@@ -140,18 +156,24 @@ def main():
         with open(report) as channel:
             groups = json.load(channel)
         cells_w = groups['Total']['total'] - groups['Macro']['total'] - groups['Pad']['total']
-        figures[name] = (begin, end, cells_w, groups)
+        levels = read_levels(report + '.levels')
+        if levels is None or abs(levels['top'] + levels['lanes'] - cells_w) > 1e-3 * cells_w:
+            print(f'{name:<9} the split by level is missing or does not add up, see {options.out}/{name}.power.log')
+            failed += 1
+            continue
+        figures[name] = (begin, end, cells_w, groups, levels)
         os.remove(readable)
 
     # Figures and ratios
-    print(f'{"run":<9} {"window ns":>19} {"seq mW":>8} {"comb mW":>8} {"clock mW":>8} {"cells mW":>9} '
-          f'{"of full":>8} {"limit":>7}  result')
-    full = figures.get('workload', (0, 0, 0.0, None))[2]
+    print(f'{"run":<9} {"window ns":>19} {"seq mW":>8} {"comb mW":>8} {"clock mW":>8} {"top mW":>8} '
+          f'{"lanes mW":>9} {"cells mW":>9} {"with SRAMs":>10} {"of full":>8} {"limit":>7}  result')
+    full = figures.get('workload', (0, 0, 0.0, None, None))[2]
+    sram_mw = srams * SRAM_ASSUMED_MW
     for name in RUNS:
         if name not in figures:
             print(f'{name:<9} no figure')
             continue
-        begin, end, cells_w, groups = figures[name]
+        begin, end, cells_w, groups, levels = figures[name]
         parts = [groups[group]['total'] * 1e3 for group in ('Sequential', 'Combinational', 'Clock')]
         ratio, limit, result = '', '', ''
         if name in LIMITS_PCT and full > 0.0:
@@ -160,7 +182,10 @@ def main():
             result = 'pass' if share <= LIMITS_PCT[name] else 'FAIL'
             failed += result != 'pass'
         print(f'{name:<9} {begin:>9.1f}-{end:<9.1f} {parts[0]:>8.3f} {parts[1]:>8.3f} {parts[2]:>8.3f} '
-              f'{cells_w * 1e3:>9.3f} {ratio:>8} {limit:>7}  {result}')
+              f'{levels["top"] * 1e3:>8.3f} {levels["lanes"] * 1e3:>9.3f} '
+              f'{cells_w * 1e3:>9.3f} {cells_w * 1e3 + sram_mw:>10.3f} {ratio:>8} {limit:>7}  {result}')
+    print(f'power: the ratios are of standard cells alone. "with SRAMs" adds {srams} SRAMs at the '
+          f'specification\'s assumed {SRAM_ASSUMED_MW} mW each ({sram_mw:.1f} mW), an estimate')
 
     if not options.spef:
         print('power: note: the top has no parasitics yet, so its wires count as pin loads')

@@ -76,3 +76,25 @@ report_activity_annotation
 
 report_power -digits 4
 report_power -digits 6 -format json > $::env(REPORT)
+
+#------------------------------------------------------------------------------
+# Split by level
+#------------------------------------------------------------------------------
+
+# Standard cells of the top and of the eight lanes, by instance path. Cells
+# without a Liberty view (fill, taps) and the SRAMs count in neither.
+set scene [sta::cmd_scene]
+set level_w [dict create top 0.0 lanes 0.0]
+set lane_pattern [join [lmap lane $lanes { string cat $lane / }] |]
+foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL" || [get_property $inst ref_name] eq "fakeregfile_128x64"} continue
+    set level [expr {[regexp "^($lane_pattern)" [get_full_name $inst]] ? "lanes" : "top"}]
+    dict set level_w $level [expr {[dict get $level_w $level] + [lindex [sta::instance_power $inst $scene] 3]}]
+}
+set channel [open $::env(REPORT).levels w]
+dict for {level watts} $level_w {
+    puts $channel [format "%-6s %.9e" $level $watts]
+}
+close $channel
+puts [format "power by level: top %.4f mW, lanes %.4f mW" \
+    [expr {[dict get $level_w top] * 1e3}] [expr {[dict get $level_w lanes] * 1e3}]]

@@ -289,6 +289,81 @@ signoff: synth final timing images
 	    $(LEVELS:%=--level %) $(OWN_STEPS:%=--own %)
 
 #------------------------------------------------------------------------------
+# Hand-off
+#------------------------------------------------------------------------------
+
+# The views that chip integration receives, built from the final databases
+# into one folder, each step with its log and sum in a folder beside it.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_SDC_CORNERS := ss ff
+
+#   $(call handoff_step,NAME,INPUT FILES,OUTPUT FILES,COMMAND,VERSION)
+define handoff_step
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)
+	@sum=$$( { sha256sum $(2) && echo '$(4)' '$(5)'; } | sha256sum | cut -c1-64 ) || exit 1; \
+	stamp=$(HANDOFF_WORK)/$(1).sum; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
+	    echo "handoff $(1): up to date"; \
+	else \
+	    echo "handoff $(1): running"; \
+	    rm -f $$stamp; \
+	    if $(4) > $(HANDOFF_WORK)/$(1).log 2>&1; then \
+	        echo $$sum > $$stamp; \
+	    else \
+	        tail -n 30 $(HANDOFF_WORK)/$(1).log; \
+	        echo "handoff $(1): failed, see $(HANDOFF_WORK)/$(1).log"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+# Each group of views has its scripts, its make rules and its probes in
+# handoff/: a rule handoff-NAME that builds the views and handoff-check-NAME
+# that checks them.
+include $(sort $(wildcard handoff/*.mk))
+
+.PHONY: handoff handoff-views handoff-checks handoff-copies handoff-equivalence handoff-manifest
+
+handoff: handoff-views handoff-checks handoff-manifest
+
+handoff-views: handoff-copies handoff-abstract handoff-liberty handoff-sdc handoff-scan
+
+handoff-checks: handoff-check-abstract handoff-check-liberty handoff-check-sdc handoff-check-scan \
+                handoff-equivalence
+
+# Each check of the views run on bad views, which it must fail
+.PHONY: handoff-probes
+handoff-probes: handoff-probe-abstract handoff-probe-scan handoff-probe-liberty handoff-probe-sdc \
+                handoff-probe-equivalence
+
+# GDS, netlists and parasitics of both levels as the final stage wrote
+# them, and the lane's abstract as the top read it
+handoff-copies: final views-rast_lane
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/netlist $(HANDOFF)/spef
+	@for level in $(LEVELS); do \
+	    cp $(BUILD)/$$level/final/$$level.gds  $(HANDOFF)/gds/; \
+	    cp $(BUILD)/$$level/final/$$level.v    $(HANDOFF)/netlist/; \
+	    cp $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/spef/; \
+	done
+	@cp $(BUILD)/rast_lane/views/rast_lane.lef $(HANDOFF)/lef/
+	@echo "handoff copies: GDS, netlists and parasitics of $(LEVELS), lane abstract"
+
+# Equivalence of the routed netlists with the RTL, scan held off
+HANDOFF_EQUIV_STAGE := 10_final
+
+.PHONY: $(LAYOUT_LEVELS:%=equivalence_final-%)
+
+$(LAYOUT_LEVELS:%=equivalence_final-%): equivalence_final-%: final-%
+	$(call equiv_check,$*,$(HANDOFF_EQUIV_STAGE),$(SYNTH_BLACKBOX_$*),$(EQUIV_SCAN_OUTPUTS))
+
+handoff-equivalence: $(LAYOUT_LEVELS:%=equivalence_final-%)
+
+# Checksums of every view and the commit that they were built from
+handoff-manifest: handoff-views
+	$(PYTHON) handoff/manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt
+
+#------------------------------------------------------------------------------
 # Verification
 #------------------------------------------------------------------------------
 

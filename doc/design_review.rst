@@ -124,7 +124,7 @@ their name in the table of runs.
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | S4  | The static IR-drop analysis of the top   | serious  | The drop analysis of the top takes | The static IR-drop check of  |
 |     | counted its own cells and the 21 SRAMs   |          | each lane instance as a load, from | the top in its sign-off run, |
-|     | only. The eight lanes draw their current |          | the power of the lane's            | which is still to come.      |
+|     | only. The eight lanes draw their current |          | the power of the lane's            | from run top-signoff-2 on.   |
 |     | through the grid of the top, so the top  |          | typical-corner view in the flow    |                              |
 |     | could pass its 2.0% share while the drop |          | and from the lane's own workload   |                              |
 |     | at the lane straps is larger.            |          | power at sign-off (Specification,  |                              |
@@ -138,9 +138,11 @@ their name in the table of runs.
 
 S1, S2, S3 and S5 are fixed in the RTL and covered by the testbench runs
 named. S4 is handled in the flow, and the top's sign-off configuration gives
-each lane the power of the lane's own sign-off run (3.35 mW). The first whole
-sign-off run of the top passed its drop check before that setting, with the
-lanes' Liberty power only, so it does not cover S4 yet.
+each lane the power of the lane's own sign-off run (3.35 mW, run
+lane-signoff-1). The first whole sign-off run of the top (top-signoff-1)
+passed its drop check before that setting, with the lanes' Liberty power only,
+so it does not cover S4. The runs from top-signoff-2 on load each lane with
+its 3.35 mW, and their worst drop is in the table of runs.
 
 The review found these sound: the rounding headroom and the 36-bit and 56-bit
 widths, the acceptance schedule (setup at edge 5 against 8), three edges from
@@ -157,15 +159,18 @@ sections 7, 9 and 10.
 ===========================
 
 The top first started at 42.09% of its core outside the lanes on a die of
-78,612 um2, against the specification's 52% and 75,000 um2. The change of
-floorplan that meets both was reviewed in two passes by working concrete
-cases through it: area and pin counts, SRAM pin access, the east-west buses
-over M6 and M7, clock balance and the power grid. Findings F1 to F10 come
-from the first pass, on a strip of 43.2 um with rows in 5.2 um channels and
-mirrored SRAM pairs (attempt A1 of the record ``runs/top_floorplan_52.rst``).
-G1 to G11 come from the second pass, on the floorplan that was kept (A4):
-the signed-off lane, channels of 1.67 um without rows and a strip of
-51.57 um.
+78,612 um2 (run top-place-2), against the specification's 52% and 75,000 um2.
+The change of floorplan that meets both was reviewed in two passes by working
+concrete cases through it: area and pin counts, SRAM pin access, the east-west
+buses over M6 and M7, clock balance and the power grid. Findings F1 to F10
+come from the first pass, on a strip of 43.2 um with rows in 5.2 um channels
+and mirrored SRAM pairs (attempt A1 of the record
+``runs/top_floorplan_52.rst``). G1 to G11 come from the second pass, on the
+floorplan that was kept (A4): the signed-off lane, channels of 1.67 um without
+rows and a strip of 51.57 um. The figures of attempts A1 to A3 come from runs
+top-fp-a1 to top-fp-a3, whose starting commit was not recorded, and those of
+A4 from run top-final-2 at commit ``b167367``, unless a finding names another
+run.
 
 The findings of the first pass are listed below. The floorplan that was kept
 answers F1, F2, F4, F6, F9 and F10 by its shape.
@@ -179,8 +184,8 @@ answers F1, F2, F4, F6, F9 and F10 by its shape.
 |     | there, 755 after the reserve, while      |          | reserve. At most 1,172 nets cross  | clean in 7 iterations.       |
 |     | 1,555 to 1,841 nets cross the cuts at x  |          | one cut of A4.                     |                              |
 |     | 200 to 250 um. Global route went 10,301  |          |                                    |                              |
-|     | edges into the reserve (landed layout:   |          |                                    |                              |
-|     | 74).                                     |          |                                    |                              |
+|     | edges into the reserve (landed layout,   |          |                                    |                              |
+|     | top-route-1: 74).                        |          |                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F2  | The plan routes the FIFO head beats to   | serious  | The strip is sized for the buses   | As F1. Specification,        |
 |     | the drain on M6 over the lane rows. The  |          | (F1), and the specification's      | section 8.4, now states the  |
@@ -203,9 +208,10 @@ answers F1, F2, F4, F6, F9 and F10 by its shape.
 |     | side.                                    |          |                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F5  | The rows hold 4,870 um2 against the      | serious  | A4 has 5,124 um2 of rows, filled   | Stage reports of A4; G1 and  |
-|     | 5,637 um2 that the floorplan's 70% rule  |          | to 63% after routing, with 3,458   | G2.                          |
-|     | asks. At global route they are 75% full, |          | hold buffers against the landed    |                              |
-|     | the west end 93% and one channel 96%.    |          | layout's 7,073.                    |                              |
+|     | 5,637 um2 that the floorplan's 70% rule  |          | to 63% after routing. Run          | G2.                          |
+|     | asks. At global route they are 75% full, |          | top-final-4 has 3,458 hold         |                              |
+|     | the west end 93% and one channel 96%.    |          | buffers against the landed         |                              |
+|     |                                          |          | layout's 7,073 (top-route-1).      |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F6  | The SRAM row snapped down to a 2.16 um   | minor    | The row is centred on the M4 grid  | Floorplan of A4: bands of    |
 |     | grid and sat 1.3 um low, with 9 rows in  |          | alone.                             | 8.94 and 9.03 um.            |
@@ -217,8 +223,9 @@ answers F1, F2, F4, F6, F9 and F10 by its shape.
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F8  | The top registers' clock spread grows    | minor    | Hold repair pads only missed ends  | ``runs/top_hold_1.rst``      |
 |     | from 62 to 89 ps (SS) at global route,   |          | and repeats on extracted wires;    |                              |
-|     | and hold buffers from 3,213 to 5,957.    |          | hold buffers fall to 3,458 in all. |                              |
-|     |                                          |          | The spread still grows (G6).       |                              |
+|     | and hold buffers from 3,213 to 5,957.    |          | hold buffers fall to 3,458 in all  |                              |
+|     |                                          |          | (top-final-4). The spread still    |                              |
+|     |                                          |          | grows (G6).                        |                              |
 +-----+------------------------------------------+----------+------------------------------------+------------------------------+
 | F9  | The layout's own scan-enable constraint  | minor    | Not a sign-off path. In A4 it is   | Stage reports of A4.         |
 |     | misses by 25.5 ps at global route and    |          | +166.9 ps at global route.         |                              |

@@ -3,19 +3,22 @@ Bench mutants: survivors and what they do
 =========================================
 
 The sign-off command's mutation check draws 30 mutants over all modules and
-20 more in control logic at each level. The whole runs of the lane (commit
-``335b950``) and of the top (commit ``4076ccd``) left nine mutants alive
-that the command could not prove equivalent. Each was applied again by hand
-to a scratch copy of the RTL, limited to the named lane instance, and the
-bench was run against it with every port's trace recorded.
+20 more in control logic at each level. The whole runs of the lane
+(lane-signoff-1, commit ``335b950``) and of the top (top-signoff-2, commit
+``4076ccd``) left nine mutants alive that the command could not prove
+equivalent. Each was applied again by hand to a scratch copy of the RTL,
+limited to the named lane instance, and the bench was run against it with
+every port's trace recorded. These bench runs were not named, and their
+commit was not recorded.
 
 One survivor was a gap in the vectors. The stuck bit in the walker's W slope
 along y (top mutant 22) can only change a tile that passes every edge test
 and fails the W test, and no triangle of the vectors has such a tile in any
 vertex rotation. The edge run now ends with three external triangles chosen
 for it from the reference model, each sent eight times under its own
-scissor box. The bench fails on that mutant (``horizon: beat 16 (record 2,
-beat 4 of it)`` differs) and passes on the frozen RTL.
+scissor box. The bench of commit ``cb75694`` fails on that mutant
+(``horizon: beat 16 (record 2, beat 4 of it)`` differs) and passes on the
+frozen RTL.
 
 The other eight change nothing that the specification defines at a port.
 In every run the ports' traces were cycle-identical with and without each

@@ -6,9 +6,11 @@ The own flat-timing check reads both final netlists, each lane's SPEF by its
 instance path and the top's constraints. On the landed layouts (commit
 ``cb75694``, rebuilt byte for byte) it read +17.0 ps of setup at SS in the
 functional mode, where the top through the lanes' views read +47.3 ps in the
-layout tool (+49.6 ps at sign-off) and the lane alone +32.3 ps (+44.4 ps at
-sign-off). Each path class was timed flat and through the levels with
-``find_timing_paths`` between registers, clock gates, SRAMs and ports.
+layout tool (top-route-1, and +49.6 ps at sign-off in top-signoff-3) and the
+lane alone +32.3 ps (lane-route-1, and +44.4 ps in lane-signoff-2). Each path
+class was timed flat and through the levels with ``find_timing_paths``
+between registers, clock gates, SRAMs and ports. These sessions were not
+named, and their commit was not recorded apart from that of the layouts.
 
 1. Flat and hierarchical slack
 ==============================
@@ -72,7 +74,8 @@ each gate input on its own, as sign-off does, through a timer setting of the
 tool set-up (commits ``c3a25ee`` and ``3c2d6ef``). The layout stages keep the
 default, which adds margin to their repairs, and the views are written as
 before: the setting changes none of their pin arcs. On the landed layouts
-the flat check then read the figures below, in ps.
+the flat check then read the figures below, in ps (recorded with commit
+``c3a25ee``).
 
 ===============================  ===============  ==============  ===============  ==============
 Reading                          func SS before   func SS after   func FF before   func FF after
@@ -94,4 +97,5 @@ The shift mode reads the same flat and through the levels (244.1 ps at SS,
 
 Sign-off's timer was read flat at SS in the functional mode only. The 6.1 ps
 between the flow's extraction and sign-off's was not traced further. The
-flat figures of the final layouts are in the runs table.
+flat figures of the final layouts are those of run make-signoff-1 in the
+runs table.

@@ -25,5 +25,7 @@ Starting utilization         57.90%      57.90%
 ===========================  ==========  ==========
 
 The worst path afterwards ran from the walker's ``remaining`` count through
-the send decision into the emitter's 8-bit credit counter (+18.4 ps). Both runs
-predate the first commit of the RTL. Hold was not judged (ideal clocks).
+the send decision into the emitter's 8-bit credit counter (+18.4 ps). The
+first run is lane-place-1 in the table of runs, and the second was not
+named. Both runs predate the first commit of the RTL, so neither has a
+commit. Hold was not judged (ideal clocks).

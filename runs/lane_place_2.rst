@@ -3,9 +3,11 @@ Lane placement 2: three tiles a cycle
 =====================================
 
 The lane was rebuilt through placement by ``make place-rast_lane`` from an
-empty build folder at commit ``0b1ba08`` (``TILES_PER_CYCLE`` = 3, run by
-``make ci``). The walker grew by about 1,300 cells over lane placement 1, and
-the outline followed the synthesized area at 58%.
+empty build folder at commit ``0b1ba08`` (run lane-place-2,
+``TILES_PER_CYCLE`` = 3, run by ``make ci``). The walker grew by about 1,300
+cells over lane placement 1, and the outline followed the synthesized area
+at 58%. The column of lane placement 1 gives its second, unnamed run, which
+predates the first commit of the RTL.
 
 =============================  ==================  ==================
 Figure                         Lane placement 1    Lane placement 2

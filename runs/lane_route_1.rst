@@ -3,10 +3,11 @@ Lane route 1: clock tree, routing, hold margin
 ==============================================
 
 The lane was taken from placement through the clock tree, global and
-detailed routing and fill at commit ``b583779`` (layout stages 7 to 10), and
-judged by the sign-off command group by group (timing; routing, placement,
-macros and grid; DRC and LVS). Slack is setup at SS and hold at FF. Stages 7
-and 8 use estimated wires, 9 and 10 extracted parasitics.
+detailed routing and fill at commit ``b583779`` (run lane-route-1, layout
+stages 7 to 10), and judged by the sign-off command group by group (timing;
+routing, placement, macros and grid; DRC and LVS). Slack is setup at SS and
+hold at FF. Stages 7 and 8 use estimated wires, 9 and 10 extracted
+parasitics.
 
 =========  ===============  ==============  ===========  ======  =========  =====
 Stage      Setup WNS ps     Hold WNS ps     Clock SS/FF  Cells   Area um2   Util
@@ -26,7 +27,9 @@ reserve is 10%, and the final route has no overflow and no violation (3,086
 on the router's first pass). The hold margin is 18 ps: at 15 ps the sign-off
 command read +9.8 ps at FF after routing, and at 18 ps it reads +15.9 ps, for
 2,430 hold buffers, most of them on scan hops. Flat timing inside the top was
-reported 4 to 6 ps worse than a block alone, so the margin is kept.
+reported 4 to 6 ps worse than a block alone, so the margin is kept. The runs
+with the 25% reserve and the 15 ps margin were not named, and their commit
+and that of the flat-timing report were not recorded.
 
 The sign-off command's own figures on the routed lane are below.
 

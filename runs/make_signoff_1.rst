@@ -3,10 +3,12 @@ Make sign-off 1: both levels from a clean checkout
 ====================================================
 
 ``make signoff`` ran in a fresh clone of commit ``ba1ea27`` whose build
-folder was an empty folder. It synthesized and laid out both levels to GDS,
-ran the sign-off command whole on the lane and then on the top, and ran every
-own check. It took 47 minutes on 15 cores. CI ran beside it in a second fresh
-clone of the same commit and passed in 14 minutes.
+folder was an empty folder (run make-signoff-1). It synthesized and laid out
+both levels to GDS, ran the sign-off command whole on the lane and then on
+the top (runs lane-signoff-4 and top-signoff-7), and ran every own check. It
+took 47 minutes on 15 cores. CI ran beside it in a second fresh clone of the
+same commit and passed in 14 minutes. The CI runs of this record were not
+named in the table of runs.
 
 1. Summary
 ==========
@@ -98,8 +100,8 @@ CI passed in a second fresh clone of the same commit in 13 minutes.
 5. Not checked
 ==============
 
-The DRC deck ran on the windows that the sign-off command drew. The idle
-ratio has 0.6 points to its limit; the new top's clock tree, with 773
-buffers against 664, draws more of the idle power. The same build passed
-``signoff run --release`` at both levels afterwards (record
+The DRC deck ran on the windows that the sign-off command drew. The idle ratio
+has 0.6 points to its limit; the new top's clock tree, with 773 buffers
+against the 664 of top-route-1, draws more of the idle power. The same build
+passed ``signoff run --release`` at both levels afterwards (record
 ``release_2.rst``).

@@ -11,9 +11,11 @@ copies made at run time under ``build/own/probes/`` (cut, thinned, edited or
 moved), and the placed and final levels under ``build/``, read only. The
 flat timing and power probes use a top with the real ports of ``rast_top``
 and eight three-cell lanes, so the committed SDC reads unchanged. Without its
-bad edit that top passes flat timing (setup 230.2 ps, hold 22.4 ps at SS).
+bad edit that top passes flat timing (setup 230.2 ps, hold 22.4 ps at SS,
+recorded with commit ``c1850d1``).
 
-Two scripts passed a bad input and were mended:
+Two scripts passed a bad input and were mended in commit ``c1850d1``, whose
+runs gave the figures below:
 
 * ``flat_timing.tcl`` passed with a lane SPEF cut cleanly after three of its
   five nets, because the read gives no error and the nets after the cut time
@@ -71,7 +73,8 @@ floorplan, whose channels are 1.674 um. The channel probe now moves u_lane1
 9 um east (it was 5 um), so that one channel passes 10 um; the next one
 overlaps, which the check takes as a miss too. The two probes of the
 sign-off summary came with ``make signoff``, and the channel probe was run
-again alone after its change.
+again alone after its change, at commit ``27a135d``. None of the probe runs
+was named in the table of runs.
 
 After the first run two more gaps were closed. The power check now counts
 the lane drivers without parasitics as flat timing does (the count is

@@ -3,10 +3,11 @@ Own checks on the signed-off layouts
 =====================================
 
 ``make own-checks`` ran at commit ``97a0e56`` on the final layouts of both
-levels that the whole sign-off runs at ``cb75694`` passed: the top's final
-netlist and parasitics with the lane's final netlist and parasitics read into
-each of the eight lane instances. Every check passed, and the figures equal
-those of the first run on these layouts (``ce250eb``).
+levels that the whole sign-off runs at ``cb75694`` passed (lane-signoff-2
+and top-signoff-3): the top's final netlist and parasitics with the lane's
+final netlist and parasitics read into each of the eight lane instances.
+Every check passed, and the figures equal those of the first run on these
+layouts (``ce250eb``). Neither run was named in the table of runs.
 
 =====================  ===================================================  ===========================  ======
 Check                  Figure                                               Specification's limit        Result
@@ -26,6 +27,6 @@ Across the lane boundary the tightest paths have 205.7 ps of setup into the
 lanes (scissor configuration from the feeder) and 230.7 ps out of them at SS,
 and 19.4 ps of hold into them (a scan input) at FF. Flat hold at FF
 (+9.0 ps) is within 0.3 ps of the top's sign-off figure through the lanes'
-timing views (+8.8 ps), so the views hide no hold miss at the top. Not
-covered here: the SRAMs' own power,
-which the sign-off command adds at the assumed 1.2 mW each.
+timing views (+8.8 ps, top-signoff-3), so the views hide no hold miss at the
+top. Not covered here: the SRAMs' own power, which the sign-off command adds
+at the assumed 1.2 mW each.

@@ -2,14 +2,16 @@
 Power 1: the two power figures agree
 =====================================
 
-The top's sign-off run gave 81.1 mW on the workload at TT. Taking away 21
-SRAMs at 1.2 mW and eight lanes at 3.35 mW left 29.1 mW for the top's own
-cells, while the own power check gave 35.90 mW for the standard cells of both
-levels, about 9 mW of it the top's. Both figures were broken down on the
-landed layouts (commit ``cb75694``, rebuilt byte for byte): the sign-off
-command's power group alone on each level, and the own check with each
-instance's power dumped and classed as sign-off classes it (registers, cells
-with a clock on an output, the rest combinational).
+The top's sign-off run (top-signoff-3) gave 81.1 mW on the workload at TT.
+Taking away 21 SRAMs at 1.2 mW and eight lanes at 3.35 mW (lane-signoff-2)
+left 29.1 mW for the top's own cells, while the own power check at commit
+``97a0e56`` gave 35.90 mW for the standard cells of both levels, about 9 mW
+of it the top's. Both figures were broken down on the landed layouts (commit
+``cb75694``, rebuilt byte for byte): the sign-off command's power group alone
+on each level, and the own check with each instance's power dumped and
+classed as sign-off classes it (registers, cells with a clock on an output,
+the rest combinational). These breakdown runs were not named, and their
+commit was not recorded apart from that of the layouts.
 
 1. Cause
 ========
@@ -19,7 +21,8 @@ Liberty view, whose clock-pin internal power and leakage give 20.95 mW for
 the 21 SRAMs on the workload, and again by the specification's assumed
 1.2 mW an SRAM, which its configuration adds to each instance. The 81.1 mW
 thus holds 46.15 mW of SRAM power, and the top's own cells draw 8.13 mW. The
-earlier sign-off figure of 54.3 mW is the same sum with the lanes at 0 mW.
+earlier sign-off figure of 54.3 mW (top-signoff-1) is the same sum with the
+lanes at 0 mW.
 
 =======================================  =========
 Part of the sign-off figure              mW
@@ -69,8 +72,10 @@ configuration and the final drain.
 
 The idle and quarter-load ratios rest on the own check, since the sign-off
 command gives no idle or quarter figure. With the totals reconciled they
-stand. On the landed layouts they were as below; the figures of the final
-layouts are in the runs table.
+stand. On the landed layouts they were as below, the ratios from the own
+check at ``97a0e56`` and the split by level from the breakdown runs; the
+figures of the final layouts are those of run make-signoff-1 in the runs
+table.
 
 ========  ===================  ==========  ==========  ============  ======  ======
 Run       Window ns            Top mW      Lanes mW    Both mW       Ratio   Limit

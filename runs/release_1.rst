@@ -25,7 +25,9 @@ File                               SHA-256 (start)  Same as signed
 The release runs gave the verdicts below. The first lane run read the lane's
 GDS while the first ``make`` had not yet written it and failed DRC and LVS on
 the missing file, and the first top run then failed levels for want of a
-passing lane run. Both were run again on the finished build.
+passing lane run. Both were run again on the finished build. The second
+runs are lane-release-1 and top-release-1 in the table of runs, and the
+first runs were not named.
 
 ===========  =====================  ===================================
 Level        First run              Second run
@@ -34,7 +36,8 @@ lane         FAIL (no GDS yet)      SIGNOFF PASS, 26 passed
 top          FAIL (levels only)     SIGNOFF PASS, 29 passed
 ===========  =====================  ===================================
 
-A second draw of DRC windows (``--seed 2``) on the signed-off layouts also
-passes: 36 of the lane's 77 windows and 162 of the top's 810, with no judged
-marker. The two draws may share windows, so together they cover at least
-the windows of one draw and not the whole die.
+A second draw of DRC windows (``--seed 2``) on the signed-off layouts of
+lane-signoff-2 and top-signoff-3 also passes: 36 of the lane's 77 windows and
+162 of the top's 810, with no judged marker. These two runs were not named,
+and their commit was not recorded. The two draws may share windows, so
+together they cover at least the windows of one draw and not the whole die.

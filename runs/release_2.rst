@@ -4,8 +4,8 @@ Release 2: the release bars on the 52% floorplan
 
 The build of run make-signoff-1, a fresh clone of commit ``ba1ea27`` with an
 empty build folder, was judged again with ``signoff run --release`` at both
-levels, the lane first. The release bars leave nothing open, and
-``signoff/pending`` is empty.
+levels, the lane first (runs lane-release-2 and top-release-2). The release
+bars leave nothing open, and ``signoff/pending`` is empty.
 
 The verdicts are listed below.
 

@@ -35,10 +35,11 @@ top-final-4       top    final      e4acf52   +58.2       0         +15.1       
 
 For the runs top-fp-a1 to top-final-4, Ovfl counts gcell edges into the
 routing reserve at global route and hold is at FF (record
-``top_floorplan_52.rst``). The scratch runs ran the committed flow with the
-settings that the record names; A3's floorplan change is not in the
-repository. Top-fp-a1b stopped at global route on 3 gcell edges over their
-tracks.
+``top_floorplan_52.rst``, whose attempts A1, A2, A3 and A1b are the runs
+top-fp-a1, -a2, -a3 and -a1b, and A4 is top-final-2). The scratch runs ran the
+committed flow with the settings that the record names, and the commit of that
+flow was not recorded; A3's floorplan change is not in the repository.
+Top-fp-a1b stopped at global route on 3 gcell edges over their tracks.
 
 Whole sign-off runs judge a level at every corner and in both modes. Setup is
 at SS and hold at FF, IR drop on the worst rail, DRC the markers judged in the
@@ -81,11 +82,27 @@ run 2 had only empty pending rows and old recorded figures left (record
 ``top_signoff_2.rst``). Lane sign-off 2 repeats the lane's run with the bench
 that holds the horizon triangles (record ``bench_mutants.rst``).
 
+The whole builds of ``make signoff`` ran in a fresh clone with an empty
+build folder. Each holds one whole sign-off run of each level and the own
+checks of the whole design: flat setup at SS and hold at FF, the idle and
+quarter-load power ratios, and the shares of gated flops and SLVT cells.
+
+==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
+Run             Commit    Lane run        Top run        Minutes  Setup ps  Hold ps  Idle %  Quarter %  Gated %  SLVT %  Record
+==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
+make-signoff-1  ba1ea27   lane-signoff-4  top-signoff-7  47       +38.3     +15.0    14.4    32.9       98.09    11.66   ``make_signoff_1.rst``
+make-signoff-2  62c8721   lane-signoff-5  top-signoff-8  43       pass      pass     pass    pass       pass     pass    ``make_signoff_1.rst``
+==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
+
+Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
+own checks were recorded as passing without their figures.
+
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
 ``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
 ``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
-``release_2.rst``. Runs marked
-"before" ran on RTL that was changed before its first commit.
+``release_2.rst``. Runs marked "before" ran on RTL that was changed before its
+first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
+that were committed later.

@@ -3,13 +3,14 @@ Top floorplan 52: attempts at a 52% start
 ==========================================
 
 The specification asks the top to start at 52% of the core outside the lanes
-and holds its outline to 75,000 um2. The landed top started at 42.09% on a die
-of 78,612 um2. Its 5.13 um channels between lane columns held 3,200 um2 of
-core without rows, and the strip of 54.81 um held the rest. Five floorplans
-were taken through placement, the clock tree and global route, each from the
-committed RTL with the layout flow of its commit plus the settings named
-below. Cells and area are the top's own, lanes excluded. Setup and hold are
-the layout tool's, at SS and FF, with estimated wires until routing.
+and holds its outline to 75,000 um2. The landed top (runs top-place-2 and
+top-route-1) started at 42.09% on a die of 78,612 um2. Its 5.13 um channels
+between lane columns held 3,200 um2 of core without rows, and the strip of
+54.81 um held the rest. Five floorplans were taken through placement, the
+clock tree and global route, each from the committed RTL with the layout flow
+of its commit plus the settings named below. Cells and area are the top's own,
+lanes excluded. Setup and hold are the layout tool's, at SS and FF, with
+estimated wires until routing.
 
 1. Attempts
 ===========
@@ -37,10 +38,13 @@ A4      Signed-off lane, channels of 1.67 um without rows, strip 51.57 um,
         centred, M5 straps at 5.4 um, density 0.65, hold changes
 ======  ==================================================================
 
-The figures below come from each run's stage reports. A4 is the run of
-commit ``b167367`` (SRAM lead 50 ps, hold repair after routing); its first
-run with a 60 ps lead and no repair after routing ended at +61.0 ps setup
-and +7.3 ps FF hold with 2,880 hold buffers.
+The figures below come from each run's stage reports. A1, A2, A3 and A1b are
+runs top-fp-a1, -a2, -a3 and -a1b in the table of runs, and the commit of the
+flow that each started from was not recorded. A4 is run top-final-2 at commit
+``b167367`` (SRAM lead 50 ps, hold repair after routing). Its first run with
+a 60 ps lead and no repair after routing ended at +61.0 ps setup and +7.3 ps
+FF hold with 2,880 hold buffers; that run was not named, and its commit was
+not recorded.
 
 ===========================  ==========  ==========  ==========  ==========  ===========
 Figure                       A1          A2          A3          A1b         A4
@@ -69,8 +73,8 @@ counted hold buffers by the flow's earlier rule, which also took five APB
 registers, and the table gives their counts less those five. A1's detailed
 route went from 11,120 to between 26 and 100 violations and stalled near 50
 over 27 iterations, every violation at x 180 to 220 um, so it was stopped.
-The landed layout's global route had 74 edges into the reserve and its
-detailed route closed in 7 iterations.
+The landed layout's global route (run top-route-1) had 74 edges into the
+reserve and its detailed route closed in 7 iterations.
 
 2. Cause
 ========
@@ -123,4 +127,5 @@ A4                                    ``doc/images/floorplan/top_a4_groute.png``
 A1 to A3 were not taken to sign-off, and A2 and A3 not to detailed routing.
 A1b stopped at global route on 3 gcell edges over their tracks. The lane of
 A1 to A3 was routed (setup +31.7 ps, FF hold +13.2 ps in the layout tool) but
-not signed off. A3's script change is not in the repository.
+not signed off, and that run was not named and its commit not recorded.
+A3's script change is not in the repository.

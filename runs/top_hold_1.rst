@@ -16,7 +16,9 @@ counted as hold buffers too, so 7,073 were real.
 ============================
 
 The table counts the buffers of the landed top by class and by the stage
-that added them, with the FF slack of their endpoints after routing.
+that added them, with the FF slack of their endpoints after routing. The
+classing runs on the layout of top-route-1 were not named, and their commit
+was not recorded.
 
 =====================  ==========  ============  ========  ========  ====================
 Class                  Tree stage  Global route  Total     Ends      FF slack min/mean ps
@@ -66,7 +68,9 @@ The clock tree, global route and detailed route stages were replayed from
 the landed placement in scratch sessions of the same script, with one change
 at a time. Hold and setup are the layout tool's on extracted wires. The
 replay of the committed settings matched the landed run (7,158 against
-7,073 buffers, +9.02 against +8.99 ps).
+7,073 buffers, +9.02 against +8.99 ps). The replay and the trials were not
+named in the table of runs, and the commit of the script that they replayed
+was not recorded.
 
 ======  ================================================  ========  ========  ========
 Run     Change                                            Buffers   FF hold   SS setup
@@ -95,8 +99,9 @@ The flow (commit ``b167367``) pads only ends below the margin, 10 ps after
 the tree and 15 ps on global routes, builds the SRAM clocks 50 ps early, lets
 hold repair use the kit's HB hold buffers, and repairs hold once more on
 extracted wires after detailed routing, to 10 ps. The last step was added
-when the first routed run of the new floorplan came out at +7.3 ps on one
-lane-to-top end, against +8.8 ps on the landed top. The hold-buffer count
+when the first routed run of the new floorplan (the unnamed first run of
+A4 in the record Top floorplan 52) came out at +7.3 ps on one lane-to-top
+end, against +8.8 ps on the landed top (top-signoff-3). The hold-buffer count
 now takes ``holdN`` cells only. The min input delay of the triangle inputs
 stays at 0: it is the interface's, and a sender's clock-to-output is not
 known here.
@@ -133,9 +138,9 @@ Cell area, own          3,362 um2        3,240 um2        3,258 um2
 Sign-off read the FF hold of top-final-2 at an SRAM data pin
 (``u_out_fifo0/u_sram_high`` ``wdata_in[43]``) 1.6 ps below the layout tool,
 which left it 0.2 ps under the landed top and about 3 ps under the landed
-SRAM inputs. A run at 12 ps (top-final-3, ``c90e6ef``, sign-off +9.3 ps) was
-still short, so the repair after routing aims at 15 ps. Its worst sign-off
-hold ends are now SRAM data pins at +13.2 ps.
+SRAM inputs. A run at 12 ps (top-final-3, ``c90e6ef``, sign-off +9.3 ps in
+top-signoff-5) was still short, so the repair after routing aims at 15 ps.
+Its worst sign-off hold ends are now SRAM data pins at +13.2 ps.
 
 Sign-off setup is 1.1 ps under the landed top's. The worst path runs from
 ``tri_valid`` to ``u_input/input_valid`` at the west end of the strip. Two

@@ -5,6 +5,8 @@ Top placement 1: scan enable, counters
 The first placement of the top was run stage by stage outside make, with the
 lane's abstract and slow-corner view from lane placement 1 and the first top
 netlist (8,949 cells, lane as a black box). It reached detailed placement.
+This is run top-place-1, whose files were changed before their first
+commit, so no commit holds them.
 
 ===========================================  =====================
 Figure                                       Value

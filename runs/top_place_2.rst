@@ -3,9 +3,10 @@ Top placement 2: committed RTL
 ==============================
 
 The top was placed by ``make place-rast_top`` at commit ``0b1ba08`` from an
-empty build folder, with the lane views of lane placement 2 and the RTL whose
-long paths were shortened after top placement 1 (counters in halves, one-hot
-drain select a copy per slice, a broadcast copy per lane column).
+empty build folder (run top-place-2), with the lane views of lane placement 2
+and the RTL whose long paths were shortened after top placement 1 (counters
+in halves, one-hot drain select a copy per slice, a broadcast copy per lane
+column). Top placement 1 is run top-place-1, which has no commit.
 
 =============================  ==================  ==================
 Figure                         Top placement 1     Top placement 2

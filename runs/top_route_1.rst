@@ -3,11 +3,11 @@ Top route 1: SRAM pin columns, clock balance
 ============================================
 
 The top was taken from placement through its clock tree, global and detailed
-routing, fill and the GDS merge at commit ``db30027``, on the lane's final
-views and GDS from lane route 1 (``make final-rast_top timing-rast_top``).
-Cells and area are the top's own, lanes excluded. Setup and hold are the
-layout tool's, with estimated wires until routing and extracted parasitics
-after it.
+routing, fill and the GDS merge at commit ``db30027`` (run top-route-1), on
+the lane's final views and GDS from lane route 1 (``make final-rast_top
+timing-rast_top``). Cells and area are the top's own, lanes excluded. Setup
+and hold are the layout tool's, with estimated wires until routing and
+extracted parasitics after it.
 
 ======================  =========  ===========  ============  ==============
 Figure                  Placed     After tree   Global route  Routed, final
@@ -38,7 +38,9 @@ clock pins are built 30 ps late, because global routing added 45 ps to the
 top registers' latency at SS and only 16 ps to the lanes'; without the lag the
 lanes' registers came 38 ps early and took 5,900 more hold buffers. With
 extracted parasitics they end 14 ps late, so the lag is slightly too large.
-Only the root clock nets keep double spacing.
+Only the root clock nets keep double spacing. The earlier runs that these
+decisions rest on (7,645 violations, the hold-buffer counts without the lead
+and the lag) were not named, and their commit was not recorded.
 
 Against the routing reserve, 74 global-route edges are one track over (0.4% of
 the die above 100%, tightest 111%), none over its real track count; the

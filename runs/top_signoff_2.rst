@@ -22,9 +22,11 @@ equals the cell of its name, via cells included. Three via cells of the lane
 (``VIA_VIA23_1_3_36_36`` and two more) are stored as polygons by the DEF
 reader and as boxes in the GDS, so the copies are compared as merged regions.
 The lane cell in the top's GDS now has the same children as the lane's own
-GDS, and the lane's GDS is byte-identical to the one its sign-off run passed.
+GDS, and the lane's GDS is byte-identical to the one that its sign-off run
+passed (lane-signoff-1).
 
-The table compares the two whole runs on the same routed top.
+The table compares the two whole runs on the same routed top, runs
+top-signoff-1 and top-signoff-2 in the table of runs.
 
 ==================  =========================  ==========================
 Check               Run 1 (``db30027``)        Run 2 (``4076ccd``)

@@ -77,7 +77,7 @@ Ports                         Clock   Budget          Left inside the block
 ``out_ready``                 clk     400 ps input    462 ps to its register
 APB inputs                    pclk    2.5 ns input    2.35 ns
 APB outputs                   pclk    2.5 ns output   2.35 ns
-all ports, shift mode         both    5 ns in, out    5 ns at 10 ns
+all ports, shift mode         both    5 ns in, out    4.7 ns at 10 ns
 ============================  ======  ==============  ============================
 
 

@@ -6,7 +6,7 @@ Crewkerne-RAST is the coarse rasterizer of one raster engine of a desktop GPU.
 It takes triangles in clip space, finds the 8x8-pixel tiles that each one
 touches on a fixed 16,384 x 16,384-pixel grid, and sends the edge functions and
 the tile list to the fine rasterizer. The block is one ASAP7 hard macro at
-1.125 GHz with 21 SRAMs and about 246,000 cells at placement (section 9). The
+1.125 GHz with 21 SRAMs and about 247,000 cells at placement (section 9). The
 top level (``rast_top``) holds the input path, the SRAMs, the feeder, the drain
 and the APB registers, and places one hardened lane partition (``rast_lane``)
 eight times.
@@ -567,13 +567,13 @@ in this order from west to east.
 Positions   Owner               Bits
 ==========  ==================  ===========================================
 1 to 5      input FIFO          63:0, 127:64, 191:128, 255:192, 319:256
-6 to 9      column 0            lane 0 low, lane 0 high, lane 4 low, high
-10 to 13    column 1            lane 1 low, lane 1 high, lane 5 low, high
-14 to 17    column 2            lane 2 low, lane 2 high, lane 6 low, high
-18 to 21    column 3            lane 3 low, lane 3 high, lane 7 low, high
+6 to 9      column 0            lane 0 high, lane 0 low, lane 4 high, low
+10 to 13    column 1            lane 1 high, lane 1 low, lane 5 high, low
+14 to 17    column 2            lane 2 high, lane 2 low, lane 6 high, low
+18 to 21    column 3            lane 3 high, lane 3 low, lane 7 high, low
 ==========  ==================  ===========================================
 
-Low and high are output FIFO bits 63:0 and 127:64. The feeder sits in the logic
+High and low are output FIFO bits 127:64 and 63:0. The feeder sits in the logic
 bands just east of the input FIFO, and the link capture register of each output
 FIFO sits in the band next to the pins of its lane. The broadcast copy of each
 column drives only the two lanes of that column.
@@ -595,8 +595,8 @@ scan                   21      M7         south edge, crossing the south lanes
 lane ports             500     M5         lane edge facing the strip
 =====================  ======  =========  ==========================================
 
-At two-track spacing the west edge of the strip offers 570 sites on M4 and 428
-on M6, so the 322 input pins use 32% of them. The top uses M5 only inside the
+At two-track spacing the west edge of the strip offers 537 sites on M4 and 403
+on M6, so the 322 input pins use 34% of them. The top uses M5 only inside the
 channels and the strip, never over a lane.
 
 8.4 Tracks across the strip
@@ -690,7 +690,8 @@ the test enable on ``scan_en``.
 The specification asks for at least 92% of flops behind a gate. In the lane,
 69 of the 3,627 flops run on the ungated clock (``rst``, ``tri_wake_q``,
 ``link_credit_q``, 58 configuration bits and the credit counter), so 98.1% sit
-behind a gate (run lane-place-2). The share of the top has not been measured.
+behind a gate (run lane-place-2). Over the whole block the own check found
+98.09% of the flops behind a gate (run make-signoff-1).
 
 
 ====================
@@ -784,7 +785,7 @@ each of the 1,680 SRAM data, address and enable inputs (612 um2). That asks
 55.35 um, above the outline's cap, so the floorplan reports it and keeps
 51.57 um. The rule came from the first layout, whose hold repair padded ends
 that already met their margin. The routed top has 3,257.9 um2 of cells,
-hold buffers included, in 5,124 um2 of rows, which is 63%.
+hold buffers included, in 5,124 um2 of rows, which is 64%.
 
 9.4 Lane edge
 -------------

@@ -249,11 +249,11 @@ $(LAYOUT_LEVELS:%=early-%): early-%: place-%
 .PHONY: all clean
 
 # Every result: both levels to GDS, their timing and pictures, the project's
-# own checks and the floorplan checks
-all: synth place final timing images own-checks check-floorplan
+# own checks, the floorplan checks and the hand-off views
+all: synth place final timing images own-checks check-floorplan handoff
 
 clean:
-	rm -rf $(LEVELS:%=$(BUILD)/%)
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(HANDOFF) $(HANDOFF_WORK)
 
 #------------------------------------------------------------------------------
 # Sign-off

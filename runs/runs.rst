@@ -97,12 +97,27 @@ make-signoff-2  62c8721   lane-signoff-5  top-signoff-8  43       pass      pass
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
 own checks were recorded as passing without their figures.
 
+The hand-off runs build and check the views of ``make handoff`` on the final
+layouts. Model and SDC figures are the worst difference from their
+reference, and power the standard cells of both levels at TT.
+
+================  ========  ===============  ========  ========  ========  =============================  =================
+Run               Commit    Build            Model ps  Lane ps   SDC ps    Power idle / quarter / full    Record
+================  ========  ===============  ========  ========  ========  =============================  =================
+handoff-1         5d295fc   working build    0.86      0.81      0.001     5.218 / 11.918 / 36.252 mW     ``handoff_1.rst``
+handoff-probes-1  5d295fc   working build    probes    probes    probes    n/a                            ``handoff_1.rst``
+================  ========  ===============  ========  ========  ========  =============================  =================
+
+The working build's GDS files are byte for byte those of make-signoff-1 and
+make-signoff-2. Every check of both runs passed, and every probe failed its
+bad views.
+
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
 ``lane_route_1.rst``, ``top_route_1.rst``, ``top_signoff_2.rst``,
 ``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
-``release_2.rst``. Runs marked "before" ran on RTL that was changed before its
+``release_2.rst``, ``handoff_1.rst``. Runs marked "before" ran on RTL that was changed before its
 first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
 that were committed later.

@@ -11,33 +11,36 @@ sends one ordered 128-bit stream of plane and tile records to the fine
 rasterizer. It is one ASAP7 hard macro at 1.125 GHz with 21 SRAMs, built as a
 lane partition (`rast_lane`) placed eight times under the top (`rast_top`).
 
-![Top level after routing: eight lanes in two rows around the SRAM strip](doc/images/rast_top_routed.png)
+<img src="doc/images/rast_top_routed.png" width="400" alt="Top level after routing: eight lanes in two rows around the SRAM strip">
 
 The project's sign-off is `make signoff`: it builds both levels to GDS, runs
 the sign-off command whole on the lane and then on the top, runs every own
-check and prints one summary. Run from a fresh clone of `ba1ea27` with an
-empty build folder, it rebuilt both layouts byte for byte as signed off, and
-gave SIGNOFF PASS at both levels with every own check passing in 47 minutes
-(run `make-signoff-1`, record `runs/make_signoff_1.rst`), and the same build
-passed `signoff run --release` at both levels (`runs/release_2.rst`).
-After the layout tool's own options moved into `tools/`, `make signoff` ran
-again from a fresh clone of `62c8721` (run `make-signoff-2`), rebuilt the
-same layouts byte for byte and passed every step in 43 minutes. Nothing
-stands in `signoff/pending`. The top now starts at 51.84% of its
-core outside the lanes, on a die of 74,934 um2 within the specification's
-75,000 um2.
+check and prints one summary. From a fresh clone of `ba1ea27` with an empty
+build folder it rebuilt both layouts byte for byte as signed off and gave
+SIGNOFF PASS at both levels with every own check passing (run
+make-signoff-1, record `runs/make_signoff_1.rst`), and the same build passed
+`signoff run --release` at both levels (runs lane-release-2 and
+top-release-2, record `runs/release_2.rst`). Run make-signoff-2, a fresh
+clone of `62c8721`, rebuilt the same layouts and passed every step again.
+Nothing stands in `signoff/pending`.
+
+`make handoff` builds what chip integration receives from the final
+databases, checks every view against the final design and writes a
+manifest (section Hand-off below, and the integration notes in
+`doc/integration.rst`).
 
 ## Targets and results
 
 Each figure names its run, and `runs/runs.rst` gives the commit of each run.
-Sign-off figures (setup, hold, IR drop, power, coverage, mutants, DRC and
-LVS) come from the whole runs of `make signoff` (runs `lane-signoff-4` and
-`top-signoff-7` of `make-signoff-1` at `ba1ea27`), the own checks (flat timing, power
-ratios, shares, floorplan) from the same run, placement figures from runs
-`lane-place-2` (`0b1ba08`) and `top-final-4` (`e4acf52`), and the bench
-figures from the bench runs of the sign-off command. Timing is at the slow
-corner (0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold at the
-fast corner.
+Sign-off figures (setup, hold, IR drop, power on the workload, coverage,
+mutants, DRC and LVS) come from the whole runs of `make signoff` (runs
+`lane-signoff-4` and `top-signoff-7` of `make-signoff-1` at `ba1ea27`), the
+own checks (flat timing, shares, floorplan) from the same run, the three
+power figures from run `handoff-1` (`5d295fc`) on the same layouts,
+placement figures from runs `lane-place-2` (`0b1ba08`) and `top-final-4`
+(`e4acf52`), and the bench figures from the bench runs of the sign-off
+command. Timing is at the slow corner (0.63 V, 100 C) with 5% OCV and 3%
+setup uncertainty, hold at the fast corner.
 
 | Target                          | Specification        | Lane                        | Top                         | Run | Status |
 |---------------------------------|----------------------|-----------------------------|-----------------------------|-----|--------|
@@ -45,19 +48,20 @@ fast corner.
 | Hold at FF, routed              | met                  | +15.9 ps                   | +13.2 ps                    | lane-signoff-4, top-signoff-7 | met |
 | Flat timing, both levels        | met                  | -                           | setup +38.3 ps SS, hold +15.0 ps FF | make-signoff-1 (own check) | met |
 | Placed WNS within 5% of period  | no worse than -44 ps | +35.5 ps                    | +109.5 ps                   | lane-place-2, top-final-4 | met |
-| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,842 synth, 22,118 routed; 230,966 synthesized over both levels | lane-signoff-4, top-final-4 | - |
+| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,842 synth, 22,118 routed; 230,994 synthesized over both levels | lane-signoff-4, top-final-4 | - |
 | Starting utilization            | 58% lane, 52% top    | 58.01%                      | 51.84%                      | make-signoff-1 (floorplan check) | met |
 | Final utilization               | -                    | 63.67%                      | 58.43%                      | lane-route-1, top-final-4 | - |
 | Die area                        | 7,300 lane, 75,000 top um2 | 7,254.3 um2           | 74,934 um2                  | lane-signoff-4, top-signoff-7 | met |
-| Outline                         | near 1.1:1           | 69.6 x 104.2 um             | 285.8 x 262.2 um (1.090)    | top-final-4 | met |
+| Outline                         | near 1.1:1           | 69.6 x 104.2 um             | 285.8 x 262.2 um (1.090)    | lane-place-2, top-final-4 | met |
 | Channels                        | at most 10 um        | -                           | 1.674 um                    | make-signoff-1 (floorplan check) | met |
 | SLVT share (routed)             | at most 28%          | 12.64%                      | 11.66% whole design     | make-signoff-1 (own check) | met |
 | Flops behind clock gates        | at least 92%         | 98.10%                      | 98.09% whole design    | make-signoff-1 (own check) | met |
-| Power, idle / full load         | at most 15%          | -                           | 5.218 / 36.252 mW = 14.4%                  | make-signoff-1 (own check) | met |
-| Power, quarter / full load      | at most 40%          | -                           | 11.918 / 36.252 mW = 32.9%               | make-signoff-1 (own check) | met |
+| Power, sustained, TT            | -                    | 27.496 mW (eight lanes)     | 8.755 mW; 36.252 mW both levels; 61.45 mW with SRAMs (estimate) | handoff-1 (own check) | - |
+| Power, quarter load, TT         | at most 40% of sustained | 7.961 mW                 | 3.957 mW; 11.918 mW = 32.9%; 37.12 mW with SRAMs (estimate) | handoff-1 (own check) | met |
+| Power, idle, TT                 | at most 15% of sustained | 2.674 mW                 | 2.544 mW; 5.218 mW = 14.4%; 30.42 mW with SRAMs (estimate) | handoff-1 (own check) | met |
 | Power on the workload, TT       | -                    | 3.35 mW                  | 81.41 mW, lanes and SRAMs included | lane-signoff-4, top-signoff-7 | - |
 | Static IR drop                  | 1.0% lane, 2.0% top  | 0.15%                     | 0.62%                      | lane-signoff-4, top-signoff-7 | met |
-| Hold buffers in the top         | -                    | -                           | 3,458 (7,073 before)        | top-final-4 | - |
+| Hold buffers in the top         | -                    | -                           | 3,458 (7,073 before)        | top-final-4, top-route-1 | - |
 | Accept interval                 | at most 5.0 cycles   | -                           | 4.999                       | top-signoff-7 (bench) | met |
 | Output beats per cycle          | at least 1.0         | -                           | 1.000                       | top-signoff-7 (bench) | met |
 | Acceptance to setup start       | at most 8 cycles     | edge 5, asserted in the RTL | -                           | top-signoff-7 (bench) | met |
@@ -65,27 +69,52 @@ fast corner.
 | Coverage, lines / branches      | at least 90%         | 100.0% / 100.0%                    | 99.9% / 99.7%                     | lane-signoff-4, top-signoff-7 | met |
 | Mutants caught, all / control   | at least 85% / 70%   | 96.7% / 85.0%                    | 93.3% / 90.0%                     | lane-signoff-4, top-signoff-7 | met |
 | DRC, LVS                        | clean                | pass                        | pass                        | lane-signoff-4, top-signoff-7 | met |
+| Hand-off views checked          | -                    | abstract, models, SDC, netlist | abstract, models, SDC, scan, netlist | handoff-1 | pass |
 
-The power figures of the own check are the standard cells of both levels
-from the bench's idle, quarter-load and sustained runs. The sign-off
-command's top power counts each SRAM at its Liberty power (about 1.0 mW on the
-workload) plus the specification's assumed 1.2 mW, and each lane at its own
-run's 3.35 mW; the two analyses agree within 1.6% on the top's own cells
-(record `runs/power_1.rst`). The idle ratio rose from 12.5% on the first
-layout, since the new top's clock tree has 773 buffers against 664 and idle
-power is mostly clock power.
+The three power figures are the standard cells of each level from the
+bench's idle, quarter-load and sustained runs, on the final netlists and
+SPEF at TT with activity from gate-level simulation of each window. The
+ratios are of standard cells, as the specification asks. The estimates add
+the 21 SRAMs at the specification's assumed 1.2 mW each, since the SRAMs have
+no measured figure. The sign-off command's top power counts each SRAM at its
+Liberty power (about 1.0 mW on the workload, record `runs/power_1.rst`) plus
+the assumed 1.2 mW, and each lane at its own run's 3.35 mW. The idle ratio
+rose from 12.5% on the first layout (own checks at `97a0e56`), since the new
+top's clock tree has 773 buffers (make-signoff-1) against 664 (top-route-1)
+and idle power is mostly clock power.
 
 `TILES_PER_CYCLE` is 3, the value whose lane came nearest 27,000 cells in the
-trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4; record
-`runs/lane_tiles_per_cycle.rst`).
+trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4, runs
+lane-tiles-1 to lane-tiles-4; record `runs/lane_tiles_per_cycle.rst`).
+
+## Hand-off
+
+`make handoff` writes `build/handoff` from the final databases, and
+`make handoff-probes` runs each of its checks on bad views. The folder holds
+the items below. The integration notes (`doc/integration.rst`) describe the
+block for chip integration.
+
+| Folder | Views | Check (run handoff-1) |
+|--------|-------|-----------------------|
+| `gds/` | both levels, the lanes merged into the top | sign-off DRC and LVS |
+| `lef/` | both abstracts; the top's pins on the west, east and south edges, VDD and VSS on M8 and M9, obstructions on M1 to M7 | equal to the routed DEF in size, pins, layers and sides |
+| `lib/` | lane at SS, FF and TT (with its measured power), top at SS and FF, each with a header on what it models and leaves out | top against the database's port slacks, worst 0.86 ps; lane against flat timing at every lane pin, worst 0.81 ps; bound 1 ps |
+| `netlist/`, `spef/` | scan-inserted final netlists and their parasitics | routed netlists proved equivalent to the RTL with `scan_en` at 0 |
+| `sdc/` | each level, mode and corner, standalone, the clock arrival at the port registers resolved to numbers | every port's slack within 0.001 ps of the flow's constraints |
+| `scan/` | the ten chains, their lengths, ports, order by level and polarity, and every flop in shift order | lengths and polarity equal to a simulated shift |
+| `MANIFEST.txt` | checksum of every file and the commit | - |
+
+Each check failed every bad view of run handoff-probes-1 (record
+`runs/handoff_1.rst`).
 
 ## What is closed and what is open
 
 Closed:
 
 - the specification (`doc/specification.rst`), the interface description
-  (`doc/interface.rst`) and the review table (`doc/design_review.rst`, with
-  two review passes of the 52% floorplan);
+  (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and
+  the review table (`doc/design_review.rst`, with two review passes of the
+  52% floorplan);
 - the bit-exact reference model (`model/`) and the vectors it writes
   (`tests/cases/`);
 - the whole RTL at full size (`rtl/`), frozen (see below);
@@ -97,8 +126,9 @@ Closed:
   channels and a 43.2 um strip, whose global routes went 10,000 to 17,000
   gcell edges into the routing reserve or over the tracks (record
   `runs/top_floorplan_52.rst`);
-- the top's hold repair: 3,458 hold buffers against 7,073, with FF hold at
-  +13.2 ps against the landed +8.8 ps (record `runs/top_hold_1.rst`);
+- the top's hold repair: 3,458 hold buffers (top-final-4) against 7,073
+  (top-route-1), with FF hold at +13.2 ps (top-signoff-7) against the
+  landed +8.8 ps (top-signoff-3; record `runs/top_hold_1.rst`);
 - flat timing and the two power figures reconciled with the levels' (records
   `runs/flat_timing_1.rst` and `runs/power_1.rst`);
 - both levels from RTL to GDS, the lanes' GDS merged into the top's, with
@@ -107,38 +137,58 @@ Closed:
   every chain, clock-gated share, SLVT share, power ratios, flat timing and
   the floorplan checks, each seen to fail on bad inputs (`make probes`,
   record `runs/own_check_probes.rst`);
+- the hand-off views (`make handoff`), each checked against the final
+  design and each check seen to fail on bad views (runs handoff-1 and
+  handoff-probes-1, record `runs/handoff_1.rst`);
 - CI (`.ci/run`), green on an empty build folder at `62c8721` in 13
-  minutes, with bench, coverage and mutants of both levels.
+  minutes, beside run make-signoff-2, with bench, coverage and mutants of
+  both levels.
 
 Open: nothing is listed in `signoff/pending`.
 
 Weaknesses and checks not made:
 
-- eight mutants survive the bench at both levels. Each changes nothing at a
-  port; three of them only leave a clock gate open and so cost power. The
-  reasons are in `runs/bench_mutants.rst`.
+- eight mutants survive the bench at both levels (lane-signoff-4,
+  top-signoff-7). Each changes nothing at a port; three of them only leave a
+  clock gate open and so cost power. The reasons are in
+  `runs/bench_mutants.rst`.
 - the sign-off command's RTL-to-netlist comparison of the lane rests on
   20,000 random cycles for 191 of 11,011 compare points (multiplier
-  products), not on a proof. The project's own equivalence check
-  (`make equivalence-rast_lane`) proves the lane's netlist after scan
-  stitching equivalent to the RTL with `scan_en` held at 0, but not the
-  routed netlist.
+  products, lane-signoff-4), not on a proof. The project's own equivalence
+  check proves the lane's netlist after scan stitching
+  (`make equivalence-rast_lane`) and the routed netlists of both levels
+  (`make equivalence_final-LEVEL`, run handoff-1) equivalent to the RTL with
+  `scan_en` held at 0. The scan path itself is checked by a simulated shift,
+  not by a proof, and no test patterns were generated.
 - the DRC deck runs on a sample of each die's windows, as the sign-off
-  command draws them. Windows that the draw did not take were not checked.
+  command draws them (36 of 77 in the lane, 157 of 783 in the top,
+  make-signoff-1). Windows that the draw did not take were not checked. The
+  kit has no antenna rules, so no antenna check was made.
 - flat timing and the power check would not notice a top SPEF cut between
   two nets (a lane SPEF cut so is caught by both).
 - top wires in the 1.674 um channels and on M6 and M7 over the lanes couple
   into the lanes, and no timing view or flat session models that coupling.
 - the top's scan chains are stitched by location, and scan hops take 1,699
-  of its hold buffers; stitching by clock leaf was not tried.
-- setup at SS is +48.5 ps against +49.6 ps on the first layout. The worst
+  of its hold buffers (top-final-4); stitching by clock leaf was not tried.
+- setup at SS is +48.5 ps (top-signoff-7) against +49.6 ps on the first
+  layout (top-signoff-3). The worst
   path runs from `tri_valid` through two hold buffers, which the port's min
   input delay of 0 asks, into a register at the crowded west end of the
   strip (record `runs/top_hold_1.rst`).
-- the die is within its outline limit by 66 um2, less than one row of the
-  strip, so a taller lane would break it.
-- the SRAM is the kit's register-file abstract with an own simulation model;
-  its power and timing are estimates.
+- the die is within its outline limit by 66 um2 (top-signoff-7), less than
+  one row of the strip, so a taller lane would break it.
+- the SRAM is the kit's register-file abstract with an own simulation model
+  and no layout (each instance is an empty cell in the GDS); its power and
+  timing are estimates.
+- the top's timing models cannot hold the max delay that bounds `rst_n` and
+  `presetn` to their synchronizers, so those pins read up to 311 ps
+  optimistic through the models; the models' headers say to time them on
+  the database (run handoff-1). The lane's TT model was checked for its
+  power, not for its timing arcs.
+- the reference register of the port budgets depends on how many corners a
+  timing session loads: the flow's two-corner top timing reads +58.2 ps of
+  setup at SS where sign-off and the standalone constraints, one corner a
+  session, read +48.5 and +48.7 ps (run handoff-1).
 
 ## RTL freeze
 
@@ -163,11 +213,17 @@ project is
 which rebuilds both levels from the committed files, runs the sign-off
 command whole on each (`signoff run signoff/rast_lane.toml`, then
 `signoff/rast_top.toml`) and every own check, and exits non-zero on any miss
-that `signoff/pending` does not list. `make` rebuilds every result without
-the sign-off runs: both levels from synthesis to GDS, their timing, the
-placed and routed pictures, the floorplan checks and the own checks. `make
-bench` runs the testbench and `make probes` the own checks on bad inputs.
-`build/` holds every result and is not committed.
+that `signoff/pending` does not list. The hand-off views are built and
+checked by
+
+    make handoff
+
+into `build/handoff`, and `make handoff-probes` runs their checks on bad
+views. `make` rebuilds every result without the sign-off runs: both levels
+from synthesis to GDS, their timing, the placed and routed pictures, the
+floorplan checks, the own checks and the hand-off views. `make bench` runs
+the testbench and `make probes` the own checks on bad inputs. `build/` holds
+every result and is not committed.
 
 The project needs the sign-off command `signoff` and the synthesis, layout,
 simulation and equivalence tools named in
@@ -185,9 +241,10 @@ each step. The ASAP7 kit is read where the installed flow keeps it.
 | `constraints/` | SDC by level and mode |
 | `flow/`        | layout scripts, one a stage, by level |
 | `scripts/`     | own checks, GDS merge, layout pictures |
+| `handoff/`     | scripts, make rules and probes of the hand-off views |
 | `tests/`       | generated vectors, four-state bench, probes of the own checks |
 | `tools/`       | everything that names a tool |
 | `signoff/`     | sign-off configurations, the specification's limits, the pending list |
 | `designs/`     | design descriptions of both levels |
 | `runs/`        | table of runs and their records |
-| `doc/`         | specification, interface, review table |
+| `doc/`         | specification, interface, integration notes, review table |

@@ -482,8 +482,9 @@ sustained window.
 
 The sign-off command gives 81.41 mW for the top on the workload (run
 top-signoff-8). That figure counts each SRAM twice, at its Liberty power
-(about 1.0 mW) and again at the assumed 1.2 mW, and each lane at 3.35 mW. It
-is the load of the drop analysis below, not the block's power.
+(about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
+at 3.35 mW. It is the load of the drop analysis below, not the block's
+power.
 
 7.2 IR drop
 -----------
@@ -499,7 +500,7 @@ Level    Limit   Worst rail   Run
 =======  ======  ===========  ===============
 lane     1.0%    0.15%        lane-signoff-5
 top      2.0%    0.62%        top-signoff-8
-sum      3.0%    0.77%        derived
+sum      3.0%    0.77%        sum of the two
 =======  ======  ===========  ===============
 
 The chip's drop up to the block's M9 pins is not part of these figures.

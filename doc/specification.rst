@@ -546,7 +546,8 @@ column c holds lanes c and c+4. North lanes are mirrored about the x axis, so
 the pins of every lane face the strip. The channels between lane columns are
 1.674 um, as narrow as the lanes' keep-outs of 0.54 um allow, and hold no
 rows, so that the core outside the lanes lies in the strip, which carries the
-east-west buses. Channels of 5.13 um held 3,200 um2 of core without rows, and
+east-west buses. Channels of 5.13 um held 3,200 um2 of core without rows (run
+top-place-2), and
 channels with rows cost the strip the tracks that its buses need (record
 ``runs/top_floorplan_52.rst``). The outline figures are derived in section 9.
 
@@ -633,11 +634,12 @@ edge of the strip and those of the south lane to the south edge, so a track
 serves both and the demand is 34%. The global route of the top with lane
 abstracts is the check. The router keeps most of the head beats in the strip
 rather than on M6 over the lanes, so at most 1,172 nets cross one cut of the
-routed top, against about 1,140 tracks of the strip after the routing
-reserve. In run top-final-4 the global route went 51 gcell edges into the
+routed top (run top-final-2), against about 1,140 tracks of the strip after
+the routing reserve. In run top-final-4 the global route went 51 gcell edges into the
 reserve and none over the tracks, with the tightest spot (113%) at one SRAM
 pin column. On the strip of 43.2 um that rows in the channels left, the same
-buses took 10,000 edges into the reserve and the detailed route stalled.
+buses took 10,000 edges into the reserve and the detailed route stalled (run
+top-fp-a1).
 
 8.5 Power grid and IR drop
 --------------------------
@@ -649,11 +651,13 @@ per rail is split as 1.0% in the lane and 2.0% in the top, because the drops
 of the two levels add. The lane is analysed alone with an ideal supply at its
 M5 straps. The analysis of the top takes its own cells, each SRAM and each
 lane instance as a load, since the lanes draw most of the current through the
-top grid. An SRAM draws its Liberty power on the workload (about 1.0 mW) plus
+top grid. An SRAM draws its Liberty power on the workload (about 1.0 mW, from
+the breakdown of top-signoff-3's figure) plus
 the specification's assumed 1.2 mW, which the sign-off configuration adds to
 each instance, so the top's sign-off power holds about 2.2 mW an SRAM (record
 ``runs/power_1.rst``). The load of a lane is the power of its typical-corner
-view during layout and its own workload power at sign-off (3.35 mW). The
+view during layout and its own workload power at sign-off (3.35 mW, run
+lane-signoff-4). The
 drop figures of the sign-off runs are in the README's table of targets.
 
 8.6 Clock tree and gating
@@ -669,11 +673,12 @@ The SRAM clock gates are built 50 ps ahead of the top's registers at SS, since
 every SRAM input asks 50 ps of hold and the write side has setup to spare.
 The lead shrinks with the tree to about 31 ps at FF. The lanes' clock pins are
 built 30 ps behind, which leaves the lanes' registers 3.5 ps (SS) and 7 ps
-(FF) behind the top's. Hold repair pads only ends below its margin: 10 ps
+(FF) behind the top's (run top-final-2). Hold repair pads only ends below its margin: 10 ps
 after the tree, 15 ps on global routes, and 15 ps again on extracted wires
 after detailed routing, where sign-off reads SRAM pins 1.6 ps below the
-layout tool. The routed top holds 3,458 hold buffers, against
-7,073 with the first layout's repair (record ``runs/top_hold_1.rst``).
+layout tool. The routed top holds 3,458 hold buffers (run top-final-4),
+against 7,073 with the first layout's repair (run top-route-1, record
+``runs/top_hold_1.rst``).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
 its own busy state and by the reset. Below it, gates cover the input register,
@@ -893,7 +898,8 @@ third tile found in one cycle waits for the next beat.
 The value is chosen by this rule. Each value from 1 to 4 is synthesized in a
 full lane, and the value whose lane comes nearest 27,000 cells is taken. A tie
 goes to the larger value. The trial synthesis (runs lane-tiles-1 to
-lane-tiles-4, lane RTL of commit ``4c35c4e``) gave the results below.
+lane-tiles-4, lane RTL of commit ``4c35c4e`` with assertions committed later)
+gave the results below.
 
 ==================  ===========  ============  ============  ==========
 TILES_PER_CYCLE     Lane cells   Area um2      Difference    Chosen
@@ -924,7 +930,7 @@ From the freeze on:
   its commit message names that reason;
 - the bench's line and branch coverage is judged in CI at both levels by the
   sign-off command, against the specification's 90% of lines and of branches.
-  At the freeze the lane's whole sign-off run measured 100% of 702 lines and
-  100% of 262 branches;
+  At the freeze the lane's whole sign-off run (lane-signoff-1) measured 100%
+  of 702 lines and 100% of 262 branches;
 - a change to the RTL reopens the levels whose layout it changes: their
   layouts are rebuilt and their whole sign-off runs repeated.

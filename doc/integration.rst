@@ -14,7 +14,9 @@ Crewkerne-RAST Interface.
 Every figure below names its run, and the table of runs gives the commit of
 each. The layout figures are read from the final databases of run
 make-signoff-2 (commit ``62c8721``), which are byte for byte those of
-make-signoff-1 and of the top's final run top-final-4.
+make-signoff-1, of the top's final run top-final-4 and of release 1.0
+(commit ``7f146d5``, runs make-signoff-3 and handoff-2), whose hand-off
+views are the ones described here.
 
 
 ================================

@@ -60,12 +60,16 @@ top-signoff-4      top    b167367   FAIL (2)     +48.9      +8.6      0.62    81
 lane-signoff-3     lane   c90e6ef   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   (as lane-signoff-2)
 top-signoff-5      top    c90e6ef   PASS         +47.4      +9.3      0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
 top-signoff-6      top    e4acf52   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
-lane-signoff-4     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
-top-signoff-7      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-signoff-4     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``make_signoff_1.rst``
+top-signoff-7      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``make_signoff_1.rst``
 lane-release-2     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_2.rst``
 top-release-2      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_2.rst``
 lane-signoff-5     lane   62c8721   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``make_signoff_1.rst``
 top-signoff-8      top    62c8721   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``make_signoff_1.rst``
+lane-signoff-6     lane   7f146d5   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
+top-signoff-9      top    7f146d5   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-release-3     lane   7f146d5   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_1_0.rst``
+top-release-3      top    7f146d5   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_1_0.rst``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -92,6 +96,7 @@ Run             Commit    Lane run        Top run        Minutes  Setup ps  Hold
 ==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
 make-signoff-1  ba1ea27   lane-signoff-4  top-signoff-7  47       +38.3     +15.0    14.4    32.9       98.09    11.66   ``make_signoff_1.rst``
 make-signoff-2  62c8721   lane-signoff-5  top-signoff-8  43       pass      pass     pass    pass       pass     pass    ``make_signoff_1.rst``
+make-signoff-3  7f146d5   lane-signoff-6  top-signoff-9  54       +38.3     +15.0    14.4    32.9       98.09    11.66   ``release_1_0.rst``
 ==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
@@ -106,6 +111,8 @@ Run               Commit    Build            Model ps  Lane ps   SDC ps    Power
 ================  ========  ===============  ========  ========  ========  =============================  =================
 handoff-1         5d295fc   working build    0.86      0.81      0.001     5.218 / 11.918 / 36.252 mW     ``handoff_1.rst``
 handoff-probes-1  5d295fc   working build    probes    probes    probes    n/a                            ``handoff_1.rst``
+handoff-2         7f146d5   make-signoff-3   0.86      0.81      0.001     5.218 / 11.918 / 36.252 mW     ``release_1_0.rst``
+handoff-probes-2  7f146d5   make-signoff-3   probes    probes    probes    n/a                            ``release_1_0.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -118,6 +125,6 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
-``release_2.rst``, ``handoff_1.rst``. Runs marked "before" ran on RTL that was changed before its
+``release_2.rst``, ``handoff_1.rst``, ``release_1_0.rst``. Runs marked "before" ran on RTL that was changed before its
 first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
 that were committed later.

@@ -15,61 +15,55 @@ lane partition (`rast_lane`) placed eight times under the top (`rast_top`).
 
 The project's sign-off is `make signoff`: it builds both levels to GDS, runs
 the sign-off command whole on the lane and then on the top, runs every own
-check and prints one summary. From a fresh clone of `ba1ea27` with an empty
-build folder it rebuilt both layouts byte for byte as signed off and gave
-SIGNOFF PASS at both levels with every own check passing (run
-make-signoff-1, record `runs/make_signoff_1.rst`), and the same build passed
-`signoff run --release` at both levels (runs lane-release-2 and
-top-release-2, record `runs/release_2.rst`). Run make-signoff-2, a fresh
-clone of `62c8721`, rebuilt the same layouts and passed every step again.
-Nothing stands in `signoff/pending`.
-
-`make handoff` builds what chip integration receives from the final
-databases, checks every view against the final design and writes a
-manifest (section Hand-off below, and the integration notes in
-`doc/integration.rst`).
+check and prints one summary. `make handoff` then builds what chip
+integration receives, checks every view against the final design and
+writes a manifest. Release 1.0 (commit `7f146d5`, tag `v1.0`) ran both from
+a fresh clone with an empty build folder: SIGNOFF PASS at both levels, every
+own check and every hand-off check passing (section Release 1.0 below). The
+integration notes are in `doc/integration.rst`.
 
 ## Targets and results
 
 Each figure names its run, and `runs/runs.rst` gives the commit of each run.
 Sign-off figures (setup, hold, IR drop, power on the workload, coverage,
-mutants, DRC and LVS) come from the whole runs of `make signoff` (runs
-`lane-signoff-4` and `top-signoff-7` of `make-signoff-1` at `ba1ea27`), the
-own checks (flat timing, shares, floorplan) from the same run, the three
-power figures from run `handoff-1` (`5d295fc`) on the same layouts,
+mutants, DRC and LVS) come from the whole runs of release 1.0's `make
+signoff` (runs `lane-signoff-6` and `top-signoff-9` of `make-signoff-3` at
+`7f146d5`), the own checks (flat timing, power, shares, floorplan) from the
+same run, the hand-off checks from its `make handoff` (run `handoff-2`),
 placement figures from runs `lane-place-2` (`0b1ba08`) and `top-final-4`
 (`e4acf52`), and the bench figures from the bench runs of the sign-off
-command. Timing is at the slow corner (0.63 V, 100 C) with 5% OCV and 3%
-setup uncertainty, hold at the fast corner.
+command. The release rebuilt the layouts of `top-final-4`, `make-signoff-1`
+and `make-signoff-2` byte for byte. Timing is at the slow corner (0.63 V,
+100 C) with 5% OCV and 3% setup uncertainty, hold at the fast corner.
 
 | Target                          | Specification        | Lane                        | Top                         | Run | Status |
 |---------------------------------|----------------------|-----------------------------|-----------------------------|-----|--------|
-| Setup at SS, routed             | met at 1.125 GHz     | +44.4 ps                  | +48.5 ps (lanes by views)  | lane-signoff-4, top-signoff-7 | met |
-| Hold at FF, routed              | met                  | +15.9 ps                   | +13.2 ps                    | lane-signoff-4, top-signoff-7 | met |
-| Flat timing, both levels        | met                  | -                           | setup +38.3 ps SS, hold +15.0 ps FF | make-signoff-1 (own check) | met |
+| Setup at SS, routed             | met at 1.125 GHz     | +44.4 ps                  | +48.5 ps (lanes by views)  | lane-signoff-6, top-signoff-9 | met |
+| Hold at FF, routed              | met                  | +15.9 ps                   | +13.2 ps                    | lane-signoff-6, top-signoff-9 | met |
+| Flat timing, both levels        | met                  | -                           | setup +38.3 ps SS, hold +15.0 ps FF | make-signoff-3 (own check) | met |
 | Placed WNS within 5% of period  | no worse than -44 ps | +35.5 ps                    | +109.5 ps                   | lane-place-2, top-final-4 | met |
-| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,842 synth, 22,118 routed; 230,994 synthesized over both levels | lane-signoff-4, top-final-4 | - |
-| Starting utilization            | 58% lane, 52% top    | 58.01%                      | 51.84%                      | make-signoff-1 (floorplan check) | met |
+| Cells                           | 27,000 lane, 14,000 top | 27,519 synth, 31,533 routed | 10,842 synth, 22,118 routed; 230,994 synthesized over both levels | lane-signoff-6, top-final-4 | - |
+| Starting utilization            | 58% lane, 52% top    | 58.01%                      | 51.84%                      | make-signoff-3 (floorplan check) | met |
 | Final utilization               | -                    | 63.67%                      | 58.43%                      | lane-route-1, top-final-4 | - |
-| Die area                        | 7,300 lane, 75,000 top um2 | 7,254.3 um2           | 74,934 um2                  | lane-signoff-4, top-signoff-7 | met |
+| Die area                        | 7,300 lane, 75,000 top um2 | 7,254.3 um2           | 74,934 um2                  | lane-signoff-6, top-signoff-9 | met |
 | Outline                         | near 1.1:1           | 69.6 x 104.2 um             | 285.8 x 262.2 um (1.090)    | lane-place-2, top-final-4 | met |
-| Channels                        | at most 10 um        | -                           | 1.674 um                    | make-signoff-1 (floorplan check) | met |
-| SLVT share (routed)             | at most 28%          | 12.64%                      | 11.66% whole design     | make-signoff-1 (own check) | met |
-| Flops behind clock gates        | at least 92%         | 98.10%                      | 98.09% whole design    | make-signoff-1 (own check) | met |
-| Power, sustained, TT            | -                    | 27.496 mW (eight lanes)     | 8.755 mW; 36.252 mW both levels; 61.45 mW with SRAMs (estimate) | handoff-1 (own check) | - |
-| Power, quarter load, TT         | at most 40% of sustained | 7.961 mW                 | 3.957 mW; 11.918 mW = 32.9%; 37.12 mW with SRAMs (estimate) | handoff-1 (own check) | met |
-| Power, idle, TT                 | at most 15% of sustained | 2.674 mW                 | 2.544 mW; 5.218 mW = 14.4%; 30.42 mW with SRAMs (estimate) | handoff-1 (own check) | met |
-| Power on the workload, TT       | -                    | 3.35 mW                  | 81.41 mW, lanes and SRAMs included | lane-signoff-4, top-signoff-7 | - |
-| Static IR drop                  | 1.0% lane, 2.0% top  | 0.15%                     | 0.62%                      | lane-signoff-4, top-signoff-7 | met |
+| Channels                        | at most 10 um        | -                           | 1.674 um                    | make-signoff-3 (floorplan check) | met |
+| SLVT share (routed)             | at most 28%          | 12.64%                      | 11.66% whole design     | make-signoff-3 (own check) | met |
+| Flops behind clock gates        | at least 92%         | 98.10%                      | 98.09% whole design    | make-signoff-3 (own check) | met |
+| Power, sustained, TT            | -                    | 27.496 mW (eight lanes)     | 8.755 mW; 36.252 mW both levels; 61.45 mW with SRAMs (estimate) | make-signoff-3 (own check) | - |
+| Power, quarter load, TT         | at most 40% of sustained | 7.961 mW                 | 3.957 mW; 11.918 mW = 32.9%; 37.12 mW with SRAMs (estimate) | make-signoff-3 (own check) | met |
+| Power, idle, TT                 | at most 15% of sustained | 2.674 mW                 | 2.544 mW; 5.218 mW = 14.4%; 30.42 mW with SRAMs (estimate) | make-signoff-3 (own check) | met |
+| Power on the workload, TT       | -                    | 3.35 mW                  | 81.41 mW, lanes and SRAMs included | lane-signoff-6, top-signoff-9 | - |
+| Static IR drop                  | 1.0% lane, 2.0% top  | 0.15%                     | 0.62%                      | lane-signoff-6, top-signoff-9 | met |
 | Hold buffers in the top         | -                    | -                           | 3,458 (7,073 before)        | top-final-4, top-route-1 | - |
-| Accept interval                 | at most 5.0 cycles   | -                           | 4.999                       | top-signoff-7 (bench) | met |
-| Output beats per cycle          | at least 1.0         | -                           | 1.000                       | top-signoff-7 (bench) | met |
-| Acceptance to setup start       | at most 8 cycles     | edge 5, asserted in the RTL | -                           | top-signoff-7 (bench) | met |
-| Lane FIFO head to output pins   | at most 5 cycles     | -                           | 3 edges, asserted in the RTL | top-signoff-7 (bench) | met |
-| Coverage, lines / branches      | at least 90%         | 100.0% / 100.0%                    | 99.9% / 99.7%                     | lane-signoff-4, top-signoff-7 | met |
-| Mutants caught, all / control   | at least 85% / 70%   | 96.7% / 85.0%                    | 93.3% / 90.0%                     | lane-signoff-4, top-signoff-7 | met |
-| DRC, LVS                        | clean                | pass                        | pass                        | lane-signoff-4, top-signoff-7 | met |
-| Hand-off views checked          | -                    | abstract, models, SDC, netlist | abstract, models, SDC, scan, netlist | handoff-1 | pass |
+| Accept interval                 | at most 5.0 cycles   | -                           | 4.999                       | top-signoff-9 (bench) | met |
+| Output beats per cycle          | at least 1.0         | -                           | 1.000                       | top-signoff-9 (bench) | met |
+| Acceptance to setup start       | at most 8 cycles     | edge 5, asserted in the RTL | -                           | top-signoff-9 (bench) | met |
+| Lane FIFO head to output pins   | at most 5 cycles     | -                           | 3 edges, asserted in the RTL | top-signoff-9 (bench) | met |
+| Coverage, lines / branches      | at least 90%         | 100.0% / 100.0%                    | 99.9% / 99.7%                     | lane-signoff-6, top-signoff-9 | met |
+| Mutants caught, all / control   | at least 85% / 70%   | 96.7% / 85.0%                    | 93.3% / 90.0%                     | lane-signoff-6, top-signoff-9 | met |
+| DRC, LVS                        | clean                | pass                        | pass                        | lane-signoff-6, top-signoff-9 | met |
+| Hand-off views checked          | -                    | abstract, models, SDC, netlist | abstract, models, SDC, scan, netlist | handoff-2 | pass |
 
 The three power figures are the standard cells of each level from the
 bench's idle, quarter-load and sustained runs, on the final netlists and
@@ -87,6 +81,30 @@ and idle power is mostly clock power.
 trial synthesis (24,028 / 26,220 / 27,519 / 28,046 cells for 1 to 4, runs
 lane-tiles-1 to lane-tiles-4; record `runs/lane_tiles_per_cycle.rst`).
 
+## Release 1.0
+
+Release 1.0 is commit `7f146d5`, tagged `v1.0`. A fresh clone of it with an
+empty build folder ran the steps below, one after the other (record
+`runs/release_1_0.rst`).
+
+| Step | Run | Result | Minutes |
+|------|-----|--------|---------|
+| `make signoff` | make-signoff-3 (lane-signoff-6, top-signoff-9) | SIGNOFF PASS at both levels (28 and 30 checks passed), every own check passing | 54.5 |
+| `make handoff` | handoff-2 | 23 views, every check passing, manifest at `7f146d5` with a clean tree | 7.9 |
+| `make handoff-probes` | handoff-probes-2 | every check failed each of its bad views | 6.2 |
+| `signoff run --release`, lane then top | lane-release-3, top-release-3 | SIGNOFF PASS with the release bars at both levels | 16.3, 22.6 |
+| `.ci/run`, in a clone of its own | ci-1.0 | passed | 15.3 |
+
+The layouts and all 23 hand-off files came out byte for byte as in the
+working build (runs make-signoff-1, make-signoff-2 and handoff-1), and the
+record lists each file's checksum. Commits after the tag change only the
+README, `doc/` and `runs/`.
+
+Closed at release 1.0: every target of the table above, the sign-off of
+both levels by the sign-off command and the project's own checks, and the
+hand-off views with their checks. Open: nothing; `signoff/pending` holds no
+row. The weaknesses and the checks not made are listed below.
+
 ## Hand-off
 
 `make handoff` writes `build/handoff` from the final databases, and
@@ -94,7 +112,7 @@ lane-tiles-1 to lane-tiles-4; record `runs/lane_tiles_per_cycle.rst`).
 the items below. The integration notes (`doc/integration.rst`) describe the
 block for chip integration.
 
-| Folder | Views | Check (run handoff-1) |
+| Folder | Views | Check (runs handoff-1 and handoff-2) |
 |--------|-------|-----------------------|
 | `gds/` | both levels, the lanes merged into the top | sign-off DRC and LVS |
 | `lef/` | both abstracts; the top's pins on the west, east and south edges, VDD and VSS on M8 and M9, obstructions on M1 to M7 | equal to the routed DEF in size, pins, layers and sides |
@@ -140,9 +158,9 @@ Closed:
 - the hand-off views (`make handoff`), each checked against the final
   design and each check seen to fail on bad views (runs handoff-1 and
   handoff-probes-1, record `runs/handoff_1.rst`);
-- CI (`.ci/run`), green on an empty build folder at `62c8721` in 13
-  minutes, beside run make-signoff-2, with bench, coverage and mutants of
-  both levels.
+- CI (`.ci/run`), green on an empty build folder at `7f146d5` in 15
+  minutes beside the release build (run ci-1.0), with bench, coverage and
+  mutants of both levels.
 
 Open: nothing is listed in `signoff/pending`.
 

@@ -54,6 +54,11 @@ Folder            Files                                          Content
                                                                  views were built from.
 ================  =============================================  ================================================
 
+The models are written at the kit's corners SS (0.63 V, 100 C), FF (0.77 V,
+0 C) and TT (0.70 V, 25 C). Their arcs leave out the input driver and hold
+no derate, so the chip's constraints must give the ports their drivers and
+the block the specification's 5% derates.
+
 A chip that places the block as a macro reads ``rast_top.lef``,
 ``rast_top_ss.lib``, ``rast_top_ff.lib`` and ``rast_top.gds``. A flat or
 hierarchical analysis of the block reads both netlists and SPEF files, the
@@ -62,8 +67,9 @@ lane's models and the kit's SRAM view.
 1.2 Checks of the views
 -----------------------
 
-Each view was checked once against the final design, and each check was
-seen to fail on bad views (runs handoff-1 and handoff-probes-1). The results
+Each view was checked against the final design, in run handoff-1 and again
+with the same figures in the release run handoff-2, and each check was seen
+to fail on bad views (runs handoff-probes-1 and handoff-probes-2). The results
 are listed below.
 
 =========================  ============================================  ==========  ===========================
@@ -81,7 +87,8 @@ Routed netlists            the RTL, ``scan_en`` held at 0                proof  
 
 The top's models do not hold the max delay that bounds ``rst_n`` and
 ``presetn`` to their first synchronizer stage, so those two pins read up to
-311 ps optimistic through the model and must be timed on the database.
+311 ps optimistic through the model. They must be timed flat, on both
+netlists and SPEF files with the standalone constraints.
 
 
 ===================
@@ -161,12 +168,13 @@ Layer   Direction    Width um   Pitch um   VDD / VSS        Place
 ======  ===========  =========  =========  ===============  ===========================================
 M9      north-south  1.6        10.8       26 / 27          VSS at x 3.78 + 10.8k, VDD at x 6.58 + 10.8k,
                                                             y 1.071 to 261.099, supply pins
-M8      east-west    1.6        10.8       24 / 24          VSS at y 3.78 + 10.8k, VDD at y 6.58 + 10.8k,
-                                                            x 3.608 to 284.952, supply pins
-M7      north-south  0.544      10.8       27 / 27          whole core
+M8      east-west    1.6        10.8       24 / 24          VSS at y 3.78 + 10.8k, x 2.808 to 285.380,
+                                                            VDD at y 6.58 + 10.8k, x 3.608 to 284.952,
+                                                            supply pins
+M7      north-south  0.544      10.8       27 / 27          core height (VDD to y 255.921)
 M6      east-west    0.288      5.4        48 / 49          whole core, crossing the lanes' M5 straps
-M5      north-south  0.12       5.4        187 / 187        strip, at 2.16 um over the SRAMs
-M1, M2  east-west    0.018      0.54       161 / 161        rails of the strip's rows
+M5      north-south  0.12       5.4        139 / 139        strip, at 2.16 um over the SRAMs
+M1, M2  east-west    0.018      0.54       95 / 95 a layer  rails of the strip's rows
 ======  ===========  =========  =========  ===============  ===========================================
 
 The gap between two pairs of M8 or M9 straps is 6.4 um. Inside each lane the
@@ -284,7 +292,8 @@ edges from acceptance to a lane, so no triangle reaches a lane in reset.
 The two resets may be released in either order. An APB access that needs the
 core (a read of STATUS or a counter, or a write of CONTROL) ends with
 ``pslverr`` while the APB side still sees the core in reset. That lasts until
-at most three ``pclk`` cycles after the core leaves reset, which happens three
+at most one ``clk`` and three ``pclk`` cycles after the core leaves reset,
+which happens three
 ``clk`` edges after ``rst_n`` rises, so software waits that long or retries on
 ``pslverr``. Accesses that do not need the core work from the fifth ``pclk``
 edge after ``presetn`` rises. After both resets the staging and the active configuration hold the
@@ -366,11 +375,11 @@ counted from the edge at the block's clock pin, one file per level, mode and
 corner. An input delay is the budget plus the reference's late arrival for
 its maximum and early arrival for its minimum. An output delay is the budget
 less the reference's early arrival for its maximum and late arrival for its
-minimum, and less the timer's reconvergence credit for the clock buffers
-that the launching register shares with the reference (6.7 to 26.0 ps by
-port), so ports that differ in credit have lines of their own. The files give
-every port's slack within 0.001 ps of the flow's constraints (run
-handoff-1). The reference registers and their arrivals are listed below.
+minimum. The timer's reconvergence credit for the clock buffers that the
+launching register shares with the reference (6.4 to 26.0 ps by port) is
+then taken from the maximum and added to the minimum, so ports that differ
+in credit have lines of their own. The files give every port's slack within
+0.001 ps of the flow's constraints (runs handoff-1 and handoff-2). The reference registers and their arrivals are listed below.
 
 =============  =====  ============================================  ========  =======
 Level, corner  Clock  Reference register                            Early ps  Late ps
@@ -441,7 +450,8 @@ order on their chain.
 A load or unload of the chains runs as follows.
 
 1. Hold ``rst_n`` and ``presetn`` high, so that neither synchronizer resets
-   the logic while the chains shift.
+   the logic while the chains shift. Pulse ``clk`` and ``pclk`` together, as
+   the shift constraints assume.
 2. Set ``scan_en`` to 1.
 3. Clock ``clk`` and ``pclk`` at up to 100 MHz. Chain 8 sets the count at
    4,745 cycles (47.45 us at 10 ns), and the shorter chains are padded at
@@ -483,7 +493,7 @@ model carries 3.437 mW per lane, the mean of the eight lanes in the
 sustained window.
 
 The sign-off command gives 81.41 mW for the top on the workload (run
-top-signoff-8). That figure counts each SRAM twice, at its Liberty power
+top-signoff-9). That figure counts each SRAM twice, at its Liberty power
 (about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
 at 3.35 mW. It is the load of the drop analysis below, not the block's
 power.
@@ -500,8 +510,8 @@ power plus the assumed 1.2 mW (about 2.2 mW). The results are listed below.
 =======  ======  ===========  ===============
 Level    Limit   Worst rail   Run
 =======  ======  ===========  ===============
-lane     1.0%    0.15%        lane-signoff-5
-top      2.0%    0.62%        top-signoff-8
+lane     1.0%    0.15%        lane-signoff-6
+top      2.0%    0.62%        top-signoff-9
 sum      3.0%    0.77%        sum of the two
 =======  ======  ===========  ===============
 
@@ -560,7 +570,7 @@ The integrator should note the following.
 * The top's chains are stitched by location, and scan hops take 1,699 of the
   top's hold buffers. Stitching by clock leaf was not tried. No test patterns
   were generated, so the fault coverage of the chains is not known.
-* Setup at SS is +48.5 ps (run top-signoff-8). The worst path runs from
+* Setup at SS is +48.5 ps (run top-signoff-9). The worst path runs from
   ``tri_valid`` through two hold buffers, which the port's minimum input
   delay of 0 asks for, into a register at the west end of the strip. A chip
   that takes more than the 578 ps input budget loses that margin first.
@@ -577,5 +587,6 @@ The integrator should note the following.
   not compared with flat timing.
 * The reference register of the port budgets depends on how many corners a
   timing session loads. With both corners loaded, the flow's own top timing
-  reads +58.2 ps at SS where one corner a session, as at sign-off and in the
-  standalone files, reads +48.7 ps (run handoff-1).
+  reads +58.2 ps at SS where one corner a session reads +48.7 ps in the
+  layout tool with the standalone files (run handoff-2) and +48.5 ps at
+  sign-off (run top-signoff-9).

@@ -13,7 +13,7 @@ tree.
 1. Checks
 =========
 
-Each view was checked once against the final design. The results are listed
+Each view was checked against the final design. The results are listed
 below. A difference is the view's slack less the reference's.
 
 ===========================  ==========================================  ==========  ==========================
@@ -63,10 +63,10 @@ reference register, which a procedure of the sign-off installation picks.
 The standalone files give the same budgets as numbers. An input delay adds
 the reference's late arrival to a max budget and its early arrival to a min
 budget. An output delay subtracts the early arrival from a max budget and
-the late one from a min budget, and also the reconvergence credit that the
-timer gives for the clock buffers that the launching register shares with
-the reference, 6.7 to 26.0 ps by port, so lines whose ports differ in credit
-are split. The reference registers and their arrivals are listed below.
+the late one from a min budget. The reconvergence credit that the timer
+gives for the clock buffers that the launching register shares with the
+reference, 6.4 to 26.0 ps by port, is then taken from the max and added to
+the min, so lines whose ports differ in credit are split. The reference registers and their arrivals are listed below.
 
 =============  =====  ============================================  ========  =======
 Level, corner  Clock  Reference register                            Early ps  Late ps
@@ -96,12 +96,13 @@ its own message, as listed below.
 Check               Bad views                                                               Failed
 ==================  ======================================================================  =====
 abstract            pin moved north, pin renamed, wider die, pclk on M6, VDD without its    8 of 8
-                    M8 straps, an M8 obstruction, a half-height M7 obstruction, a cut file
+                    M8 straps, an M8 obstruction, a half-height M7 obstruction, a cut
+                    file
 scan description    chain 3 one flop short, chain 9 given scan_out[8], chain 8's polarity   7 of 7
                     flipped, wrong lane length, scan_en active low, a flop missing from
                     the list, a cut file
-timing models       a setup or hold table 20 ps off in each of four models, the TT view's  7 of 7
-                    leakage doubled, a model cut in half, a missing SDC
+timing models       a setup or hold table 20 ps off in each of four models, the TT          7 of 7
+                    view's leakage doubled, a model cut in half, a missing SDC
 standalone SDCs     one budget 10 ps off, a leftover arrival procedure, a leftover source   3 of 3
                     of the sign-off installation
 equivalence         one AND before a register turned into an OR in the lane's netlist       1 of 1

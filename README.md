@@ -63,7 +63,7 @@ and `make-signoff-2` byte for byte. Timing is at the slow corner (0.63 V,
 | Coverage, lines / branches      | at least 90%         | 100.0% / 100.0%                    | 99.9% / 99.7%                     | lane-signoff-6, top-signoff-9 | met |
 | Mutants caught, all / control   | at least 85% / 70%   | 96.7% / 85.0%                    | 93.3% / 90.0%                     | lane-signoff-6, top-signoff-9 | met |
 | DRC, LVS                        | clean                | pass                        | pass                        | lane-signoff-6, top-signoff-9 | met |
-| Hand-off views checked          | -                    | abstract, models, SDC, netlist | abstract, models, SDC, scan, netlist | handoff-2 | pass |
+| Hand-off views checked          | -                    | abstract, models, SDC, scan, netlist | abstract, models, SDC, scan, netlist | handoff-2 | pass |
 
 The three power figures are the standard cells of each level from the
 bench's idle, quarter-load and sustained runs, on the final netlists and

@@ -595,3 +595,23 @@ probes:
 	POWER_SIM_RUN="$(call check_gate_run,rast_tb,$(abspath $(PROBE_DIR))/cache/power)" \
 	POWER_ACTIVITY="$(CHECK_ACTIVITY)" CHECK_LAYOUT_RUN="$(CHECK_LAYOUT_RUN)" PYTHON=$(PYTHON) \
 	    $(PYTHON) tests/probes/run_probes.py --out $(PROBE_DIR) --four-state-sources $(FOUR_STATE_SOURCES)
+
+#------------------------------------------------------------------------------
+# Measurements
+#------------------------------------------------------------------------------
+
+# Power by level and group, clock trees and hold buffers of a final build,
+# from both levels' final databases and the activity files of its power
+# check. Neither all nor signoff runs them, and nothing is rebuilt.
+MEASURE_FROM ?= $(BUILD)
+MEASURE_OUT  ?= $(BUILD)/measure
+MEASURE_RUN  := $(EQUIV_LAYOUT_RUN)
+
+.PHONY: measure measure-probe
+
+measure:
+	MEASURE_RUN="$(MEASURE_RUN)" $(PYTHON) scripts/measure.py --from $(MEASURE_FROM) --out $(MEASURE_OUT)
+
+# The power split with the registers left out, which its self-check must fail
+measure-probe:
+	MEASURE_RUN="$(MEASURE_RUN)" $(PYTHON) scripts/measure.py --from $(MEASURE_FROM) --out $(MEASURE_OUT)/probe --probe

@@ -56,44 +56,69 @@ set_case_analysis 0 [get_ports scan_en]
 #------------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+
+# Budgets count from the register nearest the mean clock arrival. Sign-off
+# loads one corner a session and the flow loads two, so the flow names in
+# budget_corners the scene whose register each side (max, min) takes.
+# Without it both sides take the sign-off helper's own pick.
+proc budget_reference {clock side} {
+    if {![info exists ::budget_corners] || ![dict exists $::budget_corners $side]} {
+        return [at_mean_arrival $clock]
+    }
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] < 2} {
+        return [at_mean_arrival $clock]
+    }
+    set corner [dict get $::budget_corners $side]
+    if {![dict exists $found $corner]} {
+        error "budget_reference: no scene $corner among [dict keys $found]"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+set reference_max [budget_reference clk max]
+set reference_min [budget_reference clk min]
 
 # triangle input, 65% of the period outside
-set_input_delay  {*}$outside -max 578.0 [get_ports {tri_valid tri_data[*]}]
-set_input_delay  {*}$outside -min 0.0   [get_ports {tri_valid tri_data[*]}]
-set_output_delay {*}$outside -max 578.0 [get_ports tri_ready]
-set_output_delay {*}$outside -min 0.0   [get_ports tri_ready]
+set_input_delay  {*}$reference_max -max 578.0 [get_ports {tri_valid tri_data[*]}]
+set_input_delay  {*}$reference_min -min 0.0   [get_ports {tri_valid tri_data[*]}]
+set_output_delay {*}$reference_max -max 578.0 [get_ports tri_ready]
+set_output_delay {*}$reference_min -min 0.0   [get_ports tri_ready]
 
 # fine-raster output
-set_output_delay {*}$outside -max 400.0 [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$outside -min 0.0   [get_ports {out_valid out_data[*]}]
-set_input_delay  {*}$outside -max 400.0 [get_ports out_ready]
-set_input_delay  {*}$outside -min 0.0   [get_ports out_ready]
+set_output_delay {*}$reference_max -max 400.0 [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$reference_min -min 0.0   [get_ports {out_valid out_data[*]}]
+set_input_delay  {*}$reference_max -max 400.0 [get_ports out_ready]
+set_input_delay  {*}$reference_min -min 0.0   [get_ports out_ready]
 
 # Chains 0 to 8 run on the core clock. The tester does not sample them in
 # this mode, and a fifth of the period keeps their paths timed.
-set_input_delay  {*}$outside -max [expr {0.20 * $core_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_input_delay  {*}$outside -min 0.0                          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_output_delay {*}$outside -max [expr {0.20 * $core_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$outside -min 0.0                          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay  {*}$reference_max -max [expr {0.20 * $core_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay  {*}$reference_min -min 0.0                          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_output_delay {*}$reference_max -max [expr {0.20 * $core_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$reference_min -min 0.0                          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
 #------------------------------------------------------------------------------
 # APB clock ports
 #------------------------------------------------------------------------------
 
-set outside [at_mean_arrival pclk]
+set reference_max [budget_reference pclk max]
+set reference_min [budget_reference pclk min]
 
 # APB, half its period outside
-set_input_delay  {*}$outside -max 2500.0 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_input_delay  {*}$outside -min 0.0    [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_output_delay {*}$outside -max 2500.0 [get_ports {prdata[*] pready pslverr}]
-set_output_delay {*}$outside -min 0.0    [get_ports {prdata[*] pready pslverr}]
+set_input_delay  {*}$reference_max -max 2500.0 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay  {*}$reference_min -min 0.0    [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay {*}$reference_max -max 2500.0 [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$reference_min -min 0.0    [get_ports {prdata[*] pready pslverr}]
 
 # Chain 9 runs through the APB registers.
-set_input_delay  {*}$outside -max [expr {0.20 * $apb_period}] [get_ports {scan_in[9]}]
-set_input_delay  {*}$outside -min 0.0                         [get_ports {scan_in[9]}]
-set_output_delay {*}$outside -max [expr {0.20 * $apb_period}] [get_ports {scan_out[9]}]
-set_output_delay {*}$outside -min 0.0                         [get_ports {scan_out[9]}]
+set_input_delay  {*}$reference_max -max [expr {0.20 * $apb_period}] [get_ports {scan_in[9]}]
+set_input_delay  {*}$reference_min -min 0.0                         [get_ports {scan_in[9]}]
+set_output_delay {*}$reference_max -max [expr {0.20 * $apb_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$reference_min -min 0.0                         [get_ports {scan_out[9]}]
 
 #------------------------------------------------------------------------------
 # Resets
@@ -103,7 +128,8 @@ set_output_delay {*}$outside -min 0.0                         [get_ports {scan_o
 # only. Its wire to the first stage is bounded by one core period. The zero
 # input delay gives the port an arrival, without which the first stage's D
 # is an unconstrained endpoint.
-set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
+set_input_delay {*}[budget_reference clk max] -max 0.0 [get_ports rst_n]
+set_input_delay {*}[budget_reference clk min] -min 0.0 [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
@@ -111,7 +137,8 @@ set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous to pclk and enters its own reset synchronizer only.
 # Its wire to the first stage is bounded by one APB period, and it gets an
 # arrival as rst_n does.
-set_input_delay {*}[at_mean_arrival pclk] 0.0 [get_ports presetn]
+set_input_delay {*}[budget_reference pclk max] -max 0.0 [get_ports presetn]
+set_input_delay {*}[budget_reference pclk min] -min 0.0 [get_ports presetn]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 # An asynchronous reset has no hold relation to pclk.
 set_false_path -hold -from [get_ports presetn]

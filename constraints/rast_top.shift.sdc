@@ -65,37 +65,62 @@ set outside_in     [expr {0.50 * $shift_period}]
 set outside_out    [expr {0.50 * $shift_period}]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+
+# Budgets count from the register nearest the mean clock arrival. Sign-off
+# loads one corner a session and the flow loads two, so the flow names in
+# budget_corners the scene whose register each side (max, min) takes.
+# Without it both sides take the sign-off helper's own pick.
+proc budget_reference {clock side} {
+    if {![info exists ::budget_corners] || ![dict exists $::budget_corners $side]} {
+        return [at_mean_arrival $clock]
+    }
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] < 2} {
+        return [at_mean_arrival $clock]
+    }
+    set corner [dict get $::budget_corners $side]
+    if {![dict exists $found $corner]} {
+        error "budget_reference: no scene $corner among [dict keys $found]"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+set reference_max [budget_reference clk max]
+set reference_min [budget_reference clk min]
 
 # chains 0 to 8
-set_input_delay  {*}$outside -max $outside_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_input_delay  {*}$outside -min 0.0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_output_delay {*}$outside -max $outside_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay  {*}$reference_max -max $outside_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay  {*}$reference_min -min 0.0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_output_delay {*}$reference_max -max $outside_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$reference_min -min 0.0          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
 # triangle input, fine-raster output and core reset
-set_input_delay  {*}$outside -max $outside_in  [get_ports {tri_valid tri_data[*] out_ready}]
-set_input_delay  {*}$outside -min 0.0          [get_ports {tri_valid tri_data[*] out_ready}]
-set_output_delay {*}$outside -max $outside_out [get_ports {tri_ready out_valid out_data[*]}]
-set_output_delay {*}$outside -min 0.0          [get_ports {tri_ready out_valid out_data[*]}]
+set_input_delay  {*}$reference_max -max $outside_in  [get_ports {tri_valid tri_data[*] out_ready}]
+set_input_delay  {*}$reference_min -min 0.0          [get_ports {tri_valid tri_data[*] out_ready}]
+set_output_delay {*}$reference_max -max $outside_out [get_ports {tri_ready out_valid out_data[*]}]
+set_output_delay {*}$reference_min -min 0.0          [get_ports {tri_ready out_valid out_data[*]}]
 
 #------------------------------------------------------------------------------
 # APB clock ports
 #------------------------------------------------------------------------------
 
-set outside [at_mean_arrival pclk]
+set reference_max [budget_reference pclk max]
+set reference_min [budget_reference pclk min]
 
 # chain 9
-set_input_delay  {*}$outside -max $outside_in  [get_ports {scan_in[9]}]
-set_input_delay  {*}$outside -min 0.0          [get_ports {scan_in[9]}]
-set_output_delay {*}$outside -max $outside_out [get_ports {scan_out[9]}]
-set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[9]}]
+set_input_delay  {*}$reference_max -max $outside_in  [get_ports {scan_in[9]}]
+set_input_delay  {*}$reference_min -min 0.0          [get_ports {scan_in[9]}]
+set_output_delay {*}$reference_max -max $outside_out [get_ports {scan_out[9]}]
+set_output_delay {*}$reference_min -min 0.0          [get_ports {scan_out[9]}]
 
 # APB and its reset
-set_input_delay  {*}$outside -max $outside_in  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_input_delay  {*}$outside -min 0.0          [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_output_delay {*}$outside -max $outside_out [get_ports {prdata[*] pready pslverr}]
-set_output_delay {*}$outside -min 0.0          [get_ports {prdata[*] pready pslverr}]
+set_input_delay  {*}$reference_max -max $outside_in  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay  {*}$reference_min -min 0.0          [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay {*}$reference_max -max $outside_out [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$reference_min -min 0.0          [get_ports {prdata[*] pready pslverr}]
 
 #------------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -41,6 +41,13 @@ foreach view $macro_views {
 # Loading and saving stages
 #------------------------------------------------------------------------------
 
+# Sign-off picks the register that port budgets count from in a session of
+# one corner. Setup binds at SS and hold at FF, so max budgets take the pick
+# of the ss scene and min budgets that of the ff scene. Port setup at FF and
+# port hold at SS then count from the other corner's register and can read
+# several ps apart from sign-off, with well over 30 ps of slack left.
+set ::budget_corners {max ss min ff}
+
 # After the clock tree is built, read again with clock_tree_built 1, so that
 # clocks propagate and port budgets count from the registers' mean latency.
 proc read_constraints {{clock_tree_built 0}} {
@@ -53,7 +60,8 @@ proc read_constraints {{clock_tree_built 0}} {
     # many core periods before a capture edge, so it is timed from the edge
     # itself and its buffer tree has the whole period.
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
+    set_input_delay {*}[budget_reference clk max] -max 0.0 [get_ports scan_en]
+    set_input_delay {*}[budget_reference clk min] -min 0.0 [get_ports scan_en]
 
     source $platform/setRC.tcl
     set_dont_use $::dont_use_cells

@@ -177,7 +177,7 @@ proc leftovers {file} {
         } elseif {[regexp {^\s*source\M} $line]} {
             lappend found [list $number "a source of another file"]
         }
-        if {[regexp {\m(at_mean_arrival|mean_clock_arrival)\M} $line -> name]} {
+        if {[regexp {\m(at_mean_arrival|budget_reference|mean_clock_arrival)\M} $line -> name]} {
             lappend found [list $number $name]
         }
         if {[regexp {clock_tree_built} $line]} {

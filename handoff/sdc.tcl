@@ -3,9 +3,9 @@
 # Standalone constraints of one level, mode and corner
 #==============================================================================
 
-# One corner a session. The register that at_mean_arrival picks depends on
-# the corners loaded. With both corners, as in the flow's timing sessions,
-# the top's clk budgets and the lane's FF budgets count from other registers.
+# One corner a session, as at sign-off. The flow's sessions load both
+# corners and name the scene of each side to budget_reference, which does
+# not happen here, so both sides count from the register of this corner.
 foreach name {LEVEL MODE CORNER OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "sdc: $name is not set"
@@ -61,20 +61,21 @@ if {[llength $lines] < 4 || ![regexp $banner_rule [lindex $lines 0]] ||
     exit 2
 }
 
-# A budget line: command, clock words, optional side, delay word, ports
-set budget_pattern {^(set_(?:input|output)_delay)(\s+)\{\*\}(\$outside|\[at_mean_arrival\s+(\w+)\])(\s+)(?:(-max|-min)\s+)?(\[expr \{[^\}]*\}\]|[^\s\[]+)(\s+)(\[get_ports .*\])\s*$}
+# A budget line: command, clock words of one side, side, delay word, ports
+set budget_pattern {^(set_(?:input|output)_delay)(\s+)\{\*\}(\$reference_(max|min)|\[budget_reference\s+(\w+)\s+(max|min)\])(\s+)-(max|min)\s+(\[expr \{[^\}]*\}\]|[^\s\[]+)(\s+)(\[get_ports .*\])\s*$}
+set reference_pattern {^set reference_(max|min) \[budget_reference\s+(\w+)\s+(max|min)\]\s*$}
 
 # Clocks whose arrival the budgets take, in order of first use
 set clocks {}
 foreach line $lines {
-    foreach {match clock} [regexp -all -inline {\[at_mean_arrival\s+(\w+)\]} $line] {
+    foreach {match clock} [regexp -all -inline {\[budget_reference\s+(\w+)\s+(?:max|min)\]} $line] {
         if {$clock ni $clocks} {
             lappend clocks $clock
         }
     }
 }
 if {![llength $clocks]} {
-    puts "sdc: $source_sdc takes no budget from at_mean_arrival"
+    puts "sdc: $source_sdc takes no budget from budget_reference"
     exit 2
 }
 
@@ -301,8 +302,9 @@ proc resolve_budget {command gap clock side delay ports_text} {
 }
 
 set budgeted {}
-set outside_clock ""
+set side_clocks {}
 set inside_switch 0
+set inside_proc 0
 set written {}
 set line_number 0
 foreach line $lines {
@@ -339,17 +341,44 @@ foreach line $lines {
     if {[regexp {^source /opt/signoff/} $line]} {
         continue
     }
-    if {[regexp {^set outside \[at_mean_arrival\s+(\w+)\]\s*$} $line -> outside_clock]} {
+
+    # Reference proc with the comment above it
+    if {[regexp {^proc budget_reference } $line]} {
+        while {[llength $written] && [string match "#*" [lindex $written end]]} {
+            set written [lrange $written 0 end-1]
+        }
+        set inside_proc 1
+        continue
+    }
+    if {$inside_proc} {
+        if {$line eq "\}"} {
+            set inside_proc 0
+        }
         continue
     }
 
-    if {[regexp $budget_pattern $line -> command gap clock_words inline_clock spacing side delay_word spacing ports_text]} {
+    if {[regexp $reference_pattern $line -> variable_side clock side]} {
+        if {$variable_side ne $side} {
+            puts "sdc: $source_sdc line $line_number sets reference_$variable_side to a $side reference"
+            exit 2
+        }
+        dict set side_clocks $side $clock
+        continue
+    }
+
+    if {[regexp $budget_pattern $line -> command gap clock_words variable_side inline_clock inline_side spacing side delay_word spacing ports_text]} {
         if {$inline_clock ne ""} {
             set clock $inline_clock
-        } elseif {$outside_clock ne ""} {
-            set clock $outside_clock
+            set reference_side $inline_side
+        } elseif {[dict exists $side_clocks $variable_side]} {
+            set clock [dict get $side_clocks $variable_side]
+            set reference_side $variable_side
         } else {
-            puts "sdc: $source_sdc line $line_number uses \$outside before it is set"
+            puts "sdc: $source_sdc line $line_number uses \$reference_$variable_side before it is set"
+            exit 2
+        }
+        if {$reference_side ne $side} {
+            puts "sdc: $source_sdc line $line_number gives a -$side budget a $reference_side reference"
             exit 2
         }
         set delay [uplevel #0 [list subst $delay_word]]
@@ -357,14 +386,11 @@ foreach line $lines {
             puts "sdc: $source_sdc line $line_number: delay $delay_word is no number"
             exit 2
         }
-        set sides [expr {$side eq "" ? {max min} : [list [string range $side 1 end]]}]
-        foreach one $sides {
-            lappend written {*}[resolve_budget $command $gap $clock $one $delay $ports_text]
-        }
+        lappend written {*}[resolve_budget $command $gap $clock $side $delay $ports_text]
         continue
     }
 
-    if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|/opt/signoff|\$outside\M|\{\*\}} $line]} {
+    if {[regexp {at_mean_arrival|budget_reference|mean_clock_arrival|clock_tree_built|/opt/signoff|\$reference_\w+|\$outside\M|\{\*\}} $line]} {
         puts "sdc: $source_sdc line $line_number can't be made standalone: [string trim $line]"
         exit 2
     }

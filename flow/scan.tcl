@@ -279,6 +279,315 @@ proc scan_hop_buffers {chain limit buffer_cell} {
     return $count
 }
 
+# A first stage that ends the chain swaps places with the last flop that is
+# none.
+proc end_off_first_stage {chain heads} {
+    set last [expr {[llength $chain] - 1}]
+    if {[lindex $chain $last] ni $heads} {
+        return $chain
+    }
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        if {[lindex $chain $index] ni $heads} {
+            set other [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $other]]
+        }
+    }
+    error "scan: every flop of the chain is a first stage"
+}
+
+#------------------------------------------------------------------------------
+# Order by clock leaf
+#------------------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# The flops of a chain from its input port on, traced back from each SI pin
+# through the buffers that stitching and repairs put on the hops.
+proc scan_chain_flops {in_port} {
+    set block [ord::get_db_block]
+    set next {}
+    foreach inst [scan_flops *] {
+        set net [[$inst findITerm SI] getNet]
+        while {$net ne "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                dict lappend next [[lindex [$net getBTerms] 0] getName] $inst
+                break
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                error "scan: the SI net of [$inst getName] has no driver"
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict lappend next $driver $inst
+                break
+            }
+            if {![is_buffer $master]} {
+                error "scan: the SI pin of [$inst getName] is driven by [$driver getName] ($master)"
+            }
+            set net [buffer_input $driver]
+        }
+    }
+
+    set chain {}
+    set at $in_port
+    while {[dict exists $next $at]} {
+        set following [dict get $next $at]
+        if {[llength $following] != 1} {
+            error "scan: [llength $following] scan inputs follow [expr {$at eq $in_port ? $at : [$at getName]}]"
+        }
+        set at [lindex $following 0]
+        if {$at in $chain} {
+            error "scan: the chain from $in_port loops at [$at getName]"
+        }
+        lappend chain $at
+    }
+    return $chain
+}
+
+# Order the flops from the scan input as scan_order does, but leave no clock
+# leaf until all of its flops are chained, so that a hop joins two flops of
+# one leaf net wherever it can. Each list of ordered goes where its first
+# flop stands. With the clock-tree ancestry of each leaf net, the next leaf
+# is the nearest of those that share the most of the tree with the last one,
+# so that a hop between leaves sees little of the derated clock paths that
+# are not common to launch and capture.
+proc scan_leaf_order {flops in_port bin ordered {ancestry {}}} {
+    set block [ord::get_db_block]
+    set step [expr {round($bin * [$block getDbUnitsPerMicron])}]
+
+    set grouped {}
+    set items {}
+    foreach group $ordered {
+        set members [lmap name $group { $block findInst $name }]
+        if {"NULL" in $members} {
+            error "scan: a flop of group {$group} is missing"
+        }
+        foreach inst $members { dict set grouped $inst 1 }
+        lappend items $members
+    }
+    foreach inst $flops {
+        if {![dict exists $grouped $inst]} {
+            lappend items [list $inst]
+        }
+    }
+
+    set bins {}
+    set leaves {}
+    set places {}
+    set index 0
+    foreach members $items {
+        lassign [inst_centre [lindex $members 0]] x y
+        lappend places [list $x $y]
+        dict lappend bins [list [expr {$x / $step}] [expr {$y / $step}]] $index
+        set leaf [[[lindex $members 0] findITerm CLK] getNet]
+        dict lappend leaves $leaf $index
+        lappend keys $leaf
+        incr index
+    }
+
+    set chain {}
+    set leaf ""
+    lassign [port_centre $block $in_port] at_x at_y
+    for {set left [llength $items]} {$left > 0} {incr left -1} {
+        set best -1
+        if {$leaf ne "" && [llength [dict get $leaves $leaf]]} {
+            foreach candidate [dict get $leaves $leaf] {
+                lassign [lindex $places $candidate] x y
+                set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $candidate
+                    set best_distance $distance
+                }
+            }
+        } else {
+            set centre_x [expr {$at_x / $step}]
+            set centre_y [expr {$at_y / $step}]
+            for {set ring 0} {$best < 0 || $best_distance > ($ring - 1) * $step} {incr ring} {
+                for {set bx [expr {$centre_x - $ring}]} {$bx <= $centre_x + $ring} {incr bx} {
+                    for {set by [expr {$centre_y - $ring}]} {$by <= $centre_y + $ring} {incr by} {
+                        if {max(abs($bx - $centre_x), abs($by - $centre_y)) != $ring} continue
+                        if {![dict exists $bins [list $bx $by]]} continue
+                        foreach candidate [dict get $bins [list $bx $by]] {
+                            lassign [lindex $places $candidate] x y
+                            set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                            if {$best < 0 || $distance < $best_distance} {
+                                set best $candidate
+                                set best_distance $distance
+                            }
+                        }
+                    }
+                }
+            }
+            if {$leaf ne "" && [dict size $ancestry]} {
+                set line [dict get $ancestry $leaf]
+                set closest -1
+                set shared -1
+                dict for {other members} $leaves {
+                    if {![llength $members]} continue
+                    set depth 0
+                    foreach mine $line theirs [dict get $ancestry $other] {
+                        if {$mine ne $theirs || $mine eq ""} break
+                        incr depth
+                    }
+                    if {$depth < $shared} continue
+                    foreach candidate $members {
+                        lassign [lindex $places $candidate] x y
+                        set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                        if {$depth > $shared || $distance < $closest_distance} {
+                            set closest $candidate
+                            set closest_distance $distance
+                            set shared $depth
+                        }
+                    }
+                }
+                set best $closest
+            }
+            set leaf [lindex $keys $best]
+        }
+
+        lassign [lindex $places $best] x y
+        set key [list [expr {$x / $step}] [expr {$y / $step}]]
+        set members [dict get $bins $key]
+        set position [lsearch -exact $members $best]
+        dict set bins $key [lreplace $members $position $position]
+        set members [dict get $leaves $leaf]
+        set position [lsearch -exact $members $best]
+        dict set leaves $leaf [lreplace $members $position $position]
+
+        set group [lindex $items $best]
+        lappend chain {*}$group
+        lassign [inst_centre [lindex $group end]] at_x at_y
+    }
+    return $chain
+}
+
+# The clock-tree cells above each leaf net of a chain, from the root down
+proc scan_leaf_ancestry {chain} {
+    set ancestry {}
+    foreach inst $chain {
+        set net [[$inst findITerm CLK] getNet]
+        if {[dict exists $ancestry $net]} continue
+        set line {}
+        set above $net
+        while {$above ne "NULL" && ![llength [$above getBTerms]]} {
+            set driver [net_driver $above]
+            if {$driver eq "NULL" || [llength $line] > 64} break
+            set line [linsert $line 0 [$driver getName]]
+            set clock_pin [$driver findITerm CLK]
+            set above [expr {$clock_pin eq "NULL" ? [buffer_input $driver] : [$clock_pin getNet]}]
+        }
+        dict set ancestry $net $line
+    }
+    return $ancestry
+}
+
+proc scan_leaf_count {chain} {
+    llength [lsort -unique [lmap inst $chain { [$inst findITerm CLK] getNet }]]
+}
+
+proc scan_leaf_hops {chain} {
+    set count 0
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Wire a chain again in a new order of the same flops. The net that fed the
+# first SI feeds the new first, and whatever read the old last QN towards
+# the output port reads the new last. Hop buffers left unread go.
+proc scan_restitch {in_port out_port old new} {
+    set block [ord::get_db_block]
+    if {[lsort $old] ne [lsort $new]} {
+        error "scan: the new order of $in_port holds other flops"
+    }
+
+    set head [[[lindex $old 0] findITerm SI] getNet]
+    set old_tail [[[lindex $old end] findITerm QN] getNet]
+
+    # The output port hangs on the old tail's QN net, or on a buffer whose
+    # input is reached from it through buffers. That buffer alone moves to
+    # the new tail, since a buffer nearer the flop may also drive logic.
+    set out_bterm [$block findBTerm $out_port]
+    set port_net [$out_bterm getNet]
+    set port_read [expr {$port_net eq $old_tail}]
+    if {!$port_read} {
+        set driver [net_driver $port_net]
+        if {$driver eq "NULL" || ![is_buffer [[$driver getMaster] getName]] ||
+            [llength [$port_net getITerms]] != 1} {
+            error "scan: $out_port is not driven by a buffer of its own"
+        }
+        set net [buffer_input $driver]
+        while {$net ne $old_tail} {
+            set above [net_driver $net]
+            if {$above eq "NULL" || ![is_buffer [[$above getMaster] getName]]} {
+                error "scan: $out_port is not reached from the tail of $in_port"
+            }
+            set net [buffer_input $above]
+        }
+        set tail_reader [$driver findITerm A]
+    }
+
+    set released {}
+    foreach inst $old {
+        set si [$inst findITerm SI]
+        lappend released [$si getNet]
+        $si disconnect
+    }
+
+    set previous $head
+    foreach inst $new {
+        [$inst findITerm SI] connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+            $qn connect $previous
+        }
+    }
+
+    if {$previous ne $old_tail} {
+        if {$port_read} {
+            $out_bterm disconnect
+            $old_tail rename [[lindex $old end] getName]_scan_q
+            $out_bterm connect $previous
+            $previous rename $out_port
+        } else {
+            $tail_reader disconnect
+            $tail_reader connect $previous
+        }
+    }
+
+    # A net may go with the buffers of another, so each is found again by
+    # its name.
+    foreach name [lsort -unique [lmap net $released { $net getName }]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            drop_unread_buffers $net
+        }
+    }
+    return [llength $new]
+}
+
 #------------------------------------------------------------------------------
 # Enable tree
 #------------------------------------------------------------------------------

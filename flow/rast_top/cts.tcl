@@ -53,7 +53,7 @@ foreach pin $sram_clock_pins {
 }
 
 #------------------------------------------------------------------------------
-# Port buffers
+# Constraints with the tree
 #------------------------------------------------------------------------------
 
 # Port budgets count from the registers' mean arrival, so the constraints
@@ -61,6 +61,42 @@ foreach pin $sram_clock_pins {
 # values, so the clock layer is set again after them.
 read_top_constraints
 set_wire_rc -clock -layer $clock_wire_layer
+
+#------------------------------------------------------------------------------
+# Scan order by clock leaf
+#------------------------------------------------------------------------------
+
+# The chains of the top's own flops were stitched by location before the
+# tree, and their hops between leaves took most of the scan hold buffers.
+# Each is ordered again leaf by leaf, with its synchronizer groups whole and
+# in order, and no chain ends on a first stage. The leaves follow one
+# another through the tree, siblings first.
+source flow/scan.tcl
+set groups_file [open $build/5_stitch.sync_groups.txt]
+set sync_lines [split [string trim [read $groups_file]] \n]
+close $groups_file
+foreach chain $scan_chains {
+    lassign $chain in_port out_port through
+    if {[$block findInst $through] ne "NULL"} continue
+    set groups {}
+    foreach line $sync_lines {
+        if {[lindex $line 0] eq $in_port} {
+            lappend groups [lrange $line 1 end]
+        }
+    }
+    set heads [lmap group $groups { $block findInst [lindex $group 0] }]
+    set old [scan_chain_flops $in_port]
+    set ancestry [scan_leaf_ancestry $old]
+    set new [scan_leaf_order $old $in_port $scan_bin $groups $ancestry]
+    set new [end_off_first_stage $new $heads]
+    scan_restitch $in_port $out_port $old $new
+    set hops [scan_hop_buffers $new $scan_hop_limit $scan_hop_buffer]
+    puts "scan chain $in_port to $out_port: [llength $new] flops on [scan_leaf_count $new] clock leaves, [scan_leaf_hops $new] hops between leaves, $hops hop buffers"
+}
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
 
 # Placement repairs took out the input buffers that stood alone. Sign-off
 # wants one on every port, so they are put back and kept.
@@ -71,7 +107,13 @@ buffer_ports -buffer_cell $port_buffer_cell
 # Repair at both corners
 #------------------------------------------------------------------------------
 
+# Sign-off picks the register that port budgets count from on its wires,
+# so the constraints are read again on the estimated ones.
 estimate_parasitics -placement
+read_top_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_slack_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $cts_hold_slack_margin {*}[tool_hold_repair_options] -max_buffer_percent $hold_buffer_percent

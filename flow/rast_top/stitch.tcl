@@ -188,22 +188,6 @@ proc sync_groups {flops other_flops} {
     list $groups $heads
 }
 
-# A first stage that ends the chain swaps places with the last flop that is
-# none.
-proc end_off_first_stage {chain heads} {
-    set last [expr {[llength $chain] - 1}]
-    if {[lindex $chain $last] ni $heads} {
-        return $chain
-    }
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        if {[lindex $chain $index] ni $heads} {
-            set other [lindex $chain $index]
-            return [concat [lreplace $chain $index $index] [list $other]]
-        }
-    }
-    error "stitch: every flop of the chain is a first stage"
-}
-
 #------------------------------------------------------------------------------
 # Clock domain chains
 #------------------------------------------------------------------------------

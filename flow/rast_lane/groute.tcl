@@ -8,6 +8,9 @@ source flow/rast_lane/corners.tcl
 
 load_stage 7_cts
 load_fast_corner
+
+# Sign-off wants a buffer on every port, so repairs keep them.
+tool_keep_port_buffers
 read_constraints 1
 
 #------------------------------------------------------------------------------
@@ -22,11 +25,13 @@ global_route -verbose
 # Repair on global routes
 #------------------------------------------------------------------------------
 
+# The register that port budgets count from is picked again on the routes.
 estimate_parasitics -global_routing
+read_constraints 1
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_slack_margin
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_timing -hold -hold_margin $hold_slack_margin {*}[tool_hold_repair_options]
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -8,6 +8,9 @@ source flow/rast_lane/corners.tcl
 
 load_stage 8_groute
 load_fast_corner
+
+# Sign-off wants a buffer on every port, so repairs keep them.
+tool_keep_port_buffers
 read_constraints 1
 
 #------------------------------------------------------------------------------
@@ -25,6 +28,27 @@ set violations [drt::detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 if {$violations > 0} {
     error "detailed route: $violations violations, see $build/9_route.drc.rpt"
+}
+
+#------------------------------------------------------------------------------
+# Repair on extracted wires
+#------------------------------------------------------------------------------
+
+# The repairs before routing pad only the ends below their margin, and some
+# ends lose a few ps from global routes to extraction, so timing is repaired
+# once more on extracted wires. Sign-off picks the register that port
+# budgets count from on extracted wires, so the constraints are read again
+# on them first.
+extract_corner_parasitics $build/9_route.spef
+read_constraints 1
+tool_repair_routed $routed_hold_margin $routed_setup_margin \
+    [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route violations after repair: $violations"
+if {$violations > 0} {
+    error "detailed route: $violations violations after repair"
 }
 
 # Extraction drops the router's patches from the database, so the stage is

@@ -50,5 +50,8 @@ file mkdir $build/final
 write_def $build/final/$level.def
 write_verilog -remove_cells $netlist_skip_cells $build/final/$level.v
 
+# The register that port budgets count from is picked on the extracted
+# wires, as sign-off picks it.
 extract_corner_parasitics $build/final/$level.spef
+read_top_constraints
 report_stage 10_final

@@ -9,6 +9,9 @@ source flow/rast_top/corners.tcl
 
 load_stage 7_cts
 load_fast_corner
+
+# Sign-off wants a buffer on every port, so repairs keep them.
+tool_keep_port_buffers
 read_top_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -54,7 +57,9 @@ global_route -verbose -allow_congestion
 # Repair on global routes
 #------------------------------------------------------------------------------
 
+# The register that port budgets count from is picked again on the routes.
 estimate_parasitics -global_routing
+read_top_constraints
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_slack_margin

@@ -9,6 +9,9 @@ source flow/rast_top/corners.tcl
 
 load_stage 8_groute
 load_fast_corner
+
+# Sign-off wants a buffer on every port, so repairs keep them.
+tool_keep_port_buffers
 read_top_constraints
 
 #------------------------------------------------------------------------------
@@ -31,6 +34,11 @@ if {$violations > 0} {
 #------------------------------------------------------------------------------
 # Repair on extracted wires
 #------------------------------------------------------------------------------
+
+# The register that port budgets count from is picked again on extracted
+# wires, as sign-off picks it.
+extract_corner_parasitics $build/9_route.spef
+read_top_constraints
 
 unset_dont_use $hold_delay_cells
 tool_repair_routed $routed_hold_margin $routed_setup_margin \

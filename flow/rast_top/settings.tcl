@@ -196,7 +196,7 @@ set hold_slack_margin          15.0
 # and the worst setup at or above those of the first layout (about 12 ps and
 # +49.6 ps at sign-off).
 set routed_hold_margin         15.0
-set routed_setup_margin        60.0
+set routed_setup_margin        52.0
 
 # Hold repair may also use the kit's hold buffers, which the thin-cell rule
 # of synthesis leaves out. One replaces a string of small buffers.

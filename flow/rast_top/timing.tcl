@@ -25,8 +25,11 @@ if {![file exists constraints/$level.$mode.sdc]} {
 read_db $build/10_final.odb
 load_fast_corner
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+
+# Sign-off picks the register that port budgets count from with the
+# parasitics read, so they are read first.
 read_corner_parasitics $build/final/$level.spef
+read_sdc constraints/$level.$mode.sdc
 
 # The tool set-up may name a script of timer settings.
 if {[info exists ::env(FLOW_TIMING_HOOK)]} {

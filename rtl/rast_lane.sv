@@ -35,8 +35,6 @@ module rast_lane
   logic        rst;
   logic        tri_wake_q;
   logic        link_credit_q;
-  logic [55:0] cfg_scissor_q;
-  logic [1:0]  cfg_cull_q;
 
   always_ff @(posedge clk) begin
     rst <= ~rst_n;
@@ -46,13 +44,103 @@ module rast_lane
     if (rst) begin
       tri_wake_q    <= 1'b0;
       link_credit_q <= 1'b0;
-      cfg_scissor_q <= '0;
-      cfg_cull_q    <= '0;
     end else begin
       tri_wake_q    <= tri_wake;
       link_credit_q <= link_credit;
-      cfg_scissor_q <= cfg_scissor;
-      cfg_cull_q    <= cfg_cull;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Configuration registers
+  //----------------------------------------------------------------------------
+
+  logic [55:0] cfg_scissor_q;
+  logic [1:0]  cfg_cull_q;
+
+  // The configuration changes only when the top commits a new set, so each
+  // quarter of it is clocked only when its ports differ from its registers,
+  // and then loads the same values as on the ungated clock. No change is
+  // lost while the root gate is closed. Four small compares keep each gate
+  // enable short.
+  logic [3:0]  cfg_clk;
+  logic [3:0]  cfg_change;
+  logic [13:0] cfg_field0_q;
+  logic [13:0] cfg_field1_q;
+  logic [13:0] cfg_field2_q;
+  logic [13:0] cfg_field3_q;
+
+  assign cfg_scissor_q = {cfg_field3_q, cfg_field2_q, cfg_field1_q, cfg_field0_q};
+
+  assign cfg_change[0] = (cfg_scissor[13:0] != cfg_field0_q) | (cfg_cull != cfg_cull_q);
+  assign cfg_change[1] = cfg_scissor[27:14] != cfg_field1_q;
+  assign cfg_change[2] = cfg_scissor[41:28] != cfg_field2_q;
+  assign cfg_change[3] = cfg_scissor[55:42] != cfg_field3_q;
+
+  rast_clock_gate u_cfg0_gate (
+    .clk     (clk),
+    .enable  (cfg_change[0] | rst),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk[0])
+  );
+
+  always_ff @(posedge cfg_clk[0]) begin
+    if (rst) begin
+      cfg_field0_q <= '0;
+    end else begin
+      cfg_field0_q <= cfg_scissor[13:0];
+    end
+  end
+
+  rast_clock_gate u_cfg1_gate (
+    .clk     (clk),
+    .enable  (cfg_change[1] | rst),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk[1])
+  );
+
+  always_ff @(posedge cfg_clk[1]) begin
+    if (rst) begin
+      cfg_field1_q <= '0;
+    end else begin
+      cfg_field1_q <= cfg_scissor[27:14];
+    end
+  end
+
+  rast_clock_gate u_cfg2_gate (
+    .clk     (clk),
+    .enable  (cfg_change[2] | rst),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk[2])
+  );
+
+  always_ff @(posedge cfg_clk[2]) begin
+    if (rst) begin
+      cfg_field2_q <= '0;
+    end else begin
+      cfg_field2_q <= cfg_scissor[41:28];
+    end
+  end
+
+  rast_clock_gate u_cfg3_gate (
+    .clk     (clk),
+    .enable  (cfg_change[3] | rst),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk[3])
+  );
+
+  always_ff @(posedge cfg_clk[3]) begin
+    if (rst) begin
+      cfg_field3_q <= '0;
+    end else begin
+      cfg_field3_q <= cfg_scissor[55:42];
+    end
+  end
+
+  always_ff @(posedge cfg_clk[0]) begin
+    if (rst) begin
+      cfg_cull_q <= '0;
+    end else begin
+      cfg_cull_q <= cfg_cull;
     end
   end
 

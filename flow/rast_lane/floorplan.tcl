@@ -61,6 +61,16 @@ foreach pass {1 2} {
     set tap_estimate [expr {$rows * (2 + $core_width / (2 * $tap_distance)) * $tap_um2}]
 }
 
+puts [format "sized core %.3f x %.3f um, %d rows" $core_width $core_height $rows]
+if {[info exists core_sites]} {
+    set core_width  [expr {$core_sites * $site_width}]
+    set rows        $core_rows
+    set core_height [expr {$rows * $row_height}]
+    if {$core_width < $min_width} {
+        error "floorplan: the pin row needs $min_width um of core"
+    }
+}
+
 set die_width  [expr {$core_width + $margin_left + $margin_right}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
 initialize_floorplan \

@@ -7,7 +7,10 @@ source flow/common.tcl
 
 load_stage 3_pdn
 
-global_placement -timing_driven -density $place_density
+# The adjoint multipliers are the densest wiring of the lane. Routability
+# mode spreads them, where timing mode alone left two gcell edges there a
+# track over at global route.
+global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
 estimate_parasitics -placement

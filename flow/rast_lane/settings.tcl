@@ -11,6 +11,12 @@
 # around the strip, so they are taller than wide.
 set utilization_pct    58.0
 set aspect_ratio       1.517
+
+# The top is floorplanned around the lane's outline, so the core stays at
+# the size that the cell area of release 1.0 gave at 58%. Sizing is still
+# worked out and reported, and a later netlist only moves the utilization.
+set core_sites         1249
+set core_rows          378
 set core_margin        {1.08 1.08 1.08 1.08}
 set site               asap7sc7p5t
 set tap_cell           TAPCELL_ASAP7_75t_L
@@ -79,12 +85,18 @@ set clock_wire_layer   M5
 # Timing repair
 #------------------------------------------------------------------------------
 
-# Hold at FF is padded well beyond the 8 ps uncertainty. Routing takes a
-# few ps of it, and flat timing with the top reads hold inside the lane 4 to
-# 6 ps worse than the lane alone. The names differ from the constraints'
-# own margins, which are read later in the same scope.
-set setup_slack_margin 10.0
-set hold_slack_margin  18.0
+# Hold at FF is padded beyond the 8 ps uncertainty, to 16.5 ps before
+# routing. A scan hop inside one clock leaf holds about 17.5 ps by itself,
+# and at the earlier 18 ps nearly every such hop took a buffer. Routing
+# takes a few ps, so timing is repaired once more on extracted wires, hold
+# to 17 ps, since sign-off reads the input ports up to 1 ps below the
+# layout tool, and setup to 50 ps, which keeps the worst path above that of
+# release 1.0. The names differ from the constraints' own margins, which
+# are read later in the same scope.
+set setup_slack_margin  10.0
+set hold_slack_margin   16.5
+set routed_hold_margin  17.0
+set routed_setup_margin 50.0
 
 #------------------------------------------------------------------------------
 # Routing

@@ -235,8 +235,11 @@ $(VIEW_LEVELS:%=views-%): views-%: $(foreach corner,$(VIEW_CORNERS),views_$(corn
 
 check-floorplan: $(LAYOUT_LEVELS:%=check-floorplan-%)
 
-$(LAYOUT_LEVELS:%=check-floorplan-%): check-floorplan-%: place-%
+# The chains are ordered again after the tree, so the check reads the
+# final database too.
+$(LAYOUT_LEVELS:%=check-floorplan-%): check-floorplan-%: place-% final-%
 	LEVEL=$* $(LAYOUT_RUN) scripts/floorplan_check.tcl
+	LEVEL=$* CHECK_DESIGN=$(BUILD)/$*/10_final.odb $(LAYOUT_RUN) scripts/floorplan_check.tcl
 
 # Constraints and taps on the placed level
 $(LAYOUT_LEVELS:%=early-%): early-%: place-%

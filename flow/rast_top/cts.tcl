@@ -84,8 +84,24 @@ foreach chain $scan_chains {
             lappend groups [lrange $line 1 end]
         }
     }
-    set heads [lmap group $groups { $block findInst [lindex $group 0] }]
     set old [scan_chain_flops $in_port]
+
+    # The reset synchronizers take their D from a port that the constraints
+    # time, so stitching found no group for them. Their stages are kept
+    # together by name, stage 1 first.
+    set grouped [concat {*}$groups]
+    foreach inst $old {
+        set name [$inst getName]
+        if {![string match $scan_first_stages $name] || $name in $grouped} continue
+        set group [list $name]
+        for {set stage 2} {1} {incr stage} {
+            set next [$block findInst [string map [list stage1 stage$stage] $name]]
+            if {$next eq "NULL" || $next ni $old} break
+            lappend group [$next getName]
+        }
+        lappend groups $group
+    }
+    set heads [lmap group $groups { $block findInst [lindex $group 0] }]
     set ancestry [scan_leaf_ancestry $old]
     set new [scan_leaf_order $old $in_port $scan_bin $groups $ancestry]
     set new [end_off_first_stage $new $heads]

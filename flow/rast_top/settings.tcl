@@ -137,7 +137,9 @@ set scan_chains {
 }
 
 # Synchronizer stages are found in the netlist at stitching, not listed.
+# First stages also go by this name, as the floorplan check finds them.
 set scan_ordered               {}
+set scan_first_stages          */stage1*
 set scan_bin                   5.0
 set scan_hop_limit             10.0
 set scan_hop_buffer            BUFx2_ASAP7_75t_L

@@ -51,6 +51,42 @@ if {$violations > 0} {
     error "detailed route: $violations violations after repair"
 }
 
+#------------------------------------------------------------------------------
+# Threshold recovery
+#------------------------------------------------------------------------------
+
+# With fewer hold buffers, all LVT, the SLVT share of the block rose above
+# that of release 1.0. Logic cells whose outputs hold more setup slack than
+# recover_slack go from SLVT back to their LVT twins. A twin keeps the
+# footprint, so no wire moves, and the slack is measured before any swap.
+# Registers and the clock tree keep their cells, so that no clock arrival
+# and no hold check moves.
+set recover {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} continue
+    if {[regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} continue
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            set worst ""
+            break
+        }
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst ne "" && $worst > $recover_slack} {
+        lappend recover $inst ${stem}L
+    }
+}
+foreach {inst twin} $recover {
+    replace_cell [get_cells [$inst getName]] $twin
+}
+puts "threshold recovery: [expr {[llength $recover] / 2}] SLVT cells to LVT"
+
 # Extraction drops the router's patches from the database, so the stage is
 # saved ahead of it.
 save_stage 9_route

@@ -60,12 +60,20 @@ if {$violations > 0} {
 # recover_slack go from SLVT back to their LVT twins. A twin keeps the
 # footprint, so no wire moves, and the slack is measured before any swap.
 # Registers and the clock tree keep their cells, so that no clock arrival
-# and no hold check moves.
+# and no hold check moves. So do the cells on paths from and to the ports,
+# so that the lane's timing views, which the top's tree and repairs read,
+# stay as they were: a swap there moved the top's triangle inputs 35 ps.
+set port_cells {}
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
+                     [get_fanin -to [all_outputs] -only_cells -flat]] {
+    dict set port_cells [get_full_name $cell] 1
+}
 set recover {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} continue
     if {[regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} continue
+    if {[dict exists $port_cells [$inst getName]]} continue
     set worst ""
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

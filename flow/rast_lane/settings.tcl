@@ -101,7 +101,7 @@ set routed_setup_margin 50.0
 # SLVT cells with more setup slack than this at SS go back to LVT after
 # routing. A swap slows a cell by a few ps, so such paths keep well over
 # the repair's margin.
-set recover_slack       150.0
+set recover_slack       125.0
 
 #------------------------------------------------------------------------------
 # Routing

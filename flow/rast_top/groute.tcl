@@ -64,7 +64,7 @@ read_top_constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_slack_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $routed_setup_margin {*}[tool_hold_repair_options] -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $hold_setup_margin {*}[tool_hold_repair_options] -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental

@@ -193,12 +193,20 @@ set hold_slack_margin          15.0
 
 # After detailed routing, timing is repaired again on extracted wires, where
 # a few lane-to-top ends came out 8 ps below the hold margin of global
-# routing. Sign-off reads SRAM data pins 1.6 ps and the triangle input paths
-# 9 ps below the layout tool, so the margins keep the SRAM inputs' FF hold
-# and the worst setup at or above those of the first layout (about 12 ps and
-# +49.6 ps at sign-off).
+# routing. Sign-off reads SRAM data pins 1.6 ps below the layout tool, so
+# the hold margin keeps their FF hold near 13 ps at sign-off. The flow
+# times the ports as sign-off does, so the setup aim sits just above
+# release 1.0's +48.5 ps. At the triangle inputs hold at FF and setup at SS
+# share one window, and an aim of 60 ps stopped the hold repair there at
+# 10.7 ps.
 set routed_hold_margin         15.0
 set routed_setup_margin        52.0
+
+# Hold repair before routing leaves setup at least this much, so that the
+# trade between hold and setup at the triangle inputs is settled by the
+# repair on extracted wires. Without it the top came out at +28.9 ps of
+# setup there.
+set hold_setup_margin          52.0
 
 # Hold repair may also use the kit's hold buffers, which the thin-cell rule
 # of synthesis leaves out. One replaces a string of small buffers.

@@ -6,7 +6,7 @@ Crewkerne-RAST is the coarse rasterizer of one raster engine of a desktop GPU.
 It takes triangles in clip space, finds the 8x8-pixel tiles that each one
 touches on a fixed 16,384 x 16,384-pixel grid, and sends the edge functions and
 the tile list to the fine rasterizer. The block is one ASAP7 hard macro at
-1.125 GHz with 21 SRAMs and about 247,000 cells at placement (section 9). The
+1.125 GHz with 21 SRAMs and about 244,000 cells at placement (section 9). The
 top level (``rast_top``) holds the input path, the SRAMs, the feeder, the drain
 and the APB registers, and places one hardened lane partition (``rast_lane``)
 eight times.
@@ -673,39 +673,73 @@ The SRAM clock gates are built 50 ps ahead of the top's registers at SS, since
 every SRAM input asks 50 ps of hold and the write side has setup to spare.
 The lead shrinks with the tree to about 31 ps at FF. The lanes' clock pins are
 built 30 ps behind, which leaves the lanes' registers 3.5 ps (SS) and 7 ps
-(FF) behind the top's (run top-final-2). Hold repair pads only ends below its margin: 10 ps
-after the tree, 15 ps on global routes, and 15 ps again on extracted wires
-after detailed routing, where sign-off reads SRAM pins 1.6 ps below the
-layout tool. The routed top holds 3,458 hold buffers (run top-final-4),
-against 7,073 with the first layout's repair (run top-route-1, record
-``runs/top_hold_1.rst``).
+(FF) behind the top's (run top-final-2). The top's tree has 147 buffers
+ahead of its clock gates and 498 inside the gated branches (release 1.1, run
+make-signoff-4), against 244 and 529 in release 1.0. Most of those ahead of
+the gates are delay chains that hold the top's gates back to the lanes'
+insertion, and their count follows the lane's timing view closely: trial
+builds whose lanes differed by hundredths of a picosecond in their views
+gave the top between 7.7 and 8.4 mW in the sustained window (record
+``runs/power_2.rst``).
+
+Hold repair pads only ends below its margin: 10 ps after the tree, 15 ps on
+global routes, and 15 ps again on extracted wires after detailed routing,
+where sign-off reads SRAM pins 1.6 ps below the layout tool. The repair on
+extracted wires aims at 52 ps of setup, and the hold repairs before routing
+leave at least that much. At the triangle inputs hold at FF and setup at SS
+share one window, and a setup aim of 60 ps stopped the hold repair there at
+10.7 ps. After routing, lane logic cells with more than 125 ps of setup
+slack go from SLVT to their LVT twins, outside the clock tree, the
+registers and the port paths, which keeps the block's SLVT share below that
+of release 1.0. In the lane the margin is 16.5 ps before routing and
+17 ps on extracted wires, since a scan hop inside one clock leaf holds about
+17.5 ps by itself, and sign-off reads the lane's input ports up to 1 ps below
+the layout tool. Every stage picks the register that the port budgets count
+from after its wires are estimated or extracted, at SS for the max budgets
+and at FF for the min budgets, as sign-off picks it with one corner loaded.
+
+The scan chains are stitched by location before the tree and ordered again
+once the tree is built, leaf by leaf, the next leaf being the nearest of
+those that share the most of the tree with the last one. A hop then joins two
+flops of one leaf wherever it can, and scan hops hold 243 of the top's 1,777
+hold buffers and 613 of each lane's 1,714, against 1,720 and 1,416 in release
+1.0 (record ``runs/power_2.rst``).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
 its own busy state and by the reset. Below it, gates cover the input register,
 conversion, the adjoint units, classification, the walker and the emit stage.
 The walker has five more (triangle registers, bound constants, evaluator
 bases, next-row origins and test results) and the emit stage two (held tiles
-and link registers), 14 in all. The multiplier operands and tile evaluators
-hold their values when there is no work. The ``tri_wake``, ``link_credit``
-and configuration port registers, the 8-bit link credit counter and the lane
-reset register run on the ungated clock, so no event is lost while the root
-gate is closed. The gates are ``rast_clock_gate`` wrappers of the ICG cell with
-the test enable on ``scan_en``.
+and link registers). The multiplier operands and tile evaluators hold their
+values when there is no work. The configuration port registers sit in four
+groups of 14 bits, each behind a gate of its own on the ungated clock that
+opens only when the group's ports differ from its registers, or in reset.
+They load exactly the values that they loaded on the ungated clock in
+release 1.0, and no change is lost while the root gate is closed. Four small
+compares keep each gate's enable within the lane's setup, where one compare
+of 58 bits missed it by 17 ps. That makes 18 gates in all. The ``tri_wake``
+and ``link_credit`` port registers, the 8-bit link credit counter and the
+lane reset register run on the ungated clock, so no event is lost while the
+root gate is closed. The gates are ``rast_clock_gate`` wrappers of the ICG
+cell with the test enable on ``scan_en``.
 
 The specification asks for at least 92% of flops behind a gate. In the lane,
-69 of the 3,627 flops run on the ungated clock (``rst``, ``tri_wake_q``,
-``link_credit_q``, 58 configuration bits and the credit counter), so 98.1% sit
-behind a gate (run lane-place-2). Over the whole block the own check found
-98.09% of the flops behind a gate (run make-signoff-1).
+11 of the 3,627 flops run on the ungated clock (``rst``, ``tri_wake_q``,
+``link_credit_q`` and the credit counter), so 99.7% sit behind a gate.
+Release 1.0 ran the 58 configuration bits ungated too, and 98.1% sat behind a
+gate (run lane-place-2). The own check's share over the whole block is in the
+README's table of targets.
 
 
 ====================
 9. Sizes and margins
 ====================
 
-The lane's sizes below come from the placement run lane-place-2 at commit
-``0b1ba08``, and the top's from run top-final-4 at commit ``e4acf52``, at the
-slow corner (0.63 V, 100 C) with LVT and SLVT cells.
+The lane's sizes below come from the placement of release 1.1 (run
+make-signoff-4), and the top's floorplan from run top-final-4 at commit
+``e4acf52``, at the slow corner (0.63 V, 100 C) with LVT and SLVT cells. The
+top's floorplan is unchanged in release 1.1, and its placed and routed cells
+come from make-signoff-4.
 Flops are counted at the size of their scan twins from the floorplan on, and
 utilization counts the taps. The kit figures stay. Figures that rest on the
 typical-only SRAM view are estimates.
@@ -713,26 +747,29 @@ typical-only SRAM view are estimates.
 9.1 Lane
 --------
 
-The lane is sized from its synthesized area at the specification's 58%, with a
-core 1.517 times as high as wide. The figures are listed below.
+The lane was sized from the synthesized area of release 1.0 at the
+specification's 58%, with a core 1.517 times as high as wide. The core is
+kept at that size since, because the top is built around the lane's outline,
+and the netlist of release 1.1 only moves the utilization. The figures are
+listed below.
 
 ==============================  ============================  ===================  ============
 Figure                          Derivation                    Value                Basis
 ==============================  ============================  ===================  ============
 ``TILES_PER_CYCLE``             section 11                    3                    lane-tiles-3
-synthesized cells                                             27,519               lane-place-2
-registers                                                     3,627                lane-place-2
-synthesized cell area                                         3,695.4 um2          lane-place-2
-SLVT share, synthesized                                       14.2%                lane-place-2
+synthesized cells                                             27,287               make-signoff-4
+registers                                                     3,627                make-signoff-4
+synthesized cell area                                         3,683.2 um2          make-signoff-4
+SLVT share, synthesized                                       14.0%                make-signoff-4
 core                            378 rows of 0.27 um           67.446 x 102.060 um  lane-place-2
 outline                         core and 1.08 um margins      69.606 x 104.220 um  lane-place-2
 core area                       67.446 x 102.060              6,883.5 um2          derived
-starting utilization            after the scan swap           58.01%               lane-place-2
-placed cells                                                  28,843               lane-place-2
-placed cell area                                              4,096.6 um2          lane-place-2
-placed utilization                                            59.99%               lane-place-2
-mean placed cell area           4,096.6 / 28,843              0.142 um2            derived
-SLVT share, placed              against 28%                   14.3%                lane-place-2
+starting utilization            after the scan swap           STARTLANE            make-signoff-4
+placed cells                                                  28,578               make-signoff-4
+placed cell area                                              4,089.5 um2          make-signoff-4
+placed utilization                                            59.89%               make-signoff-4
+mean placed cell area           4,089.5 / 28,578              0.143 um2            derived
+SLVT share, placed              against 28%                   14.1%                make-signoff-4
 ==============================  ============================  ===================  ============
 
 The plan's estimate was 27,000 cells at a mean of 0.11 um2, which gave a lane
@@ -765,11 +802,11 @@ core outside the lanes          283.662 x 260.010             15,720.3 um2    to
                                 - 8 x 69.606 x 104.220
 cells, taps and SRAMs           after the scan swap           8,150.2 um2     top-final-4
 starting utilization            8,150.2 / 15,720.3            51.85%          top-final-4
-placed cells, own                                             16,228          top-final-4
-placed cell area, own                                         2,723.2 um2     top-final-4
-routed cells, own                                             22,118          top-final-4
-routed cell area, own                                         3,257.9 um2     top-final-4
-placed cells, whole block       8 x 28,843 + 16,228           246,972         derived
+placed cells, own                                             15,551          make-signoff-4
+placed cell area, own                                         2,609.2 um2     make-signoff-4
+routed cells, own                                             20,857          make-signoff-4
+routed cell area, own                                         3,199.8 um2     make-signoff-4
+placed cells, whole block       8 x 28,578 + 15,551           244,175         derived
 ==============================  ============================  ==============  ============
 
 The plan's estimates were 14,000 cells and 3,200 registers of the top, and the
@@ -789,8 +826,9 @@ repair adding half to the synthesized cells and about five ``BUFx2`` cells on
 each of the 1,680 SRAM data, address and enable inputs (612 um2). That asks
 55.35 um, above the outline's cap, so the floorplan reports it and keeps
 51.57 um. The rule came from the first layout, whose hold repair padded ends
-that already met their margin. The routed top has 3,257.9 um2 of cells,
-hold buffers included, in 5,124 um2 of rows, which is 64%.
+that already met their margin. The routed top of release 1.1 has
+3,199.8 um2 of cells, hold buffers included, in 5,124 um2 of rows, which is
+62%.
 
 9.4 Lane edge
 -------------

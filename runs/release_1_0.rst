@@ -2,7 +2,7 @@
 Release 1.0: sign-off and hand-off from a clean tree
 ====================================================
 
-Release 1.0 was built from commit ``7f146d5``, tagged ``v1.0``. A fresh
+Release 1.0 was built from commit ``7f146d5``. A fresh
 clone of that commit with an empty build folder ran ``make signoff`` (run
 make-signoff-3), then ``make handoff`` (run handoff-2) and ``make
 handoff-probes`` (run handoff-probes-2) in the same build, one after the

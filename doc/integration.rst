@@ -12,11 +12,12 @@ given in the Crewkerne-RAST Specification and the ports bit by bit in the
 Crewkerne-RAST Interface.
 
 Every figure below names its run, and the table of runs gives the commit of
-each. The layout figures are read from the final databases of run
-make-signoff-2 (commit ``62c8721``), which are byte for byte those of
-make-signoff-1, of the top's final run top-final-4 and of release 1.0
-(commit ``7f146d5``, runs make-signoff-3 and handoff-2), whose hand-off
-views are the ones described here.
+each. The views described here are those of release 1.1 (commit
+``4d1a3ad``, runs make-signoff-4 and handoff-3), whose layouts are byte for
+byte those of the working build's sign-off runs lane-signoff-7 and
+top-signoff-10. Release 1.1 keeps release 1.0's outline, floorplan and
+interfaces, but its netlists differ, and the pins of both levels moved along
+their edges (section 2.2).
 
 
 ================================
@@ -67,18 +68,17 @@ lane's models and the kit's SRAM view.
 1.2 Checks of the views
 -----------------------
 
-Each view was checked against the final design, in run handoff-1 and again
-with the same figures in the release run handoff-2, and each check was seen
-to fail on bad views (runs handoff-probes-1 and handoff-probes-2). The results
-are listed below.
+Each view was checked against the final design in the release run
+handoff-3, and each check was seen to fail on bad views (runs
+handoff-probes-1 to handoff-probes-3). The results are listed below.
 
 =========================  ============================================  ==========  ===========================
 View                       Compared against                              Bound       Result
 =========================  ============================================  ==========  ===========================
 LEF of both levels         routed DEF of the level: size, pin names,     equal       pass
                            layers, shapes and sides
-Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.86 ps
-Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 0.81 ps
+Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.90 ps
+Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 0.96 ps
 Lane's TT model            the lane's measured power                     0.1%        equal
 Standalone SDC files       the flow's constraints, port by port          1.0 ps      worst 0.001 ps
 Scan description           a simulated shift through every chain         equal       pass
@@ -87,7 +87,7 @@ Routed netlists            the RTL, ``scan_en`` held at 0                proof  
 
 The top's models do not hold the max delay that bounds ``rst_n`` and
 ``presetn`` to their first synchronizer stage, so those two pins read up to
-311 ps optimistic through the model. They must be timed flat, on both
+349 ps optimistic through the model. They must be timed flat, on both
 netlists and SPEF files with the standalone constraints.
 
 
@@ -100,8 +100,8 @@ netlists and SPEF files with the standalone constraints.
 
 The block is a rectangle with its origin at the south-west corner. The lanes
 stand in two rows of four, north and south of a strip that holds the SRAM row
-and the top logic. The outline of the final layout (run make-signoff-2) is
-given below.
+and the top logic. The outline of the final layout (runs make-signoff-2 and
+make-signoff-4, unchanged in release 1.1) is given below.
 
 ===========================  =========================================
 Figure                       Value
@@ -123,21 +123,23 @@ lane columns                 west edges at x 1.296, 72.576, 143.856
 
 Every signal pin lies on the west, east or south edge. The north edge has no
 pins. The pins of each interface are listed below with their edge, layer and
-span in the final layout (run make-signoff-2). The bits of a bus are not in
-bit order along the edge, so the LEF gives the place of each pin.
+span in the final layout of release 1.1 (run handoff-3). The pin placer
+orders the pins by the netlist, so they moved along their edges from release
+1.0, within the same spans of the strip and the south edge. The bits of a bus
+are not in bit order along the edge, so the LEF gives the place of each pin.
 
 ==========================================  =====  =====  ==================  ==========================
 Interface                                   Pins   Edge   Layer               Pin centres (um)
 ==========================================  =====  =====  ==================  ==========================
-``tri_valid``, ``tri_data``, ``tri_ready``  322    west   185 M4, 137 M6      y 118.812 to 153.756
-``out_valid``, ``out_data``, ``out_ready``  130    east   79 M4, 51 M6        y 108.816 to 150.876
-APB (``psel`` to ``pslverr``)               81     south  M7                  x 1.040 to 142.480
+``tri_valid``, ``tri_data``, ``tri_ready``  322    west   189 M4, 133 M6      y 119.004 to 154.384
+``out_valid``, ``out_data``, ``out_ready``  130    east   76 M4, 54 M6        y 107.408 to 154.140
+APB (``psel`` to ``pslverr``)               81     south  M7                  x 1.040 to 142.864
 ``rst_n``                                   1      south  M7                  x 2.320
-``presetn``                                 1      south  M7                  x 11.280
-``pclk``                                    1      south  M7                  x 62.224
-``clk``                                     1      south  M7                  x 149.136
-``scan_en``                                 1      south  M7                  x 157.712
-``scan_in``, ``scan_out``                   20     south  M7                  x 2.064 to 284.688
+``presetn``                                 1      south  M7                  x 115.344
+``pclk``                                    1      south  M7                  x 87.440
+``clk``                                     1      south  M7                  x 149.264
+``scan_en``                                 1      south  M7                  x 157.072
+``scan_in``, ``scan_out``                   20     south  M7                  x 1.552 to 284.688
 ==========================================  =====  =====  ==================  ==========================
 
 The triangle and output pins stay within the height of the strip, so that
@@ -160,8 +162,8 @@ The block has one supply domain, VDD and VSS. The supply pins are the M9
 straps, which run north to south over the full height of the core, and the
 M8 straps, which run east to west over its full width. Below them M7, M6 and
 M5 carry the supply down to the cell rails, to the SRAMs' M4 bars and to the
-lanes' M5 straps. The straps of the final layout (run make-signoff-2) are
-listed below.
+lanes' M5 straps. The straps of the final layout (run make-signoff-2, the
+same in release 1.1) are listed below.
 
 ======  ===========  =========  =========  ===============  ===========================================
 Layer   Direction    Width um   Pitch um   VDD / VSS        Place
@@ -229,8 +231,8 @@ They are listed below.
 =======  ====================  ====================  ==========  =============================================
 Clock    Pin                   Functional            Shift       Drives
 =======  ====================  ====================  ==========  =============================================
-clk      south, x 149.136 um   888.9 ps (1.125 GHz)  10 ns       top registers, SRAM clock gates, eight lanes
-pclk     south, x 62.224 um    5 ns (200 MHz)        10 ns       APB slave only
+clk      south, x 149.264 um   888.9 ps (1.125 GHz)  10 ns       top registers, SRAM clock gates, eight lanes
+pclk     south, x 87.440 um    5 ns (200 MHz)        10 ns       APB slave only
 =======  ====================  ====================  ==========  =============================================
 
 The clock tree of each clock starts at its pin. The lanes' trees are built
@@ -376,20 +378,20 @@ corner. An input delay is the budget plus the reference's late arrival for
 its maximum and early arrival for its minimum. An output delay is the budget
 less the reference's early arrival for its maximum and late arrival for its
 minimum. The timer's reconvergence credit for the clock buffers that the
-launching register shares with the reference (6.4 to 26.0 ps by port) is
+launching register shares with the reference (4.7 to 21.5 ps by port) is
 then taken from the maximum and added to the minimum, so ports that differ
 in credit have lines of their own. The files give every port's slack within
-0.001 ps of the flow's constraints (runs handoff-1 and handoff-2). The reference registers and their arrivals are listed below.
+0.001 ps of the flow's constraints (run handoff-3). The reference registers and their arrivals are listed below.
 
 =============  =====  ============================================  ========  =======
 Level, corner  Clock  Reference register                            Early ps  Late ps
 =============  =====  ============================================  ========  =======
-lane, SS       clk    ``u_walk/g_function[0].base[10]``             174.808   211.432
-lane, FF       clk    ``input_data[100]``                           107.369   127.561
-top, SS        clk    ``u_feeder/active_enables[0]``                342.457   392.161
-top, SS        pclk   ``u_apb/prdata[3]``                           148.678   174.707
-top, FF        clk    ``u_feeder/g_column[0].broadcast[100]``       201.744   231.163
-top, FF        pclk   ``u_apb/scissor_y0[12]``                      89.465    104.168
+lane, SS       clk    ``u_walk/external``                           172.104   209.077
+lane, FF       clk    ``u_walk/g_function[1].bound_high[38]``       105.702   128.424
+top, SS        clk    ``u_feeder/g_column[0].broadcast[34]``        371.221   426.385
+top, SS        pclk   ``u_apb/scissor_y0[12]``                      152.075   179.227
+top, FF        clk    ``u_apb/g_counter[2].low[0]``                 225.029   259.431
+top, FF        pclk   ``u_apb/scissor_y0[12]``                      90.540    105.715
 =============  =====  ============================================  ========  =======
 
 The numbers hold for this layout only. The shift mode uses the same
@@ -423,22 +425,24 @@ Chains 0 to 7 run through lanes 0 to 7, and the scan ports of each lane column
 lie under that column. Chains 8 and 9 run through the top's flops on ``clk``
 and ``pclk``. The lengths below are traced in the final netlists, and a
 simulated shift through every chain measured the same lengths and
-polarities (run handoff-1). ``scan/scan_chains.txt`` gives them with the
+polarities (run handoff-3). ``scan/scan_chains.txt`` gives them with the
 order by level, and ``scan/rast_top.chains.csv`` every flop in shift order.
+The flops of each chain are ordered by clock leaf once the clock tree is
+built, so the order differs from release 1.0's.
 
 =====  =========  ==============  ===============  =====  =======  ========
 Chain  Through    ``scan_in`` x   ``scan_out`` x   Clock  Flops    Inverts
 =====  =========  ==============  ===============  =====  =======  ========
-0      lane 0     21.264          2.064            clk    3,627    yes
-1      lane 1     92.560          142.096          clk    3,627    yes
-2      lane 2     163.728         213.392          clk    3,627    yes
-3      lane 3     235.024         284.688          clk    3,627    yes
-4      lane 4     21.136          2.448            clk    3,627    yes
-5      lane 5     92.432          141.968          clk    3,627    yes
-6      lane 6     163.856         144.016          clk    3,627    yes
-7      lane 7     235.152         284.560          clk    3,627    yes
-8      top, core  3.088           2.192            clk    4,745    yes
-9      top, APB   3.216           284.432          pclk   179      yes
+0      lane 0     12.432          2.192            clk    3,627    yes
+1      lane 1     83.728          72.976           clk    3,627    yes
+2      lane 2     155.024         143.888          clk    3,627    yes
+3      lane 3     226.320         284.688          clk    3,627    yes
+4      lane 4     12.560          1.552            clk    3,627    yes
+5      lane 5     83.856          72.720           clk    3,627    yes
+6      lane 6     155.152         144.272          clk    3,627    yes
+7      lane 7     226.448         284.560          clk    3,627    yes
+8      top, core  2.960           284.432          clk    4,745    yes
+9      top, APB   3.088           284.304          pclk   179      yes
 =====  =========  ==============  ===============  =====  =======  ========
 
 The ten chains hold 33,940 flops. The stages of each synchronizer stay in
@@ -473,29 +477,30 @@ defined after a shift.
 
 Power was analysed at TT from the bench's idle, quarter-load and sustained
 runs, on the final netlists and extracted parasitics, with activity from
-gate-level simulation of each run's window (run handoff-1, the own power
-check). The figures are listed below in milliwatts.
+gate-level simulation of each run's window (run make-signoff-4, the own
+power check). The figures are listed below in milliwatts.
 
 =========  ======  =======  ============  ====================  =======  ============
 Run        Top     Lanes    Both levels   With SRAMs, estimate  Of full  Specification
 =========  ======  =======  ============  ====================  =======  ============
-sustained  8.755   27.496   36.252        61.452                -        -
-quarter    3.957   7.961    11.918        37.118                32.9%    at most 40%
-idle       2.544   2.674    5.218         30.418                14.4%    at most 15%
+sustained  8.250   26.747   34.996        60.196                -        -
+quarter    3.488   7.038    10.526        35.726                30.1%    at most 40%
+idle       2.105   1.753    3.858         29.058                11.0%    at most 15%
 =========  ======  =======  ============  ====================  =======  ============
 
 Top and lanes are the standard cells of each level. The estimate adds the
 21 SRAMs at the specification's assumed 1.2 mW each in every run, since the
 SRAMs have no measured figure, and the ratios count standard cells only.
-98.09% of the block's flops and 98.10% of each lane's sit behind a clock
-gate, against the specification's 92% (run make-signoff-1). The lane's TT
-model carries 3.437 mW per lane, the mean of the eight lanes in the
-sustained window.
+99.46% of the block's flops and 99.70% of each lane's sit behind a clock
+gate, against the specification's 92% (run make-signoff-4). The lane's TT
+model carries 3.343 mW per lane, the mean of the eight lanes in the
+sustained window. Release 1.0 drew 36.252 mW sustained and 5.218 mW idle
+(14.4%); the record Power 2 splits both releases by group.
 
-The sign-off command gives 81.41 mW for the top on the workload (run
-top-signoff-9). That figure counts each SRAM twice, at its Liberty power
+The sign-off command gives 80.91 mW for the top on the workload (run
+top-signoff-11). That figure counts each SRAM twice, at its Liberty power
 (about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
-at 3.35 mW. It is the load of the drop analysis below, not the block's
+at 3.25 mW. It is the load of the drop analysis below, not the block's
 power.
 
 7.2 IR drop
@@ -504,15 +509,15 @@ power.
 The specification's 3% static drop per rail is split as 1.0% in the lane and
 2.0% in the top, because the drops of the two levels add. The lane is
 analysed alone, fed at its M5 straps. The top is fed at its M9 pins and
-loaded with its own cells, each lane at 3.35 mW and each SRAM at its Liberty
+loaded with its own cells, each lane at 3.25 mW and each SRAM at its Liberty
 power plus the assumed 1.2 mW (about 2.2 mW). The results are listed below.
 
 =======  ======  ===========  ===============
 Level    Limit   Worst rail   Run
 =======  ======  ===========  ===============
-lane     1.0%    0.15%        lane-signoff-6
-top      2.0%    0.62%        top-signoff-9
-sum      3.0%    0.77%        sum of the two
+lane     1.0%    0.15%        lane-signoff-8
+top      2.0%    0.60%        top-signoff-11
+sum      3.0%    0.75%        sum of the two
 =======  ======  ===========  ===============
 
 The chip's drop up to the block's M9 pins is not part of these figures.
@@ -551,31 +556,35 @@ The SRAMs are not on the scan chains and have no built-in self-test.
 
 The integrator should note the following.
 
-* Eight mutants survive the bench at both levels. Each changes nothing at a
-  port, and three of them only leave a clock gate open and so cost power.
+* Seven mutants survive the bench (three in the lane, four in the top), none
+  in the configuration gating of release 1.1. Two of them only leave a clock
+  gate open and so cost power.
 * The sign-off command's comparison of the lane's netlist with the RTL rests
-  on 20,000 random cycles for 191 of 11,011 compare points (multiplier
+  on 20,000 random cycles for 223 of 11,011 compare points (multiplier
   products), not on a proof. The routed netlists of both levels are compared
   with the RTL by a proof, ``scan_en`` held at 0, in the hand-off checks
   (section 1.2). The scan path itself is checked by shifting a pattern
   through every chain, not by a proof.
 * The DRC deck ran on a sample of windows (36 of 77 in the lane and 157 of
-  783 in the top, run make-signoff-1). Windows that were not drawn were not
+  783 in the top, run make-signoff-4). Windows that were not drawn were not
   checked, so a whole-die DRC of the merged GDS is still to be run.
 * No antenna check was made, because the kit's LEF has no antenna rules.
 * The block's flat timing and power checks would not notice a top SPEF cut
   between two nets (a cut in a lane SPEF is caught by both).
 * Top wires in the 1.674 um channels and on M6 and M7 over the lanes couple
   into the lanes. No timing model or flat analysis holds that coupling.
-* The top's chains are stitched by location, and scan hops take 1,699 of the
-  top's hold buffers. Stitching by clock leaf was not tried. No test patterns
-  were generated, so the fault coverage of the chains is not known.
-* Setup at SS is +48.5 ps (run top-signoff-9). The worst path runs from
-  ``tri_valid`` through two hold buffers, which the port's minimum input
-  delay of 0 asks for, into a register at the west end of the strip. A chip
-  that takes more than the 578 ps input budget loses that margin first.
-* The idle power ratio is 0.6 points within its limit. Neither power
-  analysis includes glitch power.
+* The chains are ordered by clock leaf after the tree, and scan hops take 243
+  of the top's 1,777 hold buffers. No test patterns were generated, so the
+  fault coverage of the chains is not known.
+* Setup at SS is +51.1 ps (run top-signoff-11), and flat hold at FF +14.9 ps
+  on one triangle input (``tri_data[63]``). At the triangle inputs the
+  minimum input delay of 0 asks for hold buffers that cost setup at SS, so a
+  chip that takes more than the 578 ps input budget, or gives less than 0 ps
+  of hold, loses margin there first.
+* Neither power analysis includes glitch power. The top's clock tree, mostly
+  delay chains that match the lanes' insertion, moved by 0.7 mW between trial
+  builds whose lane views differed by hundredths of a picosecond (record
+  Power 2).
 * The die is within the specification's outline limit by 66 um2, less than
   one row of the strip, so any growth of the lane would break the limit.
 * The SRAM is the kit's abstract with an own simulation model and no layout.
@@ -585,8 +594,8 @@ The integrator should note the following.
   constraints must apply the 5% derates to the block as well.
 * The lane's TT model was checked for its power only. Its timing arcs were
   not compared with flat timing.
-* The reference register of the port budgets depends on how many corners a
-  timing session loads. With both corners loaded, the flow's own top timing
-  reads +58.2 ps at SS where one corner a session reads +48.7 ps in the
-  layout tool with the standalone files (run handoff-2) and +48.5 ps at
-  sign-off (run top-signoff-9).
+* The layout tool and sign-off each pick the register that the port budgets
+  count from on their own extraction, so port slacks read differently: the
+  top's worst setup is +45.2 ps in the layout tool and in flat timing
+  against +51.1 ps at sign-off. The standalone constraints resolve the arrival of the
+  register picked with one corner loaded to numbers (section 5.3).

@@ -35,7 +35,7 @@ levels and faults not applicable. The top passed 30, with frozen, antenna,
 rebuilt and faults not applicable; its levels check read the lane's run of
 the same build, and its record check the figures that top sign-off 6 wrote.
 ``signoff/pending`` is empty. Excerpts of both runs are in
-``signoff/rast_lane.txt`` and ``signoff/rast_top.txt``.
+``signoff/rast_lane_1_0.txt`` and ``signoff/rast_top_1_0.txt``.
 
 2. Rebuilt layouts
 ==================

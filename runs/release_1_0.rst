@@ -46,8 +46,8 @@ top    +48.5     +13.2    0.62     81.41     0         pass          99.9 / 99.7
 =====  ========  =======  =======  ========  ========  ============  ==============  =================
 
 The DRC deck ran on 36 of the lane's 77 windows and 157 of the top's 783.
-Excerpts of both runs are in ``signoff/rast_lane.txt`` and
-``signoff/rast_top.txt`` of this folder.
+Excerpts of both runs are in ``signoff/rast_lane_1_0.txt`` and
+``signoff/rast_top_1_0.txt`` of this folder.
 
 3. Own checks
 =============

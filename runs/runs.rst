@@ -52,8 +52,8 @@ Run                Level  Commit    Verdict      Setup ps   Hold ps   IR %    Po
 lane-signoff-1     lane   335b950   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   (replaced by run 2)
 top-signoff-1      top    db30027   FAIL         +49.6      -9.4      pass    54.3        65610  90.0 / 90.0   ``signoff/rast_top_1.txt``
 top-signoff-2      top    4076ccd   FAIL (rows)  +49.6      +8.8      0.65    81.1        0      90.0 / 90.0   ``signoff/rast_top_2.txt``
-lane-signoff-2     lane   cb75694   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
-top-signoff-3      top    cb75694   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-signoff-2     lane   cb75694   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane_1_0.txt``
+top-signoff-3      top    cb75694   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``signoff/rast_top_1_0.txt``
 lane-release-1     lane   1aff771   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_1.rst``
 top-release-1      top    1aff771   PASS         +49.6      +8.8      0.65    81.1        0      93.3 / 90.0   ``release_1.rst``
 top-signoff-4      top    b167367   FAIL (2)     +48.9      +8.6      0.62    81.4        0      93.3 / 90.0   ``top_hold_1.rst``
@@ -66,10 +66,14 @@ lane-release-2     lane   ba1ea27   PASS         +44.4      +15.9     0.15    3.
 top-release-2      top    ba1ea27   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_2.rst``
 lane-signoff-5     lane   62c8721   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``make_signoff_1.rst``
 top-signoff-8      top    62c8721   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``make_signoff_1.rst``
-lane-signoff-6     lane   7f146d5   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane.txt``
-top-signoff-9      top    7f146d5   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-signoff-6     lane   7f146d5   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``signoff/rast_lane_1_0.txt``
+top-signoff-9      top    7f146d5   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``signoff/rast_top_1_0.txt``
 lane-release-3     lane   7f146d5   PASS         +44.4      +15.9     0.15    3.35        0      96.7 / 85.0   ``release_1_0.rst``
 top-release-3      top    7f146d5   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_1_0.rst``
+lane-signoff-7     lane   da4eba4   PASS         +56.3      +16.2     0.15    3.25        0      100.0 / 85.0  ``power_2.rst``
+top-signoff-10     top    da4eba4   PASS         +51.1      +13.3     0.60    80.9        0      93.3 / 90.0   ``power_2.rst``
+lane-signoff-8     lane   4d1a3ad   PASS         +56.3      +16.2     0.15    3.25        0      100.0 / 85.0  ``signoff/rast_lane.txt``
+top-signoff-11     top    4d1a3ad   PASS         +51.1      +13.3     0.60    80.9        0      93.3 / 90.0   ``signoff/rast_top.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -84,20 +88,27 @@ them (record ``make_signoff_1.rst``). Top sign-off 1 failed on shift-mode reset 
 bits, two exception comments and a GDS merge that dropped the lanes' cells;
 run 2 had only empty pending rows and old recorded figures left (record
 ``top_signoff_2.rst``). Lane sign-off 2 repeats the lane's run with the bench
-that holds the horizon triangles (record ``bench_mutants.rst``).
+that holds the horizon triangles (record ``bench_mutants.rst``). Lane
+sign-off 7 and top sign-off 10 ran with ``--record`` on the working build of
+release 1.1 and wrote its figures to ``signoff.csv``; lane sign-off 8 and top
+sign-off 11 are the whole runs of release 1.1's ``make signoff`` (record
+``release_1_1.rst``). The trials of release 1.1 (lane-trial, top-trial and
+build-trial runs) and the measurements measure-1.0 and measure-1.1 are
+listed in record ``power_2.rst``.
 
 The whole builds of ``make signoff`` ran in a fresh clone with an empty
 build folder. Each holds one whole sign-off run of each level and the own
 checks of the whole design: flat setup at SS and hold at FF, the idle and
 quarter-load power ratios, and the shares of gated flops and SLVT cells.
 
-==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
-Run             Commit    Lane run        Top run        Minutes  Setup ps  Hold ps  Idle %  Quarter %  Gated %  SLVT %  Record
-==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
-make-signoff-1  ba1ea27   lane-signoff-4  top-signoff-7  47       +38.3     +15.0    14.4    32.9       98.09    11.66   ``make_signoff_1.rst``
-make-signoff-2  62c8721   lane-signoff-5  top-signoff-8  43       pass      pass     pass    pass       pass     pass    ``make_signoff_1.rst``
-make-signoff-3  7f146d5   lane-signoff-6  top-signoff-9  54       +38.3     +15.0    14.4    32.9       98.09    11.66   ``release_1_0.rst``
-==============  ========  ==============  =============  =======  ========  =======  ======  =========  =======  ======  =========================
+==============  =======  ==============  ==============  =======  ========  =======  ======  =========  =======  ======  =========================
+Run             Commit   Lane run        Top run         Minutes  Setup ps  Hold ps  Idle %  Quarter %  Gated %  SLVT %  Record
+==============  =======  ==============  ==============  =======  ========  =======  ======  =========  =======  ======  =========================
+make-signoff-1  ba1ea27  lane-signoff-4  top-signoff-7   47       +38.3     +15.0    14.4    32.9       98.09    11.66   ``make_signoff_1.rst``
+make-signoff-2  62c8721  lane-signoff-5  top-signoff-8   43       pass      pass     pass    pass       pass     pass    ``make_signoff_1.rst``
+make-signoff-3  7f146d5  lane-signoff-6  top-signoff-9   54       +38.3     +15.0    14.4    32.9       98.09    11.66   ``release_1_0.rst``
+make-signoff-4  4d1a3ad  lane-signoff-8  top-signoff-11  47       +45.2     +14.9    11.0    30.1       99.46    11.38   ``release_1_1.rst``
+==============  =======  ==============  ==============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
 own checks were recorded as passing without their figures.
@@ -113,6 +124,8 @@ handoff-1         5d295fc   working build    0.86      0.81      0.001     5.218
 handoff-probes-1  5d295fc   working build    probes    probes    probes    n/a                            ``handoff_1.rst``
 handoff-2         7f146d5   make-signoff-3   0.86      0.81      0.001     5.218 / 11.918 / 36.252 mW     ``release_1_0.rst``
 handoff-probes-2  7f146d5   make-signoff-3   probes    probes    probes    n/a                            ``release_1_0.rst``
+handoff-3         4d1a3ad   make-signoff-4   0.90      0.96      0.001     3.858 / 10.526 / 34.996 mW     ``release_1_1.rst``
+handoff-probes-3  4d1a3ad   make-signoff-4   probes    probes    probes    n/a                            ``release_1_1.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -125,6 +138,7 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``bench_mutants.rst``, ``own_check_probes.rst``, ``own_checks.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
-``release_2.rst``, ``handoff_1.rst``, ``release_1_0.rst``. Runs marked "before" ran on RTL that was changed before its
+``release_2.rst``, ``handoff_1.rst``, ``release_1_0.rst``,
+``power_2.rst``, ``release_1_1.rst``. Runs marked "before" ran on RTL that was changed before its
 first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
 that were committed later.

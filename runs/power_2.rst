@@ -1,0 +1,349 @@
+=============================================
+Power 2: clock and hold power of release 1.1
+=============================================
+
+Release 1.0 (commit ``7f146d5``) met the specification's idle ratio of 15% by
+0.6 points. This record measures where its standard-cell power went, gives
+the causes found in the reports, and follows each change to release 1.1.
+Every power figure is the typical corner on the final netlists and SPEF
+of both levels, with activity from the bench's idle, quarter-load and
+sustained windows in gate-level simulation (the power own check), split by
+``make measure``. Switching power is booked to the driver of each net, so
+the clock pins of the registers count in the cell that drives them.
+
+1. Baseline
+===========
+
+``make measure`` ran on the build of release 1.0's ``make signoff`` (run
+make-signoff-3 at ``7f146d5``, measurement run measure-1.0). The table
+gives the power of each window by level and group, in mW.
+
+=================================  ======  ======  ======  ======  ======  ======
+Group                              Idle            Quarter         Sustained
+---------------------------------  --------------  --------------  --------------
+                                   Top     Lanes   Top     Lanes   Top     Lanes
+=================================  ======  ======  ======  ======  ======  ======
+Clock network ahead of the gates   2.266   1.055   2.266   1.055   2.266   1.055
+Clock gates                        0.110   0.010   0.182   0.086   0.414   0.673
+Gated branches                     0.000   0.000   0.230   0.780   1.166   4.100
+Registers                          0.127   0.788   0.660   3.116   2.572   11.548
+Combinational                      0.000   0.000   0.580   2.386   2.299   9.597
+Of which hold buffers              0.000   0.000   0.047   0.112   0.192   0.450
+Leakage                            0.041   0.821   0.039   0.538   0.037   0.523
+Total                              2.544   2.674   3.957   7.961   8.755   27.496
+=================================  ======  ======  ======  ======  ======  ======
+
+The clock trees of release 1.0 are counted below. Depth counts buffers from
+the port to a register, fanout the clock pins that a leaf drives.
+
+=========  =====  ============  =====  ==============  =========  ==========  ======  ============
+Level      Clock  Ahead of      Gates  In gated        Ungated    Depth       Leaves  Leaf fanout
+                  the gates            branches        registers  max / mode          mean / max
+=========  =====  ============  =====  ==============  =========  ==========  ======  ============
+lane       clk    17            14     113             69         8 / 5       97      37.4 / 64
+top        clk    244           109    529             87         12 / 10     458     10.5 / 52
+top        pclk   9             5      39              9          5 / 5       28      6.4 / 11
+=========  =====  ============  =====  ==============  =========  ==========  ======  ============
+
+The hold buffers are classed by what they pad.
+
+=============  =====  ========  ========
+Class          Top    One lane  8 lanes
+=============  =====  ========  ========
+Scan hops      1,720  1,416     11,328
+Ports          661    1,063     8,504
+SRAM inputs    801    0         0
+Lane to top    93     0         0
+Top to lane    0      0         0
+Internal       183    27        216
+Total          3,458  2,506     20,048
+=============  =====  ========  ========
+
+The classes come from ``scripts/hold_buffer_classes.tcl``, which follows
+each buffer to the pins that it reaches. Record ``top_hold_1.rst`` classed
+the top's buffers by their worst endpoint instead (1,699 on scan hops, 800
+on SRAM inputs); the totals are the same.
+
+2. Causes
+=========
+
+Idle power is the clock network ahead of the gates (3.32 of 5.22 mW) and the
+registers that no gate stops (0.92 mW). In each lane 58 of the 69 ungated
+flops are configuration registers that reload an unchanged value every
+cycle, 0.79 mW over the eight lanes. In the top, 164 of the 244 buffers
+ahead of the gates drive a single buffer: they are delay chains of BUFx12f
+at levels 8 to 11 that hold the top's gates back to the lanes' insertion
+delay, and they draw 1.19 of the 2.27 mW there. The SRAM clock lead of 50 ps
+costs about 149 of those buffers.
+
+Hold buffers draw little power (0.64 mW sustained, none in idle), but most
+of them were avoidable. The chains were stitched by location before the
+tree, so a hop often joined flops of two leaves. In the lane, 73% of the
+hops between two leaves took a hold buffer against 27% of the hops inside
+one leaf, and a hop inside one leaf holds about 17.5 ps at FF by itself
+against the lane's repair margin of 18 ps. The lane's repairs before
+routing also padded ends that already met their margin.
+
+The flow picked the register that port budgets count from with both
+corners loaded and before any wire was estimated, where sign-off picks it
+with one corner and its own parasitics. The flow timed the top's worst
+setup port at +58.2 ps where sign-off reads +48.5 ps (run handoff-1), so
+its repair on routed wires did not see that path.
+
+3. Changes
+==========
+
+The changes are listed below with their commits.
+
+=========  ==================================================================
+Commit     Change
+=========  ==================================================================
+c5a8514    ``make measure``: power by level and group, clock trees and hold
+           buffers of any finished build
+224ed1b    port budgets of the flow's two-corner sessions count from the
+           register that sign-off picks at SS (max) and FF (min)
+643d011    chains ordered again by clock leaf after the tree, the next leaf
+           being the nearest that shares the most of the tree; constraints
+           read again on the stage's estimated wires
+185d6bf    constraints read again on global routes and extracted wires; port
+           buffers kept by every repair; the lane repaired again on extracted
+           wires; the top's repair there aims at 52 ps of setup
+1413e59    lane configuration registers behind four clock gates that open on
+           a change; the lane's core fixed at release 1.0's size; routability
+           mode in the lane's global placement; lane hold margins 16.5 ps
+           before routing and 17 ps after
+f6fd030    reset synchronizers kept whole in the reordered top chains; the
+           floorplan check also reads the final databases
+022feca    lane logic with more than 150 ps of setup slack swapped from SLVT
+           to LVT after routing, registers and clock tree left alone
+7dba0fc    the swap leaves the lane's port paths alone, at 125 ps
+e575169    the top's hold repairs before routing keep 52 ps of setup
+da4eba4    that floor named on its own (``hold_setup_margin``)
+4d1a3ad    sign-off figures recorded, pending rows, specification
+=========  ==================================================================
+
+The RTL change is the configuration gating of the lane (``rast_lane``,
+section Configuration registers). Its reason is the power report of
+section 1, and the bench, the equivalence checks and the mutants ran again
+in the sign-off runs of the release.
+
+4. Trials
+=========
+
+The trials ran in scratch folders on the working tree of their time, which
+was not committed as such. Lane trials 1 to 4 and top trials 1 to 7 start
+from release 1.0's placement, the top trials with release 1.0's lane views.
+Slacks are the layout tool's on extracted wires unless marked sign-off,
+setup at SS and hold at FF, and hold buffers are the level's own.
+
+4.1 Lane
+--------
+
+The lane trials are listed below. Setup of trials 1, 3, 4, 9 and 10 is the
+layout tool's, which timed the lane's ports from another register before
+commit ``224ed1b``; "so" marks the sign-off command's timing groups.
+
+=============  ===============================================  =========  ========  =======  ================================
+Trial          Change                                           Setup ps   Hold ps   Hold     Result
+                                                                                     buffers
+=============  ===============================================  =========  ========  =======  ================================
+lane-trial-1   chain ordered by leaf, margin 18 ps              +24.9      +14.6     1,996    hold below release 1.0
+lane-trial-2   1, pads missed ends, repair on extracted wires   +33.5 so   +17.1 so  2,034    setup below +44.4 at sign-off
+lane-trial-3   2, margins 17 ps                                 +35.3      +16.8     1,839    kept as a step
+lane-trial-4   2, margins 16.5 ps                               +20.1      +16.6     1,676    kept as a step
+lane-trial-5   4, one configuration gate of 58 bits             +23.3 so   +16.0 so  1,889    gate enable short of setup
+lane-trial-6   4 gates, repair to 50 ps setup                   +48.3 so   +15.5 so  1,557    port hold 1 ps short at sign-off
+lane-trial-7   6, constraints read on extracted wires           +48.1 so   +16.1 so  1,570    passes; outline two sites narrower
+lane-trial-8   7, release 1.0's core, routability placement     +54.8 so   +15.4 so  1,607    port hold short: margin to 17 ps
+lane-trial-9   8 with one gate of 58 bits                       +26.9      +16.4     -        gate enable 17.5 ps short
+lane-trial-10  8 with two gates of 28 bits                      +38.6      +16.1     -        gate enable 5.8 ps short
+=============  ===============================================  =========  ========  =======  ================================
+
+4.2 Top
+-------
+
+The top trials are listed below. Trials 3 and 4 read the constraints before
+any wire was estimated, and their repair on global routes chased a 46 ps
+miss at a lane input that sign-off does not see.
+
+============  ===============================================  =========  ========  =======  ==========
+Trial         Change                                           Setup ps   Hold ps   Hold     Scan-hop
+                                                                                    buffers  buffers
+============  ===============================================  =========  ========  =======  ==========
+top-trial-1   chains ordered by leaf, nearest leaf next        +57.1      +15.1     2,108    406
+top-trial-2   1, next leaf not later than the last             +53.0      +14.8     2,072    352
+top-trial-4   next leaf by shared tree, budgets per corner     +52.5      +15.0     1,884    358
+top-trial-5   4, constraints read on estimated wires           +62.3      +11.1     2,121    246
+top-trial-6   5, BUFx8 tree with BUFx12f cluster drivers       +38.5      +14.9     2,651    266
+top-trial-7   5, BUFx12f cluster drivers alone                 failed     -5.7 GR   1,693    -
+top-trial-8   release 1.1 lane, reset synchronizers whole      +48.1      +15.0     1,911    -
+top-trial-9   lane with threshold recovery, hold repairs keep  +51.1 so   +13.3 so  1,777    243
+              52 ps of setup
+top-trial-10  9, routed setup aim 51 ps                        +45.7      +14.7     1,774    -
+============  ===============================================  =========  ========  =======  ==========
+
+Trial 7 left one detailed-route violation and hold at -5.7 ps on global
+routes, and was stopped there. The clock-tree trials of the top replayed
+only the tree stage and its repair from release 1.0's placement; they are
+listed below with the stage's own setup and the power ahead of the gates
+at full clock activity, estimated from the cells' TT power.
+
+=====================================  =======  ======  ========  =========
+Tree                                   Buffers  Ahead   mW ahead  Setup ps
+=====================================  =======  ======  ========  =========
+release 1.0 settings                   773      244     2.239     +59.3
+BUFx8 tree, BUFx12f cluster drivers    271      100     1.140     +33.4
+  and the input data gate on SLVT      271      100     1.140     +42.3
+  and a second setup pass at 70 ps     271      100     1.140     +47.4
+  and one delay buffer on that gate    272      101     1.142     +15.6
+clusters of 16                         388      101     1.174     +35.4
+max skew 45 ps                         344      71      1.046     +35.0
+lane and top sinks on separate nets    115      115     1.342     -2.4
+=====================================  =======  ======  ========  =========
+
+Every tree that saved power moved setup down at the triangle inputs, where
+hold repair pads ``tri_data`` for the minimum input delay of 0 and the pad
+costs setup at SS.
+
+4.3 Whole builds
+----------------
+
+Whole builds ran both levels from synthesis through the power check. The
+sustained figure is the standard cells of both levels at TT.
+
+==============  ====================================================  =========  ===========================================
+Build           Change                                                Sustained  Result
+==============  ====================================================  =========  ===========================================
+build-trial-1   lane with four gates, core sized again                -          top detailed route 160 violations: lane pins moved
+build-trial-2   lane core fixed                                       -          lane global route 2 gcell edges over
+build-trial-3   routability placement                                 -          gate-level bench failed: see below
+build-trial-4a  restitch fixed, release tree                          34.517 mW  top hold +11.4 ps at sign-off (tri_data)
+build-trial-4b  restitch fixed, BUFx8 tree                            33.890 mW  port buffer of tri_valid removed by a repair
+build-trial-5   4a, routed setup aim 52 ps, port buffers kept         34.518 mW  candidate
+build-trial-6a  5, lane routed setup aim 46 ps                        34.527 mW  no gain
+build-trial-6b  6a, power recovery at global route                    35.190 mW  nothing recovered; top tree 0.69 mW more
+build-trial-7   5, setup repair of failing paths alone, both levels   -          lane global route 1 gcell edge over
+build-trial-8   5, BUFx8 tree, port buffers kept                      -          top setup +44.1 ps
+build-trial-9   5, setup repair of failing paths alone, top           34.508 mW  top setup +48.4 ps
+build-trial-10  f6fd030, lane threshold recovery at 150 ps            -          top setup +12.8 ps at the triangle inputs
+build-trial-11  7dba0fc, port paths left alone at 125 ps              34.996 mW  top setup +28.9 ps; flat hold +14.9 ps
+==============  ====================================================  =========  ===========================================
+
+Build-trial-11's lane with top-trial-9's top is release 1.1. Its sustained
+power is 0.48 mW above build-trial-5's, all of it in the top (8.250 against
+7.727 mW), whose tree the tree builder built again on lane views that
+differed by hundredths of a picosecond.
+
+4.4 Threshold recovery
+----------------------
+
+The lane trials of the swap from SLVT to LVT after routing ran on the
+routed lane of build-trial-5 and are listed below. The share is the lane's
+by count.
+
+=============  =============================================  =====  =========  ========  =========
+Trial          Change                                         Swaps  Setup ps   Hold ps   SLVT
+=============  =============================================  =====  =========  ========  =========
+lane-trial-12  repair_timing -recover_power                   0      +50.8      +17.0     13.89%
+lane-trial-13  every SLVT cell over 150 ps                    983    +50.8      +16.5     10.72%
+lane-trial-14  13 without registers and clock tree            863    +50.8      +17.0     11.11%
+lane-trial-16  14 without port paths                          346    +50.8      +17.0     12.77%
+lane-trial-17  16 at 100 ps                                   807    +6.2       +17.0     11.29%
+lane-trial-18  16 at 125 ps                                   497    +50.8      +17.0     12.29%
+=============  =============================================  =====  =========  ========  =========
+
+Lane-trial-11 and lane-trial-15 stopped on errors of their scripts. The
+repair's power recovery swapped nothing, since the flow keeps each cell's
+threshold when it sizes. Lane-trial-13 swapped clock gates and moved
+clock arrivals. Lane-trial-16 left the block at 11.82%, above release 1.0's
+11.66%, and lane-trial-17 moved so many cells of long paths that setup fell
+to +6.2 ps.
+
+4.5 Equivalence of the first restitch
+-------------------------------------
+
+Build-trial-3 failed the gate-level bench in the power check: the routed
+lane was not equivalent to the RTL. The first restitching moved a repair
+buffer that drove logic besides the path to ``scan_out``, and the equivalence
+check of the tree stage (``tools/eqcheck/check.sh rast_lane 7_cts``) named
+``input_full`` among the points that differ. The restitch now moves only the
+buffer that drives the port, and both levels' tree stages then proved
+equivalent.
+
+5. Before and after
+===================
+
+Release 1.1 is commit ``4d1a3ad``, built by ``make signoff`` in a fresh clone
+(run make-signoff-4) and measured by ``make measure`` (run measure-1.1). The
+table compares it with release 1.0 (make-signoff-3, measure-1.0), power in mW.
+
+=========================================  ==============  ==============
+Figure                                     Release 1.0     Release 1.1
+=========================================  ==============  ==============
+Idle, top / lanes / both                   2.544 / 2.674   2.105 / 1.753
+                                           / 5.218         / 3.858
+Idle ratio                                 14.4%           11.0%
+Quarter load, both                         11.918 (32.9%)  10.526 (30.1%)
+Sustained, top / lanes                     8.755 / 27.496  8.250 / 26.747
+Sustained, both                            36.252          34.996
+Clock ahead of the gates, top / lanes      2.266 / 1.055   1.813 / 0.783
+Lane registers, idle                       0.788           0.125
+Hold buffers, top / one lane               3,458 / 2,506   1,777 / 1,714
+Scan-hop hold buffers, top / lane          1,720 / 1,416   243 / 613
+Top clock buffers, ahead / branches        244 / 529       147 / 498
+Lane clock buffers, ahead / branches       17 / 113        12 / 152
+Ungated flops, one lane                    69              11
+Setup at SS, lane / top / flat             +44.4 / +48.5   +56.3 / +51.1
+                                           / +38.3 ps      / +45.2 ps
+Hold at FF, lane / top / flat              +15.9 / +13.2   +16.2 / +13.3
+                                           / +15.0 ps      / +14.9 ps
+SLVT share, whole block                    11.66%          11.38%
+Gated share, whole block                   98.09%          99.46%
+Lane starting utilization                  58.01%          57.83%
+=========================================  ==============  ==============
+
+Idle power fell by 1.36 mW, about 0.66 mW of it in the lanes' registers,
+0.45 mW in the top's clock ahead of the gates and 0.27 mW in the lanes' tree
+ahead of the gates. Sustained power fell by 1.26 mW, 3.5%, short of the 5% that the
+release aimed at. The lanes' gated branches grew by 0.24 mW, since the four
+configuration gates and the new placement gave each lane 152 branch buffers
+against 113.
+
+6. Margins of the repairs
+=========================
+
+The margins that remain, and why, are listed below.
+
+=====================  ========  ==================================================
+Repair                 Margin    Reason
+=====================  ========  ==================================================
+lane, before routing   16.5 ps   a hop inside one leaf holds about 17.5 ps; 18 ps
+                                 padded nearly all of them
+lane, after routing    17 ps     sign-off reads the input ports up to 1 ps below
+                                 the layout tool (other register picked, own
+                                 extraction); at 16.5 ps it read +15.4 ps
+top, after the tree    10 ps     global routes and extraction add to hold
+top, global routes     15 ps     FF hold lost up to 3 ps from global routes to
+                                 extraction (record ``top_hold_1.rst``)
+top, after routing     15 ps     sign-off reads SRAM data pins 1.6 ps below the
+                                 layout tool
+top setup floor        52 ps     hold repair may spend setup only down to the
+                                 routed aim, since the triangle inputs share one
+                                 window
+=====================  ========  ==================================================
+
+Padding of ends that already met hold is no longer added at any stage: the
+lane's repairs before routing now pad only ends below their margin, as the
+top's did. No padding was taken out of a routed database.
+
+7. Not checked
+==============
+
+The trials were not signed off, except where marked. The clock-tree trials
+of the top stopped at the tree stage. Shift-mode hold of the trials was not
+read. The power of each trial build comes from the own power check and was
+not split by group. The lane's threshold recovery judges setup at SS alone
+and leaves hold to the swap's direction; the release's sign-off runs judged
+both. Scan-hop buffers of the top trials in section 4.2 were counted by a
+scratch script that follows each hold buffer to the SI pin it reaches, not
+by ``make measure``.

@@ -153,6 +153,11 @@ IR-drop split, the power ratios and the scan chain lengths. The measured
 figures for these items are given in the Crewkerne-RAST Specification,
 sections 7, 9 and 10.
 
+In release 1.1 the configuration port registers of R2 sit behind four clock
+gates of their own on the ungated clock, which open whenever a port differs
+from its register. The fix of R2 holds: no configuration change waits for
+the root gate (Specification, section 8.6).
+
 
 ===========================
 2. Floorplan at 52 per cent

@@ -680,7 +680,7 @@ the gates are delay chains that hold the top's gates back to the lanes'
 insertion, and their count follows the lane's timing view closely: trial
 builds whose lanes differed by hundredths of a picosecond in their views
 gave the top between 7.7 and 8.4 mW in the sustained window (record
-``runs/power_2.rst``).
+Power 2).
 
 Hold repair pads only ends below its margin: 10 ps after the tree, 15 ps on
 global routes, and 15 ps again on extracted wires after detailed routing,
@@ -703,7 +703,7 @@ once the tree is built, leaf by leaf, the next leaf being the nearest of
 those that share the most of the tree with the last one. A hop then joins two
 flops of one leaf wherever it can, and scan hops hold 243 of the top's 1,777
 hold buffers and 613 of each lane's 1,714, against 1,720 and 1,416 in release
-1.0 (record ``runs/power_2.rst``).
+1.0 (record Power 2).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
 its own busy state and by the reset. Below it, gates cover the input register,
@@ -727,8 +727,8 @@ The specification asks for at least 92% of flops behind a gate. In the lane,
 11 of the 3,627 flops run on the ungated clock (``rst``, ``tri_wake_q``,
 ``link_credit_q`` and the credit counter), so 99.7% sit behind a gate.
 Release 1.0 ran the 58 configuration bits ungated too, and 98.1% sat behind a
-gate (run lane-place-2). The own check's share over the whole block is in the
-README's table of targets.
+gate (run lane-place-2). The own check found 99.46% of the whole block's
+flops behind a gate (run make-signoff-4).
 
 
 ====================

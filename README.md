@@ -348,6 +348,12 @@ Weaknesses and checks not made:
   input ports read up to 1 ps lower at sign-off (record `runs/power_2.rst`).
 - the lane's threshold recovery swaps only cells off the port paths, the
   clock tree and the registers, and judges slack at SS alone.
+- the lane's timing views agree with flat timing within 0.96 ps at their
+  worst pin (handoff-3), close to the check's bound of 1 ps, against 0.81 ps
+  in release 1.0.
+- the pins of both levels moved along their edges from release 1.0, since
+  the pin placer orders them by the netlist; a chip floorplan built on
+  release 1.0's abstract must read release 1.1's.
 
 ## RTL freeze
 
@@ -355,8 +361,11 @@ The RTL is frozen at the content of `rtl/` in commit `335b950`
 (specification, section 12). Since the freeze, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit, and CI judges
 the bench's line and branch coverage at both levels with the sign-off command
-(at least 90% each; the lane's whole run measured 100% of 702 lines and of
-262 branches).
+(at least 90% each; the lane's whole run measured 100% of 723 lines and of
+272 branches, lane-signoff-8). Release 1.1 changed the RTL once, to gate the
+lane's configuration registers, for the reason of the power report of
+release 1.0 (commit `1413e59`); the bench, the equivalence checks and the
+mutants ran again in its sign-off runs.
 
 ## Building and testing
 

@@ -22,6 +22,13 @@ proc tool_keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
 
+# Placement and repairs price power beside area and delay: 1 % of power is
+# worth 1 % of area, registers' clock pins are priced by their clocks, and
+# global placement lines registers up for their clock.
+proc tool_power_price {} {
+    set_opt_config -area_per_power 1
+}
+
 # Repair on extracted wires of a routed design, routing and extracting again
 # after each round. The kit states no antenna rule, so the antenna pass is
 # left out.

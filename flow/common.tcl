@@ -69,6 +69,12 @@ proc read_constraints {{clock_tree_built 0}} {
     # Synthesis sets the threshold mix against the SLVT share limit, so
     # repairs keep each cell's threshold when they size it.
     set_opt_config -keep_sizing_vt 1
+
+    # A level's settings decide whether its placement and repairs price
+    # power too.
+    if {$::power_price} {
+        tool_power_price
+    }
 }
 
 proc load_netlist {netlist} {

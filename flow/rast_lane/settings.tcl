@@ -46,12 +46,22 @@ set supply_pin_layer   M5
 
 set place_density      0.70
 
-# Thin cells as in synthesis, and flops and latches without a scan twin
+# Thin cells as in synthesis, and flops and latches without a scan twin.
+# Clock gates stay in the ICGx1 to ICGx5 family: the DC family's enable
+# asks about 75 ps of setup at SS against about 40 ps, and the enables of
+# the configuration gates come from ports with 60% of the period spent
+# outside. The DC gates also drew twice the power: the eight lanes' gates
+# took 0.70 mW on the workload with them and 0.36 mW without.
 set dont_use_cells     {
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
     DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
-    DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
+    DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*DC_ASAP7_75t_*
 }
+
+# Placement and repairs price power too. Global placement then lines
+# registers up by clock, which shortened the lane's clock tree: 0.4 mW less
+# clock power over the eight lanes.
+set power_price        1
 
 #------------------------------------------------------------------------------
 # Scan

@@ -40,6 +40,11 @@ if {$violations > 0} {
 extract_corner_parasitics $build/9_route.spef
 read_top_constraints
 
+# SRAM inputs get the extra hold uncertainty of the settings, since
+# sign-off reads them lower than this session does.
+set_clock_uncertainty -hold $sram_hold_uncertainty \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "is_clock"]
+
 unset_dont_use $hold_delay_cells
 tool_repair_routed $routed_hold_margin $routed_setup_margin \
     [list -ext_model_file $platform/rcx_patterns.rules] \

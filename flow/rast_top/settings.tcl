@@ -116,6 +116,11 @@ set tie_separation             0.5
 
 set dont_use_cells             {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*}
 
+# The top's placement and repairs price no power. Where they did, the repair
+# on extracted wires left the top's hold at 6 to 9 ps, or the clock gate of
+# the triangle inputs at 25 to 28 ps of setup.
+set power_price                0
+
 #------------------------------------------------------------------------------
 # Scan
 #------------------------------------------------------------------------------
@@ -193,14 +198,19 @@ set hold_slack_margin          15.0
 
 # After detailed routing, timing is repaired again on extracted wires, where
 # a few lane-to-top ends came out 8 ps below the hold margin of global
-# routing. Sign-off reads SRAM data pins 1.6 ps below the layout tool, so
-# the hold margin keeps their FF hold near 13 ps at sign-off. The flow
-# times the ports as sign-off does, so the setup aim sits just above
-# release 1.0's +48.5 ps. At the triangle inputs hold at FF and setup at SS
-# share one window, and an aim of 60 ps stopped the hold repair there at
-# 10.7 ps.
+# routing. The flow times the ports as sign-off does, so the setup aim sits
+# just above release 1.0's +48.5 ps. At the triangle inputs hold at FF and
+# setup at SS share one window, and an aim of 60 ps stopped the hold repair
+# there at 10.7 ps.
 set routed_hold_margin         15.0
 set routed_setup_margin        52.0
+
+# Sign-off reads the SRAM inputs' hold from 1.6 to 3.1 ps below the layout
+# tool, depending on the build. The repair on extracted wires therefore
+# times them with 4 ps more hold uncertainty than the constraints' 8 ps.
+# A routed hold margin of 16 ps everywhere instead cost about 400 hold
+# buffers, 330 of them on scan hops.
+set sram_hold_uncertainty      12.0
 
 # Hold repair before routing leaves setup at least this much, so that the
 # trade between hold and setup at the triangle inputs is settled by the

@@ -119,7 +119,12 @@ f6fd030    reset synchronizers kept whole in the reordered top chains; the
 7dba0fc    the swap leaves the lane's port paths alone, at 125 ps
 e575169    the top's hold repairs before routing keep 52 ps of setup
 da4eba4    that floor named on its own (``hold_setup_margin``)
-4d1a3ad    sign-off figures recorded, pending rows, specification
+4d1a3ad    sign-off figures recorded, pending rows, specification (the first
+           build of release 1.1)
+53bf8ff    a tool hook that has placement and repairs price power
+667a587    the lane's clock gates kept out of the DC family; the lane's
+           placement and repairs price power; the top's repair on extracted
+           wires holds SRAM inputs with 4 ps more hold uncertainty
 =========  ==================================================================
 
 The RTL change is the configuration gating of the lane (``rast_lane``,
@@ -270,6 +275,93 @@ check of the tree stage (``tools/eqcheck/check.sh rast_lane 7_cts``) named
 buffer that drives the port, and both levels' tree stages then proved
 equivalent.
 
+4.6 Trials after the first build
+--------------------------------
+
+The first build of release 1.1 (commit ``4d1a3ad``) left three targets open:
+sustained power 34.996 mW, flat hold +14.9 ps and the lane's starting
+utilization. The trials below ran whole builds of both levels from that
+commit's synthesis through the power check, each in a scratch folder on
+the working tree of its time with the change named. "Price" is the layout
+tool's price of power in placement and repairs (``tool_power_price``), by
+level and stage; "no DC" bars the DC family of clock gates; "SRAM +4" is
+the extra hold uncertainty of 4 ps at SRAM inputs in the top's repair on
+extracted wires. Setup at SS and hold at FF are the layout tool's unless
+marked "so" (the sign-off command's slack group on the trial's build); the
+power is the standard cells of both levels, sustained window, at TT.
+
+=====  ================================================  ===========  ===========  ======  =========  =======================================
+Trial  Change                                            Lane ps      Top ps       Top     Sustained  Result
+                                                         setup/hold   setup/hold   hold    mW
+                                                                                   bufs
+=====  ================================================  ===========  ===========  ======  =========  =======================================
+W      price, both levels, every stage                   +43.6/+16.6  +46.6/+13.0  1,863   34.123     lane and top setup, top hold short
+                                                         so           so
+U      lane core 4 sites narrower in the same outline    +32.0/+17.0  +45.0/+11.7  1,745   34.444     58.02% at the start; lane pins moved;
+                                                                                                      lane setup lost at the gate enables
+W3     price in global placement only                    +50.7/+16.9  +52.4/+14.1  1,803   34.787     lanes 0.17 mW lower
+W4     W with twice the price of delay                   +42.9/+17.0  +39.3/+10.5  1,747   34.570     worse
+W5     W3, and price in the top's tree                   as W3        as W3        1,803   34.787     the tree builder ignores the price
+W5U    W5 with U's lane core                             -            -            -       -          lane global route 1 gcell edge over
+W6     price but in the routed stages, top hold 16 ps    +40.4/+16.7  +32.3/+15.8  2,331   34.089     top setup lost
+W6U    W6 with U's lane core                             -            -            -       -          lane global route 1 gcell edge over
+W7     W, routed repair at ten times the price of delay  +41.9/+16.9  +43.0/+12.8  2,418   34.265     lane gate enables short
+B2     lane price in placement, top price to global      +50.7/+16.9  +27.9/+15.9  2,408   34.326     top gate enable of ``tri_valid`` short
+       route, top hold 16 ps
+B3     B2 with the top priced in every stage             +50.7/+16.9  +25.2/+14.8  2,470   34.343     as B2
+C1     U's lane core, B2's top                           +40.5/+15.7  +24.5/+16.0  2,275   35.045     a price of 0 differs from none
+B4     B2 with copies of clock gates                     +50.7/+16.9  +46.7/+16.0  2,429   34.967     top 0.64 mW more
+D1     W, no DC, top hold 16 ps                          +46.6/+16.5  +60.4/+9.1   2,059   33.364     top hold stuck at 9 ps
+                                                         so
+D2     B2, no DC                                         +36.3/+16.0  +62.5/+6.3   1,476   33.826     top hold stuck
+D0     no DC alone                                       +42.9/+16.3  +47.3/+12.9  2,258   33.597     lane and top setup, top hold short
+                                                         so           so
+TA     D1's lane, top unpriced with no DC, hold 16 ps    as D1        +45.4/+13.2  2,478   33.978     top setup short, flat hold +14.2
+                                                                      so
+TC     D1's lane, top priced but routed, no DC, 16 ps    as D1        +62.4/+8.6   2,058   33.364     top hold stuck
+TD     TA, routed repair at ten times the price of       as D1        as TA        2,478   33.978     the same netlist as TA
+       delay
+TG     TD, routed setup aim 50 ps                        as D1        +43.8/+14.2  2,484   33.978     as TA
+TI     TA with the top's hold margin at 15 ps            as D1        +42.9/+14.3  2,067   33.948     top setup short
+TH     D1's lane, the top as in the first build          as D1        +53.0/+11.9  1,589   33.121     top hold short at an SRAM address pin
+                                                                      so
+TJ     TH with SRAM +4 in the top's routed repair        as D1        +52.0/+14.3  1,774   33.128     every target met
+                                                                      so
+=====  ================================================  ===========  ===========  ======  =========  =======================================
+
+What the trials showed:
+
+- **The DC clock gates.** The flow sized the RTL's ICGx1 gates into the DC
+  family (ICGx4DC to ICGx8DC), whose enable asks 58 to 78 ps of setup at SS
+  against 34 to 46 ps for ICGx1 to ICGx5, in twice the area. Without them
+  the eight lanes' gates drew 0.36 mW on the workload against 0.70 mW (TJ
+  against the first build), and the enables from ports gained the
+  difference: the worst setup of W's lane and of B2's and W's top were
+  gate enables from ports, ``cfg_*`` into the configuration gates and
+  ``tri_valid`` into ``u_input/u_data_gate``.
+- **Power in placement.** Priced power, global placement lines registers up
+  by clock. The lane's tree then had 17 buffers ahead of the gates and 143
+  in the branches against 12 and 152, and the lanes' clock power fell by
+  0.40 mW. In the top, a price in any stage after placement left the repair
+  on extracted wires unable to reach its hold margin (D1, D2, TC: 6 to 9
+  ps in the layout tool), so the top prices no power.
+- **SRAM inputs.** Sign-off read the SRAM inputs' hold 3.1 ps below the
+  layout tool in TH (1.6 ps in the first build, 2.1 ps in W). A routed hold
+  margin of 16 ps everywhere cost 411 hold buffers, 334 of them on scan
+  hops (TA against TI); 4 ps more hold uncertainty at the SRAM clock pins
+  in that repair alone cost 185 (TJ against TH).
+- **Starting utilization.** A lane core four sites narrower inside release
+  1.0's outline (U) starts at 58.02%, the nearest that whole sites allow to
+  58.01%, but the pin placer moved every lane pin by 1.8 um, the lane's
+  setup fell to +32.0 ps at the configuration gates, and with the lane's
+  power price the narrower core overflowed a gcell edge at global route
+  (W5U, W6U). This is the third attempt at the target, after lane-trial-7
+  and build-trial-1 (sections 4.1 and 4.3), and it is not taken.
+- **The top's sensitivity.** With the same lane, tops whose settings
+  differed only in the repair after routing (TA, TI) came out 2.5 ps apart
+  in setup and 411 hold buffers apart; tops on different lane views spread
+  from 7.1 to 8.4 mW.
+
 5. Before and after
 ===================
 
@@ -325,8 +417,10 @@ lane, after routing    17 ps     sign-off reads the input ports up to 1 ps below
 top, after the tree    10 ps     global routes and extraction add to hold
 top, global routes     15 ps     FF hold lost up to 3 ps from global routes to
                                  extraction (record ``top_hold_1.rst``)
-top, after routing     15 ps     sign-off reads SRAM data pins 1.6 ps below the
-                                 layout tool
+top, after routing     15 ps     as on global routes; lane-to-top, port and scan
+                                 ends
+top, SRAM inputs       +4 ps     sign-off reads SRAM inputs 1.6 to 3.1 ps below the
+after routing                    layout tool; 16 ps everywhere cost 411 buffers
 top setup floor        52 ps     hold repair may spend setup only down to the
                                  routed aim, since the triangle inputs share one
                                  window
@@ -346,4 +440,8 @@ not split by group. The lane's threshold recovery judges setup at SS alone
 and leaves hold to the swap's direction; the release's sign-off runs judged
 both. Scan-hop buffers of the top trials in section 4.2 were counted by a
 scratch script that follows each hold buffer to the SI pin it reaches, not
-by ``make measure``.
+by ``make measure``. Of the trials of section 4.6, only the slack group of
+the sign-off command ran, on the trials marked "so", and flat timing on W, D0,
+TA, TH and TJ; ``make measure`` split W, W3, TA, TI, TH and TJ. Trial TJ
+was not signed off as such: the second build of the release rebuilt its
+layouts from the committed files.

@@ -11,18 +11,18 @@ rast_lane,bench_quarter_end_ns,4903.1
 rast_lane,bench_quarter_start_ns,907.1
 rast_lane,bench_workload_end_ns,27105.8
 rast_lane,bench_workload_start_ns,20007.1
-rast_lane,cell_area_um2,4324.09
+rast_lane,cell_area_um2,4345
 rast_lane,core_area_um2,6883.54
 rast_lane,die_area_um2,7254.34
 rast_lane,excepted_endpoints,0
 rast_lane,exceptions,2
-rast_lane,hold_slack_ns,0.016175
+rast_lane,hold_slack_ns,0.016491
 rast_lane,period_ns,0.8889
-rast_lane,power_mw,3.24905
-rast_lane,setup_slack_ns,0.056343
+rast_lane,power_mw,3.16245
+rast_lane,setup_slack_ns,0.0466
 rast_lane,synth_cells,27287
 rast_lane,timed_endpoints,14806
-rast_lane,wire_length_um,160760
+rast_lane,wire_length_um,160509
 rast_top,bench_accept_interval_cycles,4.999
 rast_top,bench_cycles,32514
 rast_top,bench_head_to_pins_cycles,1
@@ -35,16 +35,16 @@ rast_top,bench_quarter_end_ns,4903.1
 rast_top,bench_quarter_start_ns,907.1
 rast_top,bench_workload_end_ns,27105.8
 rast_top,bench_workload_start_ns,20007.1
-rast_top,cell_area_um2,3196.07
+rast_top,cell_area_um2,3078.49
 rast_top,core_area_um2,14475.3
 rast_top,die_area_um2,74934
 rast_top,excepted_endpoints,548
 rast_top,exceptions,15
-rast_top,hold_slack_ns,0.013298
+rast_top,hold_slack_ns,0.014279
 rast_top,max_delays_ns,5.8889
 rast_top,period_ns,0.8889
-rast_top,power_mw,80.9139
-rast_top,setup_slack_ns,0.051101
+rast_top,power_mw,79.8362
+rast_top,setup_slack_ns,0.052012
 rast_top,synth_cells,10842
 rast_top,timed_endpoints,29502
-rast_top,wire_length_um,522094
+rast_top,wire_length_um,522605

@@ -2,16 +2,151 @@
 Release 1.1: sign-off and hand-off from a clean tree
 ====================================================
 
-Release 1.1 was built from commit ``4d1a3ad``. A fresh clone of that commit
-with an empty build folder ran ``make signoff`` (run make-signoff-4), then
-``make handoff`` (run handoff-3), ``make measure`` (run measure-1.1) and
-``make handoff-probes`` (run handoff-probes-3) in the same build, one after
-the other. CI ran on the same commit in a clone of its own beside the
-release (run ci-1.1). What changed since release 1.0, and why, is in record
+Release 1.1 was built twice. Its first build, from commit ``4d1a3ad``, left
+three of the release's targets open (section 2). The second, from commit
+``d3a50fd``, is the release: a fresh clone of it with an empty build folder
+ran ``make signoff`` (run make-signoff-5), then ``make handoff`` and, after
+its failing check, ``make -k handoff`` (run handoff-4), ``make measure``
+(run measure-1.1b) and ``make handoff-probes`` (run handoff-probes-4) in the
+same build, one after the other. CI ran on the same commit in a clone of its
+own beside the release (run ci-1.1b). What changed, and why, is in record
 ``power_2.rst``.
 
-1. Verdicts
-===========
+1. Second build
+===============
+
+1.1 Verdicts
+------------
+
+The runs gave the results below.
+
+==================  ===================================================  =======  ========
+Run                 Result                                               Minutes  Exit
+==================  ===================================================  =======  ========
+make-signoff-5      lane SIGNOFF PASS (28 passed, lane-signoff-10),      51.2     0
+                    top SIGNOFF PASS (30 passed, top-signoff-13),
+                    every own check passing
+handoff-4           23 views and the manifest; every check passing but   4.5,     2, 2
+                    the lane's views (one pin 1.036 ps from flat         6.1
+                    timing, bound 1.0 ps)
+measure-1.1b        power split, clock trees and hold buffers            1.0      0
+handoff-probes-4    every check failed each of its bad views             6.8      0
+ci-1.1b             ``.ci/run`` with an empty home folder, passed        15       0
+==================  ===================================================  =======  ========
+
+Both layouts came out byte for byte as in the working build's sign-off runs
+lane-signoff-9 and top-signoff-12 (lane GDS ``f772313d``, top GDS
+``805e24fb``, top DEF ``ac646e2b``), and the record check of both sign-off
+runs compared their figures with those runs'. The measurement equals that
+of trial TJ (record ``power_2.rst``, section 4.6) in every figure.
+
+1.2 Sign-off figures
+--------------------
+
+The sign-off command's figures of make-signoff-5 are listed below, setup at
+SS and hold at FF.
+
+=====  ========  =======  =======  ========  ========  ============  ==============  =================
+Level  Setup ps  Hold ps  IR %     Power mW  DRC       LVS           Coverage %      Mutants %
+=====  ========  =======  =======  ========  ========  ============  ==============  =================
+lane   +46.6     +16.5    0.15     3.16      0         pass          100.0 / 100.0   100.0 / 85.0
+top    +52.0     +14.3    0.54     79.84     0         pass          99.9 / 99.8     93.3 / 90.0
+=====  ========  =======  =======  ========  ========  ============  ==============  =================
+
+The lane's worst setup path is the enable of a configuration gate from its
+port (``cfg_scissor[52]`` to ``u_cfg3_gate``), the top's the triangle input
+``tri_data[73]``; the top's worst hold is an APB scan hop on ``pclk``. The
+DRC deck ran on 36 of the lane's 77 windows and 157 of the top's 783.
+Excerpts of both runs are in ``signoff/rast_lane.txt`` and
+``signoff/rast_top.txt`` of this folder.
+
+1.3 Own checks
+--------------
+
+``make signoff`` ran every own check after the two sign-off runs, and its
+summary judged each as passing. Their figures are listed below beside the
+first build's (make-signoff-4).
+
+==========================  ==============================  ==============================  ======
+Check                       First build                     Release 1.1                     Result
+==========================  ==============================  ==============================  ======
+flat timing, SS func        setup +45.2 ps, hold +25.7 ps   setup +49.1 ps, hold +31.7 ps   pass
+flat timing, FF func        setup +157.9 ps, hold +14.9 ps  setup +163.2 ps, hold +15.0 ps  pass
+flat timing, shift          setup +390.3 ps, hold +14.9 ps  setup +404.4 ps, hold +15.0 ps  pass
+power, idle / sustained     3.858 / 34.996 mW = 11.0%       3.216 / 33.128 mW = 9.7%        pass
+power, quarter / sustained  10.526 / 34.996 mW = 30.1%      9.689 / 33.128 mW = 29.2%       pass
+gated flops                 99.46% of 33,940                99.46% of 33,940                pass
+SLVT share                  11.38% of 269,183 cells         9.90% of 272,312 cells          pass
+scan shift                  every chain of both levels      every chain of both levels      pass
+four-state after reset      every control output            every control output            pass
+floorplan, lane and top     placed and final databases      placed and final databases      pass
+==========================  ==============================  ==============================  ======
+
+With the 21 SRAMs at the specification's assumed 1.2 mW, the sustained
+window is an estimated 58.33 mW.
+
+1.4 Hand-off
+------------
+
+``make handoff`` stopped at the check of the lane's timing views:
+``u_lane2/link_data[65]`` read 739.161 ps of FF setup slack through the
+views against 740.197 ps in flat timing, 1.036 ps apart against the check's
+bound of 1.0 ps. The same pin was the worst at every corner and check (SS
+setup 0.963 ps, SS hold 0.867 ps, FF hold 0.646 ps), and every other of the
+3,984 lane pins stayed within the bound. The pin drives 18.2 fF of top
+wire, and the model's output arcs interpolate between load points of 5.76
+and 46.08 fF. The bound was not widened and the layouts were not changed for
+it; the miss is listed in ``signoff/pending``. ``make -k handoff`` then ran
+the checks after it, each passing: top models within 0.78 ps of the
+database's port slacks, standalone constraints within 0.001 ps in each
+level, mode and corner, abstracts and scan description equal to their
+references, and the routed netlists of both levels equivalent to the RTL
+with ``scan_en`` at 0. The top's models read ``rst_n`` up to 287 ps
+optimistic, which their headers say to time flat. The lane's TT view
+carries 3.251 mW. The manifest names ``d3a50fd`` with a clean tree. The
+abstracts and ``scan/scan_chains.txt`` are byte for byte the first build's;
+the other files changed with the new netlists and layouts.
+
+The files and their checksums are listed below.
+
+===============================  ==========  ================================================================
+File                             Bytes       SHA-256
+===============================  ==========  ================================================================
+gds/rast_lane.gds                45,644,882  f772313d90d355f8faa24c495fa8a123a5247cad6e161a26ea7c01851f7b38ef
+gds/rast_top.gds                 93,062,770  805e24fb639e4cbc762319b71514d27eaf1399530df1b5487947b06bcfcb622a
+lef/rast_lane.lef                80,770      6fdd55b56f21ad2de346e017fd664ca0863d5e90b89fb6fbc041933b0544f60b
+lef/rast_top.lef                 89,997      bcf1c0918e9c8b7dd37b1d19c97b6f9719e593d2579426a9b07f958cbf26edc9
+lib/rast_lane_ff.lib             1,318,423   76ddb61b7b01ca09f0cac8e72022568d9be47c1a9180dd597848a0577653606d
+lib/rast_lane_ss.lib             1,356,668   0266e525b07043121ff35992f92501ac268be1d92955556f13f251e5062b0858
+lib/rast_lane_tt.lib             1,354,294   7918a2d980186dfc8f152775878e785da80a245bb2e545104b14949d762ffc3d
+lib/rast_top_ff.lib              1,495,118   eb75b3d2528c0a77bed9bc989438f0cddc2b6576e298bd725d39d80476d43adb
+lib/rast_top_ss.lib              1,516,923   20c577902d3d4608505109ded1c40ce49a8bcc9021bf745c8c0b05b316f8c1d2
+netlist/rast_lane.v              5,088,666   76eade4bde51a1dbc0993b59e7c4afae0ad95950b2944f4058fe080353c4874f
+netlist/rast_top.v               3,021,948   b926dbe1522b25ba86997acf5c1400779cd33d2e573af09def27d9e02fa294ab
+scan/rast_top.chains.csv         2,428,920   5b7d2a247dfc3df427e34b3a20de1a32f41cddb5993496c7e37c1af176ee34c2
+scan/scan_chains.txt             3,940       2cd427096d2db9287bfbf3f96a2b3093c0ad80a01858cc9b3de967c95e126753
+sdc/rast_lane.func.ff.sdc        7,298       d42697dd05a92b42f6c8b67bd79f680c9540e658cd502d7ed7933cef1a7540e1
+sdc/rast_lane.func.ss.sdc        5,114       8a275ed86473ae692f9ea916d1e2ec8c76e21283f6943afd949bfd909fc3e91e
+sdc/rast_lane.shift.ff.sdc       4,005       a03890b8bd80e921c9d3dea96b3fb2fbaf5b8fd1595755ef63019f8bedba27a1
+sdc/rast_lane.shift.ss.sdc       3,895       fca6f931192b889af4cfae90bacb4d509852d3a1306f6868d26b2bd28f47dd4b
+sdc/rast_top.func.ff.sdc         11,031      ee042a49170f09ca39e8536d0a95d071ce67087720d895182bc05e9eea61813e
+sdc/rast_top.func.ss.sdc         11,174      e20e41fe1a769bfe5ce7c789bc2fb7ac49bac103871f37fe5f4aba427ad20859
+sdc/rast_top.shift.ff.sdc        9,271       5175dd19b9e139fc77cfcaf4e5cf68a67b008a332c4eaa38c7ed4c079f71b7d0
+sdc/rast_top.shift.ss.sdc        9,457       c1b8e9549e3307dd093f196b5c47019b4ceb0b3704e4b2423e68fd7be7eee6e0
+spef/rast_lane.spef              33,183,863  e8e3df016df87cdefe153d7aefb14695efc3d331ba0537a13a4b5af15806de03
+spef/rast_top.spef               60,119,514  64784a25ea7d3b33bd36700cad4850aaf6259098190c2c89b722608c5ce4a78e
+===============================  ==========  ================================================================
+
+2. First build
+==============
+
+Release 1.1's first build was commit ``4d1a3ad``. A fresh clone of it ran
+``make signoff`` (run make-signoff-4), ``make handoff`` (run handoff-3),
+``make measure`` (run measure-1.1) and ``make handoff-probes`` (run
+handoff-probes-3), with CI beside it (run ci-1.1).
+
+2.1 Verdicts
+------------
 
 The runs gave the results below.
 
@@ -34,8 +169,8 @@ runs compared their figures with those runs'. Three targets of the release
 stand in ``signoff/pending``, none of them a check of the sign-off command
 or an own check of ``make signoff``.
 
-2. Sign-off figures
-===================
+2.2 Sign-off figures
+--------------------
 
 The sign-off command's figures of make-signoff-4 are listed below, setup at
 SS and hold at FF.
@@ -48,12 +183,12 @@ top    +51.1     +13.3    0.60     80.91     0         pass          99.9 / 99.8
 =====  ========  =======  =======  ========  ========  ============  ==============  =================
 
 The DRC deck ran on 36 of the lane's 77 windows and 157 of the top's 783.
-Excerpts of both runs are in ``signoff/rast_lane.txt`` and
-``signoff/rast_top.txt`` of this folder, and those of release 1.0 in
+Excerpts of both runs are in ``signoff/rast_lane_1_1a.txt`` and
+``signoff/rast_top_1_1a.txt`` of this folder, and those of release 1.0 in
 ``signoff/rast_lane_1_0.txt`` and ``signoff/rast_top_1_0.txt``.
 
-3. Own checks
-=============
+2.3 Own checks
+--------------
 
 ``make signoff`` ran every own check after the two sign-off runs, and its
 summary judged each as passing. Their figures are listed below beside
@@ -77,8 +212,8 @@ floorplan, lane and top     placed database                 placed and final dat
 With the 21 SRAMs at the specification's assumed 1.2 mW, the sustained
 window is an estimated 60.20 mW against release 1.0's 61.45 mW.
 
-4. Hand-off
-===========
+2.4 Hand-off
+------------
 
 Run handoff-3 passed every check: top models within 0.90 ps of the
 database's port slacks, lane views within 0.96 ps of flat timing at all
@@ -121,9 +256,9 @@ spef/rast_lane.spef              32,861,839  bc1d807ab39d165386997f1609c70eb16fa
 spef/rast_top.spef               61,040,426  34278408fbb919f9576f850be823da23e75cdd0795e6b38b0bcc361b8924523b
 ===============================  ==========  ================================================================
 
-5. Not run
+3. Not run
 ==========
 
-Release 1.0 was not built again from its commit in this session. The
+Release 1.0 was not built again from its commit for release 1.1. The
 DRC deck ran only on the windows that each sign-off run drew. The views were
 read by the layout tool's timer alone.

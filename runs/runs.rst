@@ -72,8 +72,12 @@ lane-release-3     lane   7f146d5   PASS         +44.4      +15.9     0.15    3.
 top-release-3      top    7f146d5   PASS         +48.5      +13.2     0.62    81.4        0      93.3 / 90.0   ``release_1_0.rst``
 lane-signoff-7     lane   da4eba4   PASS         +56.3      +16.2     0.15    3.25        0      100.0 / 85.0  ``power_2.rst``
 top-signoff-10     top    da4eba4   PASS         +51.1      +13.3     0.60    80.9        0      93.3 / 90.0   ``power_2.rst``
-lane-signoff-8     lane   4d1a3ad   PASS         +56.3      +16.2     0.15    3.25        0      100.0 / 85.0  ``signoff/rast_lane.txt``
-top-signoff-11     top    4d1a3ad   PASS         +51.1      +13.3     0.60    80.9        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-signoff-8     lane   4d1a3ad   PASS         +56.3      +16.2     0.15    3.25        0      100.0 / 85.0  ``signoff/rast_lane_1_1a.txt``
+top-signoff-11     top    4d1a3ad   PASS         +51.1      +13.3     0.60    80.9        0      93.3 / 90.0   ``signoff/rast_top_1_1a.txt``
+lane-signoff-9     lane   667a587   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``power_2.rst``
+top-signoff-12     top    667a587   FAIL         +52.0      +14.3     0.54    79.8        0      93.3 / 90.0   ``power_2.rst``
+lane-signoff-10    lane   d3a50fd   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``signoff/rast_lane.txt``
+top-signoff-13     top    d3a50fd   PASS         +52.0      +14.3     0.54    79.8        0      93.3 / 90.0   ``signoff/rast_top.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -91,24 +95,31 @@ run 2 had only empty pending rows and old recorded figures left (record
 that holds the horizon triangles (record ``bench_mutants.rst``). Lane
 sign-off 7 and top sign-off 10 ran with ``--record`` on the working build of
 release 1.1 and wrote its figures to ``signoff.csv``; lane sign-off 8 and top
-sign-off 11 are the whole runs of release 1.1's ``make signoff`` (record
-``release_1_1.rst``). The trials of release 1.1 (lane-trial, top-trial and
-build-trial runs) and the measurements measure-1.0 and measure-1.1 are
-listed in record ``power_2.rst``.
+sign-off 11 are the whole runs of the first build of release 1.1's ``make
+signoff`` (record ``release_1_1.rst``). Lane sign-off 9 and top sign-off 12
+ran with ``--record`` on the working build of release 1.1's second build,
+side by side, so the top's levels check found the lane's run not yet ended
+and failed; run alone afterwards on the same build, it passed, and every
+other check of top sign-off 12 passed. Lane sign-off 10 and top sign-off 13
+are the whole runs of the second build's ``make signoff``. The trials of
+release 1.1 (lane-trial, top-trial and build-trial runs, and the trials of
+section 4.6) and the measurements measure-1.0, measure-1.1 and measure-1.1b
+are listed in record ``power_2.rst``.
 
 The whole builds of ``make signoff`` ran in a fresh clone with an empty
 build folder. Each holds one whole sign-off run of each level and the own
 checks of the whole design: flat setup at SS and hold at FF, the idle and
 quarter-load power ratios, and the shares of gated flops and SLVT cells.
 
-==============  =======  ==============  ==============  =======  ========  =======  ======  =========  =======  ======  =========================
-Run             Commit   Lane run        Top run         Minutes  Setup ps  Hold ps  Idle %  Quarter %  Gated %  SLVT %  Record
-==============  =======  ==============  ==============  =======  ========  =======  ======  =========  =======  ======  =========================
-make-signoff-1  ba1ea27  lane-signoff-4  top-signoff-7   47       +38.3     +15.0    14.4    32.9       98.09    11.66   ``make_signoff_1.rst``
-make-signoff-2  62c8721  lane-signoff-5  top-signoff-8   43       pass      pass     pass    pass       pass     pass    ``make_signoff_1.rst``
-make-signoff-3  7f146d5  lane-signoff-6  top-signoff-9   54       +38.3     +15.0    14.4    32.9       98.09    11.66   ``release_1_0.rst``
-make-signoff-4  4d1a3ad  lane-signoff-8  top-signoff-11  47       +45.2     +14.9    11.0    30.1       99.46    11.38   ``release_1_1.rst``
-==============  =======  ==============  ==============  =======  ========  =======  ======  =========  =======  ======  =========================
+==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
+Run             Commit   Lane run         Top run          Minutes  Setup ps  Hold ps  Idle %  Quarter %  Gated %  SLVT %  Record
+==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
+make-signoff-1  ba1ea27  lane-signoff-4   top-signoff-7    47       +38.3     +15.0    14.4    32.9       98.09    11.66   ``make_signoff_1.rst``
+make-signoff-2  62c8721  lane-signoff-5   top-signoff-8    43       pass      pass     pass    pass       pass     pass    ``make_signoff_1.rst``
+make-signoff-3  7f146d5  lane-signoff-6   top-signoff-9    54       +38.3     +15.0    14.4    32.9       98.09    11.66   ``release_1_0.rst``
+make-signoff-4  4d1a3ad  lane-signoff-8   top-signoff-11   47       +45.2     +14.9    11.0    30.1       99.46    11.38   ``release_1_1.rst``
+make-signoff-5  d3a50fd  lane-signoff-10  top-signoff-13   51       +49.1     +15.0    9.7     29.2       99.46    9.90    ``release_1_1.rst``
+==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
 own checks were recorded as passing without their figures.
@@ -126,11 +137,16 @@ handoff-2         7f146d5   make-signoff-3   0.86      0.81      0.001     5.218
 handoff-probes-2  7f146d5   make-signoff-3   probes    probes    probes    n/a                            ``release_1_0.rst``
 handoff-3         4d1a3ad   make-signoff-4   0.90      0.96      0.001     3.858 / 10.526 / 34.996 mW     ``release_1_1.rst``
 handoff-probes-3  4d1a3ad   make-signoff-4   probes    probes    probes    n/a                            ``release_1_1.rst``
+handoff-4         d3a50fd   make-signoff-5   0.78      1.036     0.001     3.216 / 9.689 / 33.128 mW      ``release_1_1.rst``
+handoff-probes-4  d3a50fd   make-signoff-5   probes    probes    probes    n/a                            ``release_1_1.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
 make-signoff-2. Every check of both runs passed, and every probe failed its
-bad views.
+bad views. In handoff-4 every check passed but that of the lane's views,
+whose worst pin read 1.036 ps from flat timing against its bound of 1.0 ps
+(record ``release_1_1.rst``); every probe of handoff-probes-4 failed its bad
+views.
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,

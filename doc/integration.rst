@@ -13,11 +13,13 @@ Crewkerne-RAST Interface.
 
 Every figure below names its run, and the table of runs gives the commit of
 each. The views described here are those of release 1.1 (commit
-``4d1a3ad``, runs make-signoff-4 and handoff-3), whose layouts are byte for
-byte those of the working build's sign-off runs lane-signoff-7 and
-top-signoff-10. Release 1.1 keeps release 1.0's outline, floorplan and
+``d3a50fd``, runs make-signoff-5 and handoff-4), whose layouts are byte for
+byte those of the working build's sign-off runs lane-signoff-9 and
+top-signoff-12. Release 1.1 keeps release 1.0's outline, floorplan and
 interfaces, but its netlists differ, and the pins of both levels moved along
-their edges (section 2.2).
+their edges (section 2.2). Its second build changed the layouts again but
+not the abstracts: the pins stand where the release's first build (commit
+``4d1a3ad``, runs make-signoff-4 and handoff-3) put them.
 
 
 ================================
@@ -69,25 +71,33 @@ lane's models and the kit's SRAM view.
 -----------------------
 
 Each view was checked against the final design in the release run
-handoff-3, and each check was seen to fail on bad views (runs
-handoff-probes-1 to handoff-probes-3). The results are listed below.
+handoff-4, and each check was seen to fail on bad views (runs
+handoff-probes-1 to handoff-probes-4). The results are listed below.
 
 =========================  ============================================  ==========  ===========================
 View                       Compared against                              Bound       Result
 =========================  ============================================  ==========  ===========================
 LEF of both levels         routed DEF of the level: size, pin names,     equal       pass
                            layers, shapes and sides
-Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.90 ps
-Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 0.96 ps
+Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.78 ps
+Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 1.036 ps, fail
 Lane's TT model            the lane's measured power                     0.1%        equal
 Standalone SDC files       the flow's constraints, port by port          1.0 ps      worst 0.001 ps
 Scan description           a simulated shift through every chain         equal       pass
 Routed netlists            the RTL, ``scan_en`` held at 0                proof       equivalent, both levels
 =========================  ============================================  ==========  ===========================
 
+The lane's models missed their bound at one pin of the 3,984:
+``u_lane2/link_data[65]`` reads 1.036 ps apart from flat timing at FF setup
+(0.963 ps at SS setup), where every other pin agrees within 1.0 ps. It
+drives 18.2 fF of top wire, which the model's output arcs interpolate
+between load points of 5.76 and 46.08 fF. The miss is listed as open; a
+chip that times the block with the lane's models should allow about 1 ps at
+the lanes' outputs into the top.
+
 The top's models do not hold the max delay that bounds ``rst_n`` and
 ``presetn`` to their first synchronizer stage, so those two pins read up to
-349 ps optimistic through the model. They must be timed flat, on both
+287 ps optimistic through the model. They must be timed flat, on both
 netlists and SPEF files with the standalone constraints.
 
 
@@ -100,8 +110,8 @@ netlists and SPEF files with the standalone constraints.
 
 The block is a rectangle with its origin at the south-west corner. The lanes
 stand in two rows of four, north and south of a strip that holds the SRAM row
-and the top logic. The outline of the final layout (runs make-signoff-2 and
-make-signoff-4, unchanged in release 1.1) is given below.
+and the top logic. The outline of the final layout (runs make-signoff-2,
+make-signoff-4 and make-signoff-5, unchanged in release 1.1) is given below.
 
 ===========================  =========================================
 Figure                       Value
@@ -123,7 +133,8 @@ lane columns                 west edges at x 1.296, 72.576, 143.856
 
 Every signal pin lies on the west, east or south edge. The north edge has no
 pins. The pins of each interface are listed below with their edge, layer and
-span in the final layout of release 1.1 (run handoff-3). The pin placer
+span in the final layout of release 1.1 (runs handoff-3 and handoff-4, the
+same in both builds). The pin placer
 orders the pins by the netlist, so they moved along their edges from release
 1.0, within the same spans of the strip and the south edge. The bits of a bus
 are not in bit order along the edge, so the LEF gives the place of each pin.
@@ -378,20 +389,20 @@ corner. An input delay is the budget plus the reference's late arrival for
 its maximum and early arrival for its minimum. An output delay is the budget
 less the reference's early arrival for its maximum and late arrival for its
 minimum. The timer's reconvergence credit for the clock buffers that the
-launching register shares with the reference (4.7 to 21.5 ps by port) is
+launching register shares with the reference (4.1 to 25.9 ps by port) is
 then taken from the maximum and added to the minimum, so ports that differ
 in credit have lines of their own. The files give every port's slack within
-0.001 ps of the flow's constraints (run handoff-3). The reference registers and their arrivals are listed below.
+0.001 ps of the flow's constraints (run handoff-4). The reference registers and their arrivals are listed below.
 
 =============  =====  ============================================  ========  =======
 Level, corner  Clock  Reference register                            Early ps  Late ps
 =============  =====  ============================================  ========  =======
-lane, SS       clk    ``u_walk/external``                           172.104   209.077
-lane, FF       clk    ``u_walk/g_function[1].bound_high[38]``       105.702   128.424
-top, SS        clk    ``u_feeder/g_column[0].broadcast[34]``        371.221   426.385
-top, SS        pclk   ``u_apb/scissor_y0[12]``                      152.075   179.227
-top, FF        clk    ``u_apb/g_counter[2].low[0]``                 225.029   259.431
-top, FF        pclk   ``u_apb/scissor_y0[12]``                      90.540    105.715
+lane, SS       clk    ``u_walk/remaining[1]``                       207.958   241.811
+lane, FF       clk    ``u_walk/g_function[3].bound_high[13]``       125.649   147.002
+top, SS        clk    ``u_drain/slice_lane[0]``                     324.568   377.174
+top, SS        pclk   ``u_apb/prdata[0]``                           147.138   173.054
+top, FF        clk    ``u_feeder/g_column[1].broadcast[221]``       182.342   211.349
+top, FF        pclk   ``u_apb/prdata[0]``                           88.638    103.164
 =============  =====  ============================================  ========  =======
 
 The numbers hold for this layout only. The shift mode uses the same
@@ -425,7 +436,7 @@ Chains 0 to 7 run through lanes 0 to 7, and the scan ports of each lane column
 lie under that column. Chains 8 and 9 run through the top's flops on ``clk``
 and ``pclk``. The lengths below are traced in the final netlists, and a
 simulated shift through every chain measured the same lengths and
-polarities (run handoff-3). ``scan/scan_chains.txt`` gives them with the
+polarities (run handoff-4). ``scan/scan_chains.txt`` gives them with the
 order by level, and ``scan/rast_top.chains.csv`` every flop in shift order.
 The flops of each chain are ordered by clock leaf once the clock tree is
 built, so the order differs from release 1.0's.
@@ -477,30 +488,33 @@ defined after a shift.
 
 Power was analysed at TT from the bench's idle, quarter-load and sustained
 runs, on the final netlists and extracted parasitics, with activity from
-gate-level simulation of each run's window (run make-signoff-4, the own
+gate-level simulation of each run's window (run make-signoff-5, the own
 power check). The figures are listed below in milliwatts.
 
 =========  ======  =======  ============  ====================  =======  ============
 Run        Top     Lanes    Both levels   With SRAMs, estimate  Of full  Specification
 =========  ======  =======  ============  ====================  =======  ============
-sustained  8.250   26.747   34.996        60.196                -        -
-quarter    3.488   7.038    10.526        35.726                30.1%    at most 40%
-idle       2.105   1.753    3.858         29.058                11.0%    at most 15%
+sustained  7.120   26.008   33.128        58.328                -        -
+quarter    2.841   6.847    9.689         34.889                29.2%    at most 40%
+idle       1.560   1.656    3.216         28.416                9.7%     at most 15%
 =========  ======  =======  ============  ====================  =======  ============
 
 Top and lanes are the standard cells of each level. The estimate adds the
 21 SRAMs at the specification's assumed 1.2 mW each in every run, since the
 SRAMs have no measured figure, and the ratios count standard cells only.
 99.46% of the block's flops and 99.70% of each lane's sit behind a clock
-gate, against the specification's 92% (run make-signoff-4). The lane's TT
-model carries 3.343 mW per lane, the mean of the eight lanes in the
+gate, against the specification's 92% (run make-signoff-5). The lane's TT
+model carries 3.251 mW per lane, the mean of the eight lanes in the
 sustained window. Release 1.0 drew 36.252 mW sustained and 5.218 mW idle
-(14.4%); the record Power 2 splits both releases by group.
+(14.4%), and release 1.1's first build 34.996 mW and 3.858 mW (11.0%); the
+record Power 2 splits all three by group.
 
-The sign-off command gives 80.91 mW for the top on the workload (run
-top-signoff-11). That figure counts each SRAM twice, at its Liberty power
+The sign-off command gives 79.84 mW for the top on the workload (run
+top-signoff-13). That figure counts each SRAM twice, at its Liberty power
 (about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
-at 3.25 mW. It is the load of the drop analysis below, not the block's
+at 3.35 mW, release 1.0's lane power, which the top's sign-off configuration
+states (release 1.1's lane draws 3.16 mW in its own run). It is the load of
+the drop analysis below, not the block's
 power.
 
 7.2 IR drop
@@ -509,15 +523,15 @@ power.
 The specification's 3% static drop per rail is split as 1.0% in the lane and
 2.0% in the top, because the drops of the two levels add. The lane is
 analysed alone, fed at its M5 straps. The top is fed at its M9 pins and
-loaded with its own cells, each lane at 3.25 mW and each SRAM at its Liberty
+loaded with its own cells, each lane at 3.35 mW and each SRAM at its Liberty
 power plus the assumed 1.2 mW (about 2.2 mW). The results are listed below.
 
 =======  ======  ===========  ===============
 Level    Limit   Worst rail   Run
 =======  ======  ===========  ===============
-lane     1.0%    0.15%        lane-signoff-8
-top      2.0%    0.60%        top-signoff-11
-sum      3.0%    0.75%        sum of the two
+lane     1.0%    0.15%        lane-signoff-10
+top      2.0%    0.54%        top-signoff-13
+sum      3.0%    0.69%        sum of the two
 =======  ======  ===========  ===============
 
 The chip's drop up to the block's M9 pins is not part of these figures.
@@ -560,42 +574,44 @@ The integrator should note the following.
   in the configuration gating of release 1.1. Two of them only leave a clock
   gate open and so cost power.
 * The sign-off command's comparison of the lane's netlist with the RTL rests
-  on 20,000 random cycles for 223 of 11,011 compare points (multiplier
+  on 20,000 random cycles for 227 of 11,011 compare points (multiplier
   products), not on a proof. The routed netlists of both levels are compared
   with the RTL by a proof, ``scan_en`` held at 0, in the hand-off checks
   (section 1.2). The scan path itself is checked by shifting a pattern
   through every chain, not by a proof.
 * The DRC deck ran on a sample of windows (36 of 77 in the lane and 157 of
-  783 in the top, run make-signoff-4). Windows that were not drawn were not
+  783 in the top, run make-signoff-5). Windows that were not drawn were not
   checked, so a whole-die DRC of the merged GDS is still to be run.
 * No antenna check was made, because the kit's LEF has no antenna rules.
 * The block's flat timing and power checks would not notice a top SPEF cut
   between two nets (a cut in a lane SPEF is caught by both).
 * Top wires in the 1.674 um channels and on M6 and M7 over the lanes couple
   into the lanes. No timing model or flat analysis holds that coupling.
-* The chains are ordered by clock leaf after the tree, and scan hops take 243
-  of the top's 1,777 hold buffers. No test patterns were generated, so the
+* The chains are ordered by clock leaf after the tree, and scan hops take 233
+  of the top's 1,774 hold buffers. No test patterns were generated, so the
   fault coverage of the chains is not known.
-* Setup at SS is +51.1 ps (run top-signoff-11), and flat hold at FF +14.9 ps
-  on one triangle input (``tri_data[63]``). At the triangle inputs the
-  minimum input delay of 0 asks for hold buffers that cost setup at SS, so a
-  chip that takes more than the 578 ps input budget, or gives less than 0 ps
-  of hold, loses margin there first.
-* Neither power analysis includes glitch power. The top's clock tree, mostly
-  delay chains that match the lanes' insertion, moved by 0.7 mW between trial
-  builds whose lane views differed by hundredths of a picosecond (record
-  Power 2).
+* Setup at SS is +52.0 ps (run top-signoff-13) on a triangle input
+  (``tri_data[73]``), and flat hold at FF +15.0 ps on scan hops of the top.
+  At the triangle inputs the minimum input delay of 0 asks for hold buffers
+  that cost setup at SS, so a chip that takes more than the 578 ps input
+  budget, or gives less than 0 ps of hold, loses margin there first.
+* Neither power analysis includes glitch power. The top's layout follows
+  the lanes' timing views: trial builds with other lanes gave the top
+  between 7.1 and 8.4 mW in the sustained window (record Power 2), so a
+  rebuilt lane brings a new top.
 * The die is within the specification's outline limit by 66 um2, less than
   one row of the strip, so any growth of the lane would break the limit.
 * The SRAM is the kit's abstract with an own simulation model and no layout.
   Its timing and power are estimates (section 8).
-* The top's timing models read ``rst_n`` and ``presetn`` up to 311 ps
+* The top's timing models read ``rst_n`` and ``presetn`` up to 287 ps
   optimistic (section 1.2), and their arcs hold no derate, so the chip's
   constraints must apply the 5% derates to the block as well.
 * The lane's TT model was checked for its power only. Its timing arcs were
-  not compared with flat timing.
+  not compared with flat timing. The lane's SS and FF models read up to
+  1.036 ps apart from flat timing at the lanes' outputs into the top
+  (section 1.2).
 * The layout tool and sign-off each pick the register that the port budgets
   count from on their own extraction, so port slacks read differently: the
-  top's worst setup is +45.2 ps in the layout tool and in flat timing
-  against +51.1 ps at sign-off. The standalone constraints resolve the arrival of the
+  top's worst setup is +49.4 ps in the layout tool and +49.1 ps in flat
+  timing against +52.0 ps at sign-off. The standalone constraints resolve the arrival of the
   register picked with one corner loaded to numbers (section 5.3).

@@ -673,18 +673,20 @@ The SRAM clock gates are built 50 ps ahead of the top's registers at SS, since
 every SRAM input asks 50 ps of hold and the write side has setup to spare.
 The lead shrinks with the tree to about 31 ps at FF. The lanes' clock pins are
 built 30 ps behind, which leaves the lanes' registers 3.5 ps (SS) and 7 ps
-(FF) behind the top's (run top-final-2). The top's tree has 147 buffers
-ahead of its clock gates and 498 inside the gated branches (release 1.1, run
-make-signoff-4), against 244 and 529 in release 1.0. Most of those ahead of
+(FF) behind the top's (run top-final-2). The top's tree has 105 buffers
+ahead of its clock gates and 172 inside the gated branches (release 1.1, run
+make-signoff-5), against 147 and 498 in the release's first build and 244
+and 529 in release 1.0. Most of those ahead of
 the gates are delay chains that hold the top's gates back to the lanes'
 insertion, and their count follows the lane's timing view closely: trial
 builds whose lanes differed by hundredths of a picosecond in their views
-gave the top between 7.7 and 8.4 mW in the sustained window (record
+gave the top between 7.1 and 8.4 mW in the sustained window (record
 Power 2).
 
 Hold repair pads only ends below its margin: 10 ps after the tree, 15 ps on
 global routes, and 15 ps again on extracted wires after detailed routing,
-where sign-off reads SRAM pins 1.6 ps below the layout tool. The repair on
+with 4 ps more hold uncertainty at the SRAM inputs, which sign-off reads
+1.6 to 3.1 ps below the layout tool. The repair on
 extracted wires aims at 52 ps of setup, and the hold repairs before routing
 leave at least that much. At the triangle inputs hold at FF and setup at SS
 share one window, and a setup aim of 60 ps stopped the hold repair there at
@@ -701,8 +703,8 @@ and at FF for the min budgets, as sign-off picks it with one corner loaded.
 The scan chains are stitched by location before the tree and ordered again
 once the tree is built, leaf by leaf, the next leaf being the nearest of
 those that share the most of the tree with the last one. A hop then joins two
-flops of one leaf wherever it can, and scan hops hold 243 of the top's 1,777
-hold buffers and 613 of each lane's 1,714, against 1,720 and 1,416 in release
+flops of one leaf wherever it can, and scan hops hold 233 of the top's 1,774
+hold buffers and 614 of each lane's 1,721, against 1,720 and 1,416 in release
 1.0 (record Power 2).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
@@ -721,14 +723,18 @@ of 58 bits missed it by 17 ps. That makes 18 gates in all. The ``tri_wake``
 and ``link_credit`` port registers, the 8-bit link credit counter and the
 lane reset register run on the ungated clock, so no event is lost while the
 root gate is closed. The gates are ``rast_clock_gate`` wrappers of the ICG
-cell with the test enable on ``scan_en``.
+cell with the test enable on ``scan_en``. In the lane the layout sizes them
+within ICGx1 to ICGx5: the DC family's enable asks about 75 ps of setup at
+SS against about 40 ps, and the configuration gates' enables come from
+ports. The lane's placement and repairs also price power, so its registers
+line up by clock (record Power 2, section 4.6).
 
 The specification asks for at least 92% of flops behind a gate. In the lane,
 11 of the 3,627 flops run on the ungated clock (``rst``, ``tri_wake_q``,
 ``link_credit_q`` and the credit counter), so 99.7% sit behind a gate.
 Release 1.0 ran the 58 configuration bits ungated too, and 98.1% sat behind a
 gate (run lane-place-2). The own check found 99.46% of the whole block's
-flops behind a gate (run make-signoff-4).
+flops behind a gate (run make-signoff-5).
 
 
 ====================
@@ -736,10 +742,10 @@ flops behind a gate (run make-signoff-4).
 ====================
 
 The lane's sizes below come from the placement of release 1.1 (run
-make-signoff-4), and the top's floorplan from run top-final-4 at commit
+make-signoff-5), and the top's floorplan from run top-final-4 at commit
 ``e4acf52``, at the slow corner (0.63 V, 100 C) with LVT and SLVT cells. The
 top's floorplan is unchanged in release 1.1, and its placed and routed cells
-come from make-signoff-4.
+come from make-signoff-5.
 Flops are counted at the size of their scan twins from the floorplan on, and
 utilization counts the taps. The kit figures stay. Figures that rest on the
 typical-only SRAM view are estimates.
@@ -757,19 +763,19 @@ listed below.
 Figure                          Derivation                    Value                Basis
 ==============================  ============================  ===================  ============
 ``TILES_PER_CYCLE``             section 11                    3                    lane-tiles-3
-synthesized cells                                             27,287               make-signoff-4
-registers                                                     3,627                make-signoff-4
-synthesized cell area                                         3,683.2 um2          make-signoff-4
-SLVT share, synthesized                                       14.0%                make-signoff-4
+synthesized cells                                             27,287               make-signoff-5
+registers                                                     3,627                make-signoff-5
+synthesized cell area                                         3,683.2 um2          make-signoff-5
+SLVT share, synthesized                                       14.0%                make-signoff-5
 core                            378 rows of 0.27 um           67.446 x 102.060 um  lane-place-2
 outline                         core and 1.08 um margins      69.606 x 104.220 um  lane-place-2
 core area                       67.446 x 102.060              6,883.5 um2          derived
-starting utilization            after the scan swap           STARTLANE            make-signoff-4
-placed cells                                                  28,578               make-signoff-4
-placed cell area                                              4,089.5 um2          make-signoff-4
-placed utilization                                            59.89%               make-signoff-4
-mean placed cell area           4,089.5 / 28,578              0.143 um2            derived
-SLVT share, placed              against 28%                   14.1%                make-signoff-4
+starting utilization            after the scan swap           57.83%               make-signoff-5
+placed cells                                                  28,691               make-signoff-5
+placed cell area                                              4,080.5 um2          make-signoff-5
+placed utilization                                            59.76%               make-signoff-5
+mean placed cell area           4,080.5 / 28,691              0.142 um2            derived
+SLVT share, placed              against 28%                   11.6%                make-signoff-5
 ==============================  ============================  ===================  ============
 
 The plan's estimate was 27,000 cells at a mean of 0.11 um2, which gave a lane
@@ -802,11 +808,11 @@ core outside the lanes          283.662 x 260.010             15,720.3 um2    to
                                 - 8 x 69.606 x 104.220
 cells, taps and SRAMs           after the scan swap           8,150.2 um2     top-final-4
 starting utilization            8,150.2 / 15,720.3            51.85%          top-final-4
-placed cells, own                                             15,551          make-signoff-4
-placed cell area, own                                         2,609.2 um2     make-signoff-4
-routed cells, own                                             20,857          make-signoff-4
-routed cell area, own                                         3,199.8 um2     make-signoff-4
-placed cells, whole block       8 x 28,578 + 15,551           244,175         derived
+placed cells, own                                             16,369          make-signoff-5
+placed cell area, own                                         2,713.9 um2     make-signoff-5
+routed cells, own                                             20,104          make-signoff-5
+routed cell area, own                                         3,078.5 um2     make-signoff-5
+placed cells, whole block       8 x 28,691 + 16,369           245,897         derived
 ==============================  ============================  ==============  ============
 
 The plan's estimates were 14,000 cells and 3,200 registers of the top, and the
@@ -827,8 +833,8 @@ each of the 1,680 SRAM data, address and enable inputs (612 um2). That asks
 55.35 um, above the outline's cap, so the floorplan reports it and keeps
 51.57 um. The rule came from the first layout, whose hold repair padded ends
 that already met their margin. The routed top of release 1.1 has
-3,199.8 um2 of cells, hold buffers included, in 5,124 um2 of rows, which is
-62%.
+3,078.5 um2 of cells, hold buffers included, in 5,124 um2 of rows, which is
+60%.
 
 9.4 Lane edge
 -------------

@@ -365,41 +365,59 @@ What the trials showed:
 5. Before and after
 ===================
 
-Release 1.1 is commit ``4d1a3ad``, built by ``make signoff`` in a fresh clone
-(run make-signoff-4) and measured by ``make measure`` (run measure-1.1). The
-table compares it with release 1.0 (make-signoff-3, measure-1.0), power in mW.
+Release 1.1 is commit ``d3a50fd``, built by ``make signoff`` in a fresh clone
+(run make-signoff-5) and measured by ``make measure`` (run measure-1.1b). Its
+first build, commit ``4d1a3ad`` (make-signoff-4, measure-1.1), is listed
+beside it. The table compares both with release 1.0 (make-signoff-3,
+measure-1.0), power in mW.
 
-=========================================  ==============  ==============
-Figure                                     Release 1.0     Release 1.1
-=========================================  ==============  ==============
-Idle, top / lanes / both                   2.544 / 2.674   2.105 / 1.753
-                                           / 5.218         / 3.858
-Idle ratio                                 14.4%           11.0%
-Quarter load, both                         11.918 (32.9%)  10.526 (30.1%)
-Sustained, top / lanes                     8.755 / 27.496  8.250 / 26.747
-Sustained, both                            36.252          34.996
-Clock ahead of the gates, top / lanes      2.266 / 1.055   1.813 / 0.783
-Lane registers, idle                       0.788           0.125
-Hold buffers, top / one lane               3,458 / 2,506   1,777 / 1,714
-Scan-hop hold buffers, top / lane          1,720 / 1,416   243 / 613
-Top clock buffers, ahead / branches        244 / 529       147 / 498
-Lane clock buffers, ahead / branches       17 / 113        12 / 152
-Ungated flops, one lane                    69              11
-Setup at SS, lane / top / flat             +44.4 / +48.5   +56.3 / +51.1
-                                           / +38.3 ps      / +45.2 ps
-Hold at FF, lane / top / flat              +15.9 / +13.2   +16.2 / +13.3
-                                           / +15.0 ps      / +14.9 ps
-SLVT share, whole block                    11.66%          11.38%
-Gated share, whole block                   98.09%          99.46%
-Lane starting utilization                  58.01%          57.83%
-=========================================  ==============  ==============
+=========================================  ==============  ==============  ==============
+Figure                                     Release 1.0     First build     Release 1.1
+=========================================  ==============  ==============  ==============
+Idle, top / lanes / both                   2.544 / 2.674   2.105 / 1.753   1.560 / 1.656
+                                           / 5.218         / 3.858         / 3.216
+Idle ratio                                 14.4%           11.0%           9.7%
+Quarter load, both                         11.918 (32.9%)  10.526 (30.1%)  9.689 (29.2%)
+Sustained, top / lanes                     8.755 / 27.496  8.250 / 26.747  7.120 / 26.008
+Sustained, both                            36.252          34.996          33.128
+Clock ahead of the gates, top / lanes      2.266 / 1.055   1.813 / 0.783   1.308 / 0.717
+Clock gates, top / lanes, sustained        0.414 / 0.673   0.403 / 0.703   0.351 / 0.360
+Gated branches, top / lanes, sustained     1.166 / 4.100   1.085 / 4.338   0.644 / 4.005
+Lane registers, idle                       0.788           0.125           0.125
+Hold buffers, top / one lane               3,458 / 2,506   1,777 / 1,714   1,774 / 1,721
+Scan-hop hold buffers, top / lane          1,720 / 1,416   243 / 613       233 / 614
+Top clock buffers, ahead / branches        244 / 529       147 / 498       105 / 172
+Lane clock buffers, ahead / branches       17 / 113        12 / 152        17 / 143
+Ungated flops, one lane                    69              11              11
+Setup at SS, lane / top / flat             +44.4 / +48.5   +56.3 / +51.1   +46.6 / +52.0
+                                           / +38.3 ps      / +45.2 ps      / +49.1 ps
+Hold at FF, lane / top / flat              +15.9 / +13.2   +16.2 / +13.3   +16.5 / +14.3
+                                           / +15.0 ps      / +14.9 ps      / +15.0 ps
+SLVT share, whole block                    11.66%          11.38%          9.90%
+Gated share, whole block                   98.09%          99.46%          99.46%
+Lane starting utilization                  58.01%          57.83%          57.83%
+=========================================  ==============  ==============  ==============
 
-Idle power fell by 1.36 mW, about 0.66 mW of it in the lanes' registers,
-0.45 mW in the top's clock ahead of the gates and 0.27 mW in the lanes' tree
-ahead of the gates. Sustained power fell by 1.26 mW, 3.5%, short of the 5% that the
-release aimed at. The lanes' gated branches grew by 0.24 mW, since the four
-configuration gates and the new placement gave each lane 152 branch buffers
-against 113.
+In the first build idle power fell by 1.36 mW, about 0.66 mW of it in the
+lanes' registers, 0.45 mW in the top's clock ahead of the gates and 0.27 mW
+in the lanes' tree ahead of the gates. Its sustained power fell by 1.26 mW,
+3.5%, short of the 5% that the release aimed at, and its lanes' gated
+branches grew by 0.24 mW, since the four configuration gates and the new
+placement gave each lane 152 branch buffers against 113.
+
+The second build's sustained power is 3.12 mW (8.6%) below release 1.0's.
+Against the first build, the lanes' gates draw 0.34 mW less without the DC
+family, and their clock ahead of the gates and branches 0.40 mW less with
+the power-priced placement. The top's clock ahead of the gates and its
+branches draw 0.95 mW less, with the same settings on the new lane's views:
+its tree has 268 leaves of 17.9 registers on average against 466 of 10.3.
+
+Flat hold at FF reads +15.0 ps in both the release 1.0 and the release 1.1
+own check, which prints one decimal. The same flat session at two decimals
+read +15.03 ps on release 1.1's build and +15.05 ps on release 1.0's build
+(make-signoff-3), on scan hops of the top, inside ``u_drain`` in release 1.1
+and inside ``u_input`` in release 1.0, whose hold the top's margin of 15 ps
+sets.
 
 6. Margins of the repairs
 =========================

@@ -429,9 +429,9 @@ The RTL is frozen at the content of `rtl/` in commit `335b950`
 from a report, a review or a failing test, named in its commit, and CI judges
 the bench's line and branch coverage at both levels with the sign-off command
 (at least 90% each; the lane's whole run measured 100% of 723 lines and of
-272 branches, lane-signoff-8). Release 1.1 changed the RTL once, to gate the
+272 branches, lane-signoff-10). Release 1.1 changed the RTL once, to gate the
 lane's configuration registers, for the reason of the power report of
-release 1.0 (commit `1413e59`); the bench, the equivalence checks and the
+release 1.0 (commit `1413e59`); the second build changed no RTL. The bench, the equivalence checks and the
 mutants ran again in its sign-off runs.
 
 ## Building and testing

@@ -36,9 +36,9 @@ output_pct = [0.0, 20.0]
 # ------------------------------------------------------------------
 # Each lane draws its current through the top's grid. Its power is that of
 # the lane's own sign-off run on the sustained workload, with all eight
-# lanes busy (3.35 mW at the typical corner).
+# lanes busy (3.16 mW at the typical corner, release 1.1's lane).
 [power]
-macro_mw.rast_lane = 3.35
+macro_mw.rast_lane = 3.16
 
 # ------------------------------------------------------------------
 # Netlist structure

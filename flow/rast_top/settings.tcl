@@ -201,8 +201,11 @@ set hold_slack_margin          15.0
 # routing. The flow times the ports as sign-off does, so the setup aim sits
 # just above release 1.0's +48.5 ps. At the triangle inputs hold at FF and
 # setup at SS share one window, and an aim of 60 ps stopped the hold repair
-# there at 10.7 ps.
-set routed_hold_margin         15.0
+# there at 10.7 ps. The hold margin stands 0.2 ps above that of global
+# routing: at 15.0 ps flat timing at FF read the top's worst hold at
+# +15.03 ps, below release 1.0's +15.05 ps, and at 15.1 ps at +15.06 ps,
+# since it reads the top's ends up to 0.05 ps below this session.
+set routed_hold_margin         15.2
 set routed_setup_margin        52.0
 
 # Sign-off reads the SRAM inputs' hold from 1.6 to 3.1 ps below the layout

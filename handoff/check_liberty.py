@@ -17,10 +17,15 @@ from liberty_text import LibertyError, parse, ports, the_cell
 CORNERS = ('ss', 'ff')
 
 # Agreement of each comparison in ps. Input pins agreed within 0.3 ps (top)
-# and 0.1 ps (lanes) at SS and FF, and output pins within 0.86 and 0.81 ps,
-# since their arcs are interpolated in load between table points (5 fF lies
-# between 2.88 and 11.52 fF). One ps bounds both with room for a changed
-# layout, and a wrong table moves a slack by far more.
+# and 0.1 ps (lanes) at SS and FF, and output pins within 0.86 and 0.81 ps
+# (release 1.0). A model gives each output's delay at the pin, with the
+# wire and vias from the driving cell to the pin (a median of 140 ohm on the
+# lane's outputs) charged with the whole load as if it were lumped there,
+# while flat timing sees that resistance and the top's wire as one
+# network; the longer the top's wire, the larger the difference. The
+# interpolation between the model's load points adds about 0.02 ps. One ps
+# bounds both with room for a changed layout, and a wrong table moves a
+# slack by far more.
 MODEL_TOLERANCE_PS = 1.0
 LANE_TOLERANCE_PS = 1.0
 

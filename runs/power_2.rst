@@ -362,6 +362,43 @@ What the trials showed:
   in setup and 411 hold buffers apart; tops on different lane views spread
   from 7.1 to 8.4 mW.
 
+4.7 Trials after the second build
+---------------------------------
+
+The second build (commit ``d3a50fd``) read flat hold at FF at +15.03 ps,
+0.02 ps below release 1.0's +15.05 ps, on the scan hop into
+``u_drain/east_data[60]``. The top's repair on extracted wires pads every
+end below its margin of 15.0 ps and no further, and flat timing read the
+top's ends up to 0.05 ps below the layout tool's session, so the worst end
+lands just above 15.0 ps in flat timing. In that build 4 of the top's
+22,290 timed ends read below 15.05 ps, 12 below 15.1 ps and 62 below
+15.2 ps (the layout tool's session on the sign-off constraints and the
+lanes' FF views). The trials below raised only that margin, on the second
+build's lane and on the top's layouts up to global routing, which came out
+byte for byte as before. Flat hold is the flat session of the own check at
+three decimals; setup and hold after routing are the layout tool's, and
+power is the standard cells of both levels, sustained window, at TT, split
+by ``make measure``.
+
+=====  ==============  ===========  ===========  ==========  =======  =====  =========
+Trial  Routed hold     Top ps       Flat ps      Flat setup  Top      Scan   Sustained
+       margin of the   setup/hold   hold at FF   at SS ps    hold     hop    mW
+       top                                                   buffers  bufs
+=====  ==============  ===========  ===========  ==========  =======  =====  =========
+-      15.0 ps         +52.6/+15.0  +15.03       +49.1       1,774    233    33.128
+       (second build)
+H1     15.1 ps         +52.3/+15.1  +15.058      +48.7       1,849    250    33.131
+H2     15.2 ps         +53.2/+15.2  +15.233      +48.4       1,883    284    33.130
+=====  ==============  ===========  ===========  ==========  =======  =====  =========
+
+H1 met release 1.0's flat hold by 0.008 ps, within the difference between
+the two timing sessions; H2 meets it by 0.18 ps for 109 hold buffers more
+than the second build, 51 of them on scan hops, and stays 16 scan-hop
+buffers inside the target of 300. H2 is taken, with the top's sign-off
+configuration loading each lane at release 1.1's 3.16 mW (lane-signoff-10)
+in place of release 1.0's 3.35 mW. That figure enters only the sign-off
+command's top power and drop analysis, not the layout.
+
 5. Before and after
 ===================
 

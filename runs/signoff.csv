@@ -35,16 +35,16 @@ rast_top,bench_quarter_end_ns,4903.1
 rast_top,bench_quarter_start_ns,907.1
 rast_top,bench_workload_end_ns,27105.8
 rast_top,bench_workload_start_ns,20007.1
-rast_top,cell_area_um2,3078.49
+rast_top,cell_area_um2,3084.38
 rast_top,core_area_um2,14475.3
 rast_top,die_area_um2,74934
 rast_top,excepted_endpoints,548
 rast_top,exceptions,15
-rast_top,hold_slack_ns,0.014279
+rast_top,hold_slack_ns,0.014171
 rast_top,max_delays_ns,5.8889
 rast_top,period_ns,0.8889
-rast_top,power_mw,79.8362
-rast_top,setup_slack_ns,0.052012
+rast_top,power_mw,78.3168
+rast_top,setup_slack_ns,0.051614
 rast_top,synth_cells,10842
 rast_top,timed_endpoints,29502
-rast_top,wire_length_um,522605
+rast_top,wire_length_um,520338

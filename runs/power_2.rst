@@ -125,6 +125,10 @@ da4eba4    that floor named on its own (``hold_setup_margin``)
 667a587    the lane's clock gates kept out of the DC family; the lane's
            placement and repairs price power; the top's repair on extracted
            wires holds SRAM inputs with 4 ps more hold uncertainty
+d3a50fd    sign-off figures recorded (the second build of release 1.1)
+4d4bec5    the top's hold margin after routing at 15.2 ps; the top's
+           sign-off configuration loads each lane at 3.16 mW
+2451170    sign-off figures recorded (the third build of release 1.1)
 =========  ==================================================================
 
 The RTL change is the configuration gating of the lane (``rast_lane``,
@@ -402,38 +406,39 @@ command's top power and drop analysis, not the layout.
 5. Before and after
 ===================
 
-Release 1.1 is commit ``d3a50fd``, built by ``make signoff`` in a fresh clone
-(run make-signoff-5) and measured by ``make measure`` (run measure-1.1b). Its
-first build, commit ``4d1a3ad`` (make-signoff-4, measure-1.1), is listed
-beside it. The table compares both with release 1.0 (make-signoff-3,
-measure-1.0), power in mW.
+Release 1.1 is commit ``2451170``, built by ``make signoff`` in a fresh
+clone (run make-signoff-6) and measured by ``make measure`` (run
+measure-1.1c). Its first build, commit ``4d1a3ad`` (make-signoff-4,
+measure-1.1), and its second, commit ``d3a50fd`` (make-signoff-5,
+measure-1.1b), are listed beside it. The table compares them with release
+1.0 (make-signoff-3, measure-1.0), power in mW.
 
-=========================================  ==============  ==============  ==============
-Figure                                     Release 1.0     First build     Release 1.1
-=========================================  ==============  ==============  ==============
-Idle, top / lanes / both                   2.544 / 2.674   2.105 / 1.753   1.560 / 1.656
-                                           / 5.218         / 3.858         / 3.216
-Idle ratio                                 14.4%           11.0%           9.7%
-Quarter load, both                         11.918 (32.9%)  10.526 (30.1%)  9.689 (29.2%)
-Sustained, top / lanes                     8.755 / 27.496  8.250 / 26.747  7.120 / 26.008
-Sustained, both                            36.252          34.996          33.128
-Clock ahead of the gates, top / lanes      2.266 / 1.055   1.813 / 0.783   1.308 / 0.717
-Clock gates, top / lanes, sustained        0.414 / 0.673   0.403 / 0.703   0.351 / 0.360
-Gated branches, top / lanes, sustained     1.166 / 4.100   1.085 / 4.338   0.644 / 4.005
-Lane registers, idle                       0.788           0.125           0.125
-Hold buffers, top / one lane               3,458 / 2,506   1,777 / 1,714   1,774 / 1,721
-Scan-hop hold buffers, top / lane          1,720 / 1,416   243 / 613       233 / 614
-Top clock buffers, ahead / branches        244 / 529       147 / 498       105 / 172
-Lane clock buffers, ahead / branches       17 / 113        12 / 152        17 / 143
-Ungated flops, one lane                    69              11              11
-Setup at SS, lane / top / flat             +44.4 / +48.5   +56.3 / +51.1   +46.6 / +52.0
-                                           / +38.3 ps      / +45.2 ps      / +49.1 ps
-Hold at FF, lane / top / flat              +15.9 / +13.2   +16.2 / +13.3   +16.5 / +14.3
-                                           / +15.0 ps      / +14.9 ps      / +15.0 ps
-SLVT share, whole block                    11.66%          11.38%          9.90%
-Gated share, whole block                   98.09%          99.46%          99.46%
-Lane starting utilization                  58.01%          57.83%          57.83%
-=========================================  ==============  ==============  ==============
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     Release 1.0     First build     Second build    Release 1.1
+=========================================  ==============  ==============  ==============  ==============
+Idle, top / lanes / both                   2.544 / 2.674   2.105 / 1.753   1.560 / 1.656   1.562 / 1.656
+                                           / 5.218         / 3.858         / 3.216         / 3.218
+Idle ratio                                 14.4%           11.0%           9.7%            9.7%
+Quarter load, both                         11.918 (32.9%)  10.526 (30.1%)  9.689 (29.2%)   9.691 (29.3%)
+Sustained, top / lanes                     8.755 / 27.496  8.250 / 26.747  7.120 / 26.008  7.122 / 26.008
+Sustained, both                            36.252          34.996          33.128          33.130
+Clock ahead of the gates, top / lanes      2.266 / 1.055   1.813 / 0.783   1.308 / 0.717   1.311 / 0.717
+Clock gates, top / lanes, sustained        0.414 / 0.673   0.403 / 0.703   0.351 / 0.360   0.351 / 0.360
+Gated branches, top / lanes, sustained     1.166 / 4.100   1.085 / 4.338   0.644 / 4.005   0.645 / 4.005
+Lane registers, idle                       0.788           0.125           0.125           0.125
+Hold buffers, top / one lane               3,458 / 2,506   1,777 / 1,714   1,774 / 1,721   1,883 / 1,721
+Scan-hop hold buffers, top / lane          1,720 / 1,416   243 / 613       233 / 614       284 / 614
+Top clock buffers, ahead / branches        244 / 529       147 / 498       105 / 172       105 / 172
+Lane clock buffers, ahead / branches       17 / 113        12 / 152        17 / 143        17 / 143
+Ungated flops, one lane                    69              11              11              11
+Setup at SS, lane / top / flat             +44.4 / +48.5   +56.3 / +51.1   +46.6 / +52.0   +46.6 / +51.6
+                                           / +38.3 ps      / +45.2 ps      / +49.1 ps      / +48.4 ps
+Hold at FF, lane / top / flat              +15.9 / +13.2   +16.2 / +13.3   +16.5 / +14.3   +16.5 / +14.2
+                                           / +15.05 ps     / +14.9 ps      / +15.03 ps     / +15.23 ps
+SLVT share, whole block                    11.66%          11.38%          9.90%           9.89%
+Gated share, whole block                   98.09%          99.46%          99.46%          99.46%
+Lane starting utilization                  58.01%          57.83%          57.83%          57.83%
+=========================================  ==============  ==============  ==============  ==============
 
 In the first build idle power fell by 1.36 mW, about 0.66 mW of it in the
 lanes' registers, 0.45 mW in the top's clock ahead of the gates and 0.27 mW
@@ -449,12 +454,14 @@ the power-priced placement. The top's clock ahead of the gates and its
 branches draw 0.95 mW less, with the same settings on the new lane's views:
 its tree has 268 leaves of 17.9 registers on average against 466 of 10.3.
 
-Flat hold at FF reads +15.0 ps in both the release 1.0 and the release 1.1
-own check, which prints one decimal. The same flat session at two decimals
-read +15.03 ps on release 1.1's build and +15.05 ps on release 1.0's build
-(make-signoff-3), on scan hops of the top, inside ``u_drain`` in release 1.1
-and inside ``u_input`` in release 1.0, whose hold the top's margin of 15 ps
-sets.
+The third build changes only the top's hold repair after routing (section
+4.7): 109 more hold buffers, 0.002 mW more sustained power, and flat hold
+at FF 0.20 ps higher. Flat hold is given to the hundredth from the own
+check's flat session run with more decimals, which read +15.05 ps on
+release 1.0's build (make-signoff-3, a scan hop inside ``u_input``),
++15.03 ps on the second build's (a scan hop inside ``u_drain``) and
++15.233 ps on release 1.1's (a scan hop inside ``u_out_fifo6``); the own
+check prints one decimal.
 
 6. Margins of the repairs
 =========================
@@ -472,8 +479,10 @@ lane, after routing    17 ps     sign-off reads the input ports up to 1 ps below
 top, after the tree    10 ps     global routes and extraction add to hold
 top, global routes     15 ps     FF hold lost up to 3 ps from global routes to
                                  extraction (record ``top_hold_1.rst``)
-top, after routing     15 ps     as on global routes; lane-to-top, port and scan
-                                 ends
+top, after routing     15.2 ps   as on global routes; lane-to-top, port and scan
+                                 ends; 0.2 ps more, since flat timing reads the
+                                 top's ends up to 0.05 ps below the layout tool
+                                 (section 4.7)
 top, SRAM inputs       +4 ps     sign-off reads SRAM inputs 1.6 to 3.1 ps below the
 after routing                    layout tool; 16 ps everywhere cost 411 buffers
 top setup floor        52 ps     hold repair may spend setup only down to the
@@ -499,4 +508,7 @@ by ``make measure``. Of the trials of section 4.6, only the slack group of
 the sign-off command ran, on the trials marked "so", and flat timing on W, D0,
 TA, TH and TJ; ``make measure`` split W, W3, TA, TI, TH and TJ. Trial TJ
 was not signed off as such: the second build of the release rebuilt its
-layouts from the committed files.
+layouts from the committed files. Trials H1 and H2 of section 4.7 ran flat
+timing, the power check and ``make measure``, and no sign-off check; H2's
+layouts were signed off as the working build's (top-signoff-14, with the
+lane of lane-signoff-9) and rebuilt by the release.

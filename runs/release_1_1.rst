@@ -2,20 +2,165 @@
 Release 1.1: sign-off and hand-off from a clean tree
 ====================================================
 
-Release 1.1 was built twice. Its first build, from commit ``4d1a3ad``, left
-three of the release's targets open (section 2). The second, from commit
-``d3a50fd``, is the release: a fresh clone of it with an empty build folder
-ran ``make signoff`` (run make-signoff-5), then ``make handoff`` and, after
-its failing check, ``make -k handoff`` (run handoff-4), ``make measure``
-(run measure-1.1b) and ``make handoff-probes`` (run handoff-probes-4) in the
-same build, one after the other. CI ran on the same commit in a clone of its
-own beside the release (run ci-1.1b). What changed, and why, is in record
-``power_2.rst``.
+Release 1.1 was built three times. Its first build, from commit
+``4d1a3ad``, left three of the release's targets open (section 3). The
+second, from commit ``d3a50fd``, closed two of them, but read flat hold at FF
+0.02 ps below release 1.0's and missed one hand-off check at one pin
+(section 2). The third, from commit ``2451170``, is the release: a fresh
+clone of it with an empty build folder ran ``make signoff`` (run
+make-signoff-6), ``make handoff`` (run handoff-5), ``make measure`` (run
+measure-1.1c) and ``make handoff-probes`` (run handoff-probes-5) in the same
+build, one after the other. CI ran on the same commit in a clone of its own
+beside the release (run ci-1.1c). What changed, and why, is in record
+``power_2.rst`` (section 4.7 for the third build).
 
-1. Second build
-===============
+1. Third build
+==============
 
 1.1 Verdicts
+------------
+
+The runs gave the results below.
+
+==================  ===================================================  =======  ========
+Run                 Result                                               Minutes  Exit
+==================  ===================================================  =======  ========
+make-signoff-6      lane SIGNOFF PASS (28 passed, lane-signoff-11),      45.2     0
+                    top SIGNOFF PASS (30 passed, top-signoff-15),
+                    every own check passing
+handoff-5           23 views and the manifest, every check passing       6.9      0
+measure-1.1c        power split, clock trees and hold buffers            0.8      0
+handoff-probes-5    every check failed each of its bad views             6.7      0
+ci-1.1c             ``.ci/run`` with an empty home folder, passed        13       0
+==================  ===================================================  =======  ========
+
+Both layouts came out byte for byte as in the working build's sign-off runs
+(lane-signoff-9 for the lane, top-signoff-14 for the top) and as in trial
+H2 (lane GDS ``f772313d``, the second build's; top GDS ``243ec35b``, top DEF
+``71593b71``), and the record check of both sign-off runs compared their
+figures with those runs'. The measurement equals that of trial H2 (record
+``power_2.rst``, section 4.7) in every figure.
+
+1.2 Sign-off figures
+--------------------
+
+The sign-off command's figures of make-signoff-6 are listed below, setup at
+SS and hold at FF.
+
+=====  ========  =======  =======  ========  ========  ============  ==============  =================
+Level  Setup ps  Hold ps  IR %     Power mW  DRC       LVS           Coverage %      Mutants %
+=====  ========  =======  =======  ========  ========  ============  ==============  =================
+lane   +46.6     +16.5    0.15     3.16      0         pass          100.0 / 100.0   100.0 / 85.0
+top    +51.6     +14.2    0.54     78.32     0         pass          99.9 / 99.8     93.3 / 90.0
+=====  ========  =======  =======  ========  ========  ============  ==============  =================
+
+The lane's figures are those of the second build, whose lane this is. The
+top's worst setup path is the triangle input ``tri_data[73]``, its worst
+hold a scan hop inside ``u_out_fifo3`` on ``clk``. The top's power loads
+each lane at 3.16 mW, the lane's own sign-off power, where the second
+build's configuration stated release 1.0's 3.35 mW (79.84 mW). The DRC deck
+ran on 36 of the lane's 77 windows and 157 of the top's 783. Excerpts of
+both runs are in ``signoff/rast_lane.txt`` and ``signoff/rast_top.txt`` of
+this folder, and of the working build's top run in
+``signoff/rast_top_14.txt``.
+
+1.3 Own checks
+--------------
+
+``make signoff`` ran every own check after the two sign-off runs, and its
+summary judged each as passing. Their figures are listed below beside the
+second build's (make-signoff-5).
+
+==========================  ==============================  ==============================  ======
+Check                       Second build                    Release 1.1                     Result
+==========================  ==============================  ==============================  ======
+flat timing, SS func        setup +49.1 ps, hold +31.7 ps   setup +48.4 ps, hold +27.1 ps   pass
+flat timing, FF func        setup +163.2 ps, hold +15.0 ps  setup +162.1 ps, hold +15.2 ps  pass
+flat timing, shift          setup +404.4 ps, hold +15.0 ps  setup +404.4 ps, hold +15.2 ps  pass
+power, idle / sustained     3.216 / 33.128 mW = 9.7%        3.218 / 33.130 mW = 9.7%        pass
+power, quarter / sustained  9.689 / 33.128 mW = 29.2%       9.691 / 33.130 mW = 29.3%       pass
+gated flops                 99.46% of 33,940                99.46% of 33,940                pass
+SLVT share                  9.90% of 272,312 cells          9.89% of 272,417 cells          pass
+scan shift                  every chain of both levels      every chain of both levels      pass
+four-state after reset      every control output            every control output            pass
+floorplan, lane and top     placed and final databases      placed and final databases      pass
+==========================  ==============================  ==============================  ======
+
+The own check prints flat timing to 0.1 ps. The same flat session at three
+decimals read FF hold at +15.233 ps on this build against +15.03 ps on the
+second build's and +15.05 ps on release 1.0's (record ``power_2.rst``,
+sections 4.7 and 5). With the 21 SRAMs at the specification's assumed
+1.2 mW, the sustained window is an estimated 58.33 mW.
+
+1.4 Hand-off
+------------
+
+``make handoff`` passed every check: top models within 0.78 ps of the
+database's port slacks (``tri_ready``, SS setup), lane views within 0.961 ps
+of flat timing at all 3,984 lane pins (``u_lane2/scan_out``, SS setup),
+standalone constraints within 0.001 ps in each level, mode and corner,
+abstracts and scan description equal to their references, and the routed
+netlists of both levels equivalent to the RTL with ``scan_en`` at 0. The
+top's models read ``rst_n`` up to 287 ps optimistic, which their headers
+say to time flat. The lane's TT view carries 3.251 mW. The manifest names
+``2451170`` with a clean tree.
+
+The lane's views pass because the top's layout changed, not the views: the
+lane views are byte for byte the second build's at SS and FF. In the
+second build ``u_lane2/link_data[65]`` read 1.036 ps apart at FF setup, over
+the bound; in this build the same pin reads 0.728 ps apart (FF setup). A
+model gives each output's delay at the lane's pin with the wire and vias
+from the lane's output buffer to the pin (182 ohm at that pin, a median of
+140 ohm over the lane's outputs) charged with the whole top load as if it
+sat at the pin, where flat timing sees that resistance and the top's wire
+as one network. In the lane alone at FF, the pin's arrival rose 1.17 ps a
+fF of load against 0.98 ps at the buffer's output, the difference being the
+182 ohm times the load; on the second build's 19.4 fF top net the views
+put the capture register's arrival 1.35 ps later than flat timing. The
+interpolation between the model's load points of 5.76 and 46.08 fF accounts
+for about 0.02 ps, since the buffer's delay is nearly linear in load
+between them; this record first gave it as the cause. A top whose wire
+from a lane output grows can take the check over its bound again.
+
+Against the second build, the lane's files, the abstracts, the scan
+description and the lane's standalone constraints are byte for byte the
+same, but for the lane's TT view, whose power header follows the own power
+check's activity; the top's GDS, models, netlist, parasitics and standalone
+constraints changed with its repair after routing. The files and their
+checksums are listed below.
+
+===============================  ==========  ================================================================
+File                             Bytes       SHA-256
+===============================  ==========  ================================================================
+gds/rast_lane.gds                45,644,882  f772313d90d355f8faa24c495fa8a123a5247cad6e161a26ea7c01851f7b38ef
+gds/rast_top.gds                 93,268,004  243ec35bb2b9d91fa4be4b261f3350d31a044b909d862747ea4b1cebf478ed7c
+lef/rast_lane.lef                80,770      6fdd55b56f21ad2de346e017fd664ca0863d5e90b89fb6fbc041933b0544f60b
+lef/rast_top.lef                 89,997      bcf1c0918e9c8b7dd37b1d19c97b6f9719e593d2579426a9b07f958cbf26edc9
+lib/rast_lane_ff.lib             1,318,423   76ddb61b7b01ca09f0cac8e72022568d9be47c1a9180dd597848a0577653606d
+lib/rast_lane_ss.lib             1,356,668   0266e525b07043121ff35992f92501ac268be1d92955556f13f251e5062b0858
+lib/rast_lane_tt.lib             1,354,294   8c689db4cc77175902eb86b56480551846262eb186df40baa647116b04a61999
+lib/rast_top_ff.lib              1,495,214   67ae32d25cb181294d60f6ca2793ac40b8f3cb23ac347b816db658e65ab24320
+lib/rast_top_ss.lib              1,516,726   0e29e62bb11c382bd7672d7d16ecc77408d96b5363f59d99dba99954dd571cb6
+netlist/rast_lane.v              5,088,666   76eade4bde51a1dbc0993b59e7c4afae0ad95950b2944f4058fe080353c4874f
+netlist/rast_top.v               3,032,346   11b6bed9997c0f8685edf990c98403c3b1a68bb03d6f8c6e3199909137ad9ede
+scan/rast_top.chains.csv         2,428,920   5b7d2a247dfc3df427e34b3a20de1a32f41cddb5993496c7e37c1af176ee34c2
+scan/scan_chains.txt             3,940       2cd427096d2db9287bfbf3f96a2b3093c0ad80a01858cc9b3de967c95e126753
+sdc/rast_lane.func.ff.sdc        7,298       d42697dd05a92b42f6c8b67bd79f680c9540e658cd502d7ed7933cef1a7540e1
+sdc/rast_lane.func.ss.sdc        5,114       8a275ed86473ae692f9ea916d1e2ec8c76e21283f6943afd949bfd909fc3e91e
+sdc/rast_lane.shift.ff.sdc       4,005       a03890b8bd80e921c9d3dea96b3fb2fbaf5b8fd1595755ef63019f8bedba27a1
+sdc/rast_lane.shift.ss.sdc       3,895       fca6f931192b889af4cfae90bacb4d509852d3a1306f6868d26b2bd28f47dd4b
+sdc/rast_top.func.ff.sdc         11,031      38af7ce8553c5c349acb4f41a2ec0504fb689a275cbc4a4ef491a0e06208f922
+sdc/rast_top.func.ss.sdc         11,174      a124ca4c3b983e5b85499bdfd012c018ac42205971a92830964ebc1d83e3697f
+sdc/rast_top.shift.ff.sdc        9,271       8d515b449dd41f86ca8b815622fd338e76579cded248b8d4ae7e91bdbc684cca
+sdc/rast_top.shift.ss.sdc        9,457       2589170d91d7af6ec4895623286bbda9d1a98d3f5e347ca5f33e18388b102a3a
+spef/rast_lane.spef              33,183,863  e8e3df016df87cdefe153d7aefb14695efc3d331ba0537a13a4b5af15806de03
+spef/rast_top.spef               60,230,293  d884bf48354fddce44a6341146d3ae9af4af1ae660e0836ea7ae4b52facbce4c
+===============================  ==========  ================================================================
+
+2. Second build
+===============
+
+2.1 Verdicts
 ------------
 
 The runs gave the results below.
@@ -40,7 +185,7 @@ lane-signoff-9 and top-signoff-12 (lane GDS ``f772313d``, top GDS
 runs compared their figures with those runs'. The measurement equals that
 of trial TJ (record ``power_2.rst``, section 4.6) in every figure.
 
-1.2 Sign-off figures
+2.2 Sign-off figures
 --------------------
 
 The sign-off command's figures of make-signoff-5 are listed below, setup at
@@ -57,10 +202,10 @@ The lane's worst setup path is the enable of a configuration gate from its
 port (``cfg_scissor[52]`` to ``u_cfg3_gate``), the top's the triangle input
 ``tri_data[73]``; the top's worst hold is an APB scan hop on ``pclk``. The
 DRC deck ran on 36 of the lane's 77 windows and 157 of the top's 783.
-Excerpts of both runs are in ``signoff/rast_lane.txt`` and
-``signoff/rast_top.txt`` of this folder.
+Excerpts of both runs are in ``signoff/rast_lane_1_1b.txt`` and
+``signoff/rast_top_1_1b.txt`` of this folder.
 
-1.3 Own checks
+2.3 Own checks
 --------------
 
 ``make signoff`` ran every own check after the two sign-off runs, and its
@@ -85,7 +230,7 @@ floorplan, lane and top     placed and final databases      placed and final dat
 With the 21 SRAMs at the specification's assumed 1.2 mW, the sustained
 window is an estimated 58.33 mW.
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` stopped at the check of the lane's timing views:
@@ -94,9 +239,11 @@ views against 740.197 ps in flat timing, 1.036 ps apart against the check's
 bound of 1.0 ps. The same pin was the worst at every corner and check (SS
 setup 0.963 ps, SS hold 0.867 ps, FF hold 0.646 ps), and every other of the
 3,984 lane pins stayed within the bound. The pin drives 18.2 fF of top
-wire, and the model's output arcs interpolate between load points of 5.76
-and 46.08 fF. The bound was not widened and the layouts were not changed for
-it; the miss is listed in ``signoff/pending``. ``make -k handoff`` then ran
+wire; the cause of the difference is given in section 1.4. This record
+first gave the interpolation between the model's load points of 5.76 and
+46.08 fF as the cause, which accounts for about 0.02 ps. The bound was not
+widened and the layouts were not changed for it; the miss is listed in
+``signoff/pending``. ``make -k handoff`` then ran
 the checks after it, each passing: top models within 0.78 ps of the
 database's port slacks, standalone constraints within 0.001 ps in each
 level, mode and corner, abstracts and scan description equal to their
@@ -137,7 +284,7 @@ spef/rast_lane.spef              33,183,863  e8e3df016df87cdefe153d7aefb14695efc
 spef/rast_top.spef               60,119,514  64784a25ea7d3b33bd36700cad4850aaf6259098190c2c89b722608c5ce4a78e
 ===============================  ==========  ================================================================
 
-2. First build
+3. First build
 ==============
 
 Release 1.1's first build was commit ``4d1a3ad``. A fresh clone of it ran
@@ -145,7 +292,7 @@ Release 1.1's first build was commit ``4d1a3ad``. A fresh clone of it ran
 ``make measure`` (run measure-1.1) and ``make handoff-probes`` (run
 handoff-probes-3), with CI beside it (run ci-1.1).
 
-2.1 Verdicts
+3.1 Verdicts
 ------------
 
 The runs gave the results below.
@@ -169,7 +316,7 @@ runs compared their figures with those runs'. Three targets of the release
 stand in ``signoff/pending``, none of them a check of the sign-off command
 or an own check of ``make signoff``.
 
-2.2 Sign-off figures
+3.2 Sign-off figures
 --------------------
 
 The sign-off command's figures of make-signoff-4 are listed below, setup at
@@ -187,7 +334,7 @@ Excerpts of both runs are in ``signoff/rast_lane_1_1a.txt`` and
 ``signoff/rast_top_1_1a.txt`` of this folder, and those of release 1.0 in
 ``signoff/rast_lane_1_0.txt`` and ``signoff/rast_top_1_0.txt``.
 
-2.3 Own checks
+3.3 Own checks
 --------------
 
 ``make signoff`` ran every own check after the two sign-off runs, and its
@@ -212,7 +359,7 @@ floorplan, lane and top     placed database                 placed and final dat
 With the 21 SRAMs at the specification's assumed 1.2 mW, the sustained
 window is an estimated 60.20 mW against release 1.0's 61.45 mW.
 
-2.4 Hand-off
+3.4 Hand-off
 ------------
 
 Run handoff-3 passed every check: top models within 0.90 ps of the
@@ -256,9 +403,11 @@ spef/rast_lane.spef              32,861,839  bc1d807ab39d165386997f1609c70eb16fa
 spef/rast_top.spef               61,040,426  34278408fbb919f9576f850be823da23e75cdd0795e6b38b0bcc361b8924523b
 ===============================  ==========  ================================================================
 
-3. Not run
+4. Not run
 ==========
 
-Release 1.0 was not built again from its commit for release 1.1. The
-DRC deck ran only on the windows that each sign-off run drew. The views were
-read by the layout tool's timer alone.
+Release 1.0 was not built again from its commit for release 1.1, and the
+first and second builds were not built again for the third. The DRC deck
+ran only on the windows that each sign-off run drew. The views were read by
+the layout tool's timer alone. The sign-off command's top run of the third
+build was not run with the release bars (``--release``).

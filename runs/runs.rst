@@ -76,8 +76,11 @@ lane-signoff-8     lane   4d1a3ad   PASS         +56.3      +16.2     0.15    3.
 top-signoff-11     top    4d1a3ad   PASS         +51.1      +13.3     0.60    80.9        0      93.3 / 90.0   ``signoff/rast_top_1_1a.txt``
 lane-signoff-9     lane   667a587   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``power_2.rst``
 top-signoff-12     top    667a587   FAIL         +52.0      +14.3     0.54    79.8        0      93.3 / 90.0   ``power_2.rst``
-lane-signoff-10    lane   d3a50fd   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``signoff/rast_lane.txt``
-top-signoff-13     top    d3a50fd   PASS         +52.0      +14.3     0.54    79.8        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-signoff-10    lane   d3a50fd   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``signoff/rast_lane_1_1b.txt``
+top-signoff-13     top    d3a50fd   PASS         +52.0      +14.3     0.54    79.8        0      93.3 / 90.0   ``signoff/rast_top_1_1b.txt``
+top-signoff-14     top    4d4bec5   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top_14.txt``
+lane-signoff-11    lane   2451170   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``signoff/rast_lane.txt``
+top-signoff-15     top    2451170   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -101,10 +104,15 @@ ran with ``--record`` on the working build of release 1.1's second build,
 side by side, so the top's levels check found the lane's run not yet ended
 and failed; run alone afterwards on the same build, it passed, and every
 other check of top sign-off 12 passed. Lane sign-off 10 and top sign-off 13
-are the whole runs of the second build's ``make signoff``. The trials of
-release 1.1 (lane-trial, top-trial and build-trial runs, and the trials of
-section 4.6) and the measurements measure-1.0, measure-1.1 and measure-1.1b
-are listed in record ``power_2.rst``.
+are the whole runs of the second build's ``make signoff``. Top sign-off 14
+ran alone with ``--record`` on the working build of release 1.1's third
+build, with the top's hold margin after routing at 15.2 ps and each lane
+loaded at 3.16 mW; its lane was that of lane sign-off 9, unchanged. Lane
+sign-off 11 and top sign-off 15 are the whole runs of the third build's
+``make signoff``. The trials of release 1.1 (lane-trial, top-trial and
+build-trial runs, and the trials of sections 4.6 and 4.7) and the
+measurements measure-1.0, measure-1.1, measure-1.1b and measure-1.1c are
+listed in record ``power_2.rst``.
 
 The whole builds of ``make signoff`` ran in a fresh clone with an empty
 build folder. Each holds one whole sign-off run of each level and the own
@@ -119,6 +127,7 @@ make-signoff-2  62c8721  lane-signoff-5   top-signoff-8    43       pass      pa
 make-signoff-3  7f146d5  lane-signoff-6   top-signoff-9    54       +38.3     +15.0    14.4    32.9       98.09    11.66   ``release_1_0.rst``
 make-signoff-4  4d1a3ad  lane-signoff-8   top-signoff-11   47       +45.2     +14.9    11.0    30.1       99.46    11.38   ``release_1_1.rst``
 make-signoff-5  d3a50fd  lane-signoff-10  top-signoff-13   51       +49.1     +15.0    9.7     29.2       99.46    9.90    ``release_1_1.rst``
+make-signoff-6  2451170  lane-signoff-11  top-signoff-15   45       +48.4     +15.2    9.7     29.3       99.46    9.89    ``release_1_1.rst``
 ==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
@@ -139,6 +148,8 @@ handoff-3         4d1a3ad   make-signoff-4   0.90      0.96      0.001     3.858
 handoff-probes-3  4d1a3ad   make-signoff-4   probes    probes    probes    n/a                            ``release_1_1.rst``
 handoff-4         d3a50fd   make-signoff-5   0.78      1.036     0.001     3.216 / 9.689 / 33.128 mW      ``release_1_1.rst``
 handoff-probes-4  d3a50fd   make-signoff-5   probes    probes    probes    n/a                            ``release_1_1.rst``
+handoff-5         2451170   make-signoff-6   0.78      0.961     0.001     3.218 / 9.691 / 33.130 mW      ``release_1_1.rst``
+handoff-probes-5  2451170   make-signoff-6   probes    probes    probes    n/a                            ``release_1_1.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -146,7 +157,7 @@ make-signoff-2. Every check of both runs passed, and every probe failed its
 bad views. In handoff-4 every check passed but that of the lane's views,
 whose worst pin read 1.036 ps from flat timing against its bound of 1.0 ps
 (record ``release_1_1.rst``); every probe of handoff-probes-4 failed its bad
-views.
+views. In handoff-5 every check passed, the lane's views within 0.961 ps.
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,

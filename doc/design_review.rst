@@ -139,10 +139,12 @@ their name in the table of runs.
 S1, S2, S3 and S5 are fixed in the RTL and covered by the testbench runs
 named. S4 is handled in the flow, and the top's sign-off configuration gives
 each lane the power of the lane's own sign-off run (3.35 mW, run
-lane-signoff-1). The first whole sign-off run of the top (top-signoff-1)
-passed its drop check before that setting, with the lanes' Liberty power only,
-so it does not cover S4. The runs from top-signoff-2 on load each lane with
-its 3.35 mW, and their worst drop is in the table of runs.
+lane-signoff-1, in release 1.0; 3.16 mW, run lane-signoff-10, in release
+1.1). The first whole sign-off run of the top (top-signoff-1) passed its
+drop check before that setting, with the lanes' Liberty power only, so it
+does not cover S4. The runs from top-signoff-2 to top-signoff-13 load each
+lane with 3.35 mW, those from top-signoff-14 on with 3.16 mW, and their
+worst drop is in the table of runs.
 
 The review found these sound: the rounding headroom and the 36-bit and 56-bit
 widths, the acceptance schedule (setup at edge 5 against 8), three edges from

@@ -13,13 +13,16 @@ Crewkerne-RAST Interface.
 
 Every figure below names its run, and the table of runs gives the commit of
 each. The views described here are those of release 1.1 (commit
-``d3a50fd``, runs make-signoff-5 and handoff-4), whose layouts are byte for
+``2451170``, runs make-signoff-6 and handoff-5), whose layouts are byte for
 byte those of the working build's sign-off runs lane-signoff-9 and
-top-signoff-12. Release 1.1 keeps release 1.0's outline, floorplan and
+top-signoff-14. Release 1.1 keeps release 1.0's outline, floorplan and
 interfaces, but its netlists differ, and the pins of both levels moved along
-their edges (section 2.2). Its second build changed the layouts again but
-not the abstracts: the pins stand where the release's first build (commit
-``4d1a3ad``, runs make-signoff-4 and handoff-3) put them.
+their edges (section 2.2). Its second and third builds changed the layouts
+again but not the abstracts: the pins stand where the release's first build
+(commit ``4d1a3ad``, runs make-signoff-4 and handoff-3) put them. The
+layout of the third build (commit ``2451170``) differs from the second's
+(commit ``d3a50fd``, runs make-signoff-5 and handoff-4) only in the top's
+hold repair after routing.
 
 
 ================================
@@ -71,8 +74,8 @@ lane's models and the kit's SRAM view.
 -----------------------
 
 Each view was checked against the final design in the release run
-handoff-4, and each check was seen to fail on bad views (runs
-handoff-probes-1 to handoff-probes-4). The results are listed below.
+handoff-5, and each check was seen to fail on bad views (runs
+handoff-probes-1 to handoff-probes-5). The results are listed below.
 
 =========================  ============================================  ==========  ===========================
 View                       Compared against                              Bound       Result
@@ -80,20 +83,24 @@ View                       Compared against                              Bound  
 LEF of both levels         routed DEF of the level: size, pin names,     equal       pass
                            layers, shapes and sides
 Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.78 ps
-Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 1.036 ps, fail
+Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 0.961 ps
 Lane's TT model            the lane's measured power                     0.1%        equal
 Standalone SDC files       the flow's constraints, port by port          1.0 ps      worst 0.001 ps
 Scan description           a simulated shift through every chain         equal       pass
 Routed netlists            the RTL, ``scan_en`` held at 0                proof       equivalent, both levels
 =========================  ============================================  ==========  ===========================
 
-The lane's models missed their bound at one pin of the 3,984:
-``u_lane2/link_data[65]`` reads 1.036 ps apart from flat timing at FF setup
-(0.963 ps at SS setup), where every other pin agrees within 1.0 ps. It
-drives 18.2 fF of top wire, which the model's output arcs interpolate
-between load points of 5.76 and 46.08 fF. The miss is listed as open; a
-chip that times the block with the lane's models should allow about 1 ps at
-the lanes' outputs into the top.
+The lane's models agree with flat timing within 0.961 ps at their worst
+pin (``u_lane2/scan_out``, SS setup), close to the bound. A model gives each
+output's delay at the lane's pin, with the wire and vias from the lane's
+output buffer to the pin (a median of 140 ohm) charged with the whole top
+load as if it sat at the pin, where flat timing sees that resistance and
+the top's wire as one network. The longer the top's wire from a lane
+output, the later the models read there: in release 1.1's second build
+``u_lane2/link_data[65]``, on 19.4 fF of top net, read 1.036 ps apart at FF
+setup (run handoff-4). A chip that times the block with the lane's models
+should allow about 1 ps at the lanes' outputs into the top, for hold as
+well, where the models read up to 0.87 ps optimistic.
 
 The top's models do not hold the max delay that bounds ``rst_n`` and
 ``presetn`` to their first synchronizer stage, so those two pins read up to
@@ -111,7 +118,8 @@ netlists and SPEF files with the standalone constraints.
 The block is a rectangle with its origin at the south-west corner. The lanes
 stand in two rows of four, north and south of a strip that holds the SRAM row
 and the top logic. The outline of the final layout (runs make-signoff-2,
-make-signoff-4 and make-signoff-5, unchanged in release 1.1) is given below.
+make-signoff-4, make-signoff-5 and make-signoff-6, unchanged in release
+1.1) is given below.
 
 ===========================  =========================================
 Figure                       Value
@@ -133,8 +141,8 @@ lane columns                 west edges at x 1.296, 72.576, 143.856
 
 Every signal pin lies on the west, east or south edge. The north edge has no
 pins. The pins of each interface are listed below with their edge, layer and
-span in the final layout of release 1.1 (runs handoff-3 and handoff-4, the
-same in both builds). The pin placer
+span in the final layout of release 1.1 (runs handoff-3, handoff-4 and
+handoff-5, the same in all three builds). The pin placer
 orders the pins by the netlist, so they moved along their edges from release
 1.0, within the same spans of the strip and the south edge. The bits of a bus
 are not in bit order along the edge, so the LEF gives the place of each pin.
@@ -392,16 +400,16 @@ minimum. The timer's reconvergence credit for the clock buffers that the
 launching register shares with the reference (4.1 to 25.9 ps by port) is
 then taken from the maximum and added to the minimum, so ports that differ
 in credit have lines of their own. The files give every port's slack within
-0.001 ps of the flow's constraints (run handoff-4). The reference registers and their arrivals are listed below.
+0.001 ps of the flow's constraints (run handoff-5). The reference registers and their arrivals are listed below.
 
 =============  =====  ============================================  ========  =======
 Level, corner  Clock  Reference register                            Early ps  Late ps
 =============  =====  ============================================  ========  =======
 lane, SS       clk    ``u_walk/remaining[1]``                       207.958   241.811
 lane, FF       clk    ``u_walk/g_function[3].bound_high[13]``       125.649   147.002
-top, SS        clk    ``u_drain/slice_lane[0]``                     324.568   377.174
-top, SS        pclk   ``u_apb/prdata[0]``                           147.138   173.054
-top, FF        clk    ``u_feeder/g_column[1].broadcast[221]``       182.342   211.349
+top, SS        clk    ``u_drain/slice_lane[0]``                     324.426   377.015
+top, SS        pclk   ``u_apb/prdata[0]``                           147.138   173.055
+top, FF        clk    ``u_feeder/g_column[1].broadcast[221]``       182.277   211.277
 top, FF        pclk   ``u_apb/prdata[0]``                           88.638    103.164
 =============  =====  ============================================  ========  =======
 
@@ -436,7 +444,7 @@ Chains 0 to 7 run through lanes 0 to 7, and the scan ports of each lane column
 lie under that column. Chains 8 and 9 run through the top's flops on ``clk``
 and ``pclk``. The lengths below are traced in the final netlists, and a
 simulated shift through every chain measured the same lengths and
-polarities (run handoff-4). ``scan/scan_chains.txt`` gives them with the
+polarities (run handoff-5). ``scan/scan_chains.txt`` gives them with the
 order by level, and ``scan/rast_top.chains.csv`` every flop in shift order.
 The flops of each chain are ordered by clock leaf once the clock tree is
 built, so the order differs from release 1.0's.
@@ -488,34 +496,35 @@ defined after a shift.
 
 Power was analysed at TT from the bench's idle, quarter-load and sustained
 runs, on the final netlists and extracted parasitics, with activity from
-gate-level simulation of each run's window (run make-signoff-5, the own
+gate-level simulation of each run's window (run make-signoff-6, the own
 power check). The figures are listed below in milliwatts.
 
 =========  ======  =======  ============  ====================  =======  ============
 Run        Top     Lanes    Both levels   With SRAMs, estimate  Of full  Specification
 =========  ======  =======  ============  ====================  =======  ============
-sustained  7.120   26.008   33.128        58.328                -        -
-quarter    2.841   6.847    9.689         34.889                29.2%    at most 40%
-idle       1.560   1.656    3.216         28.416                9.7%     at most 15%
+sustained  7.122   26.008   33.130        58.330                -        -
+quarter    2.843   6.847    9.691         34.891                29.3%    at most 40%
+idle       1.562   1.656    3.218         28.418                9.7%     at most 15%
 =========  ======  =======  ============  ====================  =======  ============
 
 Top and lanes are the standard cells of each level. The estimate adds the
 21 SRAMs at the specification's assumed 1.2 mW each in every run, since the
 SRAMs have no measured figure, and the ratios count standard cells only.
 99.46% of the block's flops and 99.70% of each lane's sit behind a clock
-gate, against the specification's 92% (run make-signoff-5). The lane's TT
+gate, against the specification's 92% (run make-signoff-6). The lane's TT
 model carries 3.251 mW per lane, the mean of the eight lanes in the
-sustained window. Release 1.0 drew 36.252 mW sustained and 5.218 mW idle
-(14.4%), and release 1.1's first build 34.996 mW and 3.858 mW (11.0%); the
-record Power 2 splits all three by group.
+sustained window (run handoff-5). Release 1.0 drew 36.252 mW sustained and
+5.218 mW idle (14.4%), release 1.1's first build 34.996 mW and 3.858 mW
+(11.0%), and its second build 33.128 mW and 3.216 mW (9.7%); the record
+Power 2 splits all four by group.
 
-The sign-off command gives 79.84 mW for the top on the workload (run
-top-signoff-13). That figure counts each SRAM twice, at its Liberty power
+The sign-off command gives 78.32 mW for the top on the workload (run
+top-signoff-15). That figure counts each SRAM twice, at its Liberty power
 (about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
-at 3.35 mW, release 1.0's lane power, which the top's sign-off configuration
-states (release 1.1's lane draws 3.16 mW in its own run). It is the load of
-the drop analysis below, not the block's
-power.
+at 3.16 mW, the lane's power in its own sign-off run (lane-signoff-10),
+which the top's sign-off configuration states. It is the load of the drop
+analysis below, not the block's power. Release 1.1's second build stated
+release 1.0's 3.35 mW there and read 79.84 mW.
 
 7.2 IR drop
 -----------
@@ -523,14 +532,14 @@ power.
 The specification's 3% static drop per rail is split as 1.0% in the lane and
 2.0% in the top, because the drops of the two levels add. The lane is
 analysed alone, fed at its M5 straps. The top is fed at its M9 pins and
-loaded with its own cells, each lane at 3.35 mW and each SRAM at its Liberty
+loaded with its own cells, each lane at 3.16 mW and each SRAM at its Liberty
 power plus the assumed 1.2 mW (about 2.2 mW). The results are listed below.
 
 =======  ======  ===========  ===============
 Level    Limit   Worst rail   Run
 =======  ======  ===========  ===============
-lane     1.0%    0.15%        lane-signoff-10
-top      2.0%    0.54%        top-signoff-13
+lane     1.0%    0.15%        lane-signoff-11
+top      2.0%    0.54%        top-signoff-15
 sum      3.0%    0.69%        sum of the two
 =======  ======  ===========  ===============
 
@@ -580,18 +589,18 @@ The integrator should note the following.
   (section 1.2). The scan path itself is checked by shifting a pattern
   through every chain, not by a proof.
 * The DRC deck ran on a sample of windows (36 of 77 in the lane and 157 of
-  783 in the top, run make-signoff-5). Windows that were not drawn were not
+  783 in the top, run make-signoff-6). Windows that were not drawn were not
   checked, so a whole-die DRC of the merged GDS is still to be run.
 * No antenna check was made, because the kit's LEF has no antenna rules.
 * The block's flat timing and power checks would not notice a top SPEF cut
   between two nets (a cut in a lane SPEF is caught by both).
 * Top wires in the 1.674 um channels and on M6 and M7 over the lanes couple
   into the lanes. No timing model or flat analysis holds that coupling.
-* The chains are ordered by clock leaf after the tree, and scan hops take 233
-  of the top's 1,774 hold buffers. No test patterns were generated, so the
+* The chains are ordered by clock leaf after the tree, and scan hops take 284
+  of the top's 1,883 hold buffers. No test patterns were generated, so the
   fault coverage of the chains is not known.
-* Setup at SS is +52.0 ps (run top-signoff-13) on a triangle input
-  (``tri_data[73]``), and flat hold at FF +15.0 ps on scan hops of the top.
+* Setup at SS is +51.6 ps (run top-signoff-15) on a triangle input
+  (``tri_data[73]``), and flat hold at FF +15.2 ps in the top.
   At the triangle inputs the minimum input delay of 0 asks for hold buffers
   that cost setup at SS, so a chip that takes more than the 578 ps input
   budget, or gives less than 0 ps of hold, loses margin there first.
@@ -608,10 +617,11 @@ The integrator should note the following.
   constraints must apply the 5% derates to the block as well.
 * The lane's TT model was checked for its power only. Its timing arcs were
   not compared with flat timing. The lane's SS and FF models read up to
-  1.036 ps apart from flat timing at the lanes' outputs into the top
-  (section 1.2).
+  0.961 ps apart from flat timing at the lane's pins, and 1.036 ps in
+  release 1.1's second build, at the lanes' outputs into the top (section
+  1.2).
 * The layout tool and sign-off each pick the register that the port budgets
   count from on their own extraction, so port slacks read differently: the
-  top's worst setup is +49.4 ps in the layout tool and +49.1 ps in flat
-  timing against +52.0 ps at sign-off. The standalone constraints resolve the arrival of the
+  top's worst setup is +48.4 ps in the layout tool and in flat timing
+  against +51.6 ps at sign-off. The standalone constraints resolve the arrival of the
   register picked with one corner loaded to numbers (section 5.3).

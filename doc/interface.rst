@@ -57,7 +57,7 @@ Chain   Through                          Clock   Flops         Run
 The stages of each of the 69 synchronizer groups of the top stay in order on
 their chain (run top-place-2), and from release 1.1 also once the chains are
 ordered again by clock leaf after the tree, with the three stages of each
-reset synchronizer kept together (runs make-signoff-4 and make-signoff-5, floorplan check of the
+reset synchronizer kept together (runs make-signoff-4 to make-signoff-6, floorplan check of the
 final databases).
 
 

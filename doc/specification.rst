@@ -656,7 +656,8 @@ the breakdown of top-signoff-3's figure) plus
 the specification's assumed 1.2 mW, which the sign-off configuration adds to
 each instance, so the top's sign-off power holds about 2.2 mW an SRAM (record
 ``runs/power_1.rst``). The load of a lane is the power of its typical-corner
-view during layout and its own workload power at sign-off (3.35 mW, run
+view during layout and its own workload power at sign-off (3.16 mW in
+release 1.1, run lane-signoff-10; 3.35 mW in release 1.0, run
 lane-signoff-4). The
 drop figures of the sign-off runs are in the README's table of targets.
 
@@ -675,7 +676,7 @@ The lead shrinks with the tree to about 31 ps at FF. The lanes' clock pins are
 built 30 ps behind, which leaves the lanes' registers 3.5 ps (SS) and 7 ps
 (FF) behind the top's (run top-final-2). The top's tree has 105 buffers
 ahead of its clock gates and 172 inside the gated branches (release 1.1, run
-make-signoff-5), against 147 and 498 in the release's first build and 244
+make-signoff-6), against 147 and 498 in the release's first build and 244
 and 529 in release 1.0. Most of those ahead of
 the gates are delay chains that hold the top's gates back to the lanes'
 insertion, and their count follows the lane's timing view closely: trial
@@ -684,10 +685,11 @@ gave the top between 7.1 and 8.4 mW in the sustained window (record
 Power 2).
 
 Hold repair pads only ends below its margin: 10 ps after the tree, 15 ps on
-global routes, and 15 ps again on extracted wires after detailed routing,
-with 4 ps more hold uncertainty at the SRAM inputs, which sign-off reads
-1.6 to 3.1 ps below the layout tool. The repair on
-extracted wires aims at 52 ps of setup, and the hold repairs before routing
+global routes, and 15.2 ps on extracted wires after detailed routing, with
+4 ps more hold uncertainty at the SRAM inputs, which sign-off reads 1.6 to
+3.1 ps below the layout tool. Flat timing reads the top's ends up to 0.05 ps
+below the layout tool, and the 0.2 ps keeps flat hold above release 1.0's
+(record Power 2, section 4.7). The repair on extracted wires aims at 52 ps of setup, and the hold repairs before routing
 leave at least that much. At the triangle inputs hold at FF and setup at SS
 share one window, and a setup aim of 60 ps stopped the hold repair there at
 10.7 ps. After routing, lane logic cells with more than 125 ps of setup
@@ -703,9 +705,9 @@ and at FF for the min budgets, as sign-off picks it with one corner loaded.
 The scan chains are stitched by location before the tree and ordered again
 once the tree is built, leaf by leaf, the next leaf being the nearest of
 those that share the most of the tree with the last one. A hop then joins two
-flops of one leaf wherever it can, and scan hops hold 233 of the top's 1,774
+flops of one leaf wherever it can, and scan hops hold 284 of the top's 1,883
 hold buffers and 614 of each lane's 1,721, against 1,720 and 1,416 in release
-1.0 (record Power 2).
+1.0 (record Power 2, run measure-1.1c).
 
 Each lane has one root clock gate, enabled by the registered ``tri_wake``, by
 its own busy state and by the reset. Below it, gates cover the input register,
@@ -734,7 +736,7 @@ The specification asks for at least 92% of flops behind a gate. In the lane,
 ``link_credit_q`` and the credit counter), so 99.7% sit behind a gate.
 Release 1.0 ran the 58 configuration bits ungated too, and 98.1% sat behind a
 gate (run lane-place-2). The own check found 99.46% of the whole block's
-flops behind a gate (run make-signoff-5).
+flops behind a gate (run make-signoff-6).
 
 
 ====================
@@ -742,10 +744,10 @@ flops behind a gate (run make-signoff-5).
 ====================
 
 The lane's sizes below come from the placement of release 1.1 (run
-make-signoff-5), and the top's floorplan from run top-final-4 at commit
+make-signoff-6), and the top's floorplan from run top-final-4 at commit
 ``e4acf52``, at the slow corner (0.63 V, 100 C) with LVT and SLVT cells. The
 top's floorplan is unchanged in release 1.1, and its placed and routed cells
-come from make-signoff-5.
+come from make-signoff-6.
 Flops are counted at the size of their scan twins from the floorplan on, and
 utilization counts the taps. The kit figures stay. Figures that rest on the
 typical-only SRAM view are estimates.
@@ -763,19 +765,19 @@ listed below.
 Figure                          Derivation                    Value                Basis
 ==============================  ============================  ===================  ============
 ``TILES_PER_CYCLE``             section 11                    3                    lane-tiles-3
-synthesized cells                                             27,287               make-signoff-5
-registers                                                     3,627                make-signoff-5
-synthesized cell area                                         3,683.2 um2          make-signoff-5
-SLVT share, synthesized                                       14.0%                make-signoff-5
+synthesized cells                                             27,287               make-signoff-6
+registers                                                     3,627                make-signoff-6
+synthesized cell area                                         3,683.2 um2          make-signoff-6
+SLVT share, synthesized                                       14.0%                make-signoff-6
 core                            378 rows of 0.27 um           67.446 x 102.060 um  lane-place-2
 outline                         core and 1.08 um margins      69.606 x 104.220 um  lane-place-2
 core area                       67.446 x 102.060              6,883.5 um2          derived
-starting utilization            after the scan swap           57.83%               make-signoff-5
-placed cells                                                  28,691               make-signoff-5
-placed cell area                                              4,080.5 um2          make-signoff-5
-placed utilization                                            59.76%               make-signoff-5
+starting utilization            after the scan swap           57.83%               make-signoff-6
+placed cells                                                  28,691               make-signoff-6
+placed cell area                                              4,080.5 um2          make-signoff-6
+placed utilization                                            59.76%               make-signoff-6
 mean placed cell area           4,080.5 / 28,691              0.142 um2            derived
-SLVT share, placed              against 28%                   11.6%                make-signoff-5
+SLVT share, placed              against 28%                   11.6%                make-signoff-6
 ==============================  ============================  ===================  ============
 
 The plan's estimate was 27,000 cells at a mean of 0.11 um2, which gave a lane
@@ -808,10 +810,10 @@ core outside the lanes          283.662 x 260.010             15,720.3 um2    to
                                 - 8 x 69.606 x 104.220
 cells, taps and SRAMs           after the scan swap           8,150.2 um2     top-final-4
 starting utilization            8,150.2 / 15,720.3            51.85%          top-final-4
-placed cells, own                                             16,369          make-signoff-5
-placed cell area, own                                         2,713.9 um2     make-signoff-5
-routed cells, own                                             20,104          make-signoff-5
-routed cell area, own                                         3,078.5 um2     make-signoff-5
+placed cells, own                                             16,369          make-signoff-6
+placed cell area, own                                         2,713.9 um2     make-signoff-6
+routed cells, own                                             20,209          make-signoff-6
+routed cell area, own                                         3,084.4 um2     make-signoff-6
 placed cells, whole block       8 x 28,691 + 16,369           245,897         derived
 ==============================  ============================  ==============  ============
 
@@ -833,7 +835,7 @@ each of the 1,680 SRAM data, address and enable inputs (612 um2). That asks
 55.35 um, above the outline's cap, so the floorplan reports it and keeps
 51.57 um. The rule came from the first layout, whose hold repair padded ends
 that already met their margin. The routed top of release 1.1 has
-3,078.5 um2 of cells, hold buffers included, in 5,124 um2 of rows, which is
+3,084.4 um2 of cells, hold buffers included, in 5,124 um2 of rows, which is
 60%.
 
 9.4 Lane edge

@@ -10,7 +10,9 @@ second, from commit ``d3a50fd``, closed two of them, but read flat hold at FF
 clone of it with an empty build folder ran ``make signoff`` (run
 make-signoff-6), ``make handoff`` (run handoff-5), ``make measure`` (run
 measure-1.1c) and ``make handoff-probes`` (run handoff-probes-5) in the same
-build, one after the other. CI ran on the same commit in a clone of its own
+build, one after the other. The build was then judged with ``signoff run
+--release`` at both levels, the lane first (runs lane-release-4 and
+top-release-4), each in a folder of its own. CI ran on the same commit in a clone of its own
 beside the release (run ci-1.1c). What changed, and why, is in record
 ``power_2.rst`` (section 4.7 for the third build).
 
@@ -31,6 +33,8 @@ make-signoff-6      lane SIGNOFF PASS (28 passed, lane-signoff-11),      45.2   
 handoff-5           23 views and the manifest, every check passing       6.9      0
 measure-1.1c        power split, clock trees and hold buffers            0.8      0
 handoff-probes-5    every check failed each of its bad views             6.7      0
+lane-release-4      SIGNOFF PASS with the release bars, 28 passed        13.8     0
+top-release-4       SIGNOFF PASS with the release bars, 30 passed        20.1     0
 ci-1.1c             ``.ci/run`` with an empty home folder, passed        13       0
 ==================  ===================================================  =======  ========
 
@@ -409,5 +413,5 @@ spef/rast_top.spef               61,040,426  34278408fbb919f9576f850be823da23e75
 Release 1.0 was not built again from its commit for release 1.1, and the
 first and second builds were not built again for the third. The DRC deck
 ran only on the windows that each sign-off run drew. The views were read by
-the layout tool's timer alone. The sign-off command's top run of the third
-build was not run with the release bars (``--release``).
+the layout tool's timer alone. The first and second builds were not judged
+with the release bars (``--release``).

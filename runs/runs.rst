@@ -81,6 +81,8 @@ top-signoff-13     top    d3a50fd   PASS         +52.0      +14.3     0.54    79
 top-signoff-14     top    4d4bec5   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top_14.txt``
 lane-signoff-11    lane   2451170   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``signoff/rast_lane.txt``
 top-signoff-15     top    2451170   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top.txt``
+lane-release-4     lane   2451170   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``release_1_1.rst``
+top-release-4      top    2451170   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_1.rst``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -109,7 +111,8 @@ ran alone with ``--record`` on the working build of release 1.1's third
 build, with the top's hold margin after routing at 15.2 ps and each lane
 loaded at 3.16 mW; its lane was that of lane sign-off 9, unchanged. Lane
 sign-off 11 and top sign-off 15 are the whole runs of the third build's
-``make signoff``. The trials of release 1.1 (lane-trial, top-trial and
+``make signoff``, and lane release 4 and top release 4 judged the same
+build with ``signoff run --release``, the lane first. The trials of release 1.1 (lane-trial, top-trial and
 build-trial runs, and the trials of sections 4.6 and 4.7) and the
 measurements measure-1.0, measure-1.1, measure-1.1b and measure-1.1c are
 listed in record ``power_2.rst``.

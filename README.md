@@ -230,6 +230,7 @@ one after the other, with CI in a clone of its own beside it.
 | `make handoff` | handoff-5 | 23 views and the manifest at `2451170` with a clean tree, every check passing: top models within 0.78 ps of the database, lane views within 0.961 ps of flat timing at all 3,984 lane pins, standalone constraints within 0.001 ps | 6.9 |
 | `make measure` | measure-1.1c | power by group, clock trees and hold buffers, the same figures as trial H2 | 0.8 |
 | `make handoff-probes` | handoff-probes-5 | every check failed each of its bad views | 6.7 |
+| `signoff run --release`, lane then top | lane-release-4, top-release-4 | SIGNOFF PASS with the release bars at both levels | 13.8, 20.1 |
 | `.ci/run`, in a clone of its own | ci-1.1c | passed | 13 |
 
 The layouts came out byte for byte as in the working build's sign-off runs
@@ -471,9 +472,9 @@ The RTL is frozen at the content of `rtl/` in commit `335b950`
 from a report, a review or a failing test, named in its commit, and CI judges
 the bench's line and branch coverage at both levels with the sign-off command
 (at least 90% each; the lane's whole run measured 100% of 723 lines and of
-272 branches, lane-signoff-10). Release 1.1 changed the RTL once, to gate the
+272 branches, lane-signoff-11). Release 1.1 changed the RTL once, to gate the
 lane's configuration registers, for the reason of the power report of
-release 1.0 (commit `1413e59`); the second build changed no RTL. The bench, the equivalence checks and the
+release 1.0 (commit `1413e59`); the second and third builds changed no RTL. The bench, the equivalence checks and the
 mutants ran again in its sign-off runs.
 
 ## Building and testing

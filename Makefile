@@ -618,3 +618,19 @@ measure:
 # The power split with the registers left out, which its self-check must fail
 measure-probe:
 	MEASURE_RUN="$(MEASURE_RUN)" $(PYTHON) scripts/measure.py --from $(MEASURE_FROM) --out $(MEASURE_OUT)/probe --probe
+
+# Clock gates with ENA or SE held at a constant in both final netlists, which
+# the layout tool's timer would leave untimed, and the probe of that check on
+# spoilt copies. The clock-to-output delays of the hand-off views at each
+# corner, a reading. None of them rebuilds anything.
+.PHONY: gate-ties gate-ties-probe view-arcs
+
+gate-ties:
+	$(PYTHON) scripts/gate_ties.py $(LANE_FINAL).v $(TOP_FINAL).v
+
+gate-ties-probe:
+	$(PYTHON) scripts/gate_ties.py --probe $(OWN_DIR)/gate_ties_probe $(LANE_FINAL).v $(TOP_FINAL).v
+
+view-arcs:
+	$(PYTHON) scripts/view_arc_ranges.py --cell rast_lane $(foreach corner,ss tt ff,$(HANDOFF)/lib/rast_lane_$(corner).lib)
+	$(PYTHON) scripts/view_arc_ranges.py --cell rast_top $(foreach corner,ss ff,$(HANDOFF)/lib/rast_top_$(corner).lib)

@@ -39,6 +39,15 @@ def cut_short(text, *arguments, **keywords):
     return text[:len(text) // 2]
 
 
+def slow_delays(text, cell_name, pin_name, timing_type, kinds, delta, early=None):
+    """The slow view named as the fast one: the view that a session with
+    several corners loaded writes, the fast one with the slow delays"""
+    found = re.search(r'^library\s*\(\s*rast_lane_ss\s*\)', text, re.M)
+    if not found:
+        raise LibertyError('no library rast_lane_ss')
+    return text[:found.start()] + 'library (rast_lane_ff)' + text[found.end():]
+
+
 SETUP = ('rise_constraint', 'fall_constraint')
 DELAY = ('cell_rise', 'cell_fall')
 
@@ -53,6 +62,8 @@ PROBES = [
      'lane', 'ss', r'^check_liberty: lane setup ss: u_lane0/link_credit differs by -(19|20)\.\d'),
     ('lane_hold_ff', 'lane-view', 'ff', shifted, 'rast_lane', 'tri_valid', 'hold_rising', SETUP, SHIFT_PS, None,
      'lane', 'ff', r'^check_liberty: lane hold ff: u_lane0/tri_valid differs by -(19|20)\.\d'),
+    ('lane_ff_slow', 'lane-view', 'ff', slow_delays, 'rast_lane', None, None, None, 0.0, None,
+     'lane', 'ff', r'^lane hold +ff +\d+ +\+\d{2,}\.\d+ .*FAIL$'),
     ('lane_power_tt', 'lane-power-view', 'tt', leakage_doubled, 'rast_lane', None, None, None, 0.0, None,
      'files', 'ss', r'^check_liberty: lane power tt: [\d.]+ mW read back against'),
     ('top_cut_short', 'library', 'ss', cut_short, 'rast_top', None, None, None, 0.0, None,
@@ -91,11 +102,13 @@ def main():
             if view == 'sdc':
                 files['sdc'][corner] = os.path.join(folder, 'missing.sdc')
             else:
-                source = {'top-model': files['top-model'].get(corner), 'lane-view': files['lane-view'].get(corner),
+                read_corner = 'ss' if spoil is slow_delays else corner
+                source = {'top-model': files['top-model'].get(read_corner),
+                          'lane-view': files['lane-view'].get(read_corner),
                           'lane-power-view': power_view, 'library': files['top-model'].get(corner)}[view]
                 with open(source) as channel:
                     text = channel.read()
-                bad = os.path.join(folder, os.path.basename(source))
+                bad = os.path.join(folder, os.path.basename(source).replace(f'_{read_corner}.', f'_{corner}.'))
                 with open(bad, 'w') as channel:
                     channel.write(spoil(text, cell, pin, arc, kinds, delta, early))
                 if view == 'lane-power-view':

@@ -75,7 +75,8 @@ lane's models and the kit's SRAM view.
 
 Each view was checked against the final design in the release run
 handoff-5, and each check was seen to fail on bad views (runs
-handoff-probes-1 to handoff-probes-5). The results are listed below.
+handoff-probes-1 to handoff-probes-6; the last adds a lane FF view with the
+SS delays). The results are listed below.
 
 =========================  ============================================  ==========  ===========================
 View                       Compared against                              Bound       Result

@@ -153,6 +153,8 @@ handoff-4         d3a50fd   make-signoff-5   0.78      1.036     0.001     3.216
 handoff-probes-4  d3a50fd   make-signoff-5   probes    probes    probes    n/a                            ``release_1_1.rst``
 handoff-5         2451170   make-signoff-6   0.78      0.961     0.001     3.218 / 9.691 / 33.130 mW      ``release_1_1.rst``
 handoff-probes-5  2451170   make-signoff-6   probes    probes    probes    n/a                            ``release_1_1.rst``
+handoff-probes-6  3e57b87   make-signoff-6   probes    probes    probes    n/a                            ``view_corners_1.rst``
+readings-1        3e57b87   make-signoff-6   n/a       n/a       n/a       n/a                            ``view_corners_1.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -161,6 +163,10 @@ bad views. In handoff-4 every check passed but that of the lane's views,
 whose worst pin read 1.036 ps from flat timing against its bound of 1.0 ps
 (record ``release_1_1.rst``); every probe of handoff-probes-4 failed its bad
 views. In handoff-5 every check passed, the lane's views within 0.961 ps.
+Handoff-probes-6 and readings-1 ran the probes of commit ``3e57b87``, whose
+timing-model probes add a lane FF view that carries the SS delays, and the
+clock-gate check and the reading of the views' clock-to-output, on a copy of
+make-signoff-6's build with handoff-5's views; neither rebuilt anything.
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
@@ -169,6 +175,6 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
 ``release_2.rst``, ``handoff_1.rst``, ``release_1_0.rst``,
-``power_2.rst``, ``release_1_1.rst``. Runs marked "before" ran on RTL that was changed before its
+``power_2.rst``, ``release_1_1.rst``, ``view_corners_1.rst``. Runs marked "before" ran on RTL that was changed before its
 first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
 that were committed later.

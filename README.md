@@ -328,7 +328,9 @@ block for chip integration.
 
 Each check failed every bad view of runs handoff-probes-1 (record
 `runs/handoff_1.rst`), handoff-probes-3, handoff-probes-4 and
-handoff-probes-5 (record `runs/release_1_1.rst`).
+handoff-probes-5 (record `runs/release_1_1.rst`), and handoff-probes-6,
+which adds a lane FF view carrying the SS delays, the view that a session
+with both corners loaded would write (record `runs/view_corners_1.rst`).
 
 ## What is closed and what is open
 
@@ -373,6 +375,13 @@ Closed:
   design and each check seen to fail on bad views (runs handoff-1 and
   handoff-probes-1, record `runs/handoff_1.rst`), built again for each
   build of release 1.1 (runs handoff-3, handoff-4 and handoff-5);
+- release 1.1's views and netlists against two traps of the sign-off
+  command's corrected closing notes: every timing view is written with one
+  corner loaded, and the fast views carry fast clock-to-output (lane 168 to
+  325 ps at FF against 286 to 602 at SS); no clock gate of either level has
+  ENA or SE held at a constant, traced back through buffers (`make
+  gate-ties`, seen to fail on spoilt netlists by `make gate-ties-probe`);
+  runs handoff-probes-6 and readings-1, record `runs/view_corners_1.rst`;
 - CI (`.ci/run`), green on an empty build folder at `2451170` in 13
   minutes beside the release build (run ci-1.1c), with bench, coverage and
   mutants of both levels.
@@ -500,7 +509,10 @@ into `build/handoff`, and `make handoff-probes` runs their checks on bad
 views. `make measure` splits the power of the three bench windows by level
 and group, counts the clock trees and classes the hold buffers of a
 finished build (`MEASURE_FROM` names another build folder, such as one of
-release 1.0). `make` rebuilds every result without the sign-off runs: both levels
+release 1.0). On a finished build, `make gate-ties` finds clock gates whose
+ENA or SE is held at a constant (`make gate-ties-probe` runs it on spoilt
+netlists) and `make view-arcs` lists the clock-to-output range of each
+hand-off timing view. `make` rebuilds every result without the sign-off runs: both levels
 from synthesis to GDS, their timing, the placed and routed pictures, the
 floorplan checks, the own checks and the hand-off views. `make bench` runs
 the testbench and `make probes` the own checks on bad inputs. `build/` holds

@@ -246,7 +246,11 @@ Address  Register    Access  Reset        Reset by     Needs the core
 0x024    TRI_OUT     RO      0x00000000   ``rst_n``    on read
 0x028    TRI_DROP    RO      0x00000000   ``rst_n``    on read
 0x02C    BEAT_OUT    RO      0x00000000   ``rst_n``    on read
+0x030    TRI_CULL    RO      0x00000000   ``rst_n``    on read
 =======  ==========  ======  ===========  ===========  ========================
+
+TRI_CULL was added in release 1.2. In releases 1.0 and 1.1 the address 0x030
+is not in the map and an access to it ends with ``pslverr``.
 
 The fields are listed below. Scissor coordinates are inclusive pixel indices,
 and x0 > x1 or y0 > y1 gives an empty box, which is legal. Reads of SCISSOR_X,
@@ -346,6 +350,7 @@ TRI_IN      triangle accepted at the triangle input
 TRI_OUT     record whose last beat the drain takes for the output
 TRI_DROP    drop beat removed by the drain
 BEAT_OUT    beat that the drain takes for the output
+TRI_CULL    drop beat removed by the drain whose reason (bit 16) is 1, culled
 ==========  =================================================================
 
 The drain takes a beat from the head of an output FIFO into its select
@@ -357,6 +362,11 @@ A read returns the value at the cycle when the request reaches the core, which
 lies between the start and the end of the access. Two counters read one after
 the other are not taken at the same cycle. With the engine idle, TRI_IN equals
 TRI_OUT plus TRI_DROP, and BEAT_OUT equals the sum of the record lengths.
+TRI_DROP counts every drop beat, culled ones included. With the engine idle,
+TRI_CULL is at most TRI_DROP and equals the number of triangles culled by
+facing, and TRI_DROP less TRI_CULL is the number rejected. A drop beat steps
+TRI_DROP and TRI_CULL at the same ``clk`` edge, so one read of each after the
+engine is idle gives a consistent pair.
 
 
 ==================
@@ -391,7 +401,7 @@ Port or state              Core reset                      APB reset
 active configuration       scissor 0 to 16383, cull 0,     unchanged
                            enables 0xFF, commit dropped
 staging registers          unchanged                       reset values
-counters                   0                               unchanged
+counters, TRI_CULL too      0                               unchanged
 =========================  ==============================  ======================
 
 After a core reset the first beat at the output is plane beat 0 of a triangle

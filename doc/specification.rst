@@ -308,6 +308,7 @@ Address  Register      Content
 0x024    TRI_OUT       records forwarded
 0x028    TRI_DROP      drop beats removed
 0x02C    BEAT_OUT      beats forwarded
+0x030    TRI_CULL      drop beats of culled triangles, added in release 1.2
 =======  ============  =======================================================
 
 Each counter is two 16-bit halves. The low half keeps a registered flag that
@@ -980,3 +981,105 @@ From the freeze on:
   of 702 lines and 100% of 262 branches;
 - a change to the RTL reopens the levels whose layout it changes: their
   layouts are rebuilt and their whole sign-off runs repeated.
+
+
+===================================
+13. Release 1.2, TRI_CULL by ECO
+===================================
+
+Release 1.2 adds one counter, TRI_CULL, so that the driver can tell triangles
+culled by facing from rejected ones. Release 1.1's top is already in chip
+integration, so the change is made as a functional ECO on its routed
+database. The lanes, the outline, the pins and the place of every existing
+cell stay as released. Release 1.1's RTL and layout scripts stay unchanged,
+and the RTL change is a patch in ``eco/`` that the build applies to a copy.
+
+13.1 Function
+-------------
+
+TRI_CULL is read-only at 0x030 and behaves as TRI_DROP does. It is reset to 0
+by ``rst_n`` and left unchanged by ``presetn``, a read needs the core, and a
+read while the APB side sees the core in reset ends with ``pslverr``. It steps
+once for every drop beat that the drain removes with bit 16 set (reason 1,
+culled). TRI_DROP still counts every drop beat.
+
+13.2 Event
+----------
+
+The drain registers ``cull_event`` at the edge where it registers
+``drop_event``, from the same take of a drop beat and bit 16 of the selected
+head beat (``head_selected[16]``). The register sits behind its own clock
+gate, enabled by the next value, its own value or the reset, so it is cleared
+by the core reset like ``drop_event``. ``cull_event`` is therefore never 1
+without ``drop_event``, which an assertion in the drain checks.
+
+13.3 Counter
+------------
+
+TRI_CULL is a fifth instance of the counter of section 5 in ``rast_apb``
+(``g_counter[4]``): a low half, its registered all-ones flag and a high half,
+each half behind its own clock gate, with the event of section 13.2 as its
+enable. It adds 33 registers. The high half steps at the edge where the low
+half wraps, so a read never sees a torn value, and the counter wraps from
+0xFFFFFFFF to 0.
+
+13.4 Read path
+--------------
+
+On the APB side the address decode accepts word 0xC as a register that needs
+the core on a read, exactly as it accepts TRI_DROP. A write to 0x030 is
+ignored and ends without ``pslverr``. In the core domain the read-data
+select gains the TRI_CULL value for holding word 0xC, which before the change
+fell to the default arm (BEAT_OUT).
+
+In the netlist the decode change is made at its inputs. The decode sees word
+0xC as word 0xA (TRI_DROP), whose decode is the same, through two gates on
+``paddr[3]`` and ``paddr[4]`` that leave the holding register's own inputs
+alone. Each of the 32 read-data register inputs gets a two-way select between
+its old input and the TRI_CULL bit, driven by a decode of holding word 0xC.
+
+13.5 Placement
+--------------
+
+The new cells go into free sites of the strip without moving an existing
+cell. Only filler cells that cover a chosen site give way, and the strip is
+filled again after the change. The cells are placed by group:
+
+==========================  ==================================================
+Group                       Place
+==========================  ==================================================
+``cull_event`` and gate     beside ``drop_event`` and its input gate, about
+                            x 79 to 113 um, y 151 um
+TRI_CULL counter            beside the other four counters, about x 1 to
+                            20 um, y 105 to 127 um
+read-data selects           beside the read-data registers, about x 19 to
+                            51 um, y 106 to 111 um
+APB decode gates            beside the ``paddr`` input buffers, about x 65 to
+                            69 um, y 106 um
+==========================  ==================================================
+
+The wire from ``head_selected[16]`` at the strip's east end to the drain's
+event register is about 200 um long, so it is driven by a new buffer at its
+source.
+
+13.6 Clock and scan
+-------------------
+
+The three new clock gates take ``clk`` from existing leaves of the top's
+tree next to them, the leaf of ``drop_event`` for the event gate and the leaf
+of the other counters' gates for the two counter gates. Every new register
+is a scan flop behind one of these gates, so the clock-gated share holds. The
+34 new registers join chain 8 (core clock). Each group is inserted into an
+existing hop of chain 8 next to it, the event register in the hop that leaves
+``drop_event`` and the 33 counter registers in a hop between two of the
+existing counters' registers. Every scan flop inverts, and the chain's
+polarity after each inserted group changes with its length, which the scan
+description records flop by flop. Their scan enable comes from the scan-enable
+net of the nearest existing tile.
+
+13.7 Budget
+-----------
+
+The change adds 34 registers, 3 clock gates and about 200 logic cells,
+buffers and hold buffers, against a bound of 1,000 added cells. Routing is
+incremental and changes only the nets that the change touches.

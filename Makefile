@@ -228,6 +228,66 @@ $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call vi
 $(VIEW_LEVELS:%=views-%): views-%: $(foreach corner,$(VIEW_CORNERS),views_$(corner)-%)
 
 #------------------------------------------------------------------------------
+# Release 1.2 ECO
+#------------------------------------------------------------------------------
+
+# Release 1.1's sources and scripts stay as they are, so that make still
+# builds its databases. The RTL, model and bench changes of release 1.2 are
+# patches in eco/, applied to a copy, and the ECO is a stage on release
+# 1.1's routed top that writes its own database and hand-off files.
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_BUILD   := $(BUILD)/rast_top_eco
+ECO_FINAL   := $(ECO_BUILD)/final/rast_top
+ECO_INPUTS   = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py sim/*.v tests/four_state/* eco/*.patch eco/tb/*.sv)) \
+               scripts/eco_sources.sh
+
+.PHONY: eco eco-sources synth-rast_top_eco 11_eco-rast_top_eco gds-rast_top_eco
+
+eco: 11_eco-rast_top_eco gds-rast_top_eco synth-rast_top_eco
+
+eco-sources:
+	$(call stage,eco,sources,$(ECO_INPUTS),$(ECO_SOURCES)/rtl/rast_apb.sv $(ECO_SOURCES)/tb/rast_tb.sv,\
+	  PYTHON=$(PYTHON) sh scripts/eco_sources.sh $(ECO_SOURCES),)
+
+# The patched RTL, synthesized as the top is, for the equivalence of the
+# ECO's netlist
+synth-rast_top_eco: eco-sources
+	$(call stage,rast_top_eco,synth,$(call rtl_files,rast_top_eco) designs/rast_top_eco.json tools/synth.tcl constraints/rast_top.func.sdc,\
+	  $(ECO_BUILD)/synth/rast_top.v,\
+	  $(SYNTH_RUN) top rast_top out $(ECO_BUILD)/synth sdc constraints/rast_top.func.sdc files "$(call rtl_files,rast_top_eco)" blackbox "rast_lane",$(SYNTH_VERSION))
+
+11_eco-rast_top_eco: 10_final-rast_top
+	$(call stage,rast_top_eco,11_eco,$(call LAYOUT_COMMON,rast_top) $(wildcard flow/rast_top_eco/*.tcl) $(FLOW_ECO_HOOK) $(BUILD)/rast_top/10_final.sum,\
+	  $(ECO_BUILD)/11_eco.odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef,\
+	  LEVEL=rast_top $(LAYOUT_ECO_RUN) flow/rast_top_eco/eco.tcl,$(LAYOUT_VERSION))
+
+gds-rast_top_eco: 11_eco-rast_top_eco gds-rast_lane
+	$(call stage,rast_top_eco,gds,scripts/gds_merge.py scripts/eco_gds.sh $(ECO_BUILD)/11_eco.sum $(BUILD)/rast_lane/final/rast_lane.gds,\
+	  $(ECO_FINAL).gds,PYTHON=$(PYTHON) sh scripts/eco_gds.sh,$(KLAYOUT_VERSION))
+
+# Own checks of the ECO's top: the top's checks run on the ECO's sources,
+# netlist and parasitics, with results in a folder of their own. Paths
+# through the new cells must keep release 1.1's top setup slack at SS.
+ECO_OWN_ARGS       = TOP_DESIGN=rast_top_eco TOP_FINAL=$(ECO_FINAL) TOP_SYNTH=$(ECO_BUILD)/synth/rast_top.v \
+                     OWN_DIR=$(BUILD)/own_eco
+ECO_OWN_STEPS      := eco-four-state eco-scan-shift eco-gating-share eco-vt-share eco-power eco-flat-timing \
+                      eco-check-floorplan eco-paths
+ECO_SETUP_FLOOR_PS := 51.6
+
+.PHONY: eco-own-checks $(ECO_OWN_STEPS)
+
+eco-own-checks: $(ECO_OWN_STEPS)
+
+$(filter-out eco-check-floorplan eco-paths,$(ECO_OWN_STEPS)): eco-%: eco
+	$(MAKE) --no-print-directory $* $(ECO_OWN_ARGS)
+
+eco-check-floorplan: eco
+	LEVEL=rast_top CHECK_DESIGN=$(ECO_BUILD)/11_eco.odb $(LAYOUT_RUN) scripts/floorplan_check.tcl
+
+eco-paths: eco
+	LEVEL=rast_top ECO_BUILD=$(ECO_BUILD) SETUP_FLOOR_PS=$(ECO_SETUP_FLOOR_PS) $(CHECK_LAYOUT_RUN) scripts/eco_paths.tcl
+
+#------------------------------------------------------------------------------
 # Checks
 #------------------------------------------------------------------------------
 
@@ -262,20 +322,22 @@ clean:
 # Sign-off
 #------------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command's whole run on each, lane first,
+# Both levels and the ECO to GDS, the sign-off command's whole run on the lane,
+# the top as released and the ECO's top, lane first,
 # since the top's run reads the lane's, and every own check. A failed step
 # does not stop the rest, and the summary judges them all against the
 # pending list. An own check may stand there as own:TARGET.
-SIGNOFF_STEPS := $(BUILD)/signoff/steps
-OWN_STEPS     := four-state scan-shift gating-share vt-share power flat-timing \
-                 $(LAYOUT_LEVELS:%=check-floorplan-%)
+SIGNOFF_STEPS   := $(BUILD)/signoff/steps
+SIGNOFF_CONFIGS := $(LEVELS) rast_top_eco
+OWN_STEPS       := four-state scan-shift gating-share vt-share power flat-timing \
+                   $(LAYOUT_LEVELS:%=check-floorplan-%) $(ECO_OWN_STEPS)
 
 .PHONY: signoff
 
-signoff: synth final timing images
+signoff: synth final timing images eco
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_CONFIGS); do \
 	    echo "signoff: $$level"; \
 	    $(SIGNOFF) run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level \
 	        > $(SIGNOFF_STEPS)/signoff-$$level.log 2>&1; \
@@ -289,7 +351,7 @@ signoff: synth final timing images
 	    echo $$? > $(SIGNOFF_STEPS)/$$step.status; \
 	done
 	@$(PYTHON) scripts/signoff_summary.py --steps $(SIGNOFF_STEPS) --pending signoff/pending \
-	    $(LEVELS:%=--level %) $(OWN_STEPS:%=--own %)
+	    $(SIGNOFF_CONFIGS:%=--level %) $(OWN_STEPS:%=--own %)
 
 #------------------------------------------------------------------------------
 # Hand-off
@@ -388,9 +450,12 @@ cases-check:
 	fi
 
 # The top's bench with the simulation models of the SRAM and the clock gate
-bench_field  = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/rast_top.json")); print($(1))')
+# The top's design description, or the ECO's for its own checks
+TOP_DESIGN  ?= rast_top
+
+bench_field  = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/$(TOP_DESIGN).json")); print($(1))')
 BENCH_TOP    = $(call bench_field,design["bench"]["top"])
-BENCH_FILES  = $(call rtl_files,rast_top) sim/fakeregfile_128x64.v sim/asap7_cells.v \
+BENCH_FILES  = $(call rtl_files,$(TOP_DESIGN)) sim/fakeregfile_128x64.v sim/asap7_cells.v \
                $(call bench_field," ".join(design["bench"]["files"]))
 BENCH_PERIOD = +period_ns=$(call bench_field,design["clocks"][0]["period_ns"])
 SIM_DIR     := $(BUILD)/sim
@@ -401,7 +466,7 @@ SIM_DIR     := $(BUILD)/sim
 #   $(call bench_runs,COMMAND,LOG FOLDER)
 define bench_runs
 	@mkdir -p $(2)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/rast_top.json"))["bench"]["plusargs"]))' \
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/$(TOP_DESIGN).json"))["bench"]["plusargs"]))' \
 	    > $(2)/runs.txt
 	@passed=0; failed=0; \
 	while read -r arguments; do \
@@ -485,9 +550,10 @@ $(LEVELS:%=ci-early-%): ci-early-%:
 # Targets of the specification that the sign-off command does not measure,
 # each held by a script of its own. A script fails on a miss and when it
 # cannot run.
-OWN_DIR    := $(BUILD)/own
+OWN_DIR    ?= $(BUILD)/own
 LANE_FINAL := $(BUILD)/rast_lane/final/rast_lane
-TOP_FINAL  := $(BUILD)/rast_top/final/rast_top
+TOP_FINAL  ?= $(BUILD)/rast_top/final/rast_top
+TOP_SYNTH  ?= $(BUILD)/rast_top/synth/rast_top.v
 
 # Until the top is final, its latest placed stage stands in. Its DEF is
 # written out as a netlist with the lanes as abstracts, and it has no
@@ -519,7 +585,7 @@ own-top-netlist:
 # Control outputs after each reset, from an unknown start. The clock gate
 # model of the run keeps a gate closed on an unknown enable, so that only
 # the reset can open it.
-FOUR_STATE_SOURCES = $(call rtl_files,rast_top) sim/fakeregfile_128x64.v \
+FOUR_STATE_SOURCES = $(call rtl_files,$(TOP_DESIGN)) sim/fakeregfile_128x64.v \
                      tests/four_state/rast_icg_closed.v tests/four_state/rast_reset_tb.sv
 
 four-state:
@@ -530,8 +596,8 @@ four-state:
 # eight lanes
 SHARE_ROWS = --row "lane synthesized" $(BUILD)/rast_lane/synth/rast_lane.v \
              --row "lane final" $(LANE_FINAL).v \
-             --row "top synthesized" $(BUILD)/rast_top/synth/rast_top.v \
-             --row "top synthesized, eight lanes" $(BUILD)/rast_top/synth/rast_top.v $(BUILD)/rast_lane/synth/rast_lane.v \
+             --row "top synthesized" $(TOP_SYNTH) \
+             --row "top synthesized, eight lanes" $(TOP_SYNTH) $(BUILD)/rast_lane/synth/rast_lane.v \
              --row "top $(TOP_STATE)" $(TOP_NETLIST) \
              --row "top $(TOP_STATE), eight lanes" $(TOP_NETLIST) $(LANE_FINAL).v
 
@@ -580,7 +646,7 @@ power: own-top-netlist
 	POWER_ACTIVITY="$(CHECK_ACTIVITY)" POWER_TOOL_RUN="$(CHECK_LAYOUT_RUN)" TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
 	    $(PYTHON) scripts/power.py --netlist $(TOP_NETLIST) $(if $(TOP_SPEF),--spef $(TOP_SPEF)) \
 	    --block $(LANE_FINAL).v --block-spef $(LANE_FINAL).spef \
-	    --model sim/fakeregfile_128x64.v --model $(filter %_pkg.sv,$(call rtl_files,rast_top)) \
+	    --model sim/fakeregfile_128x64.v --model $(filter %_pkg.sv,$(call rtl_files,$(TOP_DESIGN))) \
 	    $(foreach file,$(call bench_field," ".join(design["bench"]["files"])),--bench $(file)) \
 	    --plusarg $(BENCH_PERIOD) --out $(OWN_DIR)/power
 

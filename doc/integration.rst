@@ -22,7 +22,8 @@ again but not the abstracts: the pins stand where the release's first build
 (commit ``4d1a3ad``, runs make-signoff-4 and handoff-3) put them. The
 layout of the third build (commit ``2451170``) differs from the second's
 (commit ``d3a50fd``, runs make-signoff-5 and handoff-4) only in the top's
-hold repair after routing.
+hold repair after routing. Release 1.1's abstract is the current one, and
+release 1.2 keeps it (section 10).
 
 
 ================================
@@ -461,11 +462,12 @@ Chain  Through    ``scan_in`` x   ``scan_out`` x   Clock  Flops    Inverts
 5      lane 5     83.856          72.720           clk    3,627    yes
 6      lane 6     155.152         144.272          clk    3,627    yes
 7      lane 7     226.448         284.560          clk    3,627    yes
-8      top, core  2.960           284.432          clk    4,745    yes
+8      top, core  2.960           284.432          clk    4,779    yes
 9      top, APB   3.088           284.304          pclk   179      yes
 =====  =========  ==============  ===============  =====  =======  ========
 
-The ten chains hold 33,940 flops. The stages of each synchronizer stay in
+The ten chains hold 33,974 flops in release 1.2 (33,940 before, with 4,745
+in chain 8). The stages of each synchronizer stay in
 order on their chain.
 
 6.3 Shifting
@@ -478,7 +480,7 @@ A load or unload of the chains runs as follows.
    the shift constraints assume.
 2. Set ``scan_en`` to 1.
 3. Clock ``clk`` and ``pclk`` at up to 100 MHz. Chain 8 sets the count at
-   4,745 cycles (47.45 us at 10 ns), and the shorter chains are padded at
+   4,779 cycles (47.79 us at 10 ns), and the shorter chains are padded at
    their inputs.
 4. Set ``scan_en`` to 0 and let it settle before the capture edge.
 
@@ -626,3 +628,37 @@ The integrator should note the following.
   top's worst setup is +48.4 ps in the layout tool and in flat timing
   against +51.6 ps at sign-off. The standalone constraints resolve the arrival of the
   register picked with one corner loaded to numbers (section 5.3).
+
+
+=======================
+10. Abstract by release
+=======================
+
+A chip floorplan is built on the top's abstract, so the abstract changes only
+where a release says so. The top's abstract of each release is listed below
+with the run that wrote it and the checksum of ``lef/rast_top.lef``.
+
+=======  ===========  ==========  ======  ==========  ==========================================
+Release  Commit       Run         Bytes   SHA-256     Signal pins
+=======  ===========  ==========  ======  ==========  ==========================================
+1.0      ``7f146d5``  handoff-2   89,976  ccfab360    as placed in release 1.0
+1.1      ``2451170``  handoff-5   89,997  bcf1c091    moved along their edges from release 1.0
+=======  ===========  ==========  ======  ==========  ==========================================
+
+The abstract of release 1.1 is the current one. Its outline, supply straps
+and layers are those of release 1.0 (sections 2.1, 3.1 and 3.3), but the pin
+placer orders the pins by the netlist, so every signal pin moved along its
+edge within the same spans (section 2.2). A chip floorplan built on release
+1.0's abstract must be updated from release 1.1's. The first and second
+builds of release 1.1 wrote the same file (runs handoff-3 and handoff-4).
+
+From release 1.1 on, the abstract stays fixed unless a release says
+otherwise. Release 1.2 adds the TRI_CULL counter as a functional ECO on
+release 1.1's routed top (Crewkerne-RAST Specification, section 13) and keeps
+release 1.1's abstract. The outline, pins, layers and obstructions of the
+top's LEF are unchanged, and the file is byte for byte release 1.1's where
+the writer allows. The abstract of release 1.2 is therefore release 1.1's.
+The lane's views stay release 1.1's byte for byte. The top's GDS, models,
+netlist, parasitics, standalone constraints and scan description change with
+the ECO, and chain 8 gains its 34 new registers (Crewkerne-RAST
+Specification, section 13.6).

@@ -5,7 +5,7 @@ Crewkerne-RAST Interface
 Crewkerne-RAST takes triangles on a 320-bit valid/ready port on its west edge
 and sends coarse-raster records on a 128-bit valid/ready port on its east edge.
 APB registers on the south edge hold the scissor box, the cull mode, the lane
-enables and four counters. The core clock ``clk`` runs at 1.125 GHz and the APB
+enables and five counters (four before release 1.2). The core clock ``clk`` runs at 1.125 GHz and the APB
 clock ``pclk`` at 200 MHz, asynchronous to each other. The function behind the
 ports is given in the Crewkerne-RAST Specification, section 3.
 
@@ -50,7 +50,7 @@ chains are stitched in the layout, so ``scan_out`` is tied to 0 in the RTL.
 Chain   Through                          Clock   Flops         Run
 ======  ===============================  ======  ============  ============
 0 to 7  lanes 0 to 7, one chain each     clk     3,627 each    lane-place-2
-8       core registers of the top        clk     4,745         top-place-2
+8       core registers of the top        clk     4,779         eco-1
 9       APB registers of the top         pclk    179           top-place-2
 ======  ===============================  ======  ============  ============
 
@@ -250,7 +250,10 @@ Address  Register    Access  Reset        Reset by     Needs the core
 =======  ==========  ======  ===========  ===========  ========================
 
 TRI_CULL was added in release 1.2. In releases 1.0 and 1.1 the address 0x030
-is not in the map and an access to it ends with ``pslverr``.
+is not in the map and an access to it ends with ``pslverr``. Software must
+take the release from the chip's own identification, because a read of
+0x030 also ends with ``pslverr`` in release 1.2 while the APB side sees the
+core in reset.
 
 The fields are listed below. Scissor coordinates are inclusive pixel indices,
 and x0 > x1 or y0 > y1 gives an empty box, which is legal. Reads of SCISSOR_X,
@@ -363,10 +366,12 @@ lies between the start and the end of the access. Two counters read one after
 the other are not taken at the same cycle. With the engine idle, TRI_IN equals
 TRI_OUT plus TRI_DROP, and BEAT_OUT equals the sum of the record lengths.
 TRI_DROP counts every drop beat, culled ones included. With the engine idle,
-TRI_CULL is at most TRI_DROP and equals the number of triangles culled by
-facing, and TRI_DROP less TRI_CULL is the number rejected. A drop beat steps
-TRI_DROP and TRI_CULL at the same ``clk`` edge, so one read of each after the
-engine is idle gives a consistent pair.
+TRI_CULL equals the number of triangles culled by facing and TRI_DROP less
+TRI_CULL, modulo 2^32, the number rejected. TRI_CULL is therefore at most
+TRI_DROP until TRI_DROP wraps, which takes at least 2^32 drop beats after a
+core reset. A drop beat steps TRI_DROP and TRI_CULL at the same ``clk``
+edge, so one read of each after the engine is idle gives a consistent pair.
+Note that every sum and difference of counters here is modulo 2^32.
 
 
 ==================

@@ -1018,8 +1018,10 @@ without ``drop_event``, which an assertion in the drain checks.
 
 TRI_CULL is a fifth instance of the counter of section 5 in ``rast_apb``
 (``g_counter[4]``): a low half, its registered all-ones flag and a high half,
-each half behind its own clock gate, with the event of section 13.2 as its
-enable. It adds 33 registers. The high half steps at the edge where the low
+each half behind its own clock gate. The low half's gate opens on the event
+of section 13.2, the high half's on the event with the all-ones flag set,
+and both on the core reset, as the gates of the other counters do. It adds
+33 registers. The high half steps at the edge where the low
 half wraps, so a read never sees a torn value, and the counter wraps from
 0xFFFFFFFF to 0.
 
@@ -1037,6 +1039,8 @@ In the netlist the decode change is made at its inputs. The decode sees word
 ``paddr[3]`` and ``paddr[4]`` that leave the holding register's own inputs
 alone. Each of the 32 read-data register inputs gets a two-way select between
 its old input and the TRI_CULL bit, driven by a decode of holding word 0xC.
+The read-data registers load only through their own clock gate, at the
+start of a read, so the select has no effect between reads.
 
 13.5 Placement
 --------------
@@ -1067,7 +1071,9 @@ source.
 
 The three new clock gates take ``clk`` from existing leaves of the top's
 tree next to them, the leaf of ``drop_event`` for the event gate and the leaf
-of the other counters' gates for the two counter gates. Every new register
+of the other counters' gates for the two counter gates. Their test enable
+is ``scan_en``, as for every other gate, so that the chain shifts through
+the counter. Every new register
 is a scan flop behind one of these gates, so the clock-gated share holds. The
 34 new registers join chain 8 (core clock). Each group is inserted into an
 existing hop of chain 8 next to it, the event register in the hop that leaves

@@ -30,7 +30,10 @@ ci-1.0              ``.ci/run`` with an empty home folder, passed        15.3   
 
 Both layouts came out byte for byte as in make-signoff-1 and -2 (lane GDS
 ``2ce1aa3f``, top GDS ``931e391c``, top DEF ``444f6af1``), so the sign-off
-figures are theirs. Nothing stands in ``signoff/pending``.
+figures are theirs. Nothing stands in ``signoff/pending``. Every target of
+the release's table was closed, with the sign-off of both levels by the
+sign-off command and the own checks, and the hand-off views with their
+checks.
 
 2. Sign-off figures
 ===================
@@ -113,10 +116,27 @@ spef/rast_lane.spef              32,963,831  0ad10c276779af1f419812cd61d42cd52df
 spef/rast_top.spef               59,870,377  c46046d1941f0005cf6c85e37fd9559274e43c971f5ec13f8b11c8f0ea60028b
 ===============================  ==========  ================================================================
 
-5. Not run
+5. Building the release again
+=============================
+
+Release 1.0 stays buildable from its commit with the same tools, in a
+worktree of its own:
+
+::
+
+    git worktree add ../rast-1.0 7f146d5
+    cd ../rast-1.0
+    make signoff && make handoff
+
+Its ``runs/signoff.csv`` holds release 1.0's figures, so the record check of
+the sign-off command compares against them. The commits between release 1.0
+and the first change of release 1.1 (``c5a8514``) touch only the README,
+``doc/`` and ``runs/``.
+
+6. Not run
 ==========
 
 The DRC deck ran only on the windows that each sign-off run drew. The views
 were read by the layout tool's timer alone, and no other chip-level tool
-read the abstracts or models. The weaknesses of the README stand as listed
-there.
+read the abstracts or models. The weaknesses listed in the README of commit
+``7f146d5`` stand as they were.

@@ -14,7 +14,8 @@ build, one after the other. The build was then judged with ``signoff run
 --release`` at both levels, the lane first (runs lane-release-4 and
 top-release-4), each in a folder of its own. CI ran on the same commit in a clone of its own
 beside the release (run ci-1.1c). What changed, and why, is in record
-``power_2.rst`` (section 4.7 for the third build).
+``power_2.rst`` (section 4.7 for the third build) and summarized in section
+5, and the release's own targets are in section 4.
 
 1. Third build
 ==============
@@ -43,7 +44,10 @@ Both layouts came out byte for byte as in the working build's sign-off runs
 H2 (lane GDS ``f772313d``, the second build's; top GDS ``243ec35b``, top DEF
 ``71593b71``), and the record check of both sign-off runs compared their
 figures with those runs'. The measurement equals that of trial H2 (record
-``power_2.rst``, section 4.7) in every figure.
+``power_2.rst``, section 4.7) in every figure. Commits after ``2451170``
+change only the README, ``doc/``, ``runs/`` and the pending list, and add
+``scripts/signoff_excerpt.py``, which writes the excerpts in ``signoff/`` of
+this folder and which no build step runs.
 
 1.2 Sign-off figures
 --------------------
@@ -407,7 +411,284 @@ spef/rast_lane.spef              32,861,839  bc1d807ab39d165386997f1609c70eb16fa
 spef/rast_top.spef               61,040,426  34278408fbb919f9576f850be823da23e75cdd0795e6b38b0bcc361b8924523b
 ===============================  ==========  ================================================================
 
-4. Not run
+4. Targets of the release
+=========================
+
+Release 1.1 had targets of its own, which are listed below beside release
+1.0's figures and those of the first and second builds. Release 1.0's
+figures come from make-signoff-3 and measure-1.0, the first build's from
+make-signoff-4 and measure-1.1, the second's from make-signoff-5 and
+measure-1.1b, and release 1.1's from make-signoff-6 and measure-1.1c. The
+builds' commits are ``4d1a3ad``, ``d3a50fd`` and ``2451170``.
+
+================================  =================  ===============  =================  =================  =================  ============
+Figure                            Release 1.0        Target           First build        Second build       Release 1.1        Status
+================================  =================  ===============  =================  =================  =================  ============
+Idle ratio                        14.4%              at most 12.5%    11.0%              9.7%               9.7%               met
+Quarter-load ratio                32.9%              no higher        30.1%              29.2%              29.3%              met
+Standard-cell power, sustained,   36.252 mW          at most 34.4 mW  34.996 mW          33.128 mW          33.130 mW          met
+TT, both levels                                                                                             (8.6% lower)
+Hold buffers in the top           3,458              at most 2,100    1,777              1,774              1,883              met
+Hold buffers on scan hops, top    1,720 (1,699 by    at most 300      243                233                284                met
+                                  the older count)
+Setup at SS: lane, top, flat      +44.4 / +48.5      each no worse    +56.3 / +51.1      +46.6 / +52.0      +46.6 / +51.6      met
+                                  / +38.3 ps                          / +45.2 ps         / +49.1 ps         / +48.4 ps
+Hold at FF: lane, top, flat       +15.9 / +13.2      each no worse    +16.2 / +13.3      +16.5 / +14.3      +16.5 / +14.2      met
+                                  / +15.05 ps                         / +14.9 ps         / +15.03 ps        / +15.23 ps
+Die area, outline, channels       7,254.3 / 74,934   unchanged        unchanged          unchanged          unchanged          met
+                                  um2, as placed
+Starting utilization              58.01% lane,       unchanged        57.83% lane,       57.83% lane,       57.83% lane,       lane moved,
+                                  51.84% top                          51.84% top         51.84% top         51.84% top         pending
+SLVT share                        11.66%             no worse         11.38%             9.90%              9.89%              met
+Clock-gated share                 98.09%             no worse         99.46%             99.46%             99.46%             met
+================================  =================  ===============  =================  =================  =================  ============
+
+The second build's flat hold of +15.03 ps missed release 1.0's +15.05 ps by
+0.02 ps on a scan hop of the top, because the top's repair after routing
+padded ends only to 15.0 ps. Release 1.1 pads them to 15.2 ps (section 5.3).
+
+The lane's starting utilization is the one target missed. Its core stays at
+release 1.0's size, because the outline and the lane's pins hold the top's
+floorplan, while its netlist shrank by 232 cells. A core four sites narrower
+inside the same outline starts at 58.02%, but it moved every lane pin and
+lost the lane's setup. The row stands in ``signoff/pending`` with its three
+attempts (record Power 2, sections 4.1, 4.3 and 4.6).
+
+5. Changes by build
+===================
+
+Each build's changes are summarized below with their reasons. The trials
+behind them are in record Power 2, sections 3, 4.6 and 4.7.
+
+5.1 First build
+---------------
+
+* Configuration registers of the lane behind clock gates. 58 of each lane's
+  69 ungated flops reloaded an unchanged configuration every cycle, 0.79 mW
+  of release 1.0's 5.22 mW idle power. They now sit in four groups, each
+  behind a gate that opens only when the group's ports differ from its
+  registers (``rtl/rast_lane.sv``), and the registers load exactly what they
+  loaded before. This is the release's one RTL change (commit ``1413e59``),
+  and its reason is the power report of release 1.0.
+* Scan chains ordered by clock leaf. After the tree each chain is ordered
+  again leaf by leaf, siblings in the tree first. Scan hops took 1,720 of the
+  top's and 1,416 of each lane's hold buffers, and now take 243 and 613.
+* Hold repair. The lane's margin before routing is 16.5 ps, below the
+  17.5 ps that a hop inside one leaf holds by itself, and the lane is
+  repaired again after routing, to 17 ps of hold and 50 ps of setup.
+  Repairs before routing pad only ends below their margin.
+* Ports timed as sign-off times them. The flow's two-corner sessions take
+  the max budgets from the register that sign-off picks at SS and the min
+  budgets from the one it picks at FF, picked on the stage's own wires. The
+  top's worst setup port (``tri_valid``) read +58.2 ps in the flow against
+  +48.5 ps at sign-off on release 1.0's database, and reads +48.7 ps in the
+  flow with the change. The rest of the difference comes from the two
+  extractions. On the first build the layout tool and flat timing read
+  +45.2 ps of setup in the top where sign-off reads +51.1 ps.
+* Threshold share. Fewer LVT hold buffers raised the SLVT share, so lane
+  logic with more than 125 ps of setup slack goes back to LVT after routing.
+* The lane's core is fixed at release 1.0's size, and its global placement
+  runs in routability mode.
+
+The top's clock tree was tried with BUFx8 buffers and strong cluster
+drivers, which cut its buffers from 773 to 271. Every such tree lost setup
+at the triangle inputs, and none was taken (record Power 2, section 4.2).
+
+5.2 Second build
+----------------
+
+* Lane clock gates outside the DC family. The flow had sized the RTL's ICGx1
+  gates into ICGx4DC to ICGx8DC, whose enable asks 58 to 78 ps of setup at
+  SS against 34 to 46 ps, in twice the area. With the power-priced placement
+  below, the lane's worst setup paths were the enables of the configuration
+  gates from their ports (trial W, +43.6 ps at sign-off). Kept to ICGx1 to
+  ICGx5, the eight lanes' gates draw 0.36 mW on the workload against
+  0.70 mW.
+* Power priced in the lane's placement and repairs. Global placement then
+  lines registers up by clock, and the lanes' clock trees draw 0.40 mW less.
+  In the top, a price of power in the stages after placement left the
+  repair after routing 7 to 10 ps short of its hold margin (trials with the
+  DC family barred), or the clock gate of the triangle inputs short of
+  setup, so the top prices none.
+* SRAM inputs held further after routing. Sign-off read the SRAM inputs'
+  hold 1.6 to 3.1 ps below the layout tool, and one build came out at
+  +11.9 ps there. The top's repair on extracted wires now times them with
+  4 ps more hold uncertainty. A margin of 16 ps everywhere cost 411 more
+  hold buffers in a trial.
+* The top's flow is otherwise that of the first build. Only its repair after
+  routing changed, but its layout differs from the first build's because it
+  reads the new lane's timing views.
+
+5.3 Third build
+---------------
+
+* The top's hold margin after routing is 15.2 ps. The second build's repair
+  on extracted wires padded the top's ends to 15.0 ps, and flat timing,
+  which reads them up to 0.05 ps below the layout tool, put the worst at
+  +15.03 ps against release 1.0's +15.05 ps. At 15.1 ps flat timing read
+  +15.058 ps (trial H1), and at 15.2 ps +15.233 ps (trial H2), for 109 hold
+  buffers more than the second build, 51 of them on scan hops (284 against
+  the target of 300). Setup and power did not move beyond 0.6 ps and
+  0.002 mW.
+* The lanes' power in the top's sign-off. The top's sign-off configuration
+  loaded each lane at release 1.0's 3.35 mW in its power and drop analyses.
+  It now states release 1.1's 3.16 mW (lane-signoff-10), and the top's
+  sign-off power reads 78.32 mW against 79.84 mW. The layout does not read
+  it.
+* The lane and the top's layout up to global routing are byte for byte the
+  second build's.
+
+The second and third builds changed no RTL. The bench, the equivalence
+checks and the mutants ran again in the release's sign-off runs.
+
+6. Closed and open at the release
+=================================
+
+6.1 Closed
+----------
+
+The items below were closed at release 1.1.
+
+* The Crewkerne-RAST Specification, Interface, Integration and Design Review,
+  the last with two review passes of the 52% floorplan.
+* The bit-exact reference model (``model/``) and the vectors it writes
+  (``tests/cases/``).
+* The whole RTL at full size (``rtl/``), frozen at the content of ``rtl/``
+  in commit ``335b950`` (Crewkerne-RAST Specification, section 12). Since the
+  freeze, an RTL change needs a reason from a report, a review or a failing
+  test, named in its commit, and CI judges the bench's line and branch
+  coverage at both levels with the sign-off command, at least 90% each. The
+  lane's whole run measured 100% of 723 lines and of 272 branches
+  (lane-signoff-11).
+* The self-checking testbench. Twelve runs pass in Verilator and in the
+  four-state simulator.
+* Constraints of both levels in the functional and shift modes.
+* The top at its 52% start within the specification's outline, with narrow
+  channels and a 51.57 um strip, after four attempts with rows in the
+  channels and a 43.2 um strip, whose global routes went 10,000 to 17,000
+  gcell edges into the routing reserve or over the tracks (record Top
+  floorplan 52).
+* The top's hold repair. Release 1.0 had 3,458 hold buffers (top-final-4)
+  against 7,073 (top-route-1), with FF hold at +13.2 ps (top-signoff-7)
+  against the landed +8.8 ps (top-signoff-3, record Top hold 1). Release 1.1
+  has 1,883, with the chains ordered by clock leaf and the repair after
+  routing at 15.2 ps (1,774 at 15.0 ps in its second build, record Power 2).
+* The power recovery of release 1.1: 33.130 mW of sustained standard-cell
+  power against release 1.0's 36.252 mW, idle ratio 9.7% and quarter-load
+  ratio 29.3% (record Power 2, changes in section 5 of this record).
+* Flat timing and the two power figures reconciled with the levels' (records
+  Flat timing 1 and Power 1).
+* Both levels from RTL to GDS, the lanes' GDS merged into the top's, with
+  their whole sign-off runs (excerpts in ``signoff/`` of this folder).
+* The project's own checks: four-state after each reset, scan shift through
+  every chain, clock-gated share, SLVT share, power ratios, flat timing and
+  the floorplan checks, each seen to fail on bad inputs (``make probes``,
+  record Own checks: probes on bad inputs).
+* The hand-off views (``make handoff``), each checked against the final
+  design and each check seen to fail on bad views (runs handoff-1 and
+  handoff-probes-1, record Hand-off 1), built again for each build of
+  release 1.1 (runs handoff-3, handoff-4 and handoff-5).
+* Release 1.1's views and netlists against two traps of the sign-off
+  command's corrected closing notes. Every timing view is written with one
+  corner loaded, and the fast views carry fast clock-to-output (lane 168 to
+  325 ps at FF against 286 to 602 at SS). No clock gate of either level has
+  ENA or SE held at a constant, traced back through buffers (``make
+  gate-ties``, seen to fail on spoilt netlists by ``make gate-ties-probe``).
+  Runs handoff-probes-6 and readings-1, record Timing views by corner, and
+  clock gates held open.
+* CI (``.ci/run``), green on an empty build folder at ``2451170`` in 13
+  minutes beside the release build (run ci-1.1c), with bench, coverage and
+  mutants of both levels.
+
+6.2 Open
+--------
+
+One row stands in ``signoff/pending``: the lane's starting utilization
+(57.83% against 58.01%), a target of release 1.1, with its reason and three
+attempts (section 4). The second build's row for the hand-off check of the
+lane's timing views (1.036 ps at one pin against the check's 1.0 ps, run
+handoff-4) was taken out when release 1.1's build passed that check (run
+handoff-5). Its cause stays (section 6.3).
+
+6.3 Weaknesses and checks not made
+----------------------------------
+
+The weaknesses known at release 1.1 are listed below.
+
+* Seven mutants survive the bench (lane-signoff-11: three in control logic;
+  top-signoff-15: two of all and two in control logic), none of them in the
+  new configuration gating. Two only leave a clock gate open
+  (``u_link_gate``, ``u_bound_gate``) and so cost power. The testbench is
+  locked as released, so no test was added for them. Release 1.0's
+  survivors are explained in record Bench mutants.
+* The sign-off command's RTL-to-netlist comparison of the lane rests on
+  20,000 random cycles for 191 of 11,011 compare points (multiplier
+  products; 223 in lane-signoff-8, 227 in lane-signoff-10 and
+  lane-signoff-11), not on a proof. The project's own equivalence check
+  proves the lane's netlist after scan stitching (``make
+  equivalence-rast_lane``) and the routed netlists of both levels (``make
+  equivalence_final-LEVEL``, run handoff-1) equivalent to the RTL with
+  ``scan_en`` held at 0. The scan path itself is checked by a simulated
+  shift, not by a proof, and no test patterns were generated.
+* The DRC deck runs on a sample of each die's windows, as the sign-off
+  command draws them (36 of 77 in the lane, 157 of 783 in the top,
+  make-signoff-1). Windows that the draw did not take were not checked. The
+  kit has no antenna rules, so no antenna check was made.
+* Flat timing and the power check would not notice a top SPEF cut between
+  two nets (a lane SPEF cut so is caught by both).
+* Top wires in the 1.674 um channels and on M6 and M7 over the lanes couple
+  into the lanes, and no timing view or flat session models that coupling.
+* The top's layout is sensitive to the lane's timing views. Trial builds
+  whose lane views differed, most with small changes to the top's settings,
+  gave the top between 7.1 and 8.4 mW of sustained power, 1,589 to 2,484
+  hold buffers and worst setup between +24.5 and +62.5 ps in the layout
+  tool (record Power 2, sections 4.3 and 4.6). Release 1.1's top is one such
+  build, and a change to the lane that moves its views will give another.
+  At the triangle inputs FF hold and SS setup share one window.
+* The top prices no power in its placement and repairs. In every trial that
+  did, the repair after routing ended short of its hold margin or the clock
+  gate of the triangle inputs short of setup, and the cause was not found.
+* Sign-off reads the top's SRAM inputs from 1.6 to 3.1 ps below the layout
+  tool, depending on the build. The flow's 4 ps of extra hold uncertainty
+  there covers what was seen, not a bound.
+* The top's sign-off configuration states each lane's power by hand
+  (3.16 mW, lane-signoff-10) for its power and drop analyses. Release 1.1's
+  second build still stated release 1.0's 3.35 mW there, and a changed lane
+  needs the figure stated again.
+* The die is within its outline limit by 66 um2 (top-signoff-7), less than
+  one row of the strip, so a taller lane would break it.
+* The SRAM is the kit's register-file abstract with an own simulation model
+  and no layout (each instance is an empty cell in the GDS). Its power and
+  timing are estimates.
+* The top's timing models cannot hold the max delay that bounds ``rst_n``
+  and ``presetn`` to their synchronizers, so those pins read up to 287 ps
+  optimistic through the models (311 ps in run handoff-1, 349 ps in
+  handoff-3). The models' headers say to time them on the database (runs
+  handoff-4 and handoff-5). The lane's TT model was checked for its power,
+  not for its timing arcs.
+* The layout tool picks the register that port budgets count from on its
+  own extraction, and sign-off on its own. The picks differ, and with the
+  extractions the top's worst setup reads +48.4 ps in the layout tool and
+  in flat timing against +51.6 ps at sign-off, while the lane's input ports
+  read up to 1 ps lower at sign-off (record Power 2).
+* The lane's threshold recovery swaps only cells off the port paths, the
+  clock tree and the registers, and judges slack at SS alone.
+* The lane's timing views agree with flat timing within 0.961 ps at their
+  worst pin (handoff-5, SS setup at ``u_lane2/scan_out``), close to the
+  check's bound of 1 ps. The second build read 1.036 ps at
+  ``u_lane2/link_data[65]`` (handoff-4), the first 0.96 ps and release 1.0
+  0.81 ps, so a top layout that lengthens a wire from a lane output can take
+  the check over its bound again. The cause is given in section 1.4. The
+  second build's README, like this record at first, gave the interpolation
+  between the model's load points as the cause, which was wrong. The views
+  read late at such pins, which is pessimistic for setup and
+  optimistic by up to 0.87 ps for hold (second build).
+* The pins of both levels moved along their edges from release 1.0, since
+  the pin placer orders them by the netlist. A chip floorplan built on
+  release 1.0's abstract must read release 1.1's (Crewkerne-RAST
+  Integration, section 10).
+
+7. Not run
 ==========
 
 Release 1.0 was not built again from its commit for release 1.1, and the

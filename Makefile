@@ -518,9 +518,9 @@ $(LAYOUT_LEVELS:%=equivalence-%): equivalence-%: $(EQUIV_STAGE)-%
 CI_CHECKS_rast_lane := lock,design,bench,coverage,mutants
 CI_CHECKS_rast_top  := lock,design,bench,coverage,mutants
 
-.PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
+.PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco $(LEVELS:%=ci-early-%)
 
-ci: tools-check $(LEVELS:%=ci-signoff-%) model-test cases-check bench-four-state \
+ci: tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco model-test cases-check bench-four-state \
     4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane
 
 tools-check:
@@ -531,6 +531,10 @@ tools-check:
 # Each run empties its folder, so they run one after the other.
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j 8 --out $(BUILD)/signoff-ci/$*
+
+# The ECO's sources and bench, on the patched copy
+ci-signoff-rast_top_eco: eco-sources
+	$(SIGNOFF) run signoff/rast_top_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff-ci/rast_top_eco
 
 # Constraints and taps before routing: the lane on its placed DEF, and the
 # top, which CI does not place, on its synthesized netlist

@@ -83,9 +83,11 @@ four_state_run      = $(FOUR_STATE) sim --timescale 1ns/1ps --messages verilator
 EQUIV            := eqcheck
 EQUIV_VERSION    := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
 EQUIV_LAYOUT_RUN  = $(LAYOUT) -exit -no_init -threads 4
-#   $(call equiv_check,LEVEL,STAGE,BLACK BOXES,SCAN OUTPUT PATTERNS)
+# A level built from other sources than its own, such as the ECO's top, names
+# its design description and database.
+#   $(call equiv_check,LEVEL,STAGE,BLACK BOXES,SCAN OUTPUT PATTERNS[,DESIGN,DATABASE])
 equiv_check       = PYTHON=$(PYTHON) LAYOUT_RUN="$(EQUIV_LAYOUT_RUN)" SCAN_OUTPUTS='$(4)' \
-                    sh tools/eqcheck/check.sh $(1) $(2) $(BUILD) "$(3)"
+                    EQUIV_DESIGN='$(5)' EQUIV_DB='$(6)' sh tools/eqcheck/check.sh $(1) $(2) $(BUILD) "$(3)"
 #   $(call equiv_probe,LEVEL,STAGE,BLACK BOXES,SCAN OUTPUT PATTERNS,FROM TO)
 equiv_probe       = PYTHON=$(PYTHON) LAYOUT_RUN="$(EQUIV_LAYOUT_RUN)" SCAN_OUTPUTS='$(4)' \
                     EQUIV_SWAP='$(5)' sh tools/eqcheck/probe.sh $(1) $(2) $(BUILD) "$(3)"

@@ -14,6 +14,11 @@ python=${PYTHON:-python3}
 layout_run=${LAYOUT_RUN:-laypnr -exit -no_init -threads 4}
 swap=${EQUIV_SWAP:-}
 
+# An ECO's top is checked against its own design description, whose name
+# also names its build folder, and is read from the ECO's database.
+design=${EQUIV_DESIGN:-$level}
+database=${EQUIV_DB:-$build/$level/$stage.odb}
+
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real path of the folder and reads from in/.
 # Each stage has a folder of its own, and a run with a swapped gate one
@@ -22,7 +27,7 @@ name=$stage
 if [ -n "$swap" ]; then
     name=${stage}_swap
 fi
-folder=$(realpath -m "$build")/$level/equivalence/$name
+folder=$(realpath -m "$build")/$design/equivalence/$name
 rm -rf "$folder"
 mkdir -p "$folder/in"
 
@@ -36,8 +41,12 @@ fail() {
 # Netlist
 #------------------------------------------------------------------------------
 
-echo "$level equivalence: netlist of $stage"
-LEVEL=$level STAGE=$stage NETLIST_DIR=$folder/in PORT_LIST=$folder/scan_outputs.txt \
+if [ ! -f "$database" ]; then
+    echo "$level equivalence: no database $database"
+    exit 1
+fi
+echo "$level equivalence: netlist of $database"
+LEVEL=$level DATABASE=$database NETLIST_DIR=$folder/in PORT_LIST=$folder/scan_outputs.txt \
     SCAN_OUTPUTS=${SCAN_OUTPUTS:-scan_out*} EQUIV_SWAP=$swap \
     $layout_run tools/eqcheck/netlist.tcl > "$folder/netlist.log" 2>&1 ||
     fail "$folder/netlist.log" "no netlist"
@@ -46,8 +55,8 @@ LEVEL=$level STAGE=$stage NETLIST_DIR=$folder/in PORT_LIST=$folder/scan_outputs.
 # Reference
 #------------------------------------------------------------------------------
 
-files=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json)
-clocks=$($python -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$level.json)
+files=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$design.json)
+clocks=$($python -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$design.json)
 
 libdir=$FLOW_HOME/platforms/asap7/lib/NLDM
 liberty=""
@@ -78,11 +87,11 @@ gatesyn ref --threads 8 --top "$level" $options --findings "$folder/in/ref.v.fin
     fail "$folder/reference.log" "no reference"
 
 # The synthesis stages guide the search
-if [ ! -d "$build/$level/synth/stages" ]; then
-    echo "$level equivalence: no synthesis stages in $build/$level/synth"
+if [ ! -d "$build/$design/synth/stages" ]; then
+    echo "$level equivalence: no synthesis stages in $build/$design/synth"
     exit 1
 fi
-cp -r "$build/$level/synth/stages" "$folder/in/stages"
+cp -r "$build/$design/synth/stages" "$folder/in/stages"
 
 #------------------------------------------------------------------------------
 # Job

@@ -4,10 +4,9 @@
 #==============================================================================
 
 set level  $::env(LEVEL)
-set stage  $::env(STAGE)
 set folder $::env(NETLIST_DIR)
 
-read_db build/$level/$stage.odb
+read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
 #------------------------------------------------------------------------------

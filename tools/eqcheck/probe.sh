@@ -15,7 +15,7 @@ if [ -z "${EQUIV_SWAP:-}" ]; then
     echo "$level equivalence probe: EQUIV_SWAP names no swap"
     exit 1
 fi
-folder=$(realpath -m "$build")/$level/equivalence/${stage}_swap
+folder=$(realpath -m "$build")/${EQUIV_DESIGN:-$level}/equivalence/${stage}_swap
 
 # The check has to fail, and on a difference alone
 if sh tools/eqcheck/check.sh "$level" "$stage" "$build" "$boxes"; then

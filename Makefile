@@ -363,6 +363,33 @@ HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SDC_CORNERS := ss ff
 
+# Top of the release handed off. Release 1.2's is the ECO on release 1.1's
+# routed top, with its own database, final files and patched sources, and
+# make HANDOFF_RELEASE=1.1 hands off release 1.1's top again. The lane is
+# release 1.1's in both.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_TOP_DESIGN := rast_top_eco
+HANDOFF_TOP_STAGE  := 11_eco
+HANDOFF_TOP_READY  := eco
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP_DESIGN := rast_top
+HANDOFF_TOP_STAGE  := 10_final
+HANDOFF_TOP_READY  := final-rast_top
+else
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), where 1.1 or 1.2 is handed off)
+endif
+HANDOFF_TOP_DB    := $(BUILD)/$(HANDOFF_TOP_DESIGN)/$(HANDOFF_TOP_STAGE).odb
+HANDOFF_TOP_FINAL := $(BUILD)/$(HANDOFF_TOP_DESIGN)/final/rast_top
+
+# Database and final files of each level, for the rules that serve both
+HANDOFF_DB_rast_lane    := $(BUILD)/rast_lane/10_final.odb
+HANDOFF_DB_rast_top     := $(HANDOFF_TOP_DB)
+HANDOFF_FINAL_rast_lane := $(BUILD)/rast_lane/final/rast_lane
+HANDOFF_FINAL_rast_top  := $(HANDOFF_TOP_FINAL)
+HANDOFF_READY_rast_lane := 10_final-rast_lane
+HANDOFF_READY_rast_top  := $(HANDOFF_TOP_READY)
+
 #   $(call handoff_step,NAME,INPUT FILES,OUTPUT FILES,COMMAND,VERSION)
 define handoff_step
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)
@@ -394,33 +421,37 @@ handoff: handoff-views handoff-checks handoff-manifest
 
 handoff-views: handoff-copies handoff-abstract handoff-liberty handoff-sdc handoff-scan
 
-handoff-checks: handoff-check-abstract handoff-check-liberty handoff-check-sdc handoff-check-scan \
-                handoff-equivalence
+handoff-checks: handoff-check-abstract handoff-check-abstract-release handoff-check-liberty \
+                handoff-check-sdc handoff-check-scan handoff-equivalence
 
 # Each check of the views run on bad views, which it must fail
 .PHONY: handoff-probes
-handoff-probes: handoff-probe-abstract handoff-probe-scan handoff-probe-liberty handoff-probe-sdc \
-                handoff-probe-equivalence
+handoff-probes: handoff-probe-abstract handoff-probe-abstract-release handoff-probe-scan \
+                handoff-probe-liberty handoff-probe-sdc handoff-probe-equivalence
 
-# GDS, netlists and parasitics of both levels as the final stage wrote
-# them, and the lane's abstract as the top read it
-handoff-copies: final views-rast_lane
-	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/netlist $(HANDOFF)/spef
-	@for level in $(LEVELS); do \
-	    cp $(BUILD)/$$level/final/$$level.gds  $(HANDOFF)/gds/; \
-	    cp $(BUILD)/$$level/final/$$level.v    $(HANDOFF)/netlist/; \
-	    cp $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/spef/; \
+# GDS, netlists and parasitics of both levels as their last stage wrote
+# them, the top's DEF, and the lane's abstract as the top read it
+handoff-copies: final views-rast_lane $(HANDOFF_TOP_READY)
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/def
+	@for final in $(HANDOFF_FINAL_rast_lane) $(HANDOFF_FINAL_rast_top); do \
+	    cp $$final.gds  $(HANDOFF)/gds/; \
+	    cp $$final.v    $(HANDOFF)/netlist/; \
+	    cp $$final.spef $(HANDOFF)/spef/; \
 	done
+	@cp $(HANDOFF_TOP_FINAL).def $(HANDOFF)/def/
 	@cp $(BUILD)/rast_lane/views/rast_lane.lef $(HANDOFF)/lef/
-	@echo "handoff copies: GDS, netlists and parasitics of $(LEVELS), lane abstract"
+	@echo "handoff copies: GDS, netlists and parasitics of $(LEVELS) (top of $(HANDOFF_TOP_DESIGN)), top DEF, lane abstract"
 
-# Equivalence of the routed netlists with the RTL, scan held off
-HANDOFF_EQUIV_STAGE := 10_final
-
+# Equivalence of the routed netlists with the RTL, scan held off. The top's
+# netlist is compared with the sources of its design description, which
+# for the ECO are the patched copy.
 .PHONY: $(LAYOUT_LEVELS:%=equivalence_final-%)
 
-$(LAYOUT_LEVELS:%=equivalence_final-%): equivalence_final-%: final-%
-	$(call equiv_check,$*,$(HANDOFF_EQUIV_STAGE),$(SYNTH_BLACKBOX_$*),$(EQUIV_SCAN_OUTPUTS))
+equivalence_final-rast_lane: final-rast_lane
+	$(call equiv_check,rast_lane,10_final,,$(EQUIV_SCAN_OUTPUTS))
+
+equivalence_final-rast_top: $(HANDOFF_TOP_READY)
+	$(call equiv_check,rast_top,$(HANDOFF_TOP_STAGE),rast_lane,$(EQUIV_SCAN_OUTPUTS),$(HANDOFF_TOP_DESIGN),$(HANDOFF_TOP_DB))
 
 handoff-equivalence: $(LAYOUT_LEVELS:%=equivalence_final-%)
 

@@ -53,6 +53,8 @@ Folder            Files                                          Content
                                                                  The top instantiates ``rast_lane`` eight times
                                                                  and ``fakeregfile_128x64`` 21 times.
 ``spef/``         ``rast_lane.spef``, ``rast_top.spef``          Parasitics of the final layouts.
+``def/``          ``rast_top.def``                               Routed layout of the top, with the lanes as
+                                                                 placed instances.
 ``sdc/``          ``LEVEL.MODE.CORNER.sdc``                      Standalone constraints of both levels, modes
                                                                  ``func`` and ``shift``, corners ``ss`` and
                                                                  ``ff`` (section 5.3).

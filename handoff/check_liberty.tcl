@@ -8,7 +8,7 @@ proc fail {text} {
     exit 2
 }
 
-foreach name {SIDE CORNER TABLE} {
+foreach name {SIDE CORNER TABLE TOP_DB TOP_SPEF TOP_NETLIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -50,9 +50,9 @@ foreach name [dict get $needed $side] {
     }
     dict set files $name $::env($name)
 }
-set database      build/rast_top/10_final.odb
-set top_spef      build/rast_top/final/rast_top.spef
-set top_netlist   build/rast_top/final/rast_top.v
+set database      $::env(TOP_DB)
+set top_spef      $::env(TOP_SPEF)
+set top_netlist   $::env(TOP_NETLIST)
 set lane_netlist  build/rast_lane/final/rast_lane.v
 set lane_spef     build/rast_lane/final/rast_lane.spef
 set committed_sdc constraints/rast_top.func.sdc

@@ -16,7 +16,7 @@ set corners  {ss ff}
 #==============================================================================
 
 proc session {} {
-    foreach name {LEVEL CORNER SDC_FILE SDC_COMMITTED SDC_CHECK_FIGURES FLOW_TIMING_HOOK} {
+    foreach name {LEVEL CORNER SDC_FILE SDC_COMMITTED SDC_CHECK_FIGURES SDC_DATABASE SDC_SPEF FLOW_TIMING_HOOK} {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
             puts "check_sdc: $name is not set"
             exit 2
@@ -30,8 +30,8 @@ proc session {} {
     set libdir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set kit       [string toupper $corner]
 
-    set database build/$level/10_final.odb
-    set spef     build/$level/final/$level.spef
+    set database $::env(SDC_DATABASE)
+    set spef     $::env(SDC_SPEF)
     set files    [list $sdc $database $spef $::env(FLOW_TIMING_HOOK)]
     if {$level eq "rast_top"} {
         set lane_view build/rast_lane/views/rast_lane_$corner.lib
@@ -101,7 +101,8 @@ if {[info exists ::env(SDC_CHECK_FIGURES)]} {
 #==============================================================================
 
 proc usage {} {
-    puts "usage: tclsh check_sdc.tcl --sdc FOLDER --report FILE --work FOLDER \[--case LEVEL.MODE.CORNER ...\]"
+    puts "usage: tclsh check_sdc.tcl --sdc FOLDER --report FILE --work FOLDER --database LEVEL=FILE --spef LEVEL=FILE ...\
+        \[--case LEVEL.MODE.CORNER ...\]"
     exit 2
 }
 
@@ -122,13 +123,26 @@ set sdc_folder ""
 set report     ""
 set work       ""
 set cases      {}
+set databases  {}
+set spefs      {}
 foreach {option value} $argv {
     switch -- $option {
-        --sdc    { set sdc_folder $value }
-        --report { set report $value }
-        --work   { set work $value }
-        --case   { lappend cases $value }
-        default  { usage }
+        --sdc      { set sdc_folder $value }
+        --report   { set report $value }
+        --work     { set work $value }
+        --case     { lappend cases $value }
+        --database -
+        --spef {
+            if {![regexp {^(\w+)=(.+)$} $value -> level file]} {
+                usage
+            }
+            if {$option eq "--database"} {
+                dict set databases $level $file
+            } else {
+                dict set spefs $level $file
+            }
+        }
+        default    { usage }
     }
 }
 if {[llength $argv] % 2 || $sdc_folder eq "" || $report eq "" || $work eq ""} {
@@ -153,6 +167,9 @@ foreach case $cases {
     lassign [split $case .] level mode corner
     if {$level ni $levels || $mode ni $modes || $corner ni $corners} {
         cannot_run "case $case is no LEVEL.MODE.CORNER of $levels, $modes, $corners"
+    }
+    if {![dict exists $databases $level] || ![dict exists $spefs $level]} {
+        cannot_run "case $case: no --database or no --spef for $level"
     }
 }
 file mkdir $work [file dirname $report]
@@ -206,6 +223,8 @@ proc run_session {case role sdc} {
     set ::env(SDC_FILE)          $sdc
     set ::env(SDC_COMMITTED)     [expr {$role eq "committed"}]
     set ::env(SDC_CHECK_FIGURES) $figures
+    set ::env(SDC_DATABASE)      [dict get $::databases $level]
+    set ::env(SDC_SPEF)          [dict get $::spefs $level]
     set started [clock milliseconds]
     set failed [catch {exec {*}$::env(SDC_SESSION_RUN) [info script] >& $log}]
     unset ::env(SDC_CHECK_FIGURES)

@@ -17,9 +17,18 @@ LIBERTY_FILES         := $(foreach corner,$(HANDOFF_SDC_CORNERS),$(LIBERTY_LIB)/
 LIBERTY_SCRIPTS       := handoff/liberty_text.py handoff/liberty_header.py
 LIBERTY_CHECK_SCRIPTS := handoff/liberty_text.py handoff/check_liberty.py handoff/check_liberty.tcl \
                          scripts/lane_parasitics.tcl $(FLOW_TIMING_HOOK)
-LIBERTY_FINAL         := $(BUILD)/rast_top/10_final.odb $(BUILD)/rast_top/final/rast_top.spef \
-                         $(BUILD)/rast_top/final/rast_top.v $(BUILD)/rast_lane/final/rast_lane.v \
-                         $(BUILD)/rast_lane/final/rast_lane.spef constraints/rast_top.func.sdc /opt/signoff/sdc.tcl
+LIBERTY_FINAL         := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_FINAL).spef $(HANDOFF_TOP_FINAL).v \
+                         $(BUILD)/rast_lane/final/rast_lane.v $(BUILD)/rast_lane/final/rast_lane.spef \
+                         constraints/rast_top.func.sdc /opt/signoff/sdc.tcl
+LIBERTY_TOP_FILES     := TOP_DB=$(HANDOFF_TOP_DB) TOP_SPEF=$(HANDOFF_TOP_FINAL).spef TOP_NETLIST=$(HANDOFF_TOP_FINAL).v
+
+# The lane's power is measured in release 1.1's top, on the workload run of
+# the own power check, which that top was simulated in. The lane's views
+# therefore stay release 1.1's under a later top.
+LIBERTY_POWER_TOP     := $(BUILD)/rast_top/final/rast_top
+LIBERTY_POWER_FINAL   := $(LIBERTY_POWER_TOP).spef $(LIBERTY_POWER_TOP).v \
+                         $(BUILD)/rast_lane/final/rast_lane.v $(BUILD)/rast_lane/final/rast_lane.spef \
+                         constraints/rast_top.func.sdc /opt/signoff/sdc.tcl
 
 # The own power check's workload run: its activity, and its log and totals
 LIBERTY_SAIF          := $(BUILD)/own/power/workload.saif
@@ -40,16 +49,16 @@ liberty_corners = $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1) $(corner)=$(2)/$(
 # The top's model of each corner in a session of its own, the lanes' power
 # on the workload, then every file with its header
 handoff-liberty: CHECK_THREADS := 4
-handoff-liberty: 10_final-rast_top 10_final-rast_lane views-rast_lane power
+handoff-liberty: $(HANDOFF_TOP_READY) 10_final-rast_top 10_final-rast_lane views-rast_lane power
 	$(call handoff_step,liberty_top_ss,$(call liberty_top_inputs,ss),$(LIBERTY_WORK)/rast_top_ss.lib,\
-	  CORNER=ss OUT=$(LIBERTY_WORK)/rast_top_ss.lib WORK=$(LIBERTY_WORK) $(CHECK_LAYOUT_RUN) handoff/liberty.tcl,\
-	  $(LAYOUT_VERSION))
+	  CORNER=ss OUT=$(LIBERTY_WORK)/rast_top_ss.lib WORK=$(LIBERTY_WORK) $(LIBERTY_TOP_FILES) \
+	  $(CHECK_LAYOUT_RUN) handoff/liberty.tcl,$(LAYOUT_VERSION))
 	$(call handoff_step,liberty_top_ff,$(call liberty_top_inputs,ff),$(LIBERTY_WORK)/rast_top_ff.lib,\
-	  CORNER=ff OUT=$(LIBERTY_WORK)/rast_top_ff.lib WORK=$(LIBERTY_WORK) $(CHECK_LAYOUT_RUN) handoff/liberty.tcl,\
-	  $(LAYOUT_VERSION))
-	$(call handoff_step,liberty_lane_power,handoff/liberty_power.tcl scripts/lane_parasitics.tcl $(LIBERTY_FINAL) $(LIBERTY_SAIF),\
+	  CORNER=ff OUT=$(LIBERTY_WORK)/rast_top_ff.lib WORK=$(LIBERTY_WORK) $(LIBERTY_TOP_FILES) \
+	  $(CHECK_LAYOUT_RUN) handoff/liberty.tcl,$(LAYOUT_VERSION))
+	$(call handoff_step,liberty_lane_power,handoff/liberty_power.tcl scripts/lane_parasitics.tcl $(LIBERTY_POWER_FINAL) $(LIBERTY_SAIF),\
 	  $(LIBERTY_WORK)/lane_power.json,\
-	  TOP_NETLIST=$(BUILD)/rast_top/final/rast_top.v TOP_SPEF=$(BUILD)/rast_top/final/rast_top.spef \
+	  TOP_NETLIST=$(LIBERTY_POWER_TOP).v TOP_SPEF=$(LIBERTY_POWER_TOP).spef \
 	  LANE_NETLIST=$(BUILD)/rast_lane/final/rast_lane.v LANE_SPEF=$(BUILD)/rast_lane/final/rast_lane.spef \
 	  SAIF=$(LIBERTY_SAIF) WORK=$(LIBERTY_WORK) REPORT=$(LIBERTY_WORK)/lane_power.json \
 	  $(CHECK_LAYOUT_RUN) handoff/liberty_power.tcl,$(LAYOUT_VERSION))
@@ -80,7 +89,7 @@ LIBERTY_CHECK_INPUTS = $(LIBERTY_CHECK_SCRIPTS) $(LIBERTY_FINAL) $(LIBERTY_FILES
 handoff-check-liberty: CHECK_THREADS := 4
 handoff-check-liberty: handoff-liberty handoff-sdc
 	$(call handoff_step,check_liberty,$(LIBERTY_CHECK_INPUTS),$(HANDOFF_WORK)/checks/liberty.rpt,\
-	  CHECK_RUN="$(CHECK_LAYOUT_RUN)" $(PYTHON) handoff/check_liberty.py $(LIBERTY_CHECK_FILES) \
+	  $(LIBERTY_TOP_FILES) CHECK_RUN="$(CHECK_LAYOUT_RUN)" $(PYTHON) handoff/check_liberty.py $(LIBERTY_CHECK_FILES) \
 	  $(foreach file,$(LIBERTY_FILES),--library $(file)) \
 	  --work $(LIBERTY_CHECK_WORK) --report $(HANDOFF_WORK)/checks/liberty.rpt,$(LAYOUT_VERSION))
 	@tail -n 1 $(HANDOFF_WORK)/check_liberty.log
@@ -90,6 +99,6 @@ handoff-probe-liberty: CHECK_THREADS := 4
 handoff-probe-liberty: handoff-liberty handoff-sdc
 	$(call handoff_step,probe_liberty,handoff/probe_liberty.py $(LIBERTY_CHECK_INPUTS),\
 	  $(LIBERTY_PROBE_WORK)/probe.rpt,\
-	  CHECK_RUN="$(CHECK_LAYOUT_RUN)" $(PYTHON) handoff/probe_liberty.py $(LIBERTY_CHECK_FILES) \
+	  $(LIBERTY_TOP_FILES) CHECK_RUN="$(CHECK_LAYOUT_RUN)" $(PYTHON) handoff/probe_liberty.py $(LIBERTY_CHECK_FILES) \
 	  --work $(LIBERTY_PROBE_WORK) --report $(LIBERTY_PROBE_WORK)/probe.rpt,$(LAYOUT_VERSION))
 	@tail -n 1 $(HANDOFF_WORK)/probe_liberty.log

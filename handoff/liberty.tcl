@@ -5,7 +5,7 @@
 
 # One corner a session. With several corners loaded the fast model takes
 # the slow clock-to-output, which hides hold misses at the chip level.
-foreach name {CORNER OUT WORK} {
+foreach name {CORNER OUT WORK TOP_DB TOP_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "liberty: $name is not set"
         exit 2
@@ -31,8 +31,8 @@ set kit_corner [dict get $kit_corners $corner]
 
 set source_sdc constraints/rast_top.func.sdc
 set lane_view  build/rast_lane/views/rast_lane_$corner.lib
-set database   build/rast_top/10_final.odb
-set spef       build/rast_top/final/rast_top.spef
+set database   $::env(TOP_DB)
+set spef       $::env(TOP_SPEF)
 foreach file [list $source_sdc $lane_view $database $spef] {
     if {![file exists $file]} {
         puts "liberty: missing $file"

@@ -12,6 +12,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHECK = os.path.join(HERE, 'check_abstract.py')
+COMPARE = os.path.join(HERE, 'compare_abstract.py')
 TIMEOUT_S = 600
 
 
@@ -90,6 +91,15 @@ def cut_short(text):
     return text[:len(text) // 2]
 
 
+def writer_noise(text):
+    """Another header line and a second M3 obstruction inside the closed outline."""
+    width, height = size_of(text)
+    changed = re.sub(r'^# generated-by:[^\n]*\n', '# generated-by: another writer\n', text, count=1, flags=re.M)
+    if changed == text or '    LAYER M3 ;\n' not in changed:
+        raise ValueError('no header line or no M3 obstruction')
+    return changed.replace('    LAYER M3 ;\n', f'    LAYER M3 ;\n     RECT  1 1 {width / 2:.3f} {height / 2:.3f} ;\n', 1)
+
+
 # Each bad abstract, with the exit status and the text that the check must print
 PROBES = [
     ('pin_north', pin_to_north, 1, 'tri_valid (north in the abstract'),
@@ -102,14 +112,33 @@ PROBES = [
     ('cut_short', cut_short, 2, 'cannot run'),
 ]
 
+# The same bad abstracts against the released one, with the text that the
+# comparison must print, and copies that it must pass
+RELEASE_TEXTS = {
+    'pin_north': 'pin tri_valid shapes differ',
+    'pin_renamed': 'pins in the abstract only: out_data[500]',
+    'size': 'outline: SIZE 285.876',
+    'pin_layer': 'pin pclk on M6, released on M7',
+    'supply_m8': 'pin VDD on M9, released on M8 M9',
+    'obstruction_m8': 'obstructions on M8: 1 shapes against 0',
+    'obstruction_short': 'obstructions on M7: 1 shapes against 1',
+    'cut_short': 'cannot run',
+}
+RELEASE_PASSES = [
+    ('writer_noise', writer_noise, 'obstructions are the same'),
+]
+
 
 #------------------------------------------------------------------------------
 # Runs
 #------------------------------------------------------------------------------
 
 def run_check(lef, options, report):
-    command = [sys.executable, CHECK, '--interface', options.interface,
-               '--level', 'rast_top', lef, options.def_path, '--report', report]
+    if options.release:
+        command = [sys.executable, COMPARE, '--release', options.release, '--abstract', lef, '--report', report]
+    else:
+        command = [sys.executable, CHECK, '--interface', options.interface,
+                   '--level', 'rast_top', lef, options.def_path, '--report', report]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT_S)
     except subprocess.TimeoutExpired:
@@ -118,12 +147,25 @@ def run_check(lef, options, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Run the abstract check on bad copies of the top abstract')
+    parser = argparse.ArgumentParser(description='Run the abstract check, or the comparison with the released '
+                                                 'abstract, on bad copies of the top abstract')
     parser.add_argument('--lef', required=True, help='the top abstract')
-    parser.add_argument('--def', dest='def_path', required=True, help='the top\'s routed DEF')
-    parser.add_argument('--interface', required=True, help='interface document with the port table')
+    parser.add_argument('--def', dest='def_path', help='the top\'s routed DEF, for the check')
+    parser.add_argument('--interface', help='interface document with the port table, for the check')
+    parser.add_argument('--release', help='the released top abstract, for the comparison')
     parser.add_argument('--out', required=True, help='folder of the bad abstracts')
     options = parser.parse_args()
+    if not options.release and not (options.def_path and options.interface):
+        parser.error('the check needs --def and --interface, the comparison --release')
+
+    if options.release:
+        tool = 'compare_abstract'
+        probes = [(name, make, status, RELEASE_TEXTS[name]) for name, make, status, _ in PROBES]
+        passes = RELEASE_PASSES
+    else:
+        tool = 'check_abstract'
+        probes = PROBES
+        passes = []
 
     try:
         with open(options.lef) as channel:
@@ -136,12 +178,26 @@ def main():
 
     rows = []
     status, output = run_check(options.lef, options, os.path.join(options.out, 'good.rpt'))
-    good_passes = status == 0 and 'check_abstract: PASS' in output
+    good_passes = status == 0 and f'{tool}: PASS' in output
     rows.append(('good', 0, status, 'pass' if good_passes else 'FAIL'))
     if not good_passes:
         print(output.rstrip())
 
-    for name, make, expected_status, expected_text in PROBES:
+    for name, make, expected_text in passes:
+        path = os.path.join(options.out, f'{name}.lef')
+        try:
+            with open(path, 'w') as channel:
+                channel.write(make(good))
+        except (OSError, ValueError) as error:
+            rows.append((name, 0, f'not made: {error}', 'FAIL'))
+            continue
+        status, output = run_check(path, options, os.path.join(options.out, f'{name}.rpt'))
+        passed = status == 0 and f'{tool}: PASS' in output and expected_text in output
+        rows.append((name, 0, status, 'pass' if passed else 'FAIL'))
+        if not passed:
+            print(output.rstrip())
+
+    for name, make, expected_status, expected_text in probes:
         path = os.path.join(options.out, f'{name}.lef')
         try:
             with open(path, 'w') as channel:
@@ -150,7 +206,7 @@ def main():
             rows.append((name, expected_status, f'not made: {error}', 'FAIL'))
             continue
         status, output = run_check(path, options, os.path.join(options.out, f'{name}.rpt'))
-        caught = (status == expected_status and 'check_abstract: FAIL' in output
+        caught = (status == expected_status and f'{tool}: FAIL' in output
                   and expected_text in output and 'Traceback' not in output)
         rows.append((name, expected_status, status, 'caught' if caught else 'MISSED'))
         if not caught:
@@ -163,7 +219,11 @@ def main():
     if failed:
         print(f'probe_abstract: FAIL, {failed} of {len(rows)} runs')
         return 1
-    print(f'probe_abstract: PASS, the good abstract passes and {len(PROBES)} bad ones fail')
+    if passes:
+        print(f'probe_abstract: PASS, {len(passes) + 1} good abstracts pass the comparison and '
+              f'{len(probes)} bad ones fail')
+    else:
+        print(f'probe_abstract: PASS, the good abstract passes and {len(probes)} bad ones fail')
     return 0
 
 

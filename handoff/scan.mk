@@ -3,7 +3,7 @@
 # Scan chain description and its check
 #==============================================================================
 
-SCAN_TOP_NETLIST  := $(BUILD)/rast_top/final/rast_top.v
+SCAN_TOP_NETLIST  := $(HANDOFF_TOP_FINAL).v
 SCAN_LANE_NETLIST := $(BUILD)/rast_lane/final/rast_lane.v
 SCAN_SHIFT_SDC    := constraints/rast_top.shift.sdc
 SCAN_FOLDER       := $(HANDOFF)/scan
@@ -30,12 +30,12 @@ SCAN_CHECK_FILES  = --description $(word 1,$(SCAN_VIEWS)) --flops $(word 2,$(SCA
 
 .PHONY: handoff-scan handoff-scan-shift handoff-check-scan handoff-probe-scan
 
-handoff-scan: 10_final-rast_top 10_final-rast_lane
+handoff-scan: $(HANDOFF_TOP_READY) 10_final-rast_lane
 	$(call handoff_step,scan,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(SCAN_SHIFT_SDC) handoff/scan_chains.py $(SCAN_SHIFT_INPUTS),\
 	  $(SCAN_VIEWS),$(SCAN_DESCRIBE),)
 
 handoff-scan-shift: CHECK_THREADS := 4
-handoff-scan-shift: 10_final-rast_top 10_final-rast_lane
+handoff-scan-shift: $(HANDOFF_TOP_READY) 10_final-rast_lane
 	$(call handoff_step,scan_shift_top,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(SCAN_SHIFT_INPUTS),\
 	  $(SCAN_SHIFT)/rast_top/samples.txt,$(SCAN_SHIFT_TOP),$(FOUR_STATE_VERSION))
 	$(call handoff_step,scan_shift_lane,$(SCAN_LANE_NETLIST) $(SCAN_SHIFT_INPUTS),\

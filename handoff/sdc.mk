@@ -11,13 +11,15 @@ SDC_MODES       := func shift
 SDC_CASES       := $(foreach level,$(LEVELS),$(foreach mode,$(SDC_MODES),\
                      $(foreach corner,$(HANDOFF_SDC_CORNERS),$(level).$(mode).$(corner))))
 SDC_HELPER      := /opt/signoff/sdc.tcl
-SDC_CHECK_RUN   := tclsh handoff/check_sdc.tcl
+SDC_LAYOUTS     := $(foreach level,$(LEVELS),--database $(level)=$(HANDOFF_DB_$(level)) \
+                     --spef $(level)=$(HANDOFF_FINAL_$(level)).spef)
+SDC_CHECK_RUN   := tclsh handoff/check_sdc.tcl $(SDC_LAYOUTS)
 SDC_CHECK_WORK  := $(HANDOFF_WORK)/sdc_check
 SDC_PROBE_WORK  := $(HANDOFF_WORK)/probes/sdc
 
 #   $(call sdc_inputs,LEVEL,MODE,CORNER)
 sdc_inputs = handoff/sdc.tcl constraints/$(1).$(2).sdc $(SDC_HELPER) $(FLOW_TIMING_HOOK) \
-             $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/final/$(1).spef \
+             $(HANDOFF_DB_$(1)) $(HANDOFF_FINAL_$(1)).spef \
              $(if $(filter rast_top,$(1)),$(BUILD)/rast_lane/views/rast_lane_$(3).lib)
 
 #------------------------------------------------------------------------------
@@ -27,9 +29,10 @@ sdc_inputs = handoff/sdc.tcl constraints/$(1).$(2).sdc $(SDC_HELPER) $(FLOW_TIMI
 define sdc_case
 .PHONY: handoff-sdc-$(1).$(2).$(3)
 handoff-sdc-$(1).$(2).$(3): CHECK_THREADS := 4
-handoff-sdc-$(1).$(2).$(3): 10_final-$(1) $(if $(filter rast_top,$(1)),views_$(3)-rast_lane)
+handoff-sdc-$(1).$(2).$(3): $(HANDOFF_READY_$(1)) $(if $(filter rast_top,$(1)),views_$(3)-rast_lane)
 	$$(call handoff_step,sdc_$(1).$(2).$(3),$(call sdc_inputs,$(1),$(2),$(3)),$(HANDOFF)/sdc/$(1).$(2).$(3).sdc,\
-	  LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(HANDOFF)/sdc/$(1).$(2).$(3).sdc $$(CHECK_LAYOUT_RUN) handoff/sdc.tcl,$$(LAYOUT_VERSION))
+	  LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(HANDOFF)/sdc/$(1).$(2).$(3).sdc \
+	  DATABASE=$(HANDOFF_DB_$(1)) SPEF=$(HANDOFF_FINAL_$(1)).spef $$(CHECK_LAYOUT_RUN) handoff/sdc.tcl,$$(LAYOUT_VERSION))
 endef
 
 $(foreach case,$(SDC_CASES),$(eval $(call sdc_case,$(word 1,$(subst ., ,$(case))),$(word 2,$(subst ., ,$(case))),$(word 3,$(subst ., ,$(case))))))

@@ -6,7 +6,7 @@
 # One corner a session, as at sign-off. The flow's sessions load both
 # corners and name the scene of each side to budget_reference, which does
 # not happen here, so both sides count from the register of this corner.
-foreach name {LEVEL MODE CORNER OUT} {
+foreach name {LEVEL MODE CORNER OUT DATABASE SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "sdc: $name is not set"
         exit 2
@@ -28,8 +28,8 @@ if {![dict exists $kit_corners $corner]} {
 set kit_corner [dict get $kit_corners $corner]
 
 set source_sdc constraints/$level.$mode.sdc
-set database   build/$level/10_final.odb
-set spef       build/$level/final/$level.spef
+set database   $::env(DATABASE)
+set spef       $::env(SPEF)
 set inputs     [list $source_sdc $database $spef]
 if {$level eq "rast_top"} {
     set lane_view build/rast_lane/views/rast_lane_$corner.lib

@@ -17,9 +17,5 @@ for patch in eco/*.patch; do
     patch -d "$out" -p1 --fuzz=0 --no-backup-if-mismatch --quiet < "$patch"
 done
 
-for bench in eco/tb/*.sv; do
-    [ -e "$bench" ] && cp "$bench" "$out"/tb/
-done
-
 cd "$out"
 ${PYTHON:-python3} model/gen_cases.py

@@ -551,7 +551,7 @@ CI_CHECKS_rast_top  := lock,design,bench,coverage,mutants
 
 .PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco $(LEVELS:%=ci-early-%)
 
-ci: tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco model-test cases-check bench-four-state \
+ci: tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco model-test eco-model-test cases-check bench-four-state \
     4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane
 
 tools-check:
@@ -562,6 +562,11 @@ tools-check:
 # Each run empties its folder, so they run one after the other.
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j 8 --out $(BUILD)/signoff-ci/$*
+
+# The ECO's model test and its sources and bench, on the patched copy
+.PHONY: eco-model-test
+eco-model-test: eco-sources
+	cd $(ECO_SOURCES) && $(PYTHON) model/test_model.py
 
 # The ECO's sources and bench, on the patched copy
 ci-signoff-rast_top_eco: eco-sources

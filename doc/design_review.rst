@@ -306,3 +306,104 @@ the starting utilization of 51.85% as counted, the lane's 500 pins and the
 top's pins on their edges and layers, each SRAM's pin space with about 83 M5
 tracks and no strap, the grid (every shape connected, drop at placement
 1.26% against 2.0%), and the floorplan check, which passes every item.
+
+
+=====================================
+3. Release 1.2, TRI_CULL by ECO
+=====================================
+
+The plan of the ECO that adds TRI_CULL (Crewkerne-RAST Specification,
+section 13) was reviewed on its own, against the requirements and the
+specification, with concrete cases: a core reset in mid-traffic, a read in
+the first cycle after each reset, a drop beat and a read at one edge, the
+counter's wrap, and the netlist changes. Its findings E1 to E19 are listed
+below with the tests and runs that cover them. E2 and E3 changed the plan
+before the RTL patch and the ECO script were written.
+
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| ID    | Failing case                               | Severity   | Fix, or reason for none              | Covered by                     |
++=======+============================================+============+======================================+================================+
+| E1    | Counter wrap: after 2^32-2 rejected and 5  | minor      | The interface states the relations   | Wrap bench rast_cull_wrap_tb   |
+|       | culled triangles, TRI_DROP reads 3 and     |            | modulo 2^32 and bounds TRI_CULL <=   | (0xFFFFFFFF to 0 to 3, two     |
+|       | TRI_CULL 5, so TRI_CULL <= TRI_DROP and    |            | TRI_DROP to fewer than 2^32 drops    | rejected leave 3).             |
+|       | TRI_DROP less TRI_CULL as the rejected     |            | since the core reset (Interface,     |                                |
+|       | count fail once TRI_DROP wraps.            |            | section 8).                          |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E2    | The plan named the event as the counter    | serious    | Both counter gates also open on the  | +test=reset_core reads 0 after |
+|       | gates' only enable. Cull 3 triangles, go   |            | core reset, as the other counters'   | each core reset; a trial with  |
+|       | idle and reset the core: the gates stay    |            | gates do (Specification, section     | the clear removed failed it.   |
+|       | closed and TRI_CULL keeps 3.               |            | 13.3). The RTL patch and the ECO     | Four-state run of the patched  |
+|       |                                            |            | have it.                             | RTL.                           |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E3    | The test enable of the three new gates was | serious    | Every new gate takes scan_en         | Scan shift simulation of the   |
+|       | not stated. Tied low, chain 8 would stop   |            | (Specification, section 13.6).       | ECO's top, chain 8 of 4,779    |
+|       | shifting through the counter.              |            |                                      | flops; hand-off scan check.    |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E4    | A select on each read-data input is        | minor      | Checked: the read-data registers     | Equivalence of the ECO's       |
+|       | correct only if the register loads through |            | load only through their own gate at  | netlist with the patched RTL,  |
+|       | a clock gate. With a hold mux the register |            | the start of a read (Specification,  | at sign-off and at hand-off.   |
+|       | would follow the counter during the        |            | section 13.4).                       |                                |
+|       | access.                                    |            |                                      |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E5    | A core reset just after the acknowledge of | sound      | The read-data registers have no      | +test=reset_core resets the    |
+|       | a read could clear the read data before    |            | reset, so the read returns the value | core in culled traffic with a  |
+|       | the APB side takes it.                     |            | taken before the reset. Not new in   | TRI_CULL read pending.         |
+|       |                                            |            | release 1.2.                         |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E6    | Software cannot tell release 1.2 from 1.1  | minor      | The interface tells software to take | +test=apb (0x030 mapped,       |
+|       | by probing 0x030, which also ends with     |            | the release from the chip's          | 0x032, 0x034 and 0x070 not);   |
+|       | pslverr in 1.2 while the core is in reset. |            | identification (Interface, section   | +test=reset_core (a read       |
+|       |                                            |            | 5).                                  | during the reset ends with     |
+|       |                                            |            |                                      | pslverr).                      |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E7    | The interface still said four counters and | minor      | Updated to five counters and 4,779   | Scan shift simulation and      |
+|       | 4,745 flops in chain 8.                    |            | flops (Interface, opening, sect. 1;  | hand-off scan check of the     |
+|       |                                            |            | Integration, section 6).             | ECO's top.                     |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E8    | Core reset in mid-traffic with a culled    | sound      | The reset wins over the increment in | +test=reset_core.              |
+|       | drop taken at the edge before the reset.   |            | the counter's next value, as in the  |                                |
+|       |                                            |            | other counters.                      |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E9    | Read of TRI_CULL in the first pclk cycle   | sound      | Ends with pslverr while the APB side | +test=reset_core (every run    |
+|       | after rst_n rises.                         |            | still sees the core in reset, else   | ended with pslverr; the path   |
+|       |                                            |            | returns 0.                           | that returns 0 did not occur). |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E10   | Read of TRI_CULL in the first pclk cycle   | sound      | Ends without pslverr and returns the | +test=reset_apb.               |
+|       | after presetn rises.                       |            | kept count.                          |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E11   | A drop beat and a read at one clk edge; a  | sound      | The read takes the value before the  | Wrap bench, reads during       |
+|       | read across 0x0000FFFF.                    |            | edge, and both halves step at one    | streams across both carries.   |
+|       |                                            |            | edge, so no read is torn.            |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E12   | Wrap at 0xFFFFFFFF.                        | sound      | Low half 0xFFFF with the flag set    | Wrap bench.                    |
+|       |                                            |            | steps both halves to 0.              |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E13   | Write to 0x030, also during a core reset.  | sound      | Ends at once without pslverr and     | +test=cull, +test=apb,         |
+|       |                                            |            | changes nothing.                     | +test=reset_core.              |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E14   | The ECO decode makes word 0xC look like    | sound      | Only address bits 5 to 2 equal to    | +test=apb; equivalence of the  |
+|       | 0xA. Neighbours 0x070, 0x031, 0x034 and    |            | 1100 are changed; every other decode | ECO's netlist with the patched |
+|       | 0x038 must still fail.                     |            | input keeps the address.             | RTL.                           |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E15   | Scan polarity: the groups of 1 and 33      | sound      | The scan description is written flop | Hand-off scan check against    |
+|       | inserted flops invert the flops between    |            | by flop from the ECO's netlist;      | the simulated shift.           |
+|       | the two insertion points.                  |            | release 1.1 patterns do not apply.   |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E16   | The event gate: one cull opens it on the   | sound      | None needed. Sharing the drop        | +test=cull (back-to-back culls |
+|       | next value, it then opens on its own value |            | event's gate would also be correct.  | from adjacent lanes).          |
+|       | and clears.                                |            |                                      |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E17   | TRI_DROP and TRI_CULL step together, but   | sound      | The interface bounds the relation to | Idle checks of every counter   |
+|       | during traffic a later read of TRI_CULL    |            | an idle engine.                      | read in the bench; the drain's |
+|       | can exceed an earlier read of TRI_DROP.    |            |                                      | assertion that the cull event  |
+|       |                                            |            |                                      | never comes without the drop   |
+|       |                                            |            |                                      | event.                         |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E18   | The holding word (pclk) feeds the new      | sound      | The existing maximum delay between   | Sign-off clock and exception   |
+|       | decode and selects into the read data      |            | the clocks covers the new cells,     | checks of the ECO's top.       |
+|       | (clk).                                     |            | which lie on the same paths.         |                                |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+| E19   | 0x030 by release.                          | sound      | pslverr in 1.0 and 1.1, TRI_CULL in  | The patched bench fails every  |
+|       |                                            |            | 1.2 (Interface, section 5).          | run on release 1.1's RTL, each |
+|       |                                            |            |                                      | on a read of 0x030.            |
++-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+

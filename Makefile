@@ -197,7 +197,7 @@ IMAGE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: images $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%)
 
-images: $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%)
+images: $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%) eco-images
 
 $(LAYOUT_LEVELS:%=image-%): image-%: place-%
 	LEVEL=$* STATE=placed $(IMAGE_RUN) scripts/layout_image.tcl
@@ -265,6 +265,19 @@ gds-rast_top_eco: 11_eco-rast_top_eco gds-rast_lane
 	$(call stage,rast_top_eco,gds,scripts/gds_merge.py scripts/eco_gds.sh $(ECO_BUILD)/11_eco.sum $(BUILD)/rast_lane/final/rast_lane.gds,\
 	  $(ECO_FINAL).gds,PYTHON=$(PYTHON) sh scripts/eco_gds.sh,$(KLAYOUT_VERSION))
 
+# The west end of the strip before and after the ECO, new cells in red
+ECO_MAP_LEF = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64,\
+                --lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef) --lef $(BUILD)/rast_lane/views/rast_lane.lef
+ECO_MAP_AREA := 0 104 125 157
+
+.PHONY: eco-images
+
+eco-images: eco
+	$(PYTHON) scripts/eco_map.py $(BUILD)/rast_top/final/rast_top.def doc/images/rast_top_eco_before.png \
+	    $(ECO_MAP_LEF) --area $(ECO_MAP_AREA)
+	$(PYTHON) scripts/eco_map.py $(ECO_FINAL).def doc/images/rast_top_eco_after.png \
+	    $(ECO_MAP_LEF) --changes $(ECO_BUILD)/11_eco.changes.txt --area $(ECO_MAP_AREA)
+
 # Own checks of the ECO's top: the top's checks run on the ECO's sources,
 # netlist and parasitics, with results in a folder of their own. Paths
 # through the new cells must keep release 1.1's top setup slack at SS.
@@ -313,10 +326,10 @@ $(LAYOUT_LEVELS:%=early-%): early-%: place-%
 
 # Every result: both levels to GDS, their timing and pictures, the project's
 # own checks, the floorplan checks and the hand-off views
-all: synth place final timing images own-checks check-floorplan handoff
+all: synth place final timing images own-checks check-floorplan eco eco-own-checks handoff
 
 clean:
-	rm -rf $(LEVELS:%=$(BUILD)/%) $(HANDOFF) $(HANDOFF_WORK)
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(HANDOFF) $(HANDOFF_WORK) $(ECO_BUILD) $(BUILD)/eco $(BUILD)/own_eco
 
 #------------------------------------------------------------------------------
 # Sign-off

@@ -284,14 +284,14 @@ eco-images: eco
 ECO_OWN_ARGS       = TOP_DESIGN=rast_top_eco TOP_FINAL=$(ECO_FINAL) TOP_SYNTH=$(ECO_BUILD)/synth/rast_top.v \
                      OWN_DIR=$(BUILD)/own_eco
 ECO_OWN_STEPS      := eco-four-state eco-scan-shift eco-gating-share eco-vt-share eco-power eco-flat-timing \
-                      eco-check-floorplan eco-paths
+                      eco-check-floorplan eco-paths eco-wrap
 ECO_SETUP_FLOOR_PS := 51.6
 
 .PHONY: eco-own-checks $(ECO_OWN_STEPS)
 
 eco-own-checks: $(ECO_OWN_STEPS)
 
-$(filter-out eco-check-floorplan eco-paths,$(ECO_OWN_STEPS)): eco-%: eco
+$(filter-out eco-check-floorplan eco-paths eco-wrap,$(ECO_OWN_STEPS)): eco-%: eco
 	$(MAKE) --no-print-directory $* $(ECO_OWN_ARGS)
 
 eco-check-floorplan: eco
@@ -299,6 +299,24 @@ eco-check-floorplan: eco
 
 eco-paths: eco
 	LEVEL=rast_top ECO_BUILD=$(ECO_BUILD) SETUP_FLOOR_PS=$(ECO_SETUP_FLOOR_PS) $(CHECK_LAYOUT_RUN) scripts/eco_paths.tcl
+
+# The wrap of TRI_CULL from 0xFFFFFFFF and the carry between its halves,
+# from start values that this bench forces inside the design. The sign-off
+# command's mutants rebuild the design without its hierarchy, so the bench
+# runs here and not as an extra bench of the sign-off configuration.
+ECO_WRAP := $(BUILD)/eco/wrap
+
+eco-wrap: eco-sources
+	@mkdir -p $(ECO_WRAP)
+	@$(call sim_build,rast_cull_wrap_tb,$(ECO_WRAP)/obj) $(call rtl_files,rast_top_eco) \
+	    sim/fakeregfile_128x64.v sim/asap7_cells.v eco/tb/rast_cull_wrap_tb.sv > $(ECO_WRAP)/build.log 2>&1 || \
+	    { tail -n 30 $(ECO_WRAP)/build.log; echo "eco wrap: build failed, see $(ECO_WRAP)/build.log"; exit 1; }
+	@if $(ECO_WRAP)/obj/bench +test=wrap $(BENCH_PERIOD) < /dev/null > $(ECO_WRAP)/wrap.log 2>&1 && \
+	    grep -qx 'BENCH PASS' $(ECO_WRAP)/wrap.log && ! grep -q 'BENCH FAIL\|%Error' $(ECO_WRAP)/wrap.log; then \
+	    echo "eco wrap: pass"; \
+	else \
+	    tail -n 20 $(ECO_WRAP)/wrap.log; echo "eco wrap: FAIL, see $(ECO_WRAP)/wrap.log"; exit 1; \
+	fi
 
 #------------------------------------------------------------------------------
 # Checks
@@ -564,7 +582,8 @@ CI_CHECKS_rast_top  := lock,design,bench,coverage,mutants
 
 .PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco $(LEVELS:%=ci-early-%)
 
-ci: tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco model-test eco-model-test cases-check bench-four-state \
+ci: tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco model-test eco-model-test eco-wrap cases-check \
+    bench-four-state \
     4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane
 
 tools-check:

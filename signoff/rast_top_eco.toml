@@ -53,17 +53,6 @@ name = "shift"
 sdc  = ["constraints/rast_top.shift.sdc"]
 
 # ------------------------------------------------------------------
-# Counter wrap
-# ------------------------------------------------------------------
-# The main bench cannot reach inside the design, so the wrap of TRI_CULL
-# from 0xFFFFFFFF and the carry between its halves are tested by a bench
-# that forces the counter's start value.
-[[extra_bench]]
-top      = "rast_cull_wrap_tb"
-files    = ["eco/tb/rast_cull_wrap_tb.sv"]
-plusargs = ["+test=wrap"]
-
-# ------------------------------------------------------------------
 # Scan ports in the functional mode
 # ------------------------------------------------------------------
 # The chains are idle with scan_en low; their ports keep a budget of a

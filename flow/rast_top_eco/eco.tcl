@@ -171,6 +171,7 @@ new_cell u_drain/eco_cull_enable OR2x2_ASAP7_75t_L $place \
     [list A $cull_next B $cull_event Y $cull_enable]
 new_cell u_drain/u_cull_gate/u_icg $eco_event_gate $place \
     [list CLK $drop_clock ENA $cull_enable SE $event_scan_en GCLK $cull_clock]
+
 # Each inserted group's registers clock later than the register ahead of
 # it, through their new gate, so the hop into the group takes a delay cell
 # for hold.

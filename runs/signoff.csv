@@ -48,3 +48,28 @@ rast_top,setup_slack_ns,0.051614
 rast_top,synth_cells,10842
 rast_top,timed_endpoints,29502
 rast_top,wire_length_um,520338
+rast_top_eco,bench_accept_interval_cycles,4.999
+rast_top_eco,bench_cycles,32548
+rast_top_eco,bench_head_to_pins_cycles,1
+rast_top_eco,bench_idle_end_ns,4701.1
+rast_top_eco,bench_idle_start_ns,261.1
+rast_top_eco,bench_latency_first_beat_cycles,34
+rast_top_eco,bench_output_beats_per_cycle,1
+rast_top_eco,bench_quarter_accept_interval_cycles,20
+rast_top_eco,bench_quarter_end_ns,4903.1
+rast_top_eco,bench_quarter_start_ns,907.1
+rast_top_eco,bench_workload_end_ns,27105.8
+rast_top_eco,bench_workload_start_ns,20007.1
+rast_top_eco,cell_area_um2,3116.52
+rast_top_eco,core_area_um2,14475.3
+rast_top_eco,die_area_um2,74934
+rast_top_eco,excepted_endpoints,548
+rast_top_eco,exceptions,15
+rast_top_eco,hold_slack_ns,0.014171
+rast_top_eco,max_delays_ns,5.8889
+rast_top_eco,period_ns,0.8889
+rast_top_eco,power_mw,78.3101
+rast_top_eco,setup_slack_ns,0.050597
+rast_top_eco,synth_cells,10987
+rast_top_eco,timed_endpoints,29644
+rast_top_eco,wire_length_um,522537

@@ -356,6 +356,8 @@ BEAT_OUT    beat that the drain takes for the output
 TRI_CULL    drop beat removed by the drain whose reason (bit 16) is 1, culled
 ==========  =================================================================
 
+TRI_CULL was added in release 1.2 (section 5).
+
 The drain takes a beat from the head of an output FIFO into its select
 register, and the beat reaches ``out_data`` two edges later at the earliest. Up
 to four taken beats can wait for ``out_ready``. TRI_OUT and BEAT_OUT therefore

@@ -1047,19 +1047,21 @@ start of a read, so the select has no effect between reads.
 
 The new cells go into free sites of the strip without moving an existing
 cell. Only filler cells that cover a chosen site give way, and the strip is
-filled again after the change. The cells are placed by group:
+filled again after the change. The script gives each group a target, and
+the layout tool places the cells in the nearest free sites. The groups stand
+as below (run eco-1).
 
 ==========================  ==================================================
 Group                       Place
 ==========================  ==================================================
-``cull_event`` and gate     beside ``drop_event`` and its input gate, about
-                            x 79 to 113 um, y 151 um
-TRI_CULL counter            beside the other four counters, about x 1 to
-                            20 um, y 105 to 127 um
-read-data selects           beside the read-data registers, about x 19 to
-                            51 um, y 106 to 111 um
-APB decode gates            beside the ``paddr`` input buffers, about x 65 to
-                            69 um, y 106 um
+``cull_event`` and gate     beside ``drop_event`` and its input gate, x 98 to
+                            101 um, y 151 to 152 um
+TRI_CULL counter            in the row band east of the other four counters,
+                            x 16 to 31 um, y 106 to 114 um
+read-data selects           beside the read-data registers, x 19 to 53 um,
+                            y 106 to 111 um
+APB decode gates            beside the ``paddr`` input buffers, x 66 to 68 um,
+                            y 106 to 107 um
 ==========================  ==================================================
 
 The wire from ``head_selected[16]`` at the strip's east end to the drain's
@@ -1086,6 +1088,9 @@ net of the nearest existing tile.
 13.7 Budget
 -----------
 
-The change adds 34 registers, 3 clock gates and about 200 logic cells,
-buffers and hold buffers, against a bound of 1,000 added cells. Routing is
-incremental and changes only the nets that the change touches.
+The change adds 217 cells (run eco-1): 34 registers, 3 clock gates, 2 hold
+cells on the scan hops into the new groups, and 178 logic cells and
+buffers, against a bound of 1,000 added cells. Routing is incremental. It
+routes the 217 new nets and the 49 existing nets whose pins changed, and
+moves the wires of 57 neighbours, 323 nets in all against a bound of 5% of
+the top's 22,965 routed nets.

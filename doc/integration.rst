@@ -12,18 +12,18 @@ given in the Crewkerne-RAST Specification and the ports bit by bit in the
 Crewkerne-RAST Interface.
 
 Every figure below names its run, and the table of runs gives the commit of
-each. The views described here are those of release 1.1 (commit
-``2451170``, runs make-signoff-6 and handoff-5), whose layouts are byte for
-byte those of the working build's sign-off runs lane-signoff-9 and
-top-signoff-14. Release 1.1 keeps release 1.0's outline, floorplan and
-interfaces, but its netlists differ, and the pins of both levels moved along
-their edges (section 2.2). Its second and third builds changed the layouts
-again but not the abstracts: the pins stand where the release's first build
-(commit ``4d1a3ad``, runs make-signoff-4 and handoff-3) put them. The
-layout of the third build (commit ``2451170``) differs from the second's
-(commit ``d3a50fd``, runs make-signoff-5 and handoff-4) only in the top's
-hold repair after routing. Release 1.1's abstract is the current one, and
-release 1.2 keeps it (section 10).
+each. The views described here are those of release 1.2 (commit
+``9ad6cd6``, runs make-signoff-7 and handoff-6). Release 1.2 adds the
+TRI_CULL counter as a functional ECO on release 1.1's routed top
+(Crewkerne-RAST Specification, section 13). Its lane views and its top
+abstract are release 1.1's byte for byte (commit ``2451170``, runs
+make-signoff-6 and handoff-5), and its top's GDS, netlist, parasitics,
+models, standalone constraints and scan description are written from the
+ECO's database. Release 1.1 kept release 1.0's outline, floorplan and
+interfaces, but its netlists differ, and the pins of both levels moved
+along their edges (section 2.2). Release 1.1's abstract is the current one,
+and release 1.2 keeps it (section 10). Figures of the layout that release
+1.2 did not change are those of release 1.1.
 
 
 ================================
@@ -77,21 +77,24 @@ lane's models and the kit's SRAM view.
 -----------------------
 
 Each view was checked against the final design in the release run
-handoff-5, and each check was seen to fail on bad views (runs
-handoff-probes-1 to handoff-probes-6; the last adds a lane FF view with the
-SS delays). The results are listed below.
+handoff-6, and each check was seen to fail on bad views (runs
+handoff-probes-1 to handoff-probes-7; handoff-probes-6 adds a lane FF view
+with the SS delays, and handoff-probes-7 runs the spoilt abstracts against
+release 1.1's top LEF too). The results are listed below.
 
 =========================  ============================================  ==========  ===========================
 View                       Compared against                              Bound       Result
 =========================  ============================================  ==========  ===========================
 LEF of both levels         routed DEF of the level: size, pin names,     equal       pass
                            layers, shapes and sides
-Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.78 ps
+Top's LEF                  release 1.1's top LEF                         equal       equal byte for byte
+Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.772 ps
 Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 0.961 ps
 Lane's TT model            the lane's measured power                     0.1%        equal
 Standalone SDC files       the flow's constraints, port by port          1.0 ps      worst 0.001 ps
 Scan description           a simulated shift through every chain         equal       pass
-Routed netlists            the RTL, ``scan_en`` held at 0                proof       equivalent, both levels
+Routed netlists            the RTL, ``scan_en`` held at 0, for the top   proof       equivalent, both levels
+                           the patched RTL of release 1.2
 =========================  ============================================  ==========  ===========================
 
 The lane's models agree with flat timing within 0.961 ps at their worst
@@ -501,30 +504,36 @@ defined after a shift.
 
 Power was analysed at TT from the bench's idle, quarter-load and sustained
 runs, on the final netlists and extracted parasitics, with activity from
-gate-level simulation of each run's window (run make-signoff-6, the own
-power check). The figures are listed below in milliwatts.
+gate-level simulation of each run's window (run make-signoff-7, the own
+power check of the ECO's top). The figures are listed below in milliwatts.
 
 =========  ======  =======  ============  ====================  =======  ============
 Run        Top     Lanes    Both levels   With SRAMs, estimate  Of full  Specification
 =========  ======  =======  ============  ====================  =======  ============
-sustained  7.122   26.008   33.130        58.330                -        -
-quarter    2.843   6.847    9.691         34.891                29.3%    at most 40%
-idle       1.562   1.656    3.218         28.418                9.7%     at most 15%
+sustained  7.139   26.008   33.147        58.347                -        -
+quarter    2.854   6.847    9.701         34.901                29.3%    at most 40%
+idle       1.570   1.656    3.226         28.426                9.7%     at most 15%
 =========  ======  =======  ============  ====================  =======  ============
+
+Release 1.1's top drew 7.122 mW sustained, 2.843 mW at quarter load and
+1.562 mW idle (run make-signoff-6), so the ECO's 217 cells add 17, 11 and
+8 uW.
 
 Top and lanes are the standard cells of each level. The estimate adds the
 21 SRAMs at the specification's assumed 1.2 mW each in every run, since the
 SRAMs have no measured figure, and the ratios count standard cells only.
 99.46% of the block's flops and 99.70% of each lane's sit behind a clock
-gate, against the specification's 92% (run make-signoff-6). The lane's TT
+gate, against the specification's 92% (runs make-signoff-6 and
+make-signoff-7). The lane's TT
 model carries 3.251 mW per lane, the mean of the eight lanes in the
 sustained window (run handoff-5). Release 1.0 drew 36.252 mW sustained and
-5.218 mW idle (14.4%), release 1.1's first build 34.996 mW and 3.858 mW
+5.218 mW idle (14.4%), release 1.1 33.130 mW and 3.218 mW (9.7%), its first
+build 34.996 mW and 3.858 mW
 (11.0%), and its second build 33.128 mW and 3.216 mW (9.7%); the record
 Power 2 splits all four by group.
 
 The sign-off command gives 78.32 mW for the top on the workload (run
-top-signoff-15). That figure counts each SRAM twice, at its Liberty power
+top-signoff-15), and 78.31 mW for the ECO's top (run eco-signoff-2). That figure counts each SRAM twice, at its Liberty power
 (about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
 at 3.16 mW, the lane's power in its own sign-off run (lane-signoff-10),
 which the top's sign-off configuration states. It is the load of the drop

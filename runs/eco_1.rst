@@ -125,6 +125,9 @@ eco-mutants-1      coverage and mutants PASS, 28 of 30 and 18 of 20 caught, no
 eco-mutants-2      mutants with ``--seed 2`` PASS, 27 of 30 and 19 of 20 caught, no
                    mutant in the new logic
 eco-signoff-1      SIGNOFF PASS, 30 checks, with ``--record`` (``runs/signoff.csv``)
+eco-equiv-neg-1    the project's equivalence check of the ECO's netlist against
+                   release 1.1's RTL, to see it fail: NOT-EQUIVALENT (exit 1), the 34
+                   new registers without a partner
 =================  ===================================================================
 
 Neither draw of mutants put one in the new logic. The bench patch was seen

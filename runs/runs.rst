@@ -31,9 +31,13 @@ top-fp-a1b        top    groute     scratch   stopped     n/a       n/a         
 top-final-2       top    final      b167367   +56.6       0         +10.2       51     0          3,240
 top-final-3       top    final      c90e6ef   +56.6       0         +11.9       51     0          3,245
 top-final-4       top    final      e4acf52   +58.2       0         +15.1       51     0          3,258
+eco-1             top    eco        e42e9ba   +50.6       0         +14.2       n/a    0          3,117
 ================  =====  =========  ========  ==========  ========  ==========  =====  =========  =========================
 
-For the runs top-fp-a1 to top-final-4, Ovfl counts gcell edges into the
+Eco-1 is the first build of release 1.2's ECO on release 1.1's routed top
+(record ``eco_1.rst``); its slack is that of its sign-off run eco-signoff-1,
+and it was routed incrementally, without a global route of its own. For the
+runs top-fp-a1 to top-final-4, Ovfl counts gcell edges into the
 routing reserve at global route and hold is at FF (record
 ``top_floorplan_52.rst``, whose attempts A1, A2, A3 and A1b are the runs
 top-fp-a1, -a2, -a3 and -a1b, and A4 is top-final-2). The scratch runs ran the
@@ -83,6 +87,10 @@ lane-signoff-11    lane   2451170   PASS         +46.6      +16.5     0.15    3.
 top-signoff-15     top    2451170   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top.txt``
 lane-release-4     lane   2451170   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``release_1_1.rst``
 top-release-4      top    2451170   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_1.rst``
+eco-signoff-1      eco    3191324   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``eco_1.rst``
+lane-signoff-12    lane   9ad6cd6   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``release_1_2.rst``
+top-signoff-16     top    9ad6cd6   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_2.rst``
+eco-signoff-2      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top_eco.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -115,7 +123,13 @@ sign-off 11 and top sign-off 15 are the whole runs of the third build's
 build with ``signoff run --release``, the lane first. The trials of release 1.1 (lane-trial, top-trial and
 build-trial runs, and the trials of sections 4.6 and 4.7) and the
 measurements measure-1.0, measure-1.1, measure-1.1b and measure-1.1c are
-listed in record ``power_2.rst``.
+listed in record ``power_2.rst``. Level eco is release 1.2's top, the ECO
+on release 1.1's routed top, judged by ``signoff/rast_top_eco.toml``.
+Eco-signoff-1 ran with ``--record`` on the ECO's first build (record
+``eco_1.rst``, which also lists the ECO's runs with ``--only``), and
+lane-signoff-12, top-signoff-16 and eco-signoff-2 are the whole runs of
+release 1.2's ``make signoff``, whose top run judged release 1.1's top
+again (record ``release_1_2.rst``).
 
 The whole builds of ``make signoff`` ran in a fresh clone with an empty
 build folder. Each holds one whole sign-off run of each level and the own
@@ -131,10 +145,14 @@ make-signoff-3  7f146d5  lane-signoff-6   top-signoff-9    54       +38.3     +1
 make-signoff-4  4d1a3ad  lane-signoff-8   top-signoff-11   47       +45.2     +14.9    11.0    30.1       99.46    11.38   ``release_1_1.rst``
 make-signoff-5  d3a50fd  lane-signoff-10  top-signoff-13   51       +49.1     +15.0    9.7     29.2       99.46    9.90    ``release_1_1.rst``
 make-signoff-6  2451170  lane-signoff-11  top-signoff-15   45       +48.4     +15.2    9.7     29.3       99.46    9.89    ``release_1_1.rst``
+make-signoff-7  9ad6cd6  lane-signoff-12  eco-signoff-2    75       +49.1     +15.2    9.7     29.3       99.46    9.88    ``release_1_2.rst``
 ==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
-own checks were recorded as passing without their figures.
+own checks were recorded as passing without their figures. Make-signoff-7
+also ran top-signoff-16 and every own check on release 1.1's top, with
+make-signoff-6's figures; the figures in its row are those of the ECO's
+top.
 
 The hand-off runs build and check the views of ``make handoff`` on the final
 layouts. Model and SDC figures are the worst difference from their
@@ -155,6 +173,8 @@ handoff-5         2451170   make-signoff-6   0.78      0.961     0.001     3.218
 handoff-probes-5  2451170   make-signoff-6   probes    probes    probes    n/a                            ``release_1_1.rst``
 handoff-probes-6  3e57b87   make-signoff-6   probes    probes    probes    n/a                            ``view_corners_1.rst``
 readings-1        3e57b87   make-signoff-6   n/a       n/a       n/a       n/a                            ``view_corners_1.rst``
+handoff-6         9ad6cd6   make-signoff-7   0.772     0.961     0.001     3.218 / 9.691 / 33.130 mW      ``release_1_2.rst``
+handoff-probes-7  9ad6cd6   make-signoff-7   probes    probes    probes    n/a                            ``release_1_2.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -167,6 +187,10 @@ Handoff-probes-6 and readings-1 ran the probes of commit ``3e57b87``, whose
 timing-model probes add a lane FF view that carries the SS delays, and the
 clock-gate check and the reading of the views' clock-to-output, on a copy of
 make-signoff-6's build with handoff-5's views; neither rebuilt anything.
+Handoff-6 wrote release 1.2's views, the top's from the ECO, and its power
+is that of the top as released, from which the lane's TT model takes its
+power; the ECO's top draws 3.226 / 9.701 / 33.147 mW (record
+``release_1_2.rst``).
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
@@ -175,6 +199,7 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``release_1.rst``, ``top_floorplan_52.rst``, ``top_hold_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
 ``release_2.rst``, ``handoff_1.rst``, ``release_1_0.rst``,
-``power_2.rst``, ``release_1_1.rst``, ``view_corners_1.rst``. Runs marked "before" ran on RTL that was changed before its
+``power_2.rst``, ``release_1_1.rst``, ``view_corners_1.rst``,
+``eco_1.rst``, ``release_1_2.rst``. Runs marked "before" ran on RTL that was changed before its
 first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
 that were committed later.

@@ -13,14 +13,16 @@ lane partition (`rast_lane`) placed eight times under the top (`rast_top`).
 
 <img src="doc/images/rast_top_routed.png" width="400" alt="Top level after routing: eight lanes in two rows around the SRAM strip">
 
-Release 1.1 recovers clock and hold power from release 1.0 with the same
-function, outline and floorplan, and both passed sign-off and hand-off from a
-fresh clone (`runs/release_1_1.rst`, `runs/release_1_0.rst`). The top's pins
-moved between the two, so chip integration builds on release 1.1's abstract,
-the current one. From release 1.1 on the abstract stays fixed unless a
-release says otherwise, and the abstract of release 1.2, a functional ECO
-that adds the TRI_CULL counter, is release 1.1's (Crewkerne-RAST
-Integration, section 10).
+Release 1.2 adds the TRI_CULL counter, which counts the triangles culled by
+facing, as a functional ECO on release 1.1's routed top: 217 cells in free
+sites, no existing cell moved, the lanes, outline and pins as released
+(`runs/eco_1.rst`, `runs/release_1_2.rst`). Release 1.1 recovered clock and
+hold power from release 1.0 with the same function, outline and floorplan
+(`runs/release_1_1.rst`, `runs/release_1_0.rst`). The top's pins moved
+between 1.0 and 1.1, so chip integration builds on release 1.1's abstract,
+which is the current one and which release 1.2 keeps byte for byte. From
+release 1.1 on the abstract stays fixed unless a release says otherwise
+(Crewkerne-RAST Integration, section 10).
 
 ## Targets and results
 
@@ -52,25 +54,26 @@ section 7.1).
 | DRC, LVS | clean | pass | pass | lane-signoff-11, top-signoff-15 |
 | Hand-off views checked | - | abstract, models, SDC, scan, netlist | abstract, models, SDC, scan, netlist | handoff-5 |
 
-Release 1.2 is built on release 1.1's routed top and must meet the targets
-below, beside release 1.1's figures from make-signoff-6 (top-signoff-15) and
-handoff-5.
+Release 1.2 is built on release 1.1's routed top. Its targets are listed
+below beside release 1.1's figures (make-signoff-6, top-signoff-15,
+handoff-5) and its own (make-signoff-7 with the ECO's sign-off run
+eco-signoff-2, and handoff-6). Every target is met.
 
 | Figure | Release 1.1 | Release 1.2 target | Release 1.2 measured |
 |---|---|---|---|
-| SIGNOFF PASS | lane, top | lane unchanged, top as 1.1, top with the ECO | (1.2 run) |
-| Lane GDS, LEF, Liberty, netlist | as released | byte for byte release 1.1's | (1.2 run) |
-| Top LEF | as released | release 1.1's outline, pins, layers and obstructions, byte for byte where the writer allows | (1.2 run) |
-| Existing cells moved or removed | - | 0, fill and taps aside | (1.2 run) |
-| Cells added, hold buffers included | - | at most 1,000 | (1.2 run) |
-| Nets rerouted | - | at most 5% of the top's routed nets | (1.2 run) |
-| Setup at SS, top / flat | +51.6 / +48.4 ps | each within 2 ps of 1.1's, every path through a new cell at least +51.6 ps | (1.2 run) |
-| Hold at FF, top / flat | +14.2 / +15.2 ps | each within 2 ps of 1.1's | (1.2 run) |
-| Idle, quarter-load ratios | 9.7%, 29.3% | at most 12.5%, at most 32.9% | (1.2 run) |
-| Sustained standard-cell power, both levels | 33.130 mW | at most 33.230 mW | (1.2 run) |
-| Clock-gated share, SLVT share | 99.46%, 9.89% | at least 99.4%, at most 10.0% | (1.2 run) |
-| Die area, starting utilization, channels | as in the table above | unchanged | (1.2 run) |
-| Lane views against flat timing | 0.961 ps | within the check's 1 ps bound | (1.2 run) |
+| SIGNOFF PASS | lane, top | lane unchanged, top as 1.1, top with the ECO | lane, top, ECO's top (30 checks) |
+| Lane GDS, LEF, Liberty, netlist | as released | byte for byte release 1.1's | byte for byte |
+| Top LEF | as released | release 1.1's outline, pins, layers and obstructions, byte for byte where the writer allows | byte for byte |
+| Existing cells moved or removed | - | 0, fill and taps aside | 0 and 0 |
+| Cells added, hold buffers included | - | at most 1,000 | 217 |
+| Nets rerouted | - | at most 5% of the top's routed nets | 323 of 22,965 (1.4%) |
+| Setup at SS, top / flat | +51.6 / +48.4 ps | each within 2 ps of 1.1's, every path through a new cell at least +51.6 ps | +50.6 / +49.1 ps, through a new cell +65.9 ps |
+| Hold at FF, top / flat | +14.2 / +15.2 ps | each within 2 ps of 1.1's | +14.2 / +15.2 ps |
+| Idle, quarter-load ratios | 9.7%, 29.3% | at most 12.5%, at most 32.9% | 9.7%, 29.3% |
+| Sustained standard-cell power, both levels | 33.130 mW | at most 33.230 mW | 33.147 mW |
+| Clock-gated share, SLVT share | 99.46%, 9.89% | at least 99.4%, at most 10.0% | 99.46%, 9.88% |
+| Die area, starting utilization, channels | as in the table above | unchanged | unchanged |
+| Lane views against flat timing | 0.961 ps | within the check's 1 ps bound | 0.961 ps |
 
 ## Building and testing
 
@@ -84,13 +87,14 @@ are listed below. `build/` holds every result and is not committed.
 | Command | Result |
 |---|---|
 | `make` | every result but the sign-off runs: both levels to GDS, timing, pictures, floorplan and own checks, hand-off views |
-| `make signoff` | both levels rebuilt, `signoff run` whole on `signoff/rast_lane.toml` and then `signoff/rast_top.toml`, every own check, one summary, failing on any miss not in `signoff/pending` |
-| `make handoff` | the views for chip integration in `build/handoff`, each checked, and a manifest |
+| `make signoff` | both levels and the ECO rebuilt, `signoff run` whole on `signoff/rast_lane.toml`, `signoff/rast_top.toml` and `signoff/rast_top_eco.toml`, every own check on the top as released and on the ECO's top, one summary, failing on any miss not in `signoff/pending` |
+| `make handoff` | the views for chip integration in `build/handoff`, the top's from the ECO, each checked, and a manifest (`HANDOFF_RELEASE=1.1` for release 1.1's top) |
 | `make bench`, `make probes`, `make handoff-probes` | the testbench, and the own and hand-off checks run on bad inputs |
 | `make measure` | power by level and group, clock trees and hold buffers of a finished build or of the folder `MEASURE_FROM` names |
 | `make gate-ties`, `make view-arcs` | clock gates with ENA or SE held at a constant (`make gate-ties-probe` on spoilt netlists), clock-to-output range of each hand-off timing view |
 | `make eco` | release 1.2's ECO, built on release 1.1's routed top database |
 | `make eco-sources` | the patches in `eco/` applied to a copy of the sources under `build/` |
+| `make eco-own-checks`, `make eco-wrap` | the own checks of the ECO's top, among them the paths through the new cells and the TRI_CULL wrap bench |
 
 ## What is closed and what is open
 
@@ -99,12 +103,19 @@ Closed at release 1.1 (the full list is in `runs/release_1_1.rst`, section 6):
 - the specification, interface, integration notes, review table, reference model, RTL (frozen at `335b950`), testbench and constraints
 - both levels from RTL to GDS with whole sign-off runs, the own checks and hand-off views, each check seen to fail on bad inputs, and CI (run ci-1.1c)
 - the power recovery, 33.130 mW sustained against release 1.0's 36.252 mW, and every own target of the release but one (section 4 of that record)
-- Release 1.2: (1.2 run)
+- release 1.2 (record `runs/release_1_2.rst`): the ECO planned in the specification's section 13 and reviewed (design review, section 3), its RTL, model and bench patches, the ECO stage, its own sign-off configuration with a [frozen] table, the targets above, hand-off from the ECO's top, and CI with the ECO's bench (run ci-1.2a)
 
 Open: `release-1.1:start_utilization` in `signoff/pending`, the lane starting
 at 57.83% against release 1.0's 58.01%.
 
-Weaknesses and checks not made (section 6.3 of the same record):
+Weaknesses and checks not made (release 1.1's record, section 6.3, and for
+release 1.2 `runs/release_1_2.rst`):
+
+- the TRI_CULL wrap bench forces the counter inside the design, so it runs as an own check and neither sign-off's bench nor its mutants see it
+- no mutant of two draws fell in the new logic; four broken copies of the patched RTL stand in
+- in every run the first TRI_CULL read after a core reset ended with `pslverr`, so the path that returns 0 never ran, and no broken copy tested that `presetn` keeps the count
+- the sustained workload culls nothing, so its TRI_CULL check reads 0; culled traffic at full rate comes from the cull run
+- top setup at SS fell 1.0 ps on release 1.1's paths, because the new flops move the registers' mean clock arrival that input budgets count from
 
 - seven mutants survive the bench, two of them only leaving a clock gate open
 - the lane's RTL-to-netlist comparison at sign-off is random for 191 of 11,011 points, and no test patterns were generated
@@ -132,5 +143,5 @@ KLayout merges the GDS, OpenROAD draws the pictures and Python runs the
 checks. The layout scripts keep to OpenROAD's commands, and the ASAP7 kit is
 read where the installed flow keeps it.
 
-Figures come from release 1.1 = commit `2451170` and release 1.0 = commit
-`7f146d5`, and release 1.2 = (1.2 run).
+Figures come from release 1.2 = commit `9ad6cd6`, release 1.1 = commit
+`2451170` and release 1.0 = commit `7f146d5`.

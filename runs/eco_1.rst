@@ -161,9 +161,12 @@ Idle, quarter-load ratios                9.7%, 29.3%      9.7%, 29.3%      own p
 Top LEF                                  -                equal            hand-off trial on eco-1
 =======================================  ===============  ===============  ==========================
 
-Setup at SS at the top fell by 1.0 ps on the same paths (``tri_data[73]`` to
-``u_input/input_data[73]``): their input budgets count from the registers'
-mean clock arrival, to which the 34 new flops add. Of the 323 rerouted nets,
+Setup at SS at the top fell by 1.0 ps on the same path (``tri_data[73]`` to
+``u_input/input_data[73]``, eco-signoff-2 against top-signoff-16). The
+sign-off command's input delay on ``tri_data``, which it counts from a
+reference register's clock arrival, rose from 955.0 to 955.9 ps, and the
+capturing register's clock came 0.2 ps earlier; the path's own delay did not
+change. Of the 323 rerouted nets,
 217 are the new cells' output nets, 49 existing nets gained or lost pins, and
 the router moved the wires of 57 neighbours (DEF of eco-1 against release
 1.1's).

@@ -121,12 +121,48 @@ top netlist against the patched RTL        equivalent, 6,533 points, 5,075   6,5
 lane netlist against the RTL               equivalent                        equivalent
 =========================================  ================================  ============
 
-The manifest lists 24 files at ``9ad6cd6`` with a clean tree.
+The manifest lists 24 files at ``9ad6cd6`` with a clean tree. They are
+listed below with the first digits of their checksums, against release
+1.1's (handoff-5). The top's standalone SDC files change in the database
+that their header names and in the reference register's clock arrival, to
+which they resolve the port budgets, by about 0.01 ps (for example 377.015
+to 377.027 ps on ``u_drain/slice_lane[0]``).
+
+============================  ============  ==========  ====================
+File                          Bytes         SHA-256     Against handoff-5
+============================  ============  ==========  ====================
+def/rast_top.def              41,499,693    c1651386    new
+gds/rast_lane.gds             45,644,882    f772313d    same
+gds/rast_top.gds              93,653,648    759e2b9c    changed (243ec35b)
+lef/rast_lane.lef             80,770        6fdd55b5    same
+lef/rast_top.lef              89,997        bcf1c091    same
+lib/rast_lane_ff.lib          1,318,423     76ddb61b    same
+lib/rast_lane_ss.lib          1,356,668     0266e525    same
+lib/rast_lane_tt.lib          1,354,294     8c689db4    same
+lib/rast_top_ff.lib           1,495,161     725dce06    changed (67ae32d2)
+lib/rast_top_ss.lib           1,516,715     710965b5    changed (0e29e62b)
+netlist/rast_lane.v           5,088,666     76eade4b    same
+netlist/rast_top.v            3,073,328     25ef4ec2    changed (11b6bed9)
+scan/rast_top.chains.csv      2,431,187     5532549d    changed (5b7d2a24)
+scan/scan_chains.txt          3,940         4679910e    changed (2cd42709)
+sdc/rast_lane.func.ff.sdc     7,298         d42697dd    same
+sdc/rast_lane.func.ss.sdc     5,114         8a275ed8    same
+sdc/rast_lane.shift.ff.sdc    4,005         a03890b8    same
+sdc/rast_lane.shift.ss.sdc    3,895         fca6f931    same
+sdc/rast_top.func.ff.sdc      11,037        f43c3196    changed (38af7ce8)
+sdc/rast_top.func.ss.sdc      11,326        f08b6857    changed (a124ca4c)
+sdc/rast_top.shift.ff.sdc     9,277         c290f8df    changed (8d515b44)
+sdc/rast_top.shift.ss.sdc     9,463         bd91cd9f    changed (2589170d)
+spef/rast_lane.spef           33,183,863    e8e3df01    same
+spef/rast_top.spef            60,617,237    514f06f1    changed (d884bf48)
+============================  ============  ==========  ====================
 
 5. Not run
 ==========
 
-``signoff run --release`` was not run on release 1.2. The four broken copies
+Release 1.1 and release 1.0 stay buildable from their commits, which
+release 1.2 did not change, and make-signoff-7 rebuilt release 1.1's layouts
+byte for byte. The four broken copies
 of the patched RTL that showed the bench patch failing were built in
 scratch folders and are not part of the repository (record ``eco_1.rst``,
 section 4).

@@ -115,7 +115,7 @@ release 1.2 `runs/release_1_2.rst`):
 - no mutant of two draws fell in the new logic; four broken copies of the patched RTL stand in
 - in every run the first TRI_CULL read after a core reset ended with `pslverr`, so the path that returns 0 never ran, and no broken copy tested that `presetn` keeps the count
 - the sustained workload culls nothing, so its TRI_CULL check reads 0; culled traffic at full rate comes from the cull run
-- top setup at SS fell 1.0 ps on release 1.1's paths, because the new flops move the registers' mean clock arrival that input budgets count from
+- top setup at SS fell 1.0 ps on release 1.1's worst path, because sign-off's input delay on `tri_data`, counted from a reference register's clock, rose 0.9 ps
 
 - seven mutants survive the bench, two of them only leaving a clock gate open
 - the lane's RTL-to-netlist comparison at sign-off is random for 191 of 11,011 points, and no test patterns were generated

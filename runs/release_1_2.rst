@@ -7,7 +7,10 @@ release 1.1's routed top (Crewkerne-RAST Specification, section 13; record
 ``eco_1.rst``). A fresh clone of commit ``9ad6cd6`` with an empty build folder
 ran ``make signoff`` (run make-signoff-7), ``make handoff`` (run handoff-6)
 and ``make handoff-probes`` (run handoff-probes-7) in the same build, one
-after the other. CI ran on the same commit in a clone of its own, with an
+after the other, and ``signoff run --release`` then judged the ECO's top in
+that build (run eco-release-1). The lane and the top as released are release
+1.1's layouts byte for byte, which lane-release-4 and top-release-4 judged
+with the release bars. CI ran on the same commit in a clone of its own, with an
 empty home folder (run ci-1.2a). Commits after ``9ad6cd6`` change only the
 README, ``doc/`` and ``runs/``.
 
@@ -27,6 +30,9 @@ handoff-6           24 files and the manifest, every check passing,      8      
                     the top's from the ECO
 handoff-probes-7    every check failed each of its bad views, the        4        0
                     abstracts against release 1.1's LEF too
+eco-release-1       ``signoff run --release`` on the ECO's top in the     21       0
+                    same build: SIGNOFF PASS with the release bars, 31
+                    passed
 ci-1.2a             ``.ci/run`` with an empty home folder, passed        16.1     0
 ==================  ===================================================  =======  ====
 

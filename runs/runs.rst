@@ -91,6 +91,7 @@ eco-signoff-1      eco    3191324   PASS         +50.6      +14.2     0.54    78
 lane-signoff-12    lane   9ad6cd6   PASS         +46.6      +16.5     0.15    3.16        0      100.0 / 85.0  ``release_1_2.rst``
 top-signoff-16     top    9ad6cd6   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_2.rst``
 eco-signoff-2      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top_eco.txt``
+eco-release-1      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_2.rst``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -129,7 +130,8 @@ Eco-signoff-1 ran with ``--record`` on the ECO's first build (record
 ``eco_1.rst``, which also lists the ECO's runs with ``--only``), and
 lane-signoff-12, top-signoff-16 and eco-signoff-2 are the whole runs of
 release 1.2's ``make signoff``, whose top run judged release 1.1's top
-again (record ``release_1_2.rst``).
+again; eco-release-1 judged the same build with ``signoff run --release``
+(record ``release_1_2.rst``).
 
 The whole builds of ``make signoff`` ran in a fresh clone with an empty
 build folder. Each holds one whole sign-off run of each level and the own

@@ -197,7 +197,7 @@ IMAGE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: images $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%)
 
-images: $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%) eco-images
+images: $(LAYOUT_LEVELS:%=image-%) $(FINAL_LEVELS:%=image_routed-%)
 
 $(LAYOUT_LEVELS:%=image-%): image-%: place-%
 	LEVEL=$* STATE=placed $(IMAGE_RUN) scripts/layout_image.tcl
@@ -228,94 +228,27 @@ $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call vi
 $(VIEW_LEVELS:%=views-%): views-%: $(foreach corner,$(VIEW_CORNERS),views_$(corner)-%)
 
 #------------------------------------------------------------------------------
-# Release 1.2 ECO
+# TRI_CULL wrap
 #------------------------------------------------------------------------------
-
-# Release 1.1's sources and scripts stay as they are, so that make still
-# builds its databases. The RTL, model and bench changes of release 1.2 are
-# patches in eco/, applied to a copy, and the ECO is a stage on release
-# 1.1's routed top that writes its own database and hand-off files.
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_BUILD   := $(BUILD)/rast_top_eco
-ECO_FINAL   := $(ECO_BUILD)/final/rast_top
-ECO_INPUTS   = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py sim/*.v tests/four_state/* eco/*.patch eco/tb/*.sv)) \
-               scripts/eco_sources.sh
-
-.PHONY: eco eco-sources synth-rast_top_eco 11_eco-rast_top_eco gds-rast_top_eco
-
-eco: 11_eco-rast_top_eco gds-rast_top_eco synth-rast_top_eco
-
-eco-sources:
-	$(call stage,eco,sources,$(ECO_INPUTS),$(ECO_SOURCES)/rtl/rast_apb.sv $(ECO_SOURCES)/tb/rast_tb.sv,\
-	  PYTHON=$(PYTHON) sh scripts/eco_sources.sh $(ECO_SOURCES),)
-
-# The patched RTL, synthesized as the top is, for the equivalence of the
-# ECO's netlist
-synth-rast_top_eco: eco-sources
-	$(call stage,rast_top_eco,synth,$(call rtl_files,rast_top_eco) designs/rast_top_eco.json tools/synth.tcl constraints/rast_top.func.sdc,\
-	  $(ECO_BUILD)/synth/rast_top.v,\
-	  $(SYNTH_RUN) top rast_top out $(ECO_BUILD)/synth sdc constraints/rast_top.func.sdc files "$(call rtl_files,rast_top_eco)" blackbox "rast_lane",$(SYNTH_VERSION))
-
-11_eco-rast_top_eco: 10_final-rast_top
-	$(call stage,rast_top_eco,11_eco,$(call LAYOUT_COMMON,rast_top) $(wildcard flow/rast_top_eco/*.tcl) $(FLOW_ECO_HOOK) $(BUILD)/rast_top/10_final.sum,\
-	  $(ECO_BUILD)/11_eco.odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef,\
-	  LEVEL=rast_top $(LAYOUT_ECO_RUN) flow/rast_top_eco/eco.tcl,$(LAYOUT_VERSION))
-
-gds-rast_top_eco: 11_eco-rast_top_eco gds-rast_lane
-	$(call stage,rast_top_eco,gds,scripts/gds_merge.py scripts/eco_gds.sh $(ECO_BUILD)/11_eco.sum $(BUILD)/rast_lane/final/rast_lane.gds,\
-	  $(ECO_FINAL).gds,PYTHON=$(PYTHON) sh scripts/eco_gds.sh,$(KLAYOUT_VERSION))
-
-# The west end of the strip before and after the ECO, new cells in red
-ECO_MAP_LEF = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64,\
-                --lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef) --lef $(BUILD)/rast_lane/views/rast_lane.lef
-ECO_MAP_AREA := 0 104 125 157
-
-.PHONY: eco-images
-
-eco-images: eco
-	$(PYTHON) scripts/eco_map.py $(BUILD)/rast_top/final/rast_top.def doc/images/rast_top_eco_before.png \
-	    $(ECO_MAP_LEF) --area $(ECO_MAP_AREA)
-	$(PYTHON) scripts/eco_map.py $(ECO_FINAL).def doc/images/rast_top_eco_after.png \
-	    $(ECO_MAP_LEF) --changes $(ECO_BUILD)/11_eco.changes.txt --area $(ECO_MAP_AREA)
-
-# Own checks of the ECO's top: the top's checks run on the ECO's sources,
-# netlist and parasitics, with results in a folder of their own. Paths
-# through the new cells must keep release 1.1's top setup slack at SS.
-ECO_OWN_ARGS       = TOP_DESIGN=rast_top_eco TOP_FINAL=$(ECO_FINAL) TOP_SYNTH=$(ECO_BUILD)/synth/rast_top.v \
-                     OWN_DIR=$(BUILD)/own_eco
-ECO_OWN_STEPS      := eco-four-state eco-scan-shift eco-gating-share eco-vt-share eco-power eco-flat-timing \
-                      eco-check-floorplan eco-paths eco-wrap
-ECO_SETUP_FLOOR_PS := 51.6
-
-.PHONY: eco-own-checks $(ECO_OWN_STEPS)
-
-eco-own-checks: $(ECO_OWN_STEPS)
-
-$(filter-out eco-check-floorplan eco-paths eco-wrap,$(ECO_OWN_STEPS)): eco-%: eco
-	$(MAKE) --no-print-directory $* $(ECO_OWN_ARGS)
-
-eco-check-floorplan: eco
-	LEVEL=rast_top CHECK_DESIGN=$(ECO_BUILD)/11_eco.odb $(LAYOUT_RUN) scripts/floorplan_check.tcl
-
-eco-paths: eco
-	LEVEL=rast_top ECO_BUILD=$(ECO_BUILD) SETUP_FLOOR_PS=$(ECO_SETUP_FLOOR_PS) $(CHECK_LAYOUT_RUN) scripts/eco_paths.tcl
 
 # The wrap of TRI_CULL from 0xFFFFFFFF and the carry between its halves,
 # from start values that this bench forces inside the design. The sign-off
 # command's mutants rebuild the design without its hierarchy, so the bench
 # runs here and not as an extra bench of the sign-off configuration.
-ECO_WRAP := $(BUILD)/eco/wrap
+CULL_WRAP := $(BUILD)/sim/cull_wrap
 
-eco-wrap: eco-sources
-	@mkdir -p $(ECO_WRAP)
-	@$(call sim_build,rast_cull_wrap_tb,$(ECO_WRAP)/obj) $(call rtl_files,rast_top_eco) \
-	    sim/fakeregfile_128x64.v sim/asap7_cells.v eco/tb/rast_cull_wrap_tb.sv > $(ECO_WRAP)/build.log 2>&1 || \
-	    { tail -n 30 $(ECO_WRAP)/build.log; echo "eco wrap: build failed, see $(ECO_WRAP)/build.log"; exit 1; }
-	@if $(ECO_WRAP)/obj/bench +test=wrap $(BENCH_PERIOD) < /dev/null > $(ECO_WRAP)/wrap.log 2>&1 && \
-	    grep -qx 'BENCH PASS' $(ECO_WRAP)/wrap.log && ! grep -q 'BENCH FAIL\|%Error' $(ECO_WRAP)/wrap.log; then \
-	    echo "eco wrap: pass"; \
+.PHONY: cull-wrap
+
+cull-wrap:
+	@mkdir -p $(CULL_WRAP)
+	@$(call sim_build,rast_cull_wrap_tb,$(CULL_WRAP)/obj) $(call rtl_files,rast_top) \
+	    sim/fakeregfile_128x64.v sim/asap7_cells.v tb/rast_cull_wrap_tb.sv > $(CULL_WRAP)/build.log 2>&1 || \
+	    { tail -n 30 $(CULL_WRAP)/build.log; echo "cull wrap: build failed, see $(CULL_WRAP)/build.log"; exit 1; }
+	@if $(CULL_WRAP)/obj/bench +test=wrap $(BENCH_PERIOD) < /dev/null > $(CULL_WRAP)/wrap.log 2>&1 && \
+	    grep -qx 'BENCH PASS' $(CULL_WRAP)/wrap.log && ! grep -q 'BENCH FAIL\|%Error' $(CULL_WRAP)/wrap.log; then \
+	    echo "cull wrap: pass"; \
 	else \
-	    tail -n 20 $(ECO_WRAP)/wrap.log; echo "eco wrap: FAIL, see $(ECO_WRAP)/wrap.log"; exit 1; \
+	    tail -n 20 $(CULL_WRAP)/wrap.log; echo "cull wrap: FAIL, see $(CULL_WRAP)/wrap.log"; exit 1; \
 	fi
 
 #------------------------------------------------------------------------------
@@ -344,28 +277,27 @@ $(LAYOUT_LEVELS:%=early-%): early-%: place-%
 
 # Every result: both levels to GDS, their timing and pictures, the project's
 # own checks, the floorplan checks and the hand-off views
-all: synth place final timing images own-checks check-floorplan eco eco-own-checks handoff
+all: synth place final timing images own-checks check-floorplan handoff
 
 clean:
-	rm -rf $(LEVELS:%=$(BUILD)/%) $(HANDOFF) $(HANDOFF_WORK) $(ECO_BUILD) $(BUILD)/eco $(BUILD)/own_eco
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(HANDOFF) $(HANDOFF_WORK)
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 
-# Both levels and the ECO to GDS, the sign-off command's whole run on the lane,
-# the top as released and the ECO's top, lane first,
+# Both levels to GDS, the sign-off command's whole run on each, lane first,
 # since the top's run reads the lane's, and every own check. A failed step
 # does not stop the rest, and the summary judges them all against the
 # pending list. An own check may stand there as own:TARGET.
 SIGNOFF_STEPS   := $(BUILD)/signoff/steps
-SIGNOFF_CONFIGS := $(LEVELS) rast_top_eco
-OWN_STEPS       := four-state scan-shift gating-share vt-share power flat-timing \
-                   $(LAYOUT_LEVELS:%=check-floorplan-%) $(ECO_OWN_STEPS)
+SIGNOFF_CONFIGS := $(LEVELS)
+OWN_STEPS       := four-state scan-shift gating-share vt-share power flat-timing cull-wrap \
+                   $(LAYOUT_LEVELS:%=check-floorplan-%)
 
 .PHONY: signoff
 
-signoff: synth final timing images eco
+signoff: synth final timing images
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 	@for level in $(SIGNOFF_CONFIGS); do \
@@ -394,24 +326,9 @@ HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SDC_CORNERS := ss ff
 
-# Top of the release handed off. Release 1.2's is the ECO on release 1.1's
-# routed top, with its own database, final files and patched sources, and
-# make HANDOFF_RELEASE=1.1 hands off release 1.1's top again. The lane is
-# release 1.1's in both.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_TOP_DESIGN := rast_top_eco
-HANDOFF_TOP_STAGE  := 11_eco
-HANDOFF_TOP_READY  := eco
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP_DESIGN := rast_top
-HANDOFF_TOP_STAGE  := 10_final
-HANDOFF_TOP_READY  := final-rast_top
-else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), where 1.1 or 1.2 is handed off)
-endif
-HANDOFF_TOP_DB    := $(BUILD)/$(HANDOFF_TOP_DESIGN)/$(HANDOFF_TOP_STAGE).odb
-HANDOFF_TOP_FINAL := $(BUILD)/$(HANDOFF_TOP_DESIGN)/final/rast_top
+HANDOFF_TOP_DB    := $(BUILD)/rast_top/10_final.odb
+HANDOFF_TOP_FINAL := $(BUILD)/rast_top/final/rast_top
+HANDOFF_TOP_READY := final-rast_top
 
 # Database and final files of each level, for the rules that serve both
 HANDOFF_DB_rast_lane    := $(BUILD)/rast_lane/10_final.odb
@@ -471,18 +388,16 @@ handoff-copies: final views-rast_lane $(HANDOFF_TOP_READY)
 	done
 	@cp $(HANDOFF_TOP_FINAL).def $(HANDOFF)/def/
 	@cp $(BUILD)/rast_lane/views/rast_lane.lef $(HANDOFF)/lef/
-	@echo "handoff copies: GDS, netlists and parasitics of $(LEVELS) (top of $(HANDOFF_TOP_DESIGN)), top DEF, lane abstract"
+	@echo "handoff copies: GDS, netlists and parasitics of $(LEVELS), top DEF, lane abstract"
 
-# Equivalence of the routed netlists with the RTL, scan held off. The top's
-# netlist is compared with the sources of its design description, which
-# for the ECO are the patched copy.
+# Equivalence of the routed netlists with the RTL, scan held off
 .PHONY: $(LAYOUT_LEVELS:%=equivalence_final-%)
 
 equivalence_final-rast_lane: final-rast_lane
 	$(call equiv_check,rast_lane,10_final,,$(EQUIV_SCAN_OUTPUTS))
 
 equivalence_final-rast_top: $(HANDOFF_TOP_READY)
-	$(call equiv_check,rast_top,$(HANDOFF_TOP_STAGE),rast_lane,$(EQUIV_SCAN_OUTPUTS),$(HANDOFF_TOP_DESIGN),$(HANDOFF_TOP_DB))
+	$(call equiv_check,rast_top,10_final,rast_lane,$(EQUIV_SCAN_OUTPUTS))
 
 handoff-equivalence: $(LAYOUT_LEVELS:%=equivalence_final-%)
 
@@ -512,8 +427,7 @@ cases-check:
 	fi
 
 # The top's bench with the simulation models of the SRAM and the clock gate
-# The top's design description, or the ECO's for its own checks
-TOP_DESIGN  ?= rast_top
+TOP_DESIGN  := rast_top
 
 bench_field  = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/$(TOP_DESIGN).json")); print($(1))')
 BENCH_TOP    = $(call bench_field,design["bench"]["top"])
@@ -580,9 +494,9 @@ $(LAYOUT_LEVELS:%=equivalence-%): equivalence-%: $(EQUIV_STAGE)-%
 CI_CHECKS_rast_lane := lock,design,bench,coverage,mutants
 CI_CHECKS_rast_top  := lock,design,bench,coverage,mutants
 
-.PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco $(LEVELS:%=ci-early-%)
+.PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
 
-ci: tools-check $(LEVELS:%=ci-signoff-%) ci-signoff-rast_top_eco model-test eco-model-test eco-wrap cases-check \
+ci: tools-check $(LEVELS:%=ci-signoff-%) model-test cull-wrap cases-check \
     bench-four-state \
     4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane
 
@@ -594,15 +508,6 @@ tools-check:
 # Each run empties its folder, so they run one after the other.
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j 8 --out $(BUILD)/signoff-ci/$*
-
-# The ECO's model test and its sources and bench, on the patched copy
-.PHONY: eco-model-test
-eco-model-test: eco-sources
-	cd $(ECO_SOURCES) && $(PYTHON) model/test_model.py
-
-# The ECO's sources and bench, on the patched copy
-ci-signoff-rast_top_eco: eco-sources
-	$(SIGNOFF) run signoff/rast_top_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff-ci/rast_top_eco
 
 # Constraints and taps before routing: the lane on its placed DEF, and the
 # top, which CI does not place, on its synthesized netlist
@@ -622,10 +527,10 @@ $(LEVELS:%=ci-early-%): ci-early-%:
 # Targets of the specification that the sign-off command does not measure,
 # each held by a script of its own. A script fails on a miss and when it
 # cannot run.
-OWN_DIR    ?= $(BUILD)/own
+OWN_DIR    := $(BUILD)/own
 LANE_FINAL := $(BUILD)/rast_lane/final/rast_lane
-TOP_FINAL  ?= $(BUILD)/rast_top/final/rast_top
-TOP_SYNTH  ?= $(BUILD)/rast_top/synth/rast_top.v
+TOP_FINAL  := $(BUILD)/rast_top/final/rast_top
+TOP_SYNTH  := $(BUILD)/rast_top/synth/rast_top.v
 
 # Until the top is final, its latest placed stage stands in. Its DEF is
 # written out as a netlist with the lanes as abstracts, and it has no

@@ -223,6 +223,31 @@ def cull_set(maker):
     return triangles
 
 
+# Culled triangles of both facings among rejected ones. A run of cullable
+# triangles comes first, so drop beats follow each other round every lane.
+# Triangles with every w negated keep a det of either sign, so the cull mode
+# often matches a triangle that must still be rejected.
+def cull_mix(maker):
+    rng = maker.rng
+    kinds = ["front", "back"] * 8
+    rng.shuffle(kinds)
+    rest = ["front"] * 70 + ["back"] * 70 + ["reject"] * 20 + ["behind"] * 20
+    rng.shuffle(rest)
+    triangles = []
+    for kind in kinds + rest:
+        if kind == "reject":
+            triangles.append(dropped(maker))
+            continue
+        u, v = rng.uniform(64, 16320), rng.uniform(64, 16320)
+        front = kind == "front" if kind != "behind" else rng.random() < 0.5
+        triangle = small(maker, u, v, rng.randrange(3, 16), 6, front)
+        if kind == "behind":
+            words = tuple(bits ^ 0x80000000 for bits in triangle.words)
+            triangle = rm.Triangle(words, triangle.tag, triangle.reserved)
+        triangles.append(triangle)
+    return triangles
+
+
 SCISSOR_A = rm.Scissor(100, 2003, 1365, 2110)
 SCISSOR_B = rm.Scissor(1201, 2050, 1500, 2174)
 
@@ -631,14 +656,21 @@ def write_case(name, triangles, scissor=rm.FULL_SCISSOR, cull=0):
     write_words(stem + ".cfg.hex", [config_word(scissor, cull)], 16)
     write_words(stem + ".tri.hex", [len(triangles)] + [t.pack() for t in triangles], 80)
     write_words(stem + ".out.hex", [len(beats)] + beats, 32)
-    write_words(stem + ".cnt.hex", [counters.pack()], 32)
+    write_words(stem + ".cnt.hex", [counters.pack()], 40)
+
+    # TRI_CULL from the drop beats' reason against the classes of setup
+    culled = sum(result.setup.kind == rm.KIND_CULLED for result in results)
+    rejected = sum(result.setup.kind == rm.KIND_REJECTED for result in results)
+    if counters.tri_cull != culled or counters.tri_drop - counters.tri_cull != rejected:
+        raise RuntimeError(f"{name}: TRI_CULL {counters.tri_cull} of TRI_DROP {counters.tri_drop}, "
+                           f"but {culled} culled and {rejected} rejected")
 
     walked = sum(result.setup.kind == rm.KIND_WALK for result in results)
     if walked >= 50 and len(edge_classes(results)) < 4:
         raise RuntimeError(f"{name}: edge classes {sorted(edge_classes(results))}")
     tiles = [len(result.tiles) for result in results]
-    print(f"{name:<13} triangles {len(triangles):5d}   beats {len(beats):6d}   "
-          f"drops {counters.tri_drop:4d}   tiles {sum(tiles):6d}   largest {max(tiles):5d}")
+    print(f"{name:<15} triangles {len(triangles):5d}   beats {len(beats):6d}   "
+          f"drops {counters.tri_drop:4d}   culls {counters.tri_cull:4d}   tiles {sum(tiles):6d}   largest {max(tiles):5d}")
     return results
 
 
@@ -657,6 +689,10 @@ def main():
     cull_triangles = cull_set(Maker(106, 0x5000))
     for name, cull in (("cull_front", 1), ("cull_back", 2), ("cull_both", 3), ("cull_none", 0)):
         results[name] = write_case(name, cull_triangles, rm.FULL_SCISSOR, cull)
+
+    mix_triangles = cull_mix(Maker(117, 0xD000))
+    for name, cull in (("cull_mix_front", 1), ("cull_mix_back", 2), ("cull_mix_both", 3)):
+        results[name] = write_case(name, mix_triangles, rm.FULL_SCISSOR, cull)
 
     scissor_triangles = scissor_set(Maker(107, 0x6000))
     results["scissor_a"] = write_case("scissor_a", scissor_triangles, SCISSOR_A, 0)

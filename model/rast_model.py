@@ -392,18 +392,26 @@ def rasterize(triangle, scissor=FULL_SCISSOR, cull=0):
 #  Output stream and counters
 # -----------------------------------------------------------------------------
 
+def drop_reason(beat):
+    return (beat >> 16) & 1
+
+
+# TRI_CULL is packed above the other four counters, so the low 128 bits
+# keep their layout.
 @dataclass
 class Counters:
     tri_in: int = 0
     tri_out: int = 0
     tri_drop: int = 0
     beat_out: int = 0
+    tri_cull: int = 0
 
     def pack(self):
         return (twos(self.tri_in, 32)
                 | twos(self.tri_out, 32) << 32
                 | twos(self.tri_drop, 32) << 64
-                | twos(self.beat_out, 32) << 96)
+                | twos(self.beat_out, 32) << 96
+                | twos(self.tri_cull, 32) << 128)
 
 
 def output_stream(results):
@@ -414,6 +422,7 @@ def output_stream(results):
         for beat in result.beats:
             if beat_kind(beat) == BEAT_DROP:
                 counters.tri_drop += 1
+                counters.tri_cull += drop_reason(beat)
                 continue
             beats.append(beat)
             counters.beat_out += 1

@@ -211,6 +211,30 @@ check("counters", (counters.tri_in, counters.tri_out, counters.tri_drop, counter
       == (3, 2, 1, len(beats)))
 check("counter packing", counters.pack() == 3 | 2 << 32 | 1 << 64 | len(beats) << 96)
 
+# TRI_CULL counts culled drop beats of either facing. A rejected triangle
+# whose facing the cull mode matches stays rejected.
+front = pixel_triangle([(500.5, 500.5, 1.0), (520.5, 500.5, 1.0), (500.5, 540.5, 1.0)], 1)
+front_det = rm.setup(front, rm.FULL_SCISSOR, 0).det
+back = rm.Triangle((front.words[0:3] + front.words[6:9] + front.words[3:6]), 2)
+behind = rm.Triangle(tuple(bits ^ 0x80000000 for bits in front.words), 3)
+nan = rm.Triangle((0x7FC00000,) * 9, 4)
+check("facings of the cull triangles", front_det > 0 and rm.setup(back, rm.FULL_SCISSOR, 0).det < 0
+      and rm.setup(behind, rm.FULL_SCISSOR, 0).det < 0)
+mix = [front, back, behind, nan, front, back, back]
+for cull, culled, rejected in ((0, 0, 2), (rm.CULL_FRONT, 2, 2), (rm.CULL_BACK, 3, 2),
+                               (rm.CULL_FRONT | rm.CULL_BACK, 5, 2)):
+    results, beats, counters = rm.run_case(mix, cull=cull)
+    check(f"TRI_CULL with cull {cull}", counters.tri_cull == culled
+          and counters.tri_drop - counters.tri_cull == rejected
+          and sum(r.setup.kind == rm.KIND_CULLED for r in results) == culled,
+          f"TRI_CULL {counters.tri_cull} TRI_DROP {counters.tri_drop}")
+    check(f"TRI_CULL packing with cull {cull}",
+          counters.pack() >> 128 == culled
+          and counters.pack() & ((1 << 128) - 1) == (7 | (7 - counters.tri_drop) << 32
+                                                     | counters.tri_drop << 64 | len(beats) << 96))
+counters = rm.Counters(tri_cull=0x1_0000_0000)
+check("TRI_CULL packing wraps", counters.pack() == 0)
+
 
 # -----------------------------------------------------------------------------
 #  Pixel check

@@ -33,7 +33,8 @@ module rast_apb (
   input  logic        count_triangle_in,
   input  logic        count_triangle_out,
   input  logic        count_triangle_drop,
-  input  logic        count_beat_out
+  input  logic        count_beat_out,
+  input  logic        count_triangle_cull
 );
 
   localparam logic [3:0]  WordId       = 4'h0;
@@ -45,6 +46,7 @@ module rast_apb (
   localparam logic [3:0]  WordTriOut   = 4'h9;
   localparam logic [3:0]  WordTriDrop  = 4'ha;
   localparam logic [3:0]  WordBeatOut  = 4'hb;
+  localparam logic [3:0]  WordTriCull  = 4'hc;
   localparam logic [31:0] IdValue      = 32'h52415354;
 
   // APB side
@@ -91,11 +93,12 @@ module rast_apb (
   logic [31:0] triangles_out;
   logic [31:0] triangles_dropped;
   logic [31:0] beats_out;
+  logic [31:0] triangles_culled;
   logic        read_data_clock;
 
-  // Counters, in the order TRI_IN, TRI_OUT, TRI_DROP, BEAT_OUT
-  logic [3:0]       count_event;
-  logic [3:0][31:0] count_value;
+  // Counters, in the order TRI_IN, TRI_OUT, TRI_DROP, BEAT_OUT, TRI_CULL
+  logic [4:0]       count_event;
+  logic [4:0][31:0] count_value;
 
   //============================================================================
   // APB side
@@ -110,7 +113,7 @@ module rast_apb (
   always_comb begin
     case (word)
       WordId, WordStatus, WordScissorX, WordScissorY, WordControl,
-      WordTriIn, WordTriOut, WordTriDrop, WordBeatOut:
+      WordTriIn, WordTriOut, WordTriDrop, WordBeatOut, WordTriCull:
         address_ok = paddr[11:6] == 6'd0 && paddr[1:0] == 2'd0;
       default:
         address_ok = 1'b0;
@@ -120,7 +123,7 @@ module rast_apb (
   // Writes to read-only registers are ignored and never wait on the core
   always_comb begin
     case (word)
-      WordStatus, WordTriIn, WordTriOut, WordTriDrop, WordBeatOut:
+      WordStatus, WordTriIn, WordTriOut, WordTriDrop, WordBeatOut, WordTriCull:
         needs_core = address_ok && !pwrite;
       WordControl:
         needs_core = address_ok && pwrite;
@@ -328,6 +331,7 @@ module rast_apb (
       WordTriIn:   core_value = triangles_in;
       WordTriOut:  core_value = triangles_out;
       WordTriDrop: core_value = triangles_dropped;
+      WordTriCull: core_value = triangles_culled;
       default:     core_value = beats_out;
     endcase
   end
@@ -350,9 +354,9 @@ module rast_apb (
   // Each counter is two 16-bit halves. The low half registers its own
   // all-ones flag, so the high half steps at the same edge as the carry
   // without a 32-bit carry chain and a read never sees a torn value.
-  assign count_event = {count_beat_out, count_triangle_drop, count_triangle_out, count_triangle_in};
+  assign count_event = {count_triangle_cull, count_beat_out, count_triangle_drop, count_triangle_out, count_triangle_in};
 
-  for (genvar index = 0; index < 4; index++) begin : g_counter
+  for (genvar index = 0; index < 5; index++) begin : g_counter
 
     logic [15:0] low;
     logic [15:0] high;
@@ -420,5 +424,6 @@ module rast_apb (
   assign triangles_out     = count_value[1];
   assign triangles_dropped = count_value[2];
   assign beats_out         = count_value[3];
+  assign triangles_culled  = count_value[4];
 
 endmodule

@@ -24,6 +24,7 @@ module rast_drain (
   output logic              beat_event,
   output logic              record_event,
   output logic              drop_event,
+  output logic              cull_event,
 
   // Output port
   input  logic              out_ready,
@@ -43,6 +44,8 @@ module rast_drain (
   logic                   head_present;
   logic                   head_last;
   logic                   head_drop;
+  logic                   cull_next;
+  logic                   cull_clock;
   logic                   take;
   logic                   advance;
   logic                   select_valid;
@@ -253,6 +256,23 @@ module rast_drain (
     end
   end
 
+  // Bit 16 of a drop beat is its reason, set for a culled triangle
+  assign cull_next = take && head_drop && head_selected[16];
+
+  rast_clock_gate u_cull_gate (
+    .clk     (clk),
+    .enable  (cull_next || cull_event || reset),
+    .scan_en (scan_en),
+    .gclk    (cull_clock)
+  );
+
+  always_ff @(posedge cull_clock) begin
+    if (reset)
+      cull_event <= 1'b0;
+    else
+      cull_event <= cull_next;
+  end
+
   //----------------------------------------------------------------------------
   // Checks
   //----------------------------------------------------------------------------
@@ -298,5 +318,8 @@ module rast_drain (
 
   record_done_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
     record_done == (record_event || drop_event));
+
+  cull_is_drop : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !check_armed)
+    !cull_event || drop_event);
 
 endmodule

@@ -72,6 +72,7 @@ module rast_top (
   logic              beat_event;
   logic              record_event;
   logic              drop_event;
+  logic              cull_event;
   logic [7:0]        pointer;
   logic              dispatch_ready;
 
@@ -416,6 +417,7 @@ module rast_top (
     .beat_event     (beat_event),
     .record_event   (record_event),
     .drop_event     (drop_event),
+    .cull_event     (cull_event),
     .out_ready      (out_ready),
     .out_valid      (out_valid),
     .out_data       (out_data)
@@ -450,7 +452,8 @@ module rast_top (
     .count_triangle_in   (input_valid),
     .count_triangle_out  (record_event),
     .count_triangle_drop (drop_event),
-    .count_beat_out      (beat_event)
+    .count_beat_out      (beat_event),
+    .count_triangle_cull (cull_event)
   );
 
   //----------------------------------------------------------------------------

@@ -1,140 +1,0 @@
-# ------------------------------------------------------------------
-# rast_top_eco.toml : sign-off configuration of the release 1.2 ECO
-# ------------------------------------------------------------------
-include = "signoff/rast_top.limits.toml"
-design  = "designs/rast_top_eco.json"
-
-[files]
-synth = "build/rast_top_eco/synth/rast_top.v"
-def   = "build/rast_top_eco/final/rast_top.def"
-gds   = "build/rast_top_eco/final/rast_top.gds"
-
-# ------------------------------------------------------------------
-# The ECO against release 1.1's routed top
-# ------------------------------------------------------------------
-# The ECO adds the TRI_CULL counter to release 1.1's routed top. Its
-# netlist, logic, clock tree and base layers change with the counter.
-[frozen]
-start  = "build/rast_top/final/rast_top.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "netlist and logic: the counter, its event, read select and decode are new logic, and 40 existing pins move onto it (the 32 read-data register inputs, six address decode inputs and two scan inputs); clock_tree: three new clock gates take the clock from existing leaves; base_layers: the new cells stand in sites that fillers held, and those fillers give way (fill is not compared, so no cell needs an exception)"
-
-[[goal]]
-figure = "cells_added"
-max    = 1000
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# 5% of release 1.1's 22,965 routed nets
-[[goal]]
-figure = "nets_rerouted"
-max    = 1148
-
-# Release 1.1's setup at SS (+51.6 ps) and hold at FF (+14.2 ps), less 2 ps
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min    = 0.0496
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min    = 0.0122
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/rast_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rast_top.shift.sdc"]
-
-# ------------------------------------------------------------------
-# Scan ports in the functional mode
-# ------------------------------------------------------------------
-# The chains are idle with scan_en low; their ports keep a budget of a
-# fifth of the period so that no port is left without one.
-[[timing.port]]
-name       = ["scan_in*", "scan_out*"]
-modes      = ["func"]
-input_pct  = [0.0, 20.0]
-output_pct = [0.0, 20.0]
-
-# ------------------------------------------------------------------
-# Power of the lanes in the top's drop analysis
-# ------------------------------------------------------------------
-# Each lane draws its current through the top's grid. Its power is that of
-# the lane's own sign-off run on the sustained workload, with all eight
-# lanes busy (3.16 mW at the typical corner, release 1.1's lane).
-[power]
-macro_mw.rast_lane = 3.16
-
-# ------------------------------------------------------------------
-# Netlist structure
-# ------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["pwdata[14]", "pwdata[15]", "pwdata[30]", "pwdata[31]"]
-reason = "the register map has no field in these bits: the scissor coordinates are 14 bits wide in each half-word and CONTROL uses bits 9 to 0, so an APB write ignores them"
-
-# ------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["rst_n"]
-to     = ["u_core_reset.stage1"]
-reason = "the core reset enters its three-stage synchronizer only"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["presetn"]
-to     = ["u_apb_reset.stage1"]
-reason = "the APB reset enters its three-stage synchronizer only"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.request"]
-reason = "four-phase request level from the APB side into a two-flop synchronizer in the core clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.ack", "u_apb.armed"]
-reason = "acknowledge and core-ready levels from the core into a two-flop synchronizer in the APB clock"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.commit_enables", "u_apb.commit_cull", "u_apb.commit_scissor", "u_apb.holding_write", "u_apb.holding_word"]
-reason = "loaded before the request rises and held until the acknowledge returns; the core samples them only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.read_data"]
-reason = "loaded by the core before it raises the acknowledge and held until the request falls; the APB side takes it only on the synchronized acknowledge"
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "rast_lane"
-lef  = "build/rast_lane/views/rast_lane.lef"
-gds  = "build/rast_lane/final/rast_lane.gds"
-lib  = { slow = "build/rast_lane/views/rast_lane_ss.lib", typical = "build/rast_lane/views/rast_lane_tt.lib", fast = "build/rast_lane/views/rast_lane_ff.lib" }
-
-# ------------------------------------------------------------------
-# Scan, added in the layout
-# ------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -967,9 +967,11 @@ Section 9 is derived from the lane at that value.
 ==============
 
 The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit
-``335b950``, the last change that a test asked for (RTL checks armed only after
-the reset has been held for four edges). Both levels' layouts, the lane's
-whole sign-off run and the top's are built from it.
+``e3e6669``, which merges the TRI_CULL change of release 1.2 (section 13)
+into the RTL of release 1.1. That change is the only one since the previous
+freeze at ``335b950``, the last change that a test asked for (RTL checks
+armed only after the reset has been held for four edges). Both levels'
+layouts of release 2.0 and their whole sign-off runs are built from it.
 
 From the freeze on:
 
@@ -1094,3 +1096,117 @@ buffers, against a bound of 1,000 added cells. Routing is incremental. It
 routes the 217 new nets and the 49 existing nets whose pins changed, and
 moves the wires of 57 neighbours, 323 nets in all against a bound of 5% of
 the top's 22,965 routed nets.
+
+
+13.8 Release 2.0
+----------------
+
+Release 2.0 takes the change into the RTL, the model and the bench, and
+builds both levels from them. The function of sections 13.1 to 13.4 stands
+unchanged. The placement, clock and scan of sections 13.5 to 13.7 belong to
+release 1.2's ECO alone, since release 2.0 places, clocks and stitches the
+new registers with the rest of the top.
+
+=============================
+14. Spare cells, release 2.0
+=============================
+
+Release 2.0 is built from the RTL at both levels with the TRI_CULL counter of
+section 13 in it, and both levels carry spare cells, so that a later fix can
+be made in the metal layers alone. The lane is placed eight times, so each
+lane instance carries its own spares. The spares are placed after global
+placement and tied off until a change uses them.
+
+14.1 Mix
+--------
+
+Every group holds the cells below. They are the cells that the fixes of this
+logic would take: counters and their carry, APB decode, the drain's
+selection, the lane's classification and the walker's control. The kit has
+no two-way multiplexer cell, so ``AO22x1`` with the group's inverter on one
+select stands for it. Logic spares are LVT, the Vt of most of the logic.
+The flops are the design's own scan flop, ``SDFHx1`` in SLVT, so that a new
+register can join a chain in the same change.
+
+================  =====  ==========================================================
+Cell              Count  Reason
+================  =====  ==========================================================
+``SDFHx1`` SLVT   2      a new state or counter bit, or a register retimed by a fix
+``NAND2x1``       1      a qualified enable or a decode term
+``NOR2x1``        1      a qualified enable or a decode term
+``NAND3x1``       1      an address decode or a three-way condition
+``AOI21x1``       1      a set or clear term on a state bit
+``OAI21x1``       1      a set or clear term on a state bit
+``XOR2x1``        1      a counter bit, a parity or a compare
+``AO22x1``        1      the two-way select of a read path or of the drain
+``INVx1``         1      the polarity of any of the above, or a mux select
+``BUFx2``         1      a drive for a longer new net
+================  =====  ==========================================================
+
+That makes 11 spare cells a group. A wider function is made of two cells of
+one group, or of two neighbouring groups. Each group also has two
+``TIELOx1`` cells, one for the flops and one for the logic, which the count
+of spares leaves out.
+
+14.2 Count
+----------
+
+Each level carries about 1% of its placed cells as spares, in whole groups.
+The lane has 26 groups (286 spares against 28,691 placed cells in release
+1.1, 1.0%), and the top 18 (198 against about 16,600, 1.2%), since the
+top's logic lies in two long bands that need more groups for their length.
+The count is checked at between 0.8% and 1.3% of the level's other placed
+cells.
+
+14.3 Groups
+-----------
+
+A group's place is the mean position of the level's standard cells in one
+tile of a grid, so groups stand where the logic is. The grid covers the
+bounding box of the level's placed standard cells, and a tile gets a group
+when it holds at least 200 of them. Further groups stand at the mean
+position of each control register set below, which puts them where the
+control logic sits.
+
+=========  ================  ==================  ============================================
+Level      Grid (columns     Tile                Control register sets
+           by rows)
+=========  ================  ==================  ============================================
+lane       4 by 6            16.9 x 17.0 um      classification (``kind``, ``flipped``,
+                                                 ``region_*``), walker (``tile_*``, ``box_*``,
+                                                 ``phase``, ``remaining``, ``row_first``)
+top        7 by 3            40.5 x 17.2 um      APB and counters (``g_counter*``,
+                                                 ``read_data``, ``holding_*``, ``commit_*``),
+                                                 drain selection (``select_*``, ``skid_*``,
+                                                 ``pointer``, ``record_*``)
+=========  ================  ==================  ============================================
+
+Every tile of the lane holds logic, which gives 24 grid groups and 2 control
+groups. In the top the strip is the bounding box. Its north and south bands
+each get seven groups, and the middle row of tiles gets one only at the
+strip's west and east ends, where the input register and the drain fill the
+strip's height. That gives 16 grid groups and 2 control groups.
+
+The rule is judged by the largest distance from any placed standard cell
+(taps, fillers and the spares left out) to the nearest group, taken at the
+mean position of its cells. That distance must be at most 15 um in the lane
+and at most 25 um in the top. In a tile of the lane the half diagonal is
+12.0 um. In the top's bands a cell is at most half a tile (20.3 um) along the
+band and half the band's height (4.5 um) across it from its group, 20.8 um.
+
+14.4 Tie-off and use
+--------------------
+
+Every input of a spare, the flops' clock, scan input, scan enable and data
+included, is connected to a ``TIELOx1`` of its group, and every output is
+left open. A metal-only change then connects a spare by cutting it from the
+tie net and joining the nets that it needs, with no change in the base
+layers. The flops' clock is tied, so the spares are on no clock tree and on
+no timing path, and they join no scan chain, since the chains are stitched
+before the spares are placed and ordered again only along their own links.
+Every spare and tie cell and every tie net is marked do-not-touch, so
+repairs neither size nor buffer nor remove them. The flops are marked only
+after the clock tree is built, because the tree builder stops on a
+do-not-touch flop. A spare flop that is used needs its clock from the
+nearest leaf of its clock tree. It does not count against the clock-gated
+share, which counts the flops on a clock.

@@ -338,6 +338,11 @@ proc scan_chain_flops {in_port} {
                 dict lappend next $driver $inst
                 break
             }
+
+            # Spare flops hold SI on a tie cell and join no chain.
+            if {[string match TIE* $master]} {
+                break
+            }
             if {![is_buffer $master]} {
                 error "scan: the SI pin of [$inst getName] is driven by [$driver getName] ($master)"
             }

@@ -23,6 +23,18 @@ clock_tree_synthesis \
     {*}[tool_clock_tree_options $clock_max_skew $clock_max_slew 0]
 report_cts -out_file $build/7_cts.tree.rpt
 
+# Spare flops and their tie nets are held from the tree on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 #------------------------------------------------------------------------------
 # Scan order by clock leaf
 #------------------------------------------------------------------------------

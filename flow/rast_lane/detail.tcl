@@ -6,6 +6,7 @@
 source flow/common.tcl
 
 load_stage 5_stitch
+source flow/spares.tcl
 
 buffer_ports
 estimate_parasitics -placement

@@ -64,6 +64,35 @@ set dont_use_cells     {
 set power_price        1
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Groups of spares for metal-only changes, placed after global placement
+# on a grid over the logic and at the control registers.
+
+set spare_mix          {
+    scan_flop            2
+    NAND2x1_ASAP7_75t_L  1
+    NOR2x1_ASAP7_75t_L   1
+    NAND3x1_ASAP7_75t_L  1
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    XOR2x1_ASAP7_75t_L   1
+    AO22x1_ASAP7_75t_L   1
+    INVx1_ASAP7_75t_L    2
+    BUFx4_ASAP7_75t_L    1
+}
+set spare_control_extra {ICGx1_ASAP7_75t_L 1}
+set spare_tie          TIELOx1_ASAP7_75t_L
+set spare_tie_high     TIEHIx1_ASAP7_75t_L
+set spare_tile_cells   50
+set spare_grid         {4 6}
+set spare_control      {
+    classification {u_classify/*}
+    walker         {u_walk/tile_* u_walk/box_* u_walk/phase* u_walk/remaining* u_walk/row_first* u_walk/kind*}
+}
+
+#------------------------------------------------------------------------------
 # Scan
 #------------------------------------------------------------------------------
 

@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/rast_top/strip.tcl
 
 load_stage 5_stitch
+source flow/spares.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -339,6 +339,9 @@ foreach sram $srams {
 # Pins
 #------------------------------------------------------------------------------
 
+# The pins of release 1.1's floorplan are held for the first placement pass.
+set pin_table  $pin_table_floorplan
+set pin_status FIRM
 source flow/rast_top/pins.tcl
 
 #------------------------------------------------------------------------------

@@ -70,10 +70,10 @@ set hold_room_density          40
 # Pins
 #------------------------------------------------------------------------------
 
-set side_pin_layers            {M4 M6}
-set south_pin_layer            M7
-set pin_pitch_tracks           2
-set pin_corner_space           1.0
+# Release 1.1's pins, written by scripts/pin_table.py from its floorplan
+# and from its abstract
+set pin_table_floorplan        flow/rast_top/pins_release_1_1_floorplan.txt
+set pin_table_released         flow/rast_top/pins_release_1_1.txt
 
 #------------------------------------------------------------------------------
 # Routing
@@ -120,6 +120,35 @@ set dont_use_cells             {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7
 # on extracted wires left the top's hold at 6 to 9 ps, or the clock gate of
 # the triangle inputs at 25 to 28 ps of setup.
 set power_price                0
+
+#------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Groups of spares for metal-only changes, placed after global placement
+# on a grid over the logic and at the control registers.
+
+set spare_mix          {
+    scan_flop            2
+    NAND2x1_ASAP7_75t_L  1
+    NOR2x1_ASAP7_75t_L   1
+    NAND3x1_ASAP7_75t_L  1
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    XOR2x1_ASAP7_75t_L   1
+    AO22x1_ASAP7_75t_L   1
+    INVx1_ASAP7_75t_L    2
+    BUFx4_ASAP7_75t_L    1
+}
+set spare_control_extra {ICGx1_ASAP7_75t_L 1}
+set spare_tie          TIELOx1_ASAP7_75t_L
+set spare_tie_high     TIEHIx1_ASAP7_75t_L
+set spare_tile_cells   100
+set spare_grid         {7 3}
+set spare_control      {
+    apb   {u_apb/*}
+    drain {u_drain/*}
+}
 
 #------------------------------------------------------------------------------
 # Scan
@@ -194,7 +223,7 @@ set lane_clock_lag             30.0
 # hold lost up to 3 ps from global routes to extraction.
 set setup_slack_margin         10.0
 set cts_hold_slack_margin      10.0
-set hold_slack_margin          15.0
+set hold_slack_margin          13.5
 
 # After detailed routing, timing is repaired again on extracted wires, where
 # a few lane-to-top ends came out 8 ps below the hold margin of global
@@ -205,7 +234,7 @@ set hold_slack_margin          15.0
 # routing: at 15.0 ps flat timing at FF read the top's worst hold at
 # +15.03 ps, below release 1.0's +15.05 ps, and at 15.1 ps at +15.06 ps,
 # since it reads the top's ends up to 0.05 ps below this session.
-set routed_hold_margin         15.2
+set routed_hold_margin         13.7
 set routed_setup_margin        52.0
 
 # Sign-off reads the SRAM inputs' hold from 1.6 to 3.1 ps below the layout

@@ -85,7 +85,7 @@ script_10_final    := final
 # Files that every layout stage of a level reads: the common scripts, and
 # the level's own files that are not stage scripts, such as its settings
 LEVEL_SCRIPTS = $(foreach stage,$(STAGES),flow/$(1)/$(script_$(stage)).tcl) flow/$(1)/views.tcl flow/$(1)/timing.tcl
-LAYOUT_COMMON = flow/common.tcl flow/scan.tcl scripts/utilization.tcl constraints/$(1).func.sdc \
+LAYOUT_COMMON = flow/common.tcl flow/scan.tcl flow/spares.tcl scripts/utilization.tcl constraints/$(1).func.sdc \
                 tools/hooks/stage_checks.tcl $(FLOW_LAYOUT_HOOK) \
                 $(filter-out $(LEVEL_SCRIPTS),$(sort $(wildcard flow/$(1)/*.tcl)))
 
@@ -293,7 +293,7 @@ clean:
 SIGNOFF_STEPS   := $(BUILD)/signoff/steps
 SIGNOFF_CONFIGS := $(LEVELS)
 OWN_STEPS       := four-state scan-shift gating-share vt-share power flat-timing cull-wrap \
-                   $(LAYOUT_LEVELS:%=check-floorplan-%)
+                   $(LAYOUT_LEVELS:%=check-floorplan-%) $(LAYOUT_LEVELS:%=spare-check-%)
 
 .PHONY: signoff
 
@@ -426,6 +426,14 @@ cases-check:
 	    exit 1; \
 	fi
 
+# The top's released pin table is committed with its generator, so the
+# generator must give the same table from release 1.1's abstract.
+.PHONY: pin-tables
+pin-tables:
+	@mkdir -p $(BUILD)/pin_tables
+	$(PYTHON) scripts/pin_table.py handoff/release_1_1/rast_top.lef $(BUILD)/pin_tables/pins_release_1_1.txt --release 1.1
+	diff flow/rast_top/pins_release_1_1.txt $(BUILD)/pin_tables/pins_release_1_1.txt
+
 # The top's bench with the simulation models of the SRAM and the clock gate
 TOP_DESIGN  := rast_top
 
@@ -496,9 +504,9 @@ CI_CHECKS_rast_top  := lock,design,bench,coverage,mutants
 
 .PHONY: ci tools-check $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
 
-ci: tools-check $(LEVELS:%=ci-signoff-%) model-test cull-wrap cases-check \
+ci: tools-check $(LEVELS:%=ci-signoff-%) model-test cull-wrap cases-check pin-tables \
     bench-four-state \
-    4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane
+    4_gplace-rast_lane equivalence-rast_lane $(LEVELS:%=ci-early-%) check-floorplan-rast_lane spare-check-rast_lane
 
 tools-check:
 	@for tool in $(TOOLS); do \
@@ -641,6 +649,53 @@ probes:
 	POWER_SIM_RUN="$(call check_gate_run,rast_tb,$(abspath $(PROBE_DIR))/cache/power)" \
 	POWER_ACTIVITY="$(CHECK_ACTIVITY)" CHECK_LAYOUT_RUN="$(CHECK_LAYOUT_RUN)" PYTHON=$(PYTHON) \
 	    $(PYTHON) tests/probes/run_probes.py --out $(PROBE_DIR) --four-state-sources $(FOUR_STATE_SOURCES)
+
+#------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Tie-off, count, mix and reach of the spare cells of each level, on its
+# placed and its routed DEF. The limits and the mix are the figures of
+# section 14 of the Crewkerne-RAST Specification, Spare cells, release 2.0.
+SPARE_STAGES             := 6_place 10_final
+SPARE_DISTANCE_rast_lane := 15
+SPARE_DISTANCE_rast_top  := 25
+SPARE_COUNT_PCT          := 0.8 1.5
+SPARE_MIX                := scan_flop=2 NAND2x1_ASAP7_75t_L=1 NOR2x1_ASAP7_75t_L=1 NAND3x1_ASAP7_75t_L=1 \
+                            AOI21x1_ASAP7_75t_L=1 OAI21x1_ASAP7_75t_L=1 XOR2x1_ASAP7_75t_L=1 \
+                            AO22x1_ASAP7_75t_L=1 INVx1_ASAP7_75t_L=2 BUFx4_ASAP7_75t_L=1
+
+# The flow gives each group at a control register set a clock gate too.
+SPARE_EXTRA              := ICGx1_ASAP7_75t_L=1
+
+SPARE_CELL_LEFS          := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                            $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SPARE_LEFS_rast_lane     := $(SPARE_CELL_LEFS)
+SPARE_LEFS_rast_top      := $(SPARE_CELL_LEFS) $(BUILD)/rast_lane/views/rast_lane.lef \
+                            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SPARE_PROBE_LEVEL        := rast_lane
+SPARE_PROBE_DIR          := $(OWN_DIR)/spare_probe
+
+#   $(call spare_check,LEVEL,DEF FILE[,OPTIONS])
+spare_check = $(PYTHON) scripts/spare_check.py $(2) $(SPARE_LEFS_$(1):%=--lef %) --count-pct $(SPARE_COUNT_PCT) \
+              --max-distance $(SPARE_DISTANCE_$(1)) $(SPARE_MIX:%=--mix %) $(SPARE_EXTRA:%=--extra %) $(3)
+
+.PHONY: spare-check spare-check-probe $(LAYOUT_LEVELS:%=spare-check-%)
+
+spare-check: $(LAYOUT_LEVELS:%=spare-check-%)
+
+$(LAYOUT_LEVELS:%=spare-check-%): spare-check-%: place-% final-%
+	@failed=0; \
+	for stage in $(SPARE_STAGES); do \
+	    $(call spare_check,$*,$(BUILD)/$*/$$stage.def) || failed=$$((failed + 1)); \
+	    echo; \
+	done; \
+	echo "spare check of $*: $$failed of $(words $(SPARE_STAGES)) stages failed"; \
+	[ $$failed -eq 0 ]
+
+# Bad copies of the lane's placed DEF, each of which the check must fail
+spare-check-probe: place-$(SPARE_PROBE_LEVEL)
+	$(call spare_check,$(SPARE_PROBE_LEVEL),$(BUILD)/$(SPARE_PROBE_LEVEL)/6_place.def,--probe $(SPARE_PROBE_DIR))
 
 #------------------------------------------------------------------------------
 # Measurements

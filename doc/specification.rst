@@ -1123,15 +1123,16 @@ placement and tied off until a change uses them.
 Every group holds the cells below. They are the cells that the fixes of this
 logic would take: counters and their carry, APB decode, the drain's
 selection, the lane's classification and the walker's control. The kit has
-no two-way multiplexer cell, so ``AO22x1`` with the group's inverter on one
-select stands for it. Logic spares are LVT, the Vt of most of the logic.
-The flops are the design's own scan flop, ``SDFHx1`` in SLVT, so that a new
-register can join a chain in the same change.
+no two-way multiplexer cell, so ``AO22x1`` with one of the group's
+inverters on its select stands for it. The spares are LVT, the Vt of most of
+the logic. The flop is the level's most common scan flop, found by query,
+which is ``SDFHx1`` in LVT at both levels, so that a new register can join a
+chain in the same change.
 
 ================  =====  ==========================================================
 Cell              Count  Reason
 ================  =====  ==========================================================
-``SDFHx1`` SLVT   2      a new state or counter bit, or a register retimed by a fix
+scan flop         2      a new state or counter bit, or a register retimed by a fix
 ``NAND2x1``       1      a qualified enable or a decode term
 ``NOR2x1``        1      a qualified enable or a decode term
 ``NAND3x1``       1      an address decode or a three-way condition
@@ -1139,74 +1140,106 @@ Cell              Count  Reason
 ``OAI21x1``       1      a set or clear term on a state bit
 ``XOR2x1``        1      a counter bit, a parity or a compare
 ``AO22x1``        1      the two-way select of a read path or of the drain
-``INVx1``         1      the polarity of any of the above, or a mux select
-``BUFx2``         1      a drive for a longer new net
+``INVx1``         2      the select of the ``AO22x1``, and the polarity of any cell
+``BUFx4``         1      a drive for a new net across the strip or a lane
 ================  =====  ==========================================================
 
-That makes 11 spare cells a group. A wider function is made of two cells of
-one group, or of two neighbouring groups. Each group also has two
-``TIELOx1`` cells, one for the flops and one for the logic, which the count
-of spares leaves out.
+That makes 12 spare cells a group. A wider function takes cells of two
+neighbouring groups. The groups at the control registers (section 14.3)
+also hold an ``ICGx1``, so that new registers there can sit behind a clock
+gate of their own. Each group has three ``TIELOx1`` cells and one
+``TIEHIx1``, which the count of spares leaves out (section 14.4).
 
 14.2 Count
 ----------
 
 Each level carries about 1% of its placed cells as spares, in whole groups.
-The lane has 26 groups (286 spares against 28,691 placed cells in release
-1.1, 1.0%), and the top 18 (198 against about 16,600, 1.2%), since the
-top's logic lies in two long bands that need more groups for their length.
-The count is checked at between 0.8% and 1.3% of the level's other placed
-cells.
+The lane has 26 groups and 314 spares, and the top 18 groups and 218
+spares. The top's logic lies in two long bands, which need more groups for
+their length than its cell count alone would give. The own check counts the
+spares against the level's other standard cells, taps and fill left out,
+after placement and after routing, and both figures must lie between 0.8%
+and 1.5%. The top's repairs, tree and hold buffers add about 40% to its
+cells after placement, so its share falls from about 1.4% after placement
+to about 1.0% after routing. The lane's share is about 1.1% and 1.0%.
 
 14.3 Groups
 -----------
 
 A group's place is the mean position of the level's standard cells in one
 tile of a grid, so groups stand where the logic is. The grid covers the
-bounding box of the level's placed standard cells, and a tile gets a group
-when it holds at least 200 of them. Further groups stand at the mean
-position of each control register set below, which puts them where the
-control logic sits.
+bounding box of the level's standard cells after global placement, and a
+tile gets a group when it holds at least 50 of them in the lane or 100 in
+the top. Two further groups stand at the mean position of each level's
+control registers below, which makes the groups denser where the control
+logic sits. The step stops when a set matches no register.
 
 =========  ================  ==================  ============================================
 Level      Grid (columns     Tile                Control register sets
            by rows)
 =========  ================  ==================  ============================================
-lane       4 by 6            16.9 x 17.0 um      classification (``kind``, ``flipped``,
-                                                 ``region_*``), walker (``tile_*``, ``box_*``,
-                                                 ``phase``, ``remaining``, ``row_first``)
-top        7 by 3            40.5 x 17.2 um      APB and counters (``g_counter*``,
-                                                 ``read_data``, ``holding_*``, ``commit_*``),
-                                                 drain selection (``select_*``, ``skid_*``,
-                                                 ``pointer``, ``record_*``)
+lane       4 by 6            16.9 x 17.0 um      classification (``u_classify``), walker
+                                                 control (``tile_*``, ``box_*``, ``phase``,
+                                                 ``remaining``, ``row_first``, ``kind``
+                                                 of ``u_walk``)
+top        7 by 3            40.5 x 17.2 um      APB and counters (``u_apb``), drain
+                                                 selection (``u_drain``)
 =========  ================  ==================  ============================================
 
 Every tile of the lane holds logic, which gives 24 grid groups and 2 control
 groups. In the top the strip is the bounding box. Its north and south bands
 each get seven groups, and the middle row of tiles gets one only at the
 strip's west and east ends, where the input register and the drain fill the
-strip's height. That gives 16 grid groups and 2 control groups.
+strip's height. That gives 16 grid groups and 2 control groups. Detailed
+placement then moves each group's cells to free sites near its place, within
+the rows, so no spare stands in the SRAM row or in a channel.
 
-The rule is judged by the largest distance from any placed standard cell
-(taps, fillers and the spares left out) to the nearest group, taken at the
-mean position of its cells. That distance must be at most 15 um in the lane
-and at most 25 um in the top. In a tile of the lane the half diagonal is
-12.0 um. In the top's bands a cell is at most half a tile (20.3 um) along the
-band and half the band's height (4.5 um) across it from its group, 20.8 um.
+Distances are straight lines between cell centres. The rule is judged on
+every placed standard cell other than taps, fill and the spares, by two
+figures: the distance to the nearest spare of each type, the largest over
+the types, and the distance to the nearest group, taken at the mean position
+of its spares. Both must be at most 15 um in the lane and at most 25 um in
+the top. With groups at the tiles' centres the bounds would be 12.0 um in
+the lane (half a tile's diagonal) and 20.8 um in the top (half a tile along
+a band and half the band's height across it). The groups stand at the mean
+of their tiles' cells instead, which moves them towards the dense logic and
+lengthens the distance at the edges, so the specification keeps 15 um and
+25 um. The step writes the count, the mix and each group's place and source
+into a report beside the placed database.
 
 14.4 Tie-off and use
 --------------------
 
-Every input of a spare, the flops' clock, scan input, scan enable and data
-included, is connected to a ``TIELOx1`` of its group, and every output is
-left open. A metal-only change then connects a spare by cutting it from the
-tie net and joining the nets that it needs, with no change in the base
-layers. The flops' clock is tied, so the spares are on no clock tree and on
-no timing path, and they join no scan chain, since the chains are stitched
+Every input of a spare is connected to a ``TIELOx1`` of its group, and every
+output is left open. The flops' inputs, clock, scan input, scan enable and
+data included, share one tie cell, and the logic cells' inputs go to two
+more in turn, so that no tie net grows long. The ``TIEHIx1`` stands with its
+output open and gives a change its constant 1. A metal-only change connects
+a spare by cutting it from its tie net and joining the nets that it needs,
+with no change in the base layers.
+
+The flops' clock is tied, so the spares are on no clock tree and on no
+timing path, and they join no scan chain, since the chains are stitched
 before the spares are placed and ordered again only along their own links.
 Every spare and tie cell and every tie net is marked do-not-touch, so
 repairs neither size nor buffer nor remove them. The flops are marked only
 after the clock tree is built, because the tree builder stops on a
-do-not-touch flop. A spare flop that is used needs its clock from the
-nearest leaf of its clock tree. It does not count against the clock-gated
-share, which counts the flops on a clock.
+do-not-touch flop.
+
+A change that uses a spare flop takes its clock from the nearest leaf of
+the clock gate that covers its logic, in the flop's own clock (``clk`` or
+``pclk``), or from the group's ``ICGx1`` where the group has one, and
+stitches it into the chain of that clock next to a flop of the same leaf.
+The change is then checked for hold at FF in both modes, and the scan
+description is written again. A change to the lane is made once and holds
+in all eight instances, and it can use only the lane's existing ports, since
+the lane has no spare ports. The top's 36 spare flops and 198 logic spares
+are about the size of release 1.2's change (34 registers and 178 logic
+cells), so a change of that size would take most of them.
+
+The own checks that count flops leave out a flop whose clock pin is driven
+by a tie cell: the clock-gated share counts the flops on a clock, and the
+scan checks count the flops that must be in a chain. Each prints how many it
+left out. The own spare check reads the placed and the routed DEF of each
+level and judges the tie-off, the count, the mix of every group and both
+distances.

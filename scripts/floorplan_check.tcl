@@ -558,18 +558,33 @@ proc check_scan {target build} {
             [expr {[llength $split] ? "[llength $split] broken, such as [lindex $split 0]" : "[llength $groups] groups in order"}]
     }
 
+    # Spare flops hold their clock on a tie cell and join no chain.
     set plain {}
     set unchained {}
+    set spares 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
             lappend plain [$inst getName]
         } elseif {[string match SDF* $master] && ![dict exists $visited $inst]} {
-            lappend unchained [$inst getName]
+            set clock [[$inst findITerm CLK] getNet]
+            set tied 0
+            if {$clock ne "NULL"} {
+                foreach iterm [$clock getITerms] {
+                    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {$tied} {
+                incr spares
+            } else {
+                lappend unchained [$inst getName]
+            }
         }
     }
     judge scan/full_scan [expr {![llength $plain] && ![llength $unchained]}] \
-        [expr {[llength $plain] || [llength $unchained] ? "[llength $plain] plain and [llength $unchained] unchained flops" : "every scan flop in a chain"}]
+        [expr {[llength $plain] || [llength $unchained] ? "[llength $plain] plain and [llength $unchained] unchained flops" : "every scan flop in a chain, $spares spare flops with a tied clock left out"}]
 }
 
 #------------------------------------------------------------------------------

@@ -43,7 +43,7 @@ def read(path):
         if cell.startswith('ICGx'):
             if 'ENA' not in pins or 'SE' not in pins:
                 raise ValueError(f'{path}: {name} ({cell}) without ENA or SE')
-            gates.append((name, cell, pins['ENA'], pins['SE']))
+            gates.append((name, cell, pins['ENA'], pins['SE'], pins.get('CLK')))
         for pin in (TIE_PINS if TIE_CELL.match(cell) else OUTPUT_PINS):
             if pins.get(pin):
                 drivers[pins[pin]] = (cell, name, pins)
@@ -67,6 +67,10 @@ def source(net, drivers):
     return 'other', 'a chain of more than 64 buffers'
 
 
+def spare(clock, drivers):
+    return clock in drivers and TIE_CELL.match(drivers[clock][0]) is not None
+
+
 def held_pins(path):
     """(clock gates, [lines of pins held at a constant], {pin and source: count})"""
     gates, drivers = read(path)
@@ -74,7 +78,12 @@ def held_pins(path):
         raise ValueError(f'no ICG instance in {path}')
     found = []
     sources = {}
-    for name, cell, enable, test in gates:
+    for name, cell, enable, test, clock in gates:
+
+        # A spare gate has its clock pin on a tie cell, and gates nothing
+        if spare(clock, drivers):
+            sources['spare gates, clock tied'] = sources.get('spare gates, clock tied', 0) + 1
+            continue
         for pin, net in (('ENA', enable), ('SE', test)):
             kind, text = source(net, drivers)
             if kind in ('constant', 'tie'):
@@ -103,7 +112,8 @@ def spoiled(path, folder):
     with open(path) as channel:
         text = channel.read()
     gates, drivers = read(path)
-    cells = {name: cell for name, cell, _, _ in gates}
+    gates = [gate for gate in gates if not spare(gate[4], drivers)]
+    cells = {name: cell for name, cell, _, _, _ in gates}
     if len(gates) < 3:
         raise ValueError(f'{path}: fewer than three clock gates to spoil')
     high = [net for net, driver in drivers.items() if driver[0].startswith('TIEHI')]

@@ -412,13 +412,22 @@ def gated_flops(flat, library):
             verdict[node] = result
         return result
 
-    flops = []
+    # A flop whose clock pin sits on a tie cell is a spare on no clock, and
+    # is counted apart.
+    def tied(net):
+        driver = drivers.get(flat.find(net))
+        return driver is not None and flat.leaves[driver[0]][1].startswith('TIE')
+
+    flops, spares = [], []
     for name, cell, pins in flat.leaves:
         if cell not in library.flops:
             continue
         clock = pins.get(library.clock_pins.get(cell, 'CLK'))
+        if clock is not None and tied(clock):
+            spares.append(name)
+            continue
         flops.append((name, clock is not None and behind_gate(clock)))
-    return flops
+    return flops, spares
 
 
 def group_of(name):
@@ -449,7 +458,7 @@ def main():
         try:
             if not paths:
                 raise ValueError('no netlist given')
-            flops = gated_flops(Flat(Design(paths)), library)
+            flops, spares = gated_flops(Flat(Design(paths)), library)
             if not flops:
                 raise ValueError('no flops found')
         except (OSError, ValueError, IndexError, KeyError) as error:
@@ -468,6 +477,8 @@ def main():
                 groups[group_of(flop)] = groups.get(group_of(flop), 0) + 1
         for group, count in sorted(groups.items(), key=lambda item: -item[1])[:6]:
             print(f'    ungated {count:>6}  {group}')
+        if spares:
+            print(f'    clock tied {len(spares):>3}  spare flops, left out of the share')
 
     if failed:
         print(f'gating_share: FAIL, {failed} of {len(options.row)} netlists')

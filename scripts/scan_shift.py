@@ -259,7 +259,14 @@ def main():
         drivers = flat.drivers(library)
         chains = chain_ports(flat)
         traced = [trace_chain(flat, library, drivers, *pair) for pair in chains]
-        flops = {name for name, cell, _ in flat.leaves if cell in library.flops}
+        # Spare flops hold their clock on a tie cell and join no chain.
+        def tied_clock(cell, pins):
+            net = pins.get(library.clock_pins.get(cell, 'CLK'))
+            driver = drivers.get(flat.find(net)) if net is not None else None
+            return driver is not None and flat.leaves[driver[0]][1].startswith('TIE')
+
+        flops = {name for name, cell, pins in flat.leaves if cell in library.flops and not tied_clock(cell, pins)}
+        spares = sum(1 for _, cell, pins in flat.leaves if cell in library.flops and tied_clock(cell, pins))
         chained = [name for names, _ in traced for name in names]
         if len(set(chained)) != len(chained):
             raise ValueError('a flop stands in two chains')
@@ -330,7 +337,8 @@ def main():
         print(f'{input_bit + " to " + output_bit:<24} {length:>6} {"yes" if inverts else "no":>8} '
               f'{compared:>9} {wrong:>6} {unknown:>8}  {result}')
 
-    print(f'scan_shift: {len(chained)} of {len(flops)} flops on {len(chains)} chain{"s" if len(chains) > 1 else ""}')
+    print(f'scan_shift: {len(chained)} of {len(flops)} flops on {len(chains)} chain{"s" if len(chains) > 1 else ""}'
+          f', {spares} spare flops with a tied clock left out')
     if len(chained) != len(flops):
         print(f'scan_shift: {len(flops) - len(chained)} flops in no chain')
         failed += 1

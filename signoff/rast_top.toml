@@ -106,3 +106,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Faults of the TRI_CULL logic
+# ------------------------------------------------------------------
+# TRI_CULL steps on every drop, culled or rejected
+[[fault]]
+patch = "tests/faults/tri_cull_is_drop.patch"
+fails = "bench"
+
+# TRI_CULL keeps its count over a core reset
+[[fault]]
+patch = "tests/faults/tri_cull_no_core_reset.patch"
+fails = "bench"
+
+# the cull event fires on bit 16 of beats that are not drops
+[[fault]]
+patch = "tests/faults/cull_without_drop.patch"
+fails = "bench"
+
+# a write to TRI_CULL crosses to the core
+[[fault]]
+patch = "tests/faults/tri_cull_write_needs_core.patch"
+fails = "bench"
+
+# presetn clears TRI_CULL
+[[fault]]
+patch = "tests/faults/tri_cull_apb_reset.patch"
+fails = "bench"

@@ -34,15 +34,6 @@ LAYOUT_ALLOW      = --allow STA-3792 --allow STA-9719 --allow STA-1556 --allow D
                     --allow STA-3793 --allow CTS-9357 --allow ANT-9700
 LAYOUT_STAGE_RUN  = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess $(LAYOUT_ALLOW) -exit -no_init -threads 8
 
-# The ECO on a routed design also lets this pass:
-#   STA-3192  an edited net's pins differ from its released parasitics until
-#             the edit is routed and extracted again, which the ECO does
-LAYOUT_ECO_RUN    = FLOW_STAGE_HOOK=tools/hooks/stage_checks.tcl $(LAYOUT) --no-guess $(LAYOUT_ALLOW) \
-                    --allow STA-3192 -exit -no_init -threads 8
-
-# Commands of laypnr's own that the ECO calls
-export FLOW_ECO_HOOK := tools/hooks/eco_options.tcl
-
 # Timer settings that the timing sessions of the flow and of the own
 # checks read after their constraints
 export FLOW_TIMING_HOOK := tools/hooks/timing_setup.tcl

@@ -205,6 +205,18 @@ $(LAYOUT_LEVELS:%=image-%): image-%: place-%
 $(FINAL_LEVELS:%=image_routed-%): image_routed-%: final-%
 	LEVEL=$* STATE=routed $(IMAGE_RUN) scripts/layout_image.tcl
 
+# Spare-cell groups of each routed level, with a circle of the distance
+# limit of the specification's section 14 around each
+SPARE_IMAGE_rast_lane := --limit 15 --scale 8
+SPARE_IMAGE_rast_top  := --limit 25 --scale 3 --lef $(BUILD)/rast_lane/views/rast_lane.lef \
+                         --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: $(FINAL_LEVELS:%=image_spares-%)
+images: $(FINAL_LEVELS:%=image_spares-%)
+
+$(FINAL_LEVELS:%=image_spares-%): image_spares-%: final-%
+	$(PYTHON) scripts/spare_map.py $(BUILD)/$*/final/$*.def doc/images/$*_spares.png $(SPARE_IMAGE_$*)
+
 #------------------------------------------------------------------------------
 # Views of hardened levels
 #------------------------------------------------------------------------------

@@ -407,3 +407,82 @@ before the RTL patch and the ECO script were written.
 |       |                                            |            | 1.2 (Interface, section 5).          | run on release 1.1's RTL, each |
 |       |                                            |            |                                      | on a read of 0x030.            |
 +-------+--------------------------------------------+------------+--------------------------------------+--------------------------------+
+
+
+=====================================
+4. Release 2.0, spare cells
+=====================================
+
+The spare-cell plan of release 2.0 (Crewkerne-RAST Specification, section
+14) was reviewed on its own, against the requirements and the rest of the
+specification, by a reader with no part in it. Its findings F1 to F16 are
+listed below with the change that each made to the plan and the check or run
+that covers it. The plan was changed before the layouts of release 2.0 were
+built.
+
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| ID    | Finding                                      | Severity  | Fix                                      | Covered by                         |
++=======+==============================================+===========+==========================================+====================================+
+| F1    | The count was stated against the cells after | serious   | The count is checked after placement and | Own spare check on 6_place and     |
+|       | repair, but the spares go in after global    |           | after routing against 0.8% to 1.5%; the  | 10_final of both levels.           |
+|       | placement, where the top has fewer cells.    |           | top reads about 1.4% and 1.0%            |                                    |
+|       |                                              |           | (Specification, section 14.2).           |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F2    | The 12.0 and 20.8 um bounds assume groups at | serious   | Distances are straight lines between     | Own spare check, largest distance  |
+|       | tile centres, and the metric was not stated. |           | centres; the limits stay 15 and 25 um,   | to a group and to each spare type. |
+|       |                                              |           | since groups stand at the mean of their  |                                    |
+|       |                                              |           | tiles (section 14.3).                    |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F3    | A group's target could fall into the SRAM    | serious   | Detailed placement puts every spare into | Own spare check, per-type          |
+|       | row or a pin space, and a split group hides  |           | rows; the check also measures the        | distance; spare pictures of both   |
+|       | behind its mean.                             |           | distance to the nearest spare of each    | levels.                            |
+|       |                                              |           | type, which a split group cannot hide.   |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F4    | A used spare flop's clock, scan and hold     | serious   | Control groups hold an ICGx1; section    | Stated only: no metal-only change  |
+|       | were not planned, and no clock gate was      |           | 14.4 states the clock leaf, the chain,   | has been made on release 2.0.      |
+|       | spare.                                       |           | hold at FF in both modes and the new     |                                    |
+|       |                                              |           | scan description for a change.           |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F5    | Spare flops would trip the checks that count | serious   | Those checks leave out flops whose clock | Floorplan check, scan shift,       |
+|       | flops: full scan, gated share, equivalence.  |           | pin sits on a tie cell and print the     | clock-gated share and gate-tie     |
+|       |                                              |           | count.                                   | check on both levels; hand-off     |
+|       |                                              |           |                                          | equivalence of the routed          |
+|       |                                              |           |                                          | netlists.                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F6    | The flop type and Vt were named by hand and  | minor     | The flop is the level's most common scan | Spare step report; own spare check |
+|       | did not match the design's flops.            |           | flop, found by query (SDFHx1 LVT).       | finds the type itself.             |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F7    | One inverter a group is too few for a mux    | minor     | Two inverters a group.                   | Own spare check, mix of every      |
+|       | select and a polarity.                       |           |                                          | group.                             |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F8    | One tie net for every logic input is long    | minor     | Three TIELO cells a group (flops, and    | Own spare check, tie-off; sign-off |
+|       | and shared.                                  |           | logic in turn) and one TIEHI.            | electrical and parasitics groups.  |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F9    | A threshold of 200 cells could leave a lane  | minor     | Thresholds of 50 cells (lane) and 100    | Spare step report, 24 lane tiles   |
+|       | tile without a group.                        |           | (top); every lane tile has a group.      | with groups.                       |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F10   | Control sets led by wide registers sit at    | minor     | The lane's walker set takes only its     | Spare step report, control group   |
+|       | the datapath's mean.                         |           | control registers; a set that matches    | places.                            |
+|       |                                              |           | nothing stops the step.                  |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F11   | Spares could be lost or moved between        | minor     | Do-not-touch from insertion (flops from  | Own spare check on 6_place and     |
+|       | insertion and routing.                       |           | the tree on); the check reads the placed | 10_final.                          |
+|       |                                              |           | and the routed DEF.                      |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F12   | The record and the check's stages and limits | minor     | Section 14.3 names the step's report;    | make signoff and CI run the check. |
+|       | were not named.                              |           | the check's limits are the               |                                    |
+|       |                                              |           | specification's.                         |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F13   | BUFx2 is weak for a new long net.            | minor     | BUFx4 in every group.                    | Own spare check, mix.              |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F14   | The derived 12.0 and 20.8 um are tighter     | note      | Kept at 15 and 25 um, because the means  | Own spare check figures in the     |
+|       | than the limits checked.                     |           | move off the tile centres (section       | release record.                    |
+|       |                                              |           | 14.3).                                   |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F15   | No group area, utilization or leakage after  | note      | The figures are in the release record.   | Release 2.0 record, utilization    |
+|       | insertion was stated.                        |           |                                          | and power.                         |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| F16   | The spares' capacity and a lane change's     | note      | Section 14.4 states both; no spare lane  | Stated only.                       |
+|       | limits were not stated.                      |           | port is added, since the lane's abstract |                                    |
+|       |                                              |           | is held.                                 |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+

@@ -220,10 +220,12 @@ set lane_clock_lag             30.0
 # Repair pads only the ends below the margin: without that, the repair on
 # global routes also padded about 3,000 lane-to-top, port and scan ends that
 # already met it. The margin after global routing is the larger, since FF
-# hold lost up to 3 ps from global routes to extraction.
+# hold lost up to 3 ps from global routes to extraction. Release 2.0's top
+# took 2,467 hold buffers at 15.0 ps, 1,912 at 13.5 ps with flat setup at
+# +44.7 ps at the triangle inputs, and 2,071 at 14.2 ps with +47.7 ps.
 set setup_slack_margin         10.0
 set cts_hold_slack_margin      10.0
-set hold_slack_margin          13.5
+set hold_slack_margin          14.2
 
 # After detailed routing, timing is repaired again on extracted wires, where
 # a few lane-to-top ends came out 8 ps below the hold margin of global
@@ -231,10 +233,9 @@ set hold_slack_margin          13.5
 # just above release 1.0's +48.5 ps. At the triangle inputs hold at FF and
 # setup at SS share one window, and an aim of 60 ps stopped the hold repair
 # there at 10.7 ps. The hold margin stands 0.2 ps above that of global
-# routing: at 15.0 ps flat timing at FF read the top's worst hold at
-# +15.03 ps, below release 1.0's +15.05 ps, and at 15.1 ps at +15.06 ps,
-# since it reads the top's ends up to 0.05 ps below this session.
-set routed_hold_margin         13.7
+# routing, since flat timing reads the top's ends up to 0.05 ps below this
+# session.
+set routed_hold_margin         14.4
 set routed_setup_margin        52.0
 
 # Sign-off reads the SRAM inputs' hold from 1.6 to 3.1 ps below the layout

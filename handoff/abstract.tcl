@@ -58,8 +58,10 @@ foreach net_name $supply_nets {
 # The writer turns every shape in the block into an obstruction on its
 # layer, which would also block the cells' implant layers and M8 and M9
 # over the grid. The block is therefore emptied down to its pins in this
-# session, which saves nothing, and the obstructions are made below.
+# session, which saves nothing, and the obstructions are made below. The
+# spare cells and their tie nets are released from do-not-touch first.
 foreach net [$block getNets] {
+    $net setDoNotTouch 0
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -70,6 +72,7 @@ foreach net [$block getNets] {
 }
 set cells [llength [$block getInsts]]
 foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
 foreach obstruction [$block getObstructions] {

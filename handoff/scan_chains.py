@@ -192,7 +192,14 @@ def read_chains(paths, library, liberty):
     found = [name for chain in chains for name, _, _ in chain['flops']]
     if len(set(found)) != len(found):
         raise ValueError('a flop stands in two chains')
-    unchained = sum(1 for _, cell, _ in flat.leaves if cell in library.flops) - len(found)
+    # Spare flops hold their clock pin on a tie cell and join no chain.
+    def tied_clock(cell, pins):
+        net = pins.get(library.clock_pins.get(cell, 'CLK'))
+        driver = drivers.get(flat.find(net)) if net is not None else None
+        return driver is not None and flat.leaves[driver[0]][1].startswith('TIE')
+
+    flops = [name for name, cell, pins in flat.leaves if cell in library.flops and not tied_clock(cell, pins)]
+    unchained = len(flops) - len(found)
     if unchained:
         raise ValueError(f'{unchained} flops are in no chain')
 
@@ -223,6 +230,13 @@ def scan_enable(flat, library, drivers, leaves):
     for name, (cell, pins) in leaves.items():
         kind = 'flops' if cell in library.flops else 'gates' if cell in library.gates else None
         if kind is None:
+            continue
+
+        # Spare flops and gates hold their clock pin on a tie cell and take
+        # no part in scan.
+        clock = pins.get(library.clock_pins.get(cell, 'CLK'))
+        driver = drivers.get(flat.find(clock)) if clock is not None else None
+        if driver is not None and flat.leaves[driver[0]][1].startswith('TIE'):
             continue
         if 'SE' not in pins:
             raise ValueError(f'{name} ({cell}) has no SE pin')

@@ -12,18 +12,16 @@ given in the Crewkerne-RAST Specification and the ports bit by bit in the
 Crewkerne-RAST Interface.
 
 Every figure below names its run, and the table of runs gives the commit of
-each. The views described here are those of release 1.2 (commit
-``9ad6cd6``, runs make-signoff-7 and handoff-6). Release 1.2 adds the
-TRI_CULL counter as a functional ECO on release 1.1's routed top
-(Crewkerne-RAST Specification, section 13). Its lane views and its top
-abstract are release 1.1's byte for byte (commit ``2451170``, runs
-make-signoff-6 and handoff-5), and its top's GDS, netlist, parasitics,
-models, standalone constraints and scan description are written from the
-ECO's database. Release 1.1 kept release 1.0's outline, floorplan and
-interfaces, but its netlists differ, and the pins of both levels moved
-along their edges (section 2.2). Release 1.1's abstract is the current one,
-and release 1.2 keeps it (section 10). Figures of the layout that release
-1.2 did not change are those of release 1.1.
+each. The views described here are those of release 2.0 (commit
+``0112184``, runs make-signoff-8 and handoff-7), built from the RTL at both
+levels with the TRI_CULL counter of release 1.2 in the RTL and with spare
+cells in both levels (Crewkerne-RAST Specification, section 14). Release
+2.0 keeps release 1.1's abstract byte for byte (section 10), and every other
+view of both levels is new. Release 1.1 kept release 1.0's outline,
+floorplan and interfaces, but its netlists differ, and the pins of both
+levels moved along their edges (section 2.2). Figures in the sections below
+that name a run of release 1.1 or 1.2 were not measured again for release
+2.0.
 
 
 ================================
@@ -77,37 +75,41 @@ lane's models and the kit's SRAM view.
 -----------------------
 
 Each view was checked against the final design in the release run
-handoff-6, and each check was seen to fail on bad views (runs
-handoff-probes-1 to handoff-probes-7; handoff-probes-6 adds a lane FF view
-with the SS delays, and handoff-probes-7 runs the spoilt abstracts against
-release 1.1's top LEF too). The results are listed below.
+handoff-7, and each check was seen to fail on bad views (runs
+handoff-probes-1 to handoff-probes-8; handoff-probes-6 adds a lane FF view
+with the SS delays, and handoff-probes-7 and 8 run the spoilt abstracts
+against release 1.1's LEFs too). The results are listed below.
 
 =========================  ============================================  ==========  ===========================
 View                       Compared against                              Bound       Result
 =========================  ============================================  ==========  ===========================
 LEF of both levels         routed DEF of the level: size, pin names,     equal       pass
                            layers, shapes and sides
-Top's LEF                  release 1.1's top LEF                         equal       equal byte for byte
-Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.772 ps
-Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 0.961 ps
+Both LEFs                  release 1.1's LEFs                            equal       equal byte for byte
+Top's SS and FF models     port slacks of the final database             1.0 ps      worst 0.779 ps
+Lane's SS and FF models    flat timing at every lane pin                 1.0 ps      worst 1.013 ps, a listed
+                                                                                     miss
 Lane's TT model            the lane's measured power                     0.1%        equal
 Standalone SDC files       the flow's constraints, port by port          1.0 ps      worst 0.001 ps
 Scan description           a simulated shift through every chain         equal       pass
-Routed netlists            the RTL, ``scan_en`` held at 0, for the top   proof       equivalent, both levels
-                           the patched RTL of release 1.2
+Routed netlists            the RTL, ``scan_en`` held at 0                proof       equivalent, both levels
 =========================  ============================================  ==========  ===========================
 
-The lane's models agree with flat timing within 0.961 ps at their worst
-pin (``u_lane2/scan_out``, SS setup), close to the bound. A model gives each
-output's delay at the lane's pin, with the wire and vias from the lane's
-output buffer to the pin (a median of 140 ohm) charged with the whole top
-load as if it sat at the pin, where flat timing sees that resistance and
-the top's wire as one network. The longer the top's wire from a lane
-output, the later the models read there: in release 1.1's second build
-``u_lane2/link_data[65]``, on 19.4 fF of top net, read 1.036 ps apart at FF
-setup (run handoff-4). A chip that times the block with the lane's models
-should allow about 1 ps at the lanes' outputs into the top, for hold as
-well, where the models read up to 0.87 ps optimistic.
+The lane's models agree with flat timing within 1.013 ps at their worst
+pin (``u_lane2/link_valid``, SS setup), just over the bound, and within
+0.731 ps at FF. A model gives each output's delay at the lane's pin, with
+the wire and vias from the lane's output buffer to the pin (a median of
+140 ohm) charged with the whole top load as if it sat at the pin, where flat
+timing sees that resistance and the top's wire as one network. The longer
+the top's wire from a lane output, the later the models read there: in
+release 1.1's second build ``u_lane2/link_data[65]``, on 19.4 fF of top net,
+read 1.036 ps apart at FF setup (run handoff-4). A chip that times the block
+with the lane's models should allow about 1.1 ps at the lanes' outputs into
+the top, for hold as well, where the models read up to 0.87 ps optimistic.
+The spare cells of both levels appear in the netlists and the GDS with
+their inputs tied and their outputs open, and the equivalence proof takes
+them as driving nothing (the top's netlist holds 38 stores more than its
+RTL, its 36 spare flops and 2 spare clock gates).
 
 The top's models do not hold the max delay that bounds ``rst_n`` and
 ``presetn`` to their first synchronizer stage, so those two pins read up to
@@ -471,9 +473,9 @@ Chain  Through    ``scan_in`` x   ``scan_out`` x   Clock  Flops    Inverts
 9      top, APB   3.088           284.304          pclk   179      yes
 =====  =========  ==============  ===============  =====  =======  ========
 
-The ten chains hold 33,974 flops in release 1.2 (33,940 before, with 4,745
-in chain 8). The stages of each synchronizer stay in
-order on their chain.
+The ten chains hold 33,974 flops in releases 1.2 and 2.0 (33,940 in
+release 1.1, with 4,745 in chain 8). The 452 spare flops of release 2.0 are
+in no chain. The stages of each synchronizer stay in order on their chain.
 
 6.3 Shifting
 ------------
@@ -504,36 +506,39 @@ defined after a shift.
 
 Power was analysed at TT from the bench's idle, quarter-load and sustained
 runs, on the final netlists and extracted parasitics, with activity from
-gate-level simulation of each run's window (run make-signoff-7, the own
-power check of the ECO's top). The figures are listed below in milliwatts.
+gate-level simulation of each run's window (run make-signoff-8, the own
+power check). The figures are listed below in milliwatts.
 
 =========  ======  =======  ============  ====================  =======  ============
 Run        Top     Lanes    Both levels   With SRAMs, estimate  Of full  Specification
 =========  ======  =======  ============  ====================  =======  ============
-sustained  7.139   26.008   33.147        58.347                -        -
-quarter    2.854   6.847    9.701         34.901                29.3%    at most 40%
-idle       1.570   1.656    3.226         28.426                9.7%     at most 15%
+sustained  7.437   26.062   33.499        58.699                -        -
+quarter    3.095   6.816    9.911         35.111                29.6%    at most 40%
+idle       1.796   1.617    3.413         28.613                10.2%    at most 15%
 =========  ======  =======  ============  ====================  =======  ============
 
-Release 1.1's top drew 7.122 mW sustained, 2.843 mW at quarter load and
-1.562 mW idle (run make-signoff-6), so the ECO's 217 cells add 17, 11 and
-8 uW.
+Release 1.2 drew 7.139, 26.008 and 33.147 mW sustained and 3.226 mW idle
+(run make-signoff-7). Release 2.0's top draws 0.30 mW more, most of it in
+its clock ahead of the gates (1.531 mW, run measure-2.0a), whose tree holds
+155 buffers against 105 in release 1.1, and the sustained figure misses
+release 2.0's target of 33.40 mW, a miss that ``signoff/pending`` lists.
 
 Top and lanes are the standard cells of each level. The estimate adds the
 21 SRAMs at the specification's assumed 1.2 mW each in every run, since the
 SRAMs have no measured figure, and the ratios count standard cells only.
 99.46% of the block's flops and 99.70% of each lane's sit behind a clock
-gate, against the specification's 92% (runs make-signoff-6 and
-make-signoff-7). The lane's TT
-model carries 3.251 mW per lane, the mean of the eight lanes in the
-sustained window (run handoff-5). Release 1.0 drew 36.252 mW sustained and
+gate, against the specification's 92% (runs make-signoff-6 to
+make-signoff-8). The lane's TT
+model carries 3.258 mW per lane, the mean of the eight lanes in the
+sustained window (run handoff-7). Release 1.0 drew 36.252 mW sustained and
 5.218 mW idle (14.4%), release 1.1 33.130 mW and 3.218 mW (9.7%), its first
 build 34.996 mW and 3.858 mW
 (11.0%), and its second build 33.128 mW and 3.216 mW (9.7%); the record
 Power 2 splits all four by group.
 
-The sign-off command gives 78.32 mW for the top on the workload (run
-top-signoff-15), and 78.31 mW for the ECO's top (run eco-signoff-2). That figure counts each SRAM twice, at its Liberty power
+The sign-off command gives 78.59 mW for release 2.0's top on the workload
+(run top-signoff-17), 78.32 mW for release 1.1's (top-signoff-15) and
+78.31 mW for the ECO's top (eco-signoff-2). That figure counts each SRAM twice, at its Liberty power
 (about 1.0 mW, record Power 1) and again at the assumed 1.2 mW, and each lane
 at 3.16 mW, the lane's power in its own sign-off run (lane-signoff-10),
 which the top's sign-off configuration states. It is the load of the drop
@@ -552,8 +557,8 @@ power plus the assumed 1.2 mW (about 2.2 mW). The results are listed below.
 =======  ======  ===========  ===============
 Level    Limit   Worst rail   Run
 =======  ======  ===========  ===============
-lane     1.0%    0.15%        lane-signoff-11
-top      2.0%    0.54%        top-signoff-15
+lane     1.0%    0.18%        lane-signoff-13
+top      2.0%    0.51%        top-signoff-17
 sum      3.0%    0.69%        sum of the two
 =======  ======  ===========  ===============
 
@@ -654,6 +659,7 @@ Release  Commit       Run         Bytes   SHA-256     Signal pins
 =======  ===========  ==========  ======  ==========  ==========================================
 1.0      ``7f146d5``  handoff-2   89,976  ccfab360    as placed in release 1.0
 1.1      ``2451170``  handoff-5   89,997  bcf1c091    moved along their edges from release 1.0
+2.0      ``0112184``  handoff-7   89,997  bcf1c091    release 1.1's, placed from a table
 =======  ===========  ==========  ======  ==========  ==========================================
 
 The abstract of release 1.1 is the current one. Its outline, supply straps
@@ -673,3 +679,14 @@ The lane's views stay release 1.1's byte for byte. The top's GDS, models,
 netlist, parasitics, standalone constraints and scan description change with
 the ECO, and chain 8 gains its 34 new registers (Crewkerne-RAST
 Specification, section 13.6).
+
+Release 2.0 is built again from the RTL at both levels, with the TRI_CULL
+counter in the RTL and spare cells in both levels (Crewkerne-RAST
+Specification, section 14), and it keeps release 1.1's abstract. The top's
+pins are placed from a table written from release 1.1's abstract, not by
+the pin placer, so that a changed netlist cannot move them. The lane's and
+the top's LEF are byte for byte release 1.1's, and the hand-off compares
+both with release 1.1's copies. Every other view of both levels changes
+with the new layouts: the GDS, netlists, parasitics, timing models,
+standalone constraints and scan description. The spare cells appear in the
+netlists and the GDS, tied off, with no effect on the ports or their timing.

@@ -1163,6 +1163,12 @@ and 1.5%. The top's repairs, tree and hold buffers add about 40% to its
 cells after placement, so its share falls from about 1.4% after placement
 to about 1.0% after routing. The lane's share is about 1.1% and 1.0%.
 
+The spares and their tie cells take 51.7 um2 of the lane (47.2 and 4.5 um2),
+0.75% of its core, and 35.9 um2 of the top (32.8 and 3.1 um2), 0.23% of its
+free area. They are placed after the starting utilization is taken, so
+section 9's starting figures do not count them, and the placed and routed
+utilization do.
+
 14.3 Groups
 -----------
 

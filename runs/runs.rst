@@ -92,6 +92,8 @@ lane-signoff-12    lane   9ad6cd6   PASS         +46.6      +16.5     0.15    3.
 top-signoff-16     top    9ad6cd6   PASS         +51.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_2.rst``
 eco-signoff-2      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``signoff/rast_top_eco.txt``
 eco-release-1      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_2.rst``
+lane-signoff-13    lane   0112184   PASS         +53.1      +15.8     0.18    3.17        0      100.0 / 85.0  ``signoff/rast_lane_2_0.txt``
+top-signoff-17     top    0112184   PASS         +52.8      +13.4     0.51    78.6        0      93.3 / 90.0   ``signoff/rast_top_2_0.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -148,6 +150,7 @@ make-signoff-4  4d1a3ad  lane-signoff-8   top-signoff-11   47       +45.2     +1
 make-signoff-5  d3a50fd  lane-signoff-10  top-signoff-13   51       +49.1     +15.0    9.7     29.2       99.46    9.90    ``release_1_1.rst``
 make-signoff-6  2451170  lane-signoff-11  top-signoff-15   45       +48.4     +15.2    9.7     29.3       99.46    9.89    ``release_1_1.rst``
 make-signoff-7  9ad6cd6  lane-signoff-12  eco-signoff-2    75       +49.1     +15.2    9.7     29.3       99.46    9.88    ``release_1_2.rst``
+make-signoff-8  0112184  lane-signoff-13  top-signoff-17   51       +47.7     +14.4    10.2    29.6       99.46    9.82    ``release_2_0.rst``
 ==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
@@ -177,6 +180,8 @@ handoff-probes-6  3e57b87   make-signoff-6   probes    probes    probes    n/a  
 readings-1        3e57b87   make-signoff-6   n/a       n/a       n/a       n/a                            ``view_corners_1.rst``
 handoff-6         9ad6cd6   make-signoff-7   0.772     0.961     0.001     3.218 / 9.691 / 33.130 mW      ``release_1_2.rst``
 handoff-probes-7  9ad6cd6   make-signoff-7   probes    probes    probes    n/a                            ``release_1_2.rst``
+handoff-7         0112184   make-signoff-8   0.779     1.013     0.001     3.413 / 9.911 / 33.499 mW      ``release_2_0.rst``
+handoff-probes-8  0112184   make-signoff-8   probes    probes    probes    n/a                            ``release_2_0.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -193,6 +198,19 @@ Handoff-6 wrote release 1.2's views, the top's from the ECO, and its power
 is that of the top as released, from which the lane's TT model takes its
 power; the ECO's top draws 3.226 / 9.701 / 33.147 mW (record
 ``release_1_2.rst``).
+Handoff-7 wrote release 2.0's views. Every check passed but that of the
+lane's views, whose worst pin read 1.013 ps from flat timing, a miss that
+``signoff/pending`` lists; every probe of handoff-probes-8 failed its bad
+views.
+
+The layout trials of release 2.0 ran in scratch copies of the working tree
+at commits ``caa1876`` to ``d5451c8``, each from a copy of the working
+build, and stopped at the tree stage or at the final stage with the own
+flat timing and power checks. They are listed in ``release_2_0.rst``,
+section 7, with their figures. Run measure-2.0a is ``make measure`` on the
+working build of ``d5451c8``, whose layouts equal the release build's, and
+probes-2.0a is ``make probes`` and ``make spare-check-probe`` on it. CI run
+ci-2.0a passed (``release_2_0.rst``, section 1).
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
@@ -202,6 +220,6 @@ Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``flat_timing_1.rst``, ``power_1.rst``, ``make_signoff_1.rst``,
 ``release_2.rst``, ``handoff_1.rst``, ``release_1_0.rst``,
 ``power_2.rst``, ``release_1_1.rst``, ``view_corners_1.rst``,
-``eco_1.rst``, ``release_1_2.rst``. Runs marked "before" ran on RTL that was changed before its
+``eco_1.rst``, ``release_1_2.rst``, ``release_2_0.rst``. Runs marked "before" ran on RTL that was changed before its
 first commit, and ``4c35c4e+`` is the lane RTL of that commit with assertions
 that were committed later.

@@ -972,6 +972,9 @@ into the RTL of release 1.1. That change is the only one since the previous
 freeze at ``335b950``, the last change that a test asked for (RTL checks
 armed only after the reset has been held for four edges). Both levels'
 layouts of release 2.0 and their whole sign-off runs are built from it.
+The testbench (``tb/``, ``tests/cases`` and ``tests/faults``) is locked
+again at release 2.0's commit ``0112184``, after the TRI_CULL tests moved
+into it, and the rules below hold for it as for the RTL.
 
 From the freeze on:
 

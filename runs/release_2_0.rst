@@ -8,8 +8,8 @@ Specification, section 14) and release 1.1's abstract. A fresh clone of the
 release commit ``0112184`` with an empty build folder ran ``make signoff``
 (run make-signoff-8), ``make handoff`` (run handoff-7) and ``make
 handoff-probes`` (run handoff-probes-8) one after the other. CI ran on the
-same commit in a clone of its own with an empty home folder (run ci-2.0a).
-Commits after ``0112184``
+same commit in a clone of its own with an empty home folder (run ci-2.0a),
+and again at the first record commit (run ci-2.0b). Commits after ``0112184``
 change only the README, ``doc/`` and ``runs/``. Release 1.2's figures are
 those of make-signoff-7 and handoff-6 (record ``release_1_2.rst``).
 
@@ -30,6 +30,8 @@ handoff-probes-8    every check failed each of its bad views, both       6      
                     abstracts against release 1.1's LEFs too
 ci-2.0a             ``.ci/run`` at ``0112184`` with an empty home         15.5     0
                     folder, passed, beside the release runs
+ci-2.0b             ``.ci/run`` at ``24885ac``, the first record         13.7     0
+                    commit, with an empty home folder, passed
 ==================  ===================================================  =======  ====
 
 The release build is byte for byte the working build of the same commit:
@@ -63,8 +65,8 @@ again.
     $ diff -r ref/tests merged/tests
     (exit 0)
 
-The RTL is frozen again at ``e3e6669`` (Crewkerne-RAST Specification,
-section 12). No test or check of release 1.2's bench was dropped: the bench
+The RTL is frozen again at ``e3e6669``, and the bench is locked again at
+``0112184`` (Crewkerne-RAST Specification, section 12). No test or check of release 1.2's bench was dropped: the bench
 is release 1.2's, and the wrap bench runs as ``make cull-wrap`` in
 ``make signoff`` and in CI. The five faults of the top's sign-off
 configuration were each caught by the bench inside the sign-off run. The

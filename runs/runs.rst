@@ -209,8 +209,8 @@ build, and stopped at the tree stage or at the final stage with the own
 flat timing and power checks. They are listed in ``release_2_0.rst``,
 section 7, with their figures. Run measure-2.0a is ``make measure`` on the
 working build of ``d5451c8``, whose layouts equal the release build's, and
-probes-2.0a is ``make probes`` and ``make spare-check-probe`` on it. CI run
-ci-2.0a passed (``release_2_0.rst``, section 1).
+probes-2.0a is ``make probes`` and ``make spare-check-probe`` on it. CI runs
+ci-2.0a and ci-2.0b passed (``release_2_0.rst``, section 1).
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,

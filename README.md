@@ -60,7 +60,7 @@ Two are missed and stand in `signoff/pending` with their causes.
 | Starting utilization | 57.83% lane, 51.84% top | lane as before, top at most 52.0% | 57.83% (pending stands), 52.00% (52.004%) |
 | Static IR drop | 0.15% / 0.54% | within the limits | 0.18% / 0.51% |
 | Lane views against flat timing | 0.961 ps | within the check's 1 ps bound | 1.013 ps, missed (pending) |
-| CI | 16.1 min | at most about 20 min | 15.5 min (ci-2.0a, beside the release runs) |
+| CI | 16.1 min | at most about 20 min | 13.7 min (ci-2.0b), 15.5 min beside the release runs (ci-2.0a) |
 
 ## Building and testing
 

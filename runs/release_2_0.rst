@@ -297,10 +297,13 @@ attempt was made on it. ``make handoff`` reports it as a listed miss.
   joins no chain and needs its clock from a leaf of the tree when it is
   used. No metal-only change has yet been made on the spares, so their use
   is planned (Crewkerne-RAST Specification, section 14.4) and not shown.
-- ``runs/signoff.csv`` holds the top's figures of a recording run on the
-  build with hold margins of 13.5/13.7 ps (cell area 3,169.0 um2, setup
-  +48.1 ps); the release runs' figures (3,176.6 um2, +52.8 ps) lie within the
-  record check's tolerances, which passed.
+- ``runs/signoff.csv`` at the release commit held the top's figures of a
+  recording run on the build with hold margins of 13.5/13.7 ps (cell area
+  3,169.0 um2, setup +48.1 ps), within the record check's tolerances of the
+  release runs, which passed. After the release, recording runs on the
+  release build (placement, routing, slack, constraints, bench and power
+  groups of both levels, run record-2.0a) wrote release 2.0's own figures,
+  which are committed.
 - The top's mutant run left four survivors, and the lane's seven earlier
   ones are not all re-judged here; the bench is release 1.2's.
 - The weaknesses of release 1.1 and 1.2 that this release does not change

@@ -253,8 +253,9 @@ top's M7 wires is not in the block's timing models.
 4.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other and need no frequency ratio.
-They are listed below.
+The two clocks are asynchronous to each other, and pclk must not run faster
+than clk. Either clock may stop between APB accesses. Accesses that do not
+need the core complete while clk is stopped. The clocks are listed below.
 
 =======  ====================  ====================  ==========  =============================================
 Clock    Pin                   Functional            Shift       Drives

@@ -332,8 +332,7 @@ accepted after the CONTROL write ends               new
 ==================================================  ==========================
 
 Dispatch cannot be seen at the ports. A triangle accepted before the write ends
-may therefore use either set, unless the engine was idle when the write began,
-in which case it uses the old set. Every CONTROL write commits, one that repeats
+may therefore use either set. Every CONTROL write commits, one that repeats
 the active values included. Enables of 0x00 stop dispatch, and ``tri_ready``
 then falls once the input FIFO is full. Software reads STATUS bit 0 to learn
 that a switch has happened.
@@ -392,6 +391,7 @@ Event                              ``rst_n``, clk edge    ``presetn``, pclk edge
 handshake outputs forced to 0      3                      3
 logic in reset                     4                      4
 handshake outputs may rise again   4 after the release    4 after the release
+``tri_ready`` is 1                 4 after the release    unaffected
 first transfer possible            5 after the release    5 after the release
 =================================  =====================  ======================
 
@@ -441,8 +441,8 @@ resource is listed below. Where the order is free, either outcome is correct.
 | Triangle accepted while a CONTROL write is   | Free. It uses the old or the new settings        |
 | in progress.                                 | (section 7).                                     |
 +----------------------------------------------+--------------------------------------------------+
-| CONTROL write with all lanes disabled.       | Switches at once, since no triangle is in        |
-|                                              | flight, and dispatch follows the new enables.    |
+| CONTROL write while the active enables are   | Switches at once, since no triangle is in        |
+| 0x00.                                        | flight, and dispatch follows the new enables.    |
 +----------------------------------------------+--------------------------------------------------+
 | ``tri_valid`` while ``tri_ready`` is 0,      | Ignored and not counted.                         |
 | during a core reset included.                |                                                  |
@@ -483,13 +483,15 @@ resource is listed below. Where the order is free, either outcome is correct.
 | Access that does not need the core, during a | Normal.                                          |
 | core reset.                                  |                                                  |
 +----------------------------------------------+--------------------------------------------------+
-| APB reset while an access that needs the     | The access never ends on the bus. Its request is |
-| core is pending.                             | carried out in the core, so a CONTROL write      |
-|                                              | still commits, and a read result is discarded.   |
+| APB reset while an access that needs the     | The access can still end up to edge 3 of the     |
+| core is pending.                             | reset, and after that it never ends on the bus.  |
+|                                              | Its request is carried out in the core, so a     |
+|                                              | CONTROL write still commits, and a read result   |
+|                                              | is discarded.                                    |
 +----------------------------------------------+--------------------------------------------------+
-| Access in the first cycle after an APB       | Normal. An access that needs the core may wait   |
-| reset.                                       | until the acknowledge of an earlier request has  |
-|                                              | fallen.                                          |
+| Access whose setup phase is at any pclk edge | Normal. It ends at edge 5 at the earliest. An    |
+| after presetn rises.                         | access that needs the core may wait until the    |
+|                                              | acknowledge of an earlier request has fallen.    |
 +----------------------------------------------+--------------------------------------------------+
 | Both resets together.                        | Both domains reset. Staging and active settings  |
 |                                              | take their reset values.                         |

@@ -212,9 +212,9 @@ sx0 = x0 >> 3, sx1 = x1 >> 3, sy0 = y0 >> 3 and sy1 = y1 >> 3.
   in x, and likewise in y.
 * An external triangle walks the scissor tiles sx0 to sx1 and sy0 to sy1.
 
-The region is empty when tx0 > tx1 or ty0 > ty1, which includes an empty
-scissor box (x0 > x1 or y0 > y1). Plane beat 3 carries the region as computed,
-also when it is empty.
+No tile is touched when the region is empty (tx0 > tx1 or ty0 > ty1) or the
+scissor box is empty (x0 > x1 or y0 > y1). Plane beat 3 carries the region as
+computed, also when it is empty.
 
 3.6 Walk
 --------
@@ -409,7 +409,9 @@ section 10).
 ``presetn`` must be low for at least 2 ``pclk`` cycles, one clean sample at
 stage 1 and one cycle for the asynchronous edge. The crossing synchronizers are
 not reset, so after an APB reset the APB side sees the true acknowledge of the
-core and starts no request until it has fallen.
+core and starts no request until it has fallen. This holds only while pclk runs
+no faster than clk, because the acknowledge of a request that an APB reset
+abandons must cross back before the APB logic leaves reset.
 
 
 =========================
@@ -940,7 +942,9 @@ set once in ``rtl/rast_pkg.sv`` and never overridden at instantiation. The RTL
 sets 3. Any value from 1 to 4 keeps the 40-cycle lane interval for triangles
 that touch one or two tiles, whose regions hold a few tiles and take a few
 cycles to walk. The emitter packs two tiles a beat whatever the value, so a
-third tile found in one cycle waits for the next beat.
+third tile found in one cycle waits for the next beat, and the walker holds its
+group until then, so a region whose tiles are all touched gives 1.5 tiles a
+cycle.
 
 The value is chosen by this rule. Each value from 1 to 4 is synthesized in a
 full lane, and the value whose lane comes nearest 27,000 cells is taken. A tie

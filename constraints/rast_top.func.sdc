@@ -147,9 +147,10 @@ set_false_path -hold -from [get_ports presetn]
 # Crossings between clk and pclk
 #------------------------------------------------------------------------------
 
-# The APB side sends four-phase request levels and held data to the core.
-# Each request enters a two-flop synchronizer and the data is sampled only
-# after the synchronized request, so one core period bounds the wires.
+# The APB side sends four-phase request levels, the grant of the core's
+# re-arm after a core reset, and held data to the core. Each level enters a
+# two-flop synchronizer and the data is sampled only after the synchronized
+# request, so one core period bounds the wires.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation holds between them.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

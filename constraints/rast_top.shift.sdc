@@ -127,8 +127,8 @@ set_output_delay {*}$reference_min -min 0.0          [get_ports {prdata[*] pread
 #------------------------------------------------------------------------------
 
 # No chain crosses between the domains. The functional crossings, four-phase
-# request and acknowledge levels through two-flop synchronizers with held
-# data, keep the bound of the functional mode.
+# request, re-arm and acknowledge levels through two-flop synchronizers with
+# held data, keep the bound of the functional mode.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # No shift path crosses, so the crossings need no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

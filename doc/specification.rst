@@ -401,10 +401,23 @@ acceptance to a lane input register, so no triangle reaches a lane still in
 reset.
 
 The APB crossing needs no longer pulse. The acknowledging side in the core
-has an armed flag that resets with the core and rises only while the request is
-low, so a request that straddles a core reset of any length is refused with
-``pslverr`` and never served after the reset (Crewkerne-RAST Interface,
-section 10).
+has an armed flag that resets with the core. The APB side registers a re-arm
+grant once it sees the flag low with no request raised, and the flag rises
+again only when the grant, through a two-flop synchronizer in the core clock,
+is high and the synchronized request is low. While the grant is high no request
+can rise, and a request raised before the APB side saw the reset has fallen
+one ``pclk`` cycle before the grant rose, so with pclk no faster than clk the
+core sees that request fall first. A request that straddles a core reset of
+any length is therefore refused with ``pslverr`` and never served after the
+reset (Crewkerne-RAST Interface, section 10).
+
+The APB side sees the core ready at most 2 ``clk`` and 8 ``pclk`` cycles after
+the core leaves reset, which is 41.8 ns at the rated clocks. The APB side
+needs up to 3 ``pclk`` cycles to see the flag low, and a pending request then
+falls and the grant rises within 2 more. The grant takes up to 3 ``clk``
+cycles to cross, the flag rises at the next edge, and it takes up to 3
+``pclk`` cycles to cross back. The flag falls 2 ``clk`` edges before the core
+leaves reset at the shortest pulse.
 
 ``presetn`` must be low for at least 2 ``pclk`` cycles, one clean sample at
 stage 1 and one cycle for the asynchronous edge. The crossing synchronizers are

@@ -65,6 +65,7 @@ module rast_apb (
   logic        request;
   logic        ack_seen;
   logic        armed_seen;
+  logic        rearm;
   logic [13:0] scissor_x0;
   logic [13:0] scissor_x1;
   logic [13:0] scissor_y0;
@@ -84,6 +85,7 @@ module rast_apb (
 
   // Core side
   logic        request_seen;
+  logic        rearm_seen;
   logic        armed;
   logic        ack;
   logic        start;
@@ -146,9 +148,10 @@ module rast_apb (
   // Transfer control
   //----------------------------------------------------------------------------
 
-  // The core counts as being in reset while its armed flag is low. That flag
-  // stays low after a core reset until the request falls, so a request that
-  // straddles a core reset is refused here and never applied twice.
+  // The core counts as being in reset while its armed flag is low. After a
+  // core reset the flag stays low until this side has seen it low with no
+  // request raised (rearm), so a request that straddles a core reset is
+  // refused here and never served after it.
   assign access          = psel && penable && !pready && !request && !apb_port_clear;
   assign local_finish    = access && !needs_core;
   assign core_busy_error = access && needs_core && !armed_seen;
@@ -291,6 +294,14 @@ module rast_apb (
     .level_out ({armed_seen, ack_seen})
   );
 
+  // Grants the core's re-arm: this side sees the core unarmed and has no
+  // request raised. Once high, no request can rise until the core's armed
+  // flag has crossed back, so a request raised before the core reset was
+  // seen has fallen at least one pclk cycle before the grant rises.
+  always_ff @(posedge pclk) begin
+    rearm <= !armed_seen && !request;
+  end
+
   //============================================================================
   // Core side
   //============================================================================
@@ -307,13 +318,21 @@ module rast_apb (
     .level_out (request_seen)
   );
 
+  rast_sync #(
+    .WIDTH (1)
+  ) u_rearm_sync (
+    .clk       (clk),
+    .level_in  (rearm),
+    .level_out (rearm_seen)
+  );
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       armed <= 1'b0;
       ack   <= 1'b0;
     end
     else begin
-      armed <= armed || !request_seen;
+      armed <= armed || (rearm_seen && !request_seen);
       ack   <= request_seen && (ack || armed);
     end
   end

@@ -17,7 +17,9 @@ module rast_input (
 );
 
   logic       data_clock;
-  logic [7:0] committed;
+  logic [7:0] held;
+  logic       room_if_idle;
+  logic       room_if_offered;
 
   //----------------------------------------------------------------------------
   // Port registers
@@ -47,15 +49,19 @@ module rast_input (
   // Ready
   //----------------------------------------------------------------------------
 
-  // Entries held or promised: the FIFO, the input register and a possible
-  // acceptance at this edge. Ready stays high while one more still fits.
-  assign committed = fifo_count + {7'd0, input_valid} + {7'd0, tri_ready};
+  // Entries held: the FIFO and the input register, plus the acceptance at
+  // this edge (tri_valid && tri_ready). Ready stays high while one more still
+  // fits. Both compares are ready ahead of the edge and tri_valid only
+  // selects between them, which keeps the pin's path short.
+  assign held            = fifo_count + {7'd0, input_valid};
+  assign room_if_idle    = held < 8'd128;
+  assign room_if_offered = held + {7'd0, tri_ready} < 8'd128;
 
   always_ff @(posedge clk) begin
     if (port_clear)
       tri_ready <= 1'b0;
     else
-      tri_ready <= committed < 8'd128;
+      tri_ready <= tri_valid ? room_if_offered : room_if_idle;
   end
 
 endmodule

@@ -67,13 +67,13 @@ reason = "the APB reset enters its three-stage synchronizer only"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request"]
-reason = "four-phase request level from the APB side into a two-flop synchronizer in the core clock"
+from   = ["u_apb.request", "u_apb.rearm"]
+reason = "four-phase request level and re-arm grant from the APB side, each into a two-flop synchronizer in the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.ack", "u_apb.armed"]
-reason = "acknowledge and core-ready levels from the core into a two-flop synchronizer in the APB clock"
+reason = "acknowledge and armed levels from the core into a two-flop synchronizer in the APB clock; after a core reset the armed level rises only on the synchronized re-arm grant, so the APB side reads it as core-ready"
 
 [[crossing]]
 scheme = "qualified"

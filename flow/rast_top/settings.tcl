@@ -193,7 +193,11 @@ set scan_enable_region_buffer  BUFx12f_ASAP7_75t_L
 # M4 and M5 carried 57% of the trunk wire at global route.
 set clock_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer          BUFx12f_ASAP7_75t_L
-set clock_max_skew             30.0
+
+# The limit holds the builder's reserve for routing (26 to 29 ps). At 30 ps
+# it split the gated branches into leaves of 6 to 12 registers, which took
+# 641 buffers and 0.43 mW more than the 421 that it built at 40 ps.
+set clock_max_skew             40.0
 set clock_max_slew             70.0
 set clock_wire_layer           M5
 

@@ -283,8 +283,9 @@ CONTROL     9:8      cull            bit 8 culls det > 0 (front), bit 9 culls
 ``pslverr`` is 1 in the cases below and 0 otherwise. An access that ends with
 ``pslverr`` has ``prdata`` 0 and changes no register. The APB side sees the
 core in reset from the moment its synchronizer shows the core reset until it
-shows the core ready again, which happens at most two ``clk`` and eight
-``pclk`` cycles after the core leaves reset.
+shows the core ready again, which happens at most 9 ``clk`` and 11 ``pclk``
+cycles after the core leaves reset (Crewkerne-RAST Specification, section
+6.3).
 
 +----------------------------------------------------+------------------------------------+
 | Access                                             | Response                           |
@@ -475,8 +476,8 @@ resource is listed below. Where the order is free, either outcome is correct.
 | the APB side sees the core in reset.         |                                                  |
 +----------------------------------------------+--------------------------------------------------+
 | Access that needs the core and starts within | Free. It ends with ``pslverr`` 1 or normally.    |
-| two ``clk`` and eight ``pclk`` cycles after  |                                                  |
-| the core leaves reset.                       |                                                  |
+| 9 ``clk`` and 11 ``pclk`` cycles after the   |                                                  |
+| core leaves reset.                           |                                                  |
 +----------------------------------------------+--------------------------------------------------+
 | Access that needs the core and starts later. | Normal.                                          |
 +----------------------------------------------+--------------------------------------------------+

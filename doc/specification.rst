@@ -401,23 +401,24 @@ acceptance to a lane input register, so no triangle reaches a lane still in
 reset.
 
 The APB crossing needs no longer pulse. The acknowledging side in the core
-has an armed flag that resets with the core. The APB side registers a re-arm
-grant once it sees the flag low with no request raised, and the flag rises
-again only when the grant, through a two-flop synchronizer in the core clock,
-is high and the synchronized request is low. While the grant is high no request
-can rise, and a request raised before the APB side saw the reset has fallen
-one ``pclk`` cycle before the grant rose, so with pclk no faster than clk the
-core sees that request fall first. A request that straddles a core reset of
-any length is therefore refused with ``pslverr`` and never served after the
-reset (Crewkerne-RAST Interface, section 10).
+has an armed flag that resets with the core. The APB side raises a re-arm
+grant while it sees the flag low, has no request raised and is not asked to
+drop the grant. The core re-arms only on a grant that it has seen low since
+its reset and then high, with the synchronized request low. A grant that is
+already high when the core leaves reset may date from before the reset, so
+the core then asks the APB side to drop it, through a third level in the
+acknowledge synchronizer. A request raised before the APB side saw the reset
+has fallen one ``pclk`` cycle before the grant rises, so with pclk no faster
+than clk the core sees it fall first. A request that straddles a core reset
+of any length is therefore refused with ``pslverr`` and never served after
+the reset (Crewkerne-RAST Interface, section 10).
 
-The APB side sees the core ready at most 2 ``clk`` and 8 ``pclk`` cycles after
-the core leaves reset, which is 41.8 ns at the rated clocks. The APB side
-needs up to 3 ``pclk`` cycles to see the flag low, and a pending request then
-falls and the grant rises within 2 more. The grant takes up to 3 ``clk``
-cycles to cross, the flag rises at the next edge, and it takes up to 3
-``pclk`` cycles to cross back. The flag falls 2 ``clk`` edges before the core
-leaves reset at the shortest pulse.
+The APB side sees the core ready at most 9 ``clk`` and 11 ``pclk`` cycles
+after the core leaves reset, counted from the first ``pclk`` edge if pclk was
+stopped. That is 63 ns at the rated clocks. The longest case is a grant
+that is high when the core leaves reset: the drop level and the grant each
+cross twice before the flag rises and crosses back. A grant that is low then
+gives at most 2 ``clk`` and 8 ``pclk`` cycles.
 
 ``presetn`` must be low for at least 2 ``pclk`` cycles, one clean sample at
 stage 1 and one cycle for the asynchronous edge. The crossing synchronizers are

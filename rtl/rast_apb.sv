@@ -65,6 +65,7 @@ module rast_apb (
   logic        request;
   logic        ack_seen;
   logic        armed_seen;
+  logic        drop_seen;
   logic        rearm;
   logic [13:0] scissor_x0;
   logic [13:0] scissor_x1;
@@ -86,6 +87,8 @@ module rast_apb (
   // Core side
   logic        request_seen;
   logic        rearm_seen;
+  logic        rearm_low_seen;
+  logic        drop;
   logic        armed;
   logic        ack;
   logic        start;
@@ -149,9 +152,9 @@ module rast_apb (
   //----------------------------------------------------------------------------
 
   // The core counts as being in reset while its armed flag is low. After a
-  // core reset the flag stays low until this side has seen it low with no
-  // request raised (rearm), so a request that straddles a core reset is
-  // refused here and never served after it.
+  // core reset the flag stays low until this side has granted a re-arm that
+  // the core saw rise after the reset, so a request that straddles a core
+  // reset is refused here and never served after it.
   assign access          = psel && penable && !pready && !request && !apb_port_clear;
   assign local_finish    = access && !needs_core;
   assign core_busy_error = access && needs_core && !armed_seen;
@@ -287,19 +290,21 @@ module rast_apb (
   end
 
   rast_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_ack_sync (
     .clk       (pclk),
-    .level_in  ({armed, ack}),
-    .level_out ({armed_seen, ack_seen})
+    .level_in  ({drop, armed, ack}),
+    .level_out ({drop_seen, armed_seen, ack_seen})
   );
 
-  // Grants the core's re-arm: this side sees the core unarmed and has no
-  // request raised. Once high, no request can rise until the core's armed
-  // flag has crossed back, so a request raised before the core reset was
-  // seen has fallen at least one pclk cycle before the grant rises.
+  // Re-arm grant: the core is seen unarmed, no request is raised and the
+  // core does not ask for the grant to fall. A request raised on a stale
+  // armed level has fallen at least one pclk cycle before the grant rises.
   always_ff @(posedge pclk) begin
-    rearm <= !armed_seen && !request;
+    if (apb_reset)
+      rearm <= 1'b0;
+    else
+      rearm <= !armed_seen && !request && !drop_seen;
   end
 
   //============================================================================
@@ -326,14 +331,21 @@ module rast_apb (
     .level_out (rearm_seen)
   );
 
+  // A grant that is high when the core leaves reset may date from before
+  // it, so the core asks for it to fall (drop) and re-arms only on a grant
+  // that it has seen low since the reset.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      armed <= 1'b0;
-      ack   <= 1'b0;
+      rearm_low_seen <= 1'b0;
+      drop           <= 1'b0;
+      armed          <= 1'b0;
+      ack            <= 1'b0;
     end
     else begin
-      armed <= armed || (rearm_seen && !request_seen);
-      ack   <= request_seen && (ack || armed);
+      rearm_low_seen <= rearm_low_seen || !rearm_seen;
+      drop           <= !armed && !rearm_low_seen && rearm_seen;
+      armed          <= armed || (rearm_low_seen && rearm_seen && !request_seen);
+      ack            <= request_seen && (ack || armed);
     end
   end
 

@@ -72,8 +72,8 @@ reason = "four-phase request level and re-arm grant from the APB side, each into
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.ack", "u_apb.armed"]
-reason = "acknowledge and armed levels from the core into a two-flop synchronizer in the APB clock; after a core reset the armed level rises only on the synchronized re-arm grant, so the APB side reads it as core-ready"
+from   = ["u_apb.ack", "u_apb.armed", "u_apb.drop"]
+reason = "acknowledge, armed and drop levels from the core into a two-flop synchronizer in the APB clock; after a core reset the armed level rises only on a synchronized re-arm grant seen low since the reset, so the APB side reads it as core-ready"
 
 [[crossing]]
 scheme = "qualified"

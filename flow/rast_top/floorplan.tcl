@@ -11,6 +11,24 @@ load_netlist $build/synth/$level.v
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The triangle data gate takes its enable straight from tri_valid, and the
+# tree reaches a gate about 140 ps ahead of the registers, so its gating
+# check needs the SLVT cell. Synthesis chose by ideal clocks, and later
+# repairs keep each cell's threshold.
+set data_gate [$block findInst $data_gate_cell]
+if {$data_gate eq "NULL"} {
+    error "floorplan: no $data_gate_cell"
+}
+set gate_master [[$data_gate getMaster] getName]
+if {![string match *_ASAP7_75t_SL $gate_master]} {
+    set fast_master [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $gate_master _ASAP7_75t_SL]]
+    if {$fast_master eq "NULL"} {
+        error "floorplan: no SLVT twin of $gate_master"
+    }
+    $data_gate swapMaster $fast_master
+}
+puts "floorplan: $data_gate_cell is [[$data_gate getMaster] getName]"
+
 #------------------------------------------------------------------------------
 # Macros in data-flow order
 #------------------------------------------------------------------------------

@@ -191,6 +191,7 @@ set scan_enable_region_buffer  BUFx12f_ASAP7_75t_L
 # layers that they will be routed on. The rest of the clock wire is
 # estimated on M5 (19 ohm/um) rather than at the platform's 51 ohm/um, since
 # M4 and M5 carried 57% of the trunk wire at global route.
+set data_gate_cell             u_input/u_data_gate/u_icg
 set clock_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer          BUFx12f_ASAP7_75t_L
 

@@ -46,7 +46,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=latency",
-      "+test=walk"
+      "+test=walk",
+      "+test=reset_race",
+      "+test=ready_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -985,14 +985,14 @@ Section 9 is derived from the lane at that value.
 ==============
 
 The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit
-``e3e6669``, which merges the TRI_CULL change of release 1.2 (section 13)
-into the RTL of release 1.1. That change is the only one since the previous
-freeze at ``335b950``, the last change that a test asked for (RTL checks
-armed only after the reset has been held for four edges). Both levels'
-layouts of release 2.0 and their whole sign-off runs are built from it.
-The testbench (``tb/``, ``tests/cases`` and ``tests/faults``) is locked
-again at release 2.0's commit ``0112184``, after the TRI_CULL tests moved
-into it, and the rules below hold for it as for the RTL.
+``daee217``, which repairs two faults of release 2.0 in the top: the re-arm
+of the APB crossing after a core reset (section 6.3) and the count behind
+``tri_ready`` (Crewkerne-RAST Interface, section 3). The lane's RTL is that
+of the previous freeze at ``e3e6669``, which merged the TRI_CULL change of
+release 1.2 (section 13). The lane's layout of release 2.0 and the top's
+layout of release 2.1 are built from it. The testbench (``tb/``,
+``tests/cases`` and ``tests/faults``) is locked with the RTL, and the rules
+below hold for it as for the RTL.
 
 From the freeze on:
 

@@ -28,6 +28,7 @@ module rast_tb;
   localparam logic [31:0] SCISSOR_MASK   = 32'h3FFF_3FFF;
   localparam logic [31:0] CONTROL_RESET  = 32'h0000_00FF;
   localparam logic [31:0] CONTROL_MASK   = 32'h0000_03FF;
+  localparam logic [31:0] STATUS_RESET   = 32'h0000_FF00;
   localparam logic [63:0] CONFIG_RESET   = 64'h3FFF_0000_3FFF_0000;
 
   // storage
@@ -44,6 +45,8 @@ module rast_tb;
   localparam int    TILES_PER_CYCLE    = rast_pkg::TILES_PER_CYCLE;
   localparam int    APB_TIMEOUT        = 4000;
   localparam int    COMMIT_BOUND       = 2000;
+  localparam int    READY_BOUND_CLK    = 9;     // core out of reset to ready at the APB side, clk part
+  localparam int    READY_BOUND_PCLK   = 11;    // and pclk part
   localparam int    ERROR_LIMIT        = 20;
   localparam real   PCLK_PERIOD        = 5.0;
   localparam real   PCLK_OFFSET        = 1.3;
@@ -120,20 +123,36 @@ module rast_tb;
     end
   end
 
-  // pclk starts at an offset and drifts against clk
+  // pclk starts at an offset and drifts against clk. A run may slow it down
+  // through pclk_period, which takes effect at the next half cycle.
+  real pclk_period = PCLK_PERIOD;
+
   initial begin
     #(PCLK_OFFSET);
     forever begin
       pclk = 1'b1;
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_period / 2.0);
       pclk = 1'b0;
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_period / 2.0);
     end
   end
 
   longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // clk as simulated, whose half periods are rounded to the time precision
+  realtime clk_rise_time = 0.0;
+  realtime clk_fall_time = 0.0;
+  realtime clk_period_seen = 0.0;
+
+  always @(posedge clk) begin
+    if (clk_rise_time > 0.0)
+      clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  always @(negedge clk) clk_fall_time = $realtime;
 
   // ===========================================================================
   //  Failure reporting
@@ -377,6 +396,32 @@ module rast_tb;
     end
   end
 
+  // tri_ready may fall only at an edge that accepts a triangle, because
+  // nothing else adds to the input FIFO. Falls at other edges are counted
+  // for the run to judge. Core resets are left to the reset models, so runs
+  // with a core reset keep this watch off.
+  bit     ready_watch = 1'b0;
+  int     ready_falls = 0;
+  int     ready_stray_falls = 0;
+  int     ready_stray_total = 0;
+  longint ready_stray_cycle = 0;
+  logic   ready_before = 1'b0;
+  bit     taken_before = 1'b0;
+
+  always @(posedge clk) begin : ready_monitor
+    if (ready_watch && ready_before === 1'b1 && tri_ready === 1'b0) begin
+      ready_falls++;
+      if (!taken_before) begin
+        if (ready_stray_falls == 0)
+          ready_stray_cycle = cycle;
+        ready_stray_falls++;
+        ready_stray_total++;
+      end
+    end
+    ready_before = tri_ready;
+    taken_before = (tri_valid === 1'b1) && (tri_ready === 1'b1);
+  end
+
   // ===========================================================================
   //  Output checker and out_ready
   // ===========================================================================
@@ -486,7 +531,7 @@ module rast_tb;
   task automatic apb_align();
     realtime since;
     since = $realtime - pclk_rise_time;
-    if (since < APB_SKEW - 0.001 || since > PCLK_PERIOD - 0.5) begin
+    if (since < APB_SKEW - 0.001 || since > pclk_period - 0.5) begin
       @(posedge pclk);
       #(APB_SKEW);
     end
@@ -1252,9 +1297,9 @@ module rast_tb;
     int  hold;          // cycles rst_n stays low at least
   } core_episode_t;
 
-  // The APB side sees the core ready up to three pclk cycles after the core
-  // leaves reset, so this read normally still ends with pslverr. A read that
-  // ends normally must give 0, because reset_after culls nothing.
+  // The APB side sees the core ready up to 9 clk and 11 pclk cycles after the
+  // core leaves reset, so this read normally still ends with pslverr. A read
+  // that ends normally must give 0, because reset_after culls nothing.
   task automatic tri_cull_after_core_reset(input int number, input string when);
     logic [31:0] data;
     logic        error;
@@ -1551,14 +1596,14 @@ module rast_tb;
           @(posedge pclk);
         end
         @(posedge pclk);
-        #(episode.fall_phase * PCLK_PERIOD);
+        #(episode.fall_phase * pclk_period);
         presetn = 1'b0;
         accepted_before = tri_accepted;
         beats_before = beats_seen;
       end
     join
     repeat (episode.hold) @(posedge pclk);
-    #(0.4 * PCLK_PERIOD);
+    #(0.4 * pclk_period);
     if (tri_accepted == accepted_before && beats_seen == beats_before && tri_accepted < tri_total)
       fail($sformatf("APB reset %0d: core traffic stopped while presetn was low", number));
 
@@ -2092,6 +2137,451 @@ module rast_tb;
     check_counters(counts, "latency");
   endtask
 
+  // ---------------------------------------------------------------------------
+  //  reset_race: short core reset against a pending core access
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] RACE_CONTROL      = 32'h0000_030F;
+  localparam logic [31:0] RACE_HOLD_CONTROL = 32'h0000_0200;
+  localparam logic [31:0] RACE_HOLD_STATUS  = 32'h0002_0000;
+
+  int  race_refused [3]     = '{0, 0, 0};
+  int  race_normal [3]      = '{0, 0, 0};
+  real race_latest_refusal  = 0.0;
+
+  // A time within 3 ps of a clk edge moves 8 ps later, so that rst_n never
+  // changes in the time step of a clk edge, where the order is a race.
+  function automatic realtime clear_of_clk(realtime target);
+    realtime rise_phase;
+    realtime fall_phase;
+    rise_phase = target - clk_rise_time;
+    rise_phase -= clk_period_seen * $floor(rise_phase / clk_period_seen);
+    fall_phase = target - clk_fall_time;
+    fall_phase -= clk_period_seen * $floor(fall_phase / clk_period_seen);
+    if (rise_phase < 0.003 || rise_phase > clk_period_seen - 0.003 ||
+        fall_phase < 0.003 || fall_phase > clk_period_seen - 0.003)
+      target += 0.008;
+    return target;
+  endfunction
+
+  task automatic set_pclk_period(input real period);
+    if (period < core_period) begin
+      fail($sformatf("pclk period %0.3f ns asked for, faster than clk", period));
+      return;
+    end
+    @(posedge pclk);
+    pclk_period = period;
+    repeat (2) @(posedge pclk);
+    note($sformatf("pclk period now %0.1f ns", pclk_period));
+  endtask
+
+  // The access has its setup phase sampled at pclk edge P0, and rst_n is low
+  // for exactly four clk periods from P0 + offset. A write starts from the
+  // reset settings. A read starts from cull 2, lanes disabled and some
+  // triangles held, so that its value before the reset differs from the
+  // value after it.
+  task automatic race_round(input int number, input int kind, input real offset, input vectors_t vectors);
+    logic [11:0] address;
+    logic [31:0] control;
+    logic [31:0] value_before;
+    logic [31:0] race_data;
+    logic        race_error;
+    bit          race_done;
+    logic [31:0] status;
+    logic        error;
+    bit          completed;
+    bit          late;
+    realtime     setup_edge;
+    realtime     fall_time;
+    realtime     leave_time;
+    realtime     bound_time;
+    realtime     setup_start;
+    longint      took;
+    int          held;
+    int          tries;
+    string       round;
+
+    // starting point
+    if (kind == 0) begin
+      control = CONTROL_RESET;
+      address = ADDR_CONTROL;
+      apb_write(ADDR_CONTROL, control);
+      wait_commit(8'hFF, 2'd0, COMMIT_BOUND, took);
+      value_before = 32'h0;
+    end else begin
+      control = RACE_HOLD_CONTROL;
+      address = kind == 1 ? ADDR_STATUS : ADDR_TRI_IN;
+      apb_write(ADDR_CONTROL, control);
+      wait_commit(8'h00, 2'd2, COMMIT_BOUND, took);
+      held = 1 + number % 40;
+      start_triangles(vectors, held, 0);
+      wait_accepted(held);
+      @(negedge clk);
+      tri_run = 1'b0;
+      apb_read_expect(ADDR_TRI_IN, 32'hFFFF_FFFF, held, "TRI_IN before the race");
+      value_before = kind == 1 ? RACE_HOLD_STATUS : held;
+    end
+    apb_read_expect(ADDR_STATUS, 32'hFFFF_FFFF, kind == 0 ? STATUS_RESET : RACE_HOLD_STATUS, "STATUS before the race");
+
+    // access and reset pulse
+    apb_align();
+    fork
+      apb_transfer(kind == 0, address, RACE_CONTROL, race_data, race_error, race_done);
+      begin
+        @(posedge pclk);
+        setup_edge = $realtime;
+        #(clear_of_clk(setup_edge + offset) - $realtime);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        #(4 * clk_period_seen);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        leave_time = $realtime;
+      end
+    join
+    round = $sformatf("race %0d, %s, rst_n falling %0.3f ns after the setup edge, pclk %0.1f ns",
+                      number, kind == 0 ? "CONTROL write" : (kind == 1 ? "STATUS read" : "TRI_IN read"),
+                      fall_time - setup_edge, pclk_period);
+    if (!race_done)
+      fail($sformatf("%s: the access did not complete", round));
+    else if (race_error !== 1'b0 && race_error !== 1'b1)
+      fail($sformatf("%s: pslverr %b", round, race_error));
+    else if (race_error === 1'b1 && race_data !== 32'h0)
+      fail($sformatf("%s: ended with pslverr and prdata %08h", round, race_data));
+    else if (kind == 0 && race_data !== 32'h0)
+      fail($sformatf("%s: ended with prdata %08h", round, race_data));
+    else if (kind != 0 && race_error === 1'b0 && race_data !== value_before)
+      fail($sformatf("%s: returned %08h without pslverr, not the value before the reset (%08h)",
+                     round, race_data, value_before));
+    if (race_done && race_error === 1'b1)
+      race_refused[kind]++;
+    else if (race_done && race_error === 1'b0)
+      race_normal[kind]++;
+
+    // STATUS until the core is seen ready
+    bound_time = leave_time + READY_BOUND_CLK * clk_period_seen + READY_BOUND_PCLK * pclk_period;
+    late = 1'b0;
+    tries = 0;
+    forever begin
+      apb_align();
+      setup_start = $realtime;
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, status, error, completed);
+      if (!completed) begin
+        fail($sformatf("%s: STATUS read after the reset did not complete", round));
+        break;
+      end
+      if (error === 1'b0)
+        break;
+      if (status !== 32'h0)
+        fail($sformatf("%s: STATUS read after the reset ended with pslverr and prdata %08h", round, status));
+      if (setup_start > leave_time && (setup_start - leave_time) / pclk_period > race_latest_refusal)
+        race_latest_refusal = (setup_start - leave_time) / pclk_period;
+      if (setup_start > bound_time && !late) begin
+        late = 1'b1;
+        fail($sformatf("%s: STATUS read set up %0.3f ns after the core left reset ended with pslverr, beyond %0d clk and %0d pclk cycles",
+                       round, setup_start - leave_time, READY_BOUND_CLK, READY_BOUND_PCLK));
+      end
+      tries++;
+      if (tries >= 100) begin
+        fail($sformatf("%s: STATUS still refused 100 reads after the reset", round));
+        break;
+      end
+    end
+
+    // reset settings, whatever the ending
+    if (status !== STATUS_RESET)
+      fail($sformatf("%s: STATUS %08h once the core was ready, expected %08h (the access ended with pslverr %b)",
+                     round, status, STATUS_RESET, race_error));
+    apb_read_expect(ADDR_CONTROL, CONTROL_MASK, (kind == 0 && race_error === 1'b0) ? RACE_CONTROL : control,
+                    $sformatf("%s, pslverr %b: CONTROL staging", round, race_error));
+    apb_read_expect(ADDR_TRI_IN, 32'hFFFF_FFFF, 32'h0, $sformatf("%s: TRI_IN after the reset", round));
+  endtask
+
+  // Falls are dense over the first ns after P0, where the core can leave
+  // reset before the request crosses, then coarse up to 9.8 ns. A few rounds
+  // follow at slow pclk periods, where a short reset fits between two pclk
+  // edges.
+  task automatic test_reset_race();
+    vectors_t vectors;
+    real      offsets [$];
+    real      listed [6];
+    real      read_offsets [16];
+    real      slow_periods [2];
+    real      slow_fractions [8];
+    int       number;
+
+    load_case("reset_after", 0, 0, vectors);
+    watchdog_limit = cycle + 400000;
+    set_ready(READY_HIGH, 100);
+    number = 0;
+
+    // CONTROL writes at the rated clocks
+    listed = '{0.038, 0.071, 0.146, 0.225, 0.251, 0.501};
+    for (int i = 0; i < 60; i++)
+      offsets.push_back(0.001 + 0.017 * i);
+    foreach (listed[i])
+      offsets.push_back(listed[i]);
+    for (int i = 0; i < 35; i++)
+      offsets.push_back(1.25 + 0.25 * i);
+    offsets.push_back(9.8);
+    foreach (offsets[i]) begin
+      race_round(number, 0, offsets[i], vectors);
+      number++;
+    end
+
+    // STATUS and TRI_IN reads at the rated clocks
+    read_offsets = '{0.001, 0.05, 0.12, 0.2, 0.3, 0.4, 0.55, 0.75, 1.0, 1.6, 2.4, 3.3, 4.5, 6.0, 7.7, 9.8};
+    foreach (read_offsets[i]) begin
+      race_round(number, 1, read_offsets[i], vectors);
+      race_round(number + 1, 2, read_offsets[i], vectors);
+      number += 2;
+    end
+
+    // slow pclk
+    slow_periods = '{27.0, 40.0};
+    slow_fractions = '{0.01, 0.05, 0.1, 0.2, 0.35, 0.5, 0.7, 0.9};
+    foreach (slow_periods[i]) begin
+      set_pclk_period(slow_periods[i]);
+      race_round(number, 0, 2.5, vectors);
+      number++;
+      foreach (slow_fractions[j]) begin
+        race_round(number, 0, slow_fractions[j] * slow_periods[i], vectors);
+        number++;
+      end
+      for (int j = 0; j < 3; j++) begin
+        race_round(number, 1, slow_fractions[1 + 3 * j] * slow_periods[i], vectors);
+        race_round(number + 1, 2, slow_fractions[2 + 3 * j] * slow_periods[i], vectors);
+        number += 2;
+      end
+    end
+    set_pclk_period(PCLK_PERIOD);
+
+    note($sformatf("reset_race: %0d rounds. Ended with pslverr / normally: CONTROL writes %0d / %0d, STATUS reads %0d / %0d, TRI_IN reads %0d / %0d",
+                   number, race_refused[0], race_normal[0], race_refused[1], race_normal[1], race_refused[2], race_normal[2]));
+    note($sformatf("reset_race: latest refused STATUS read set up %0.2f pclk cycles after the core left reset", race_latest_refusal));
+    if (race_refused[0] == 0 || race_normal[0] == 0)
+      note("reset_race: every CONTROL write ended the same way, so one of the two endings went untested");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  //  ready_full: tri_ready at the last entry of the input FIFO
+  // ---------------------------------------------------------------------------
+
+  // Beats of the first count records of a case
+  function automatic int prefix_beats(input vectors_t vectors, input int count);
+    int records;
+    records = 0;
+    for (int i = 1; i <= vectors.beat_count; i++) begin
+      if (records == count)
+        return i - 1;
+      if (beat_mem[vectors.beat_base + i][125])
+        records++;
+    end
+    return vectors.beat_count;
+  endfunction
+
+  task automatic check_ready_falls(input string what);
+    if (ready_stray_falls > 0)
+      fail($sformatf("%s: tri_ready fell %0d times at edges that accepted no triangle, first at cycle %0d",
+                     what, ready_stray_falls, ready_stray_cycle));
+    ready_stray_falls = 0;
+  endtask
+
+  // Stops offering. A triangle taken at the next edge still counts.
+  task automatic withdraw_triangles();
+    @(negedge clk);
+    tri_total = tri_accepted;
+    tri_restart = 1'b1;
+    @(negedge clk);
+    tri_total = tri_accepted;
+  endtask
+
+  // With dispatch stopped and held triangles in the input FIFO, fills it to
+  // 127 back to back and checks tri_ready there and at 128.
+  task automatic fill_to_last_entry(input int held, input string what);
+    int    first;
+    int    offered;
+    int    wrong;
+    string pattern;
+
+    // back to back up to 127
+    first = tri_accepted;
+    @(negedge clk);
+    tri_total = first + INPUT_FIFO_DEPTH - 1 - held;
+    tri_run = 1'b1;
+    wait_accepted(tri_total);
+    for (int i = first + 1; i < tri_total; i++)
+      if (accept_cycle[i] != accept_cycle[i - 1] + 1) begin
+        fail($sformatf("%s: with %0d held, triangle %0d of the burst accepted %0d cycles after the one before",
+                       what, held + i - first, i - first, accept_cycle[i] - accept_cycle[i - 1]));
+        break;
+      end
+
+    // 127 held, nothing offered
+    pattern = "";
+    wrong = 0;
+    repeat (10) begin
+      pattern = {pattern, tri_ready === 1'b1 ? "1" : "0"};
+      if (tri_ready !== 1'b1 || tri_valid !== 1'b0)
+        wrong++;
+      @(negedge clk);
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: tri_ready read %s in the 10 cycles with 127 triangles held and tri_valid 0, expected 1 in each",
+                     what, pattern));
+
+    // the 128th, taken in the first cycle it is offered
+    tri_total++;
+    offered = 0;
+    while (tri_accepted < tri_total && offered < 20) begin
+      @(negedge clk);
+      if (tri_valid === 1'b1 && tri_accepted < tri_total)
+        offered++;
+    end
+    if (tri_accepted < tri_total)
+      fail($sformatf("%s: the 128th triangle not accepted in 20 cycles offered", what));
+    else if (offered > 1)
+      fail($sformatf("%s: the 128th triangle accepted in cycle %0d of its offer, expected the first", what, offered));
+
+    // 128 held, tri_valid 0 then 1 then 0
+    pattern = "";
+    wrong = 0;
+    for (int i = 0; i < 40; i++) begin
+      if (i == 10)
+        tri_total++;
+      if (i == 30) begin
+        tri_total--;
+        tri_restart = 1'b1;
+      end
+      pattern = {pattern, tri_ready === 1'b0 ? "0" : "1"};
+      if (tri_ready !== 1'b0)
+        wrong++;
+      @(negedge clk);
+    end
+    if (wrong > 0 || tri_accepted != first + INPUT_FIFO_DEPTH - held)
+      fail($sformatf("%s: tri_ready read %s with 128 triangles held (tri_valid 0, 1, 0), %0d accepted past 128",
+                     what, pattern, tri_accepted - (first + INPUT_FIFO_DEPTH - held)));
+    check_ready_falls(what);
+  endtask
+
+  // Offers the rest of the case until tri_ready has stayed 0 under an offer
+  // for 100 cycles, which leaves 128 triangles in the input FIFO.
+  task automatic fill_engine(input vectors_t vectors, input string what, output int accepted);
+    int first;
+    int stalled;
+    first = tri_accepted;
+    @(negedge clk);
+    tri_total = vectors.tri_count;
+    tri_run = 1'b1;
+    stalled = 0;
+    while (stalled < 100 && tri_accepted < tri_total) begin
+      @(negedge clk);
+      stalled = (tri_valid === 1'b1 && tri_ready === 1'b0) ? stalled + 1 : 0;
+    end
+    if (stalled < 100)
+      fail($sformatf("%s: every triangle of the case accepted before the engine filled", what));
+    accepted = tri_accepted - first;
+  endtask
+
+  // The outputs of every triangle accepted so far, and the counters
+  task automatic drain_and_check(input vectors_t vectors, input string what);
+    logic [31:0] beats;
+    @(negedge clk);
+    beats = prefix_beats(vectors, tri_accepted);
+    tri_total = tri_accepted;
+    expect_total = beats;
+    wait_stream_done(20000);
+    check_counters({32'h0, beats, 32'h0, 32'(tri_accepted), 32'(tri_accepted)}, what);
+    check_ready_falls(what);
+  endtask
+
+  // The case must give a record for every triangle, so that the beats of
+  // any number of triangles from its start are known.
+  task automatic test_ready_full();
+    vectors_t vectors;
+    int       release_cycles [5];
+    int       fills [6];
+    int       held;
+    logic [31:0] triangles_in;
+    logic [31:0] triangles_out;
+    longint   took;
+
+    load_case("workload", 0, 0, vectors);
+    if (vectors.counts[63:32] != vectors.tri_count || vectors.counts[95:64] != 0) begin
+      fail("workload must give a record for every triangle");
+      return;
+    end
+    watchdog_limit = cycle + 200000;
+    ready_watch = 1'b1;
+
+    // 127 then 128 held, lanes disabled
+    configure(vectors.config_word, 8'h00);
+    set_ready(READY_HIGH, 100);
+    expect_stream("ready_full", vectors);
+    start_triangles(vectors, 0, 0);
+    fill_to_last_entry(0, "lanes disabled");
+    if (expect_index != 0)
+      fail($sformatf("%0d beats came out with every lane disabled", expect_index));
+    apb_read_expect(ADDR_TRI_IN, 32'hFFFF_FFFF, INPUT_FIFO_DEPTH, "TRI_IN with the input FIFO full");
+    apb_write(ADDR_CONTROL, CONTROL_RESET);
+    wait_commit(8'hFF, 2'd0, COMMIT_BOUND, took);
+    drain_and_check(vectors, "drain of 128 held");
+
+    // Dispatch runs with out_ready low until the engine is full. Each time
+    // out_ready returns with nothing offered, the FIFO drains through 127
+    // one dispatch at a time, and a burst then fills it again.
+    release_cycles = '{3, 8, 15, 30, 60};
+    set_ready(READY_LOW, 0);
+    @(negedge clk);
+    expect_total = vectors.beat_count;
+    fill_engine(vectors, "out_ready low", fills[0]);
+    foreach (release_cycles[i]) begin
+      withdraw_triangles();
+      set_ready(READY_HIGH, 100);
+      wait_cycles(release_cycles[i]);
+      set_ready(READY_LOW, 0);
+      wait_cycles(50);
+      fill_engine(vectors, $sformatf("refill after %0d cycles of out_ready", release_cycles[i]), fills[i + 1]);
+    end
+    withdraw_triangles();
+    set_ready(READY_HIGH, 100);
+    check_ready_falls("out_ready low");
+    note($sformatf("out_ready low: %0d triangles to fill the engine, then %0d, %0d, %0d, %0d and %0d after each release",
+                   fills[0], fills[1], fills[2], fills[3], fills[4], fills[5]));
+    drain_and_check(vectors, "drain after out_ready low");
+
+    // Lanes disabled in mid-stream leave a level in the input FIFO that the
+    // counters give, as the switch waits for every dispatched record.
+    @(negedge clk);
+    expect_total = vectors.beat_count;
+    tri_total = tri_accepted + 60;
+    tri_run = 1'b1;
+    wait_accepted(tri_accepted + 10);
+    apb_write(ADDR_CONTROL, 32'h0000_0000);
+    wait_commit(8'h00, 2'd0, COMMIT_BOUND, took);
+    wait_accepted(tri_total);
+    apb_read(ADDR_TRI_IN, triangles_in);
+    apb_read(ADDR_TRI_OUT, triangles_out);
+    held = triangles_in - triangles_out;
+    note($sformatf("lanes disabled in mid-stream: %0d triangles left in the input FIFO", held));
+    if (held < 1 || held >= INPUT_FIFO_DEPTH - 1)
+      fail($sformatf("%0d triangles left in the input FIFO, outside 1 to %0d", held, INPUT_FIFO_DEPTH - 2));
+    else
+      fill_to_last_entry(held, $sformatf("lanes disabled with %0d held", held));
+
+    // lanes enabled again under a steady offer
+    @(negedge clk);
+    tri_total = tri_accepted + 300 < vectors.tri_count ? tri_accepted + 300 : vectors.tri_count;
+    apb_write(ADDR_CONTROL, CONTROL_RESET);
+    wait_commit(8'hFF, 2'd0, COMMIT_BOUND, took);
+    wait_accepted(tri_total);
+    check_ready_falls("lanes enabled from a full FIFO");
+    drain_and_check(vectors, "drain at the end");
+    note($sformatf("ready_full: %0d triangles, tri_ready fell %0d times, %0d of them at an edge with no acceptance",
+                   tri_accepted, ready_falls, ready_stray_total));
+    ready_watch = 1'b0;
+  endtask
+
   // ===========================================================================
   //  Main
   // ===========================================================================
@@ -2105,7 +2595,7 @@ module rast_tb;
       test_name = "";
     if ($value$plusargs("seed=%d", seed))
       random_state = (32'h9E37_79B9 ^ seed) | 32'h1;
-    note($sformatf("test %s, clk period %0.4f ns, pclk period %0.1f ns", test_name, core_period, PCLK_PERIOD));
+    note($sformatf("test %s, clk period %0.4f ns, pclk period %0.1f ns", test_name, core_period, pclk_period));
 
     initial_reset();
     case (test_name)
@@ -2121,6 +2611,8 @@ module rast_tb;
       "reset_apb":    test_reset_apb();
       "latency":      test_latency();
       "walk":         test_walk();
+      "reset_race":   test_reset_race();
+      "ready_full":   test_ready_full();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -46,9 +46,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=latency",
-      "+test=walk",
-      "+test=reset_race",
-      "+test=ready_full"
+      "+test=walk"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2602,17 +2602,23 @@ module rast_tb;
       "workload":     test_workload();
       "idle":         test_idle();
       "quarter":      test_quarter();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        initial_reset();
+        test_ready_full();
+      end
       "sparse":       test_sparse();
       "edge":         test_edge();
       "cull":         test_cull();
       "apb":          test_apb();
-      "reset_core":   test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        initial_reset();
+        test_reset_race();
+      end
       "reset_apb":    test_reset_apb();
       "latency":      test_latency();
       "walk":         test_walk();
-      "reset_race":   test_reset_race();
-      "ready_full":   test_ready_full();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

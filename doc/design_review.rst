@@ -486,3 +486,50 @@ built.
 |       | limits were not stated.                      |           | port is added, since the lane's abstract |                                    |
 |       |                                              |           | is held.                                 |                                    |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+
+======================================
+5. Release 2.1, re-arm of the crossing
+======================================
+
+The closed re-arm of the APB crossing after a core reset (Crewkerne-RAST
+Specification, section 6.3) was reviewed as written by a reader with no part
+in it, on a cycle-level model of the crossing in which each synchronizer
+takes two or three edges of its clock. The RTL was then modelled as written
+and checked in the same way, from pclk equal to clk down to clk/20, with
+resets at every point of an access, resets in quick succession, APB resets
+and stopped clocks. The model was built for the review and is not kept in
+the project. The findings are listed below with the change that each made.
+
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| ID    | Finding                                      | Severity  | Fix                                      | Covered by                         |
++=======+==============================================+===========+==========================================+====================================+
+| R1    | After two short core resets in quick         | serious   | The core re-arms only on a grant seen    | Model of the RTL: no such case in  |
+|       | succession the grant raised for the first    |           | low since its reset, and asks for a high | 98,780 timelines.                  |
+|       | was still high when the core left the        |           | grant to be dropped (Specification,      |                                    |
+|       | second, and a request raised on a stale      |           | section 6.3).                            |                                    |
+|       | armed level had not yet crossed, so the core |           |                                          |                                    |
+|       | re-armed and served it.                      |           |                                          |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| R2    | With three core resets in quick succession,  | serious   | Not changed in the RTL. rst_n must stay  | Model with the rule: 13,860 random |
+|       | a grant that a late drop level lowered and   |           | high for 16 clk and 12 pclk cycles       | and 22,000 chained timelines, none |
+|       | the APB side raised again was taken for a    |           | between core resets (Integration,        | served. The bench has no such      |
+|       | fresh one, and a CONTROL write that ended    |           | section 4.3).                            | case.                              |
+|       | with pslverr was committed.                  |           |                                          |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| R3    | At pclk faster than about clk/3.7, an access | serious   | pclk must not run faster than a quarter  | Model: 400 runs at each ratio from |
+|       | after an APB reset ended with the            |           | of clk (Integration, section 4.1;        | clk/4 to clk/20 clean.             |
+|       | acknowledge and read data of an access that  |           | Specification, section 6.3).             |                                    |
+|       | the reset abandoned (release 2.0's logic).   |           |                                          |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| R4    | With pclk stopped while the core leaves      | minor     | The time counts from the first pclk edge | Model: at most 1 clk and 11 pclk   |
+|       | reset, the ready time ran past the stated    |           | when pclk was stopped (section 6.3).     | cycles against 9 and 11.           |
+|       | pclk cycles.                                 |           |                                          |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| R5    | A request raised at edge 3 of an APB reset   | minor     | Covered by the clock limit of R3: one    | Model runs of R3.                  |
+|       | is up for one pclk cycle, which the core can |           | pclk cycle is then at least four clk     |                                    |
+|       | miss when pclk runs near clk.                |           | cycles.                                  |                                    |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+
+| R6    | The ready time of 2 clk and 8 pclk cycles    | note      | Section 6.3 gives 9 clk and 11 pclk      | +test=reset_core asserts 9 and 11; |
+|       | holds for a single reset only.               |           | cycles, and 2 and 8 when the grant is    | model worst case 1 clk and 11 pclk |
+|       |                                              |           | low as the core leaves reset.            | cycles.                            |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------+

@@ -254,8 +254,9 @@ top's M7 wires is not in the block's timing models.
 ----------
 
 The two clocks are asynchronous to each other, and pclk must not run faster
-than clk. Either clock may stop between APB accesses. Accesses that do not
-need the core complete while clk is stopped. The clocks are listed below.
+than a quarter of clk. Either clock may stop between APB accesses. Accesses
+that do not need the core complete while clk is stopped. The clocks are listed
+below.
 
 =======  ====================  ====================  ==========  =============================================
 Clock    Pin                   Functional            Shift       Drives
@@ -300,9 +301,10 @@ of the other.
 Every register resets synchronously, because the kit's scan flops have no
 asynchronous reset. A reset therefore acts only while its clock runs.
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for
-at least 2 ``pclk`` cycles (Crewkerne-RAST Specification, section 6.3). Each
-pin may fall at any time, and its wire to the first synchronizer stage is
-bounded by one period of its clock.
+at least 2 ``pclk`` cycles (Crewkerne-RAST Specification, section 6.3).
+Between two core resets ``rst_n`` must stay high for at least 16 ``clk`` and
+12 ``pclk`` cycles. Otherwise each pin may fall at any time, and its wire to
+the first synchronizer stage is bounded by one period of its clock.
 
 After a reset pin rises, the block comes out of reset in the order below.
 Edges are counted in the domain of the reset from the first edge that samples

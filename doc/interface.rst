@@ -398,7 +398,8 @@ first transfer possible            5 after the release    5 after the release
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for at
 least 2 ``pclk`` cycles, as derived in the Crewkerne-RAST Specification,
-section 6.3. The ports behave as follows while each reset is asserted.
+section 6.3. Between two core resets ``rst_n`` must stay high for at least 16
+``clk`` and 12 ``pclk`` cycles. The ports behave as follows while each reset is asserted.
 
 =========================  ==============================  ======================
 Port or state              Core reset                      APB reset

@@ -408,10 +408,14 @@ its reset and then high, with the synchronized request low. A grant that is
 already high when the core leaves reset may date from before the reset, so
 the core then asks the APB side to drop it, through a third level in the
 acknowledge synchronizer. A request raised before the APB side saw the reset
-has fallen one ``pclk`` cycle before the grant rises, so with pclk no faster
-than clk the core sees it fall first. A request that straddles a core reset
-of any length is therefore refused with ``pslverr`` and never served after
-the reset (Crewkerne-RAST Interface, section 10).
+has fallen one ``pclk`` cycle before the grant rises, so the core sees it
+fall first. A request that straddles a core reset of any length is therefore
+refused with ``pslverr`` and never served after the reset (Crewkerne-RAST
+Interface, section 10). This needs two integration rules (Crewkerne-RAST
+Integration, sections 4.1 and 4.3): pclk runs no faster than a quarter of
+clk, and ``rst_n`` stays high for at least 16 ``clk`` and 12 ``pclk`` cycles
+between two core resets. With core resets closer together, a grant raised
+for one reset can be taken for the next one's.
 
 The APB side sees the core ready at most 9 ``clk`` and 11 ``pclk`` cycles
 after the core leaves reset, counted from the first ``pclk`` edge if pclk was
@@ -424,8 +428,8 @@ gives at most 2 ``clk`` and 8 ``pclk`` cycles.
 stage 1 and one cycle for the asynchronous edge. The crossing synchronizers are
 not reset, so after an APB reset the APB side sees the true acknowledge of the
 core and starts no request until it has fallen. This holds only while pclk runs
-no faster than clk, because the acknowledge of a request that an APB reset
-abandons must cross back before the APB logic leaves reset.
+no faster than a quarter of clk, because the acknowledge of a request that an
+APB reset abandons must cross back before the APB logic leaves reset.
 
 
 =========================

@@ -86,16 +86,8 @@ LIBERTY_CHECK_INPUTS = $(LIBERTY_CHECK_SCRIPTS) $(LIBERTY_FINAL) $(LIBERTY_FILES
 
 # The top's model against its database and the lane's views against flat
 # timing, at SS and FF, every file read alone and the lane's power read back
-# A miss that signoff/pending lists as own:handoff-check-liberty is printed
-# and does not stop the hand-off.
+handoff-check-liberty: CHECK_THREADS := 4
 handoff-check-liberty: handoff-liberty handoff-sdc
-	@$(MAKE) --no-print-directory handoff-check-liberty-run || { \
-	    grep -q '^own:handoff-check-liberty ' signoff/pending || exit 1; \
-	    echo "handoff check_liberty: MISS, listed in signoff/pending as own:handoff-check-liberty"; }
-
-.PHONY: handoff-check-liberty-run
-handoff-check-liberty-run: CHECK_THREADS := 4
-handoff-check-liberty-run: handoff-liberty handoff-sdc
 	$(call handoff_step,check_liberty,$(LIBERTY_CHECK_INPUTS),$(HANDOFF_WORK)/checks/liberty.rpt,\
 	  $(LIBERTY_TOP_FILES) CHECK_RUN="$(CHECK_LAYOUT_RUN)" $(PYTHON) handoff/check_liberty.py $(LIBERTY_CHECK_FILES) \
 	  $(foreach file,$(LIBERTY_FILES),--library $(file)) \

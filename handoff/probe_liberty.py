@@ -62,6 +62,8 @@ PROBES = [
      'lane', 'ss', r'^check_liberty: lane setup ss: u_lane0/link_credit differs by -(19|20)\.\d'),
     ('lane_hold_ff', 'lane-view', 'ff', shifted, 'rast_lane', 'tri_valid', 'hold_rising', SETUP, SHIFT_PS, None,
      'lane', 'ff', r'^check_liberty: lane hold ff: u_lane0/tri_valid differs by -(19|20)\.\d'),
+    ('lane_listed_ss', 'lane-view', 'ss', shifted, 'rast_lane', 'tri_credit', 'rising_edge', DELAY, 0.5, False,
+     'lane', 'ss', r'^check_liberty: lane setup ss: u_lane2/tri_credit differs by -1\.[4-6]'),
     ('lane_ff_slow', 'lane-view', 'ff', slow_delays, 'rast_lane', None, None, None, 0.0, None,
      'lane', 'ff', r'^lane hold +ff +\d+ +\+\d{2,}\.\d+ .*FAIL$'),
     ('lane_power_tt', 'lane-power-view', 'tt', leakage_doubled, 'rast_lane', None, None, None, 0.0, None,

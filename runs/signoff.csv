@@ -1,16 +1,16 @@
 name,figure,value
 rast_lane,bench_accept_interval_cycles,4.999
-rast_lane,bench_cycles,32548
+rast_lane,bench_cycles,32581
 rast_lane,bench_head_to_pins_cycles,1
-rast_lane,bench_idle_end_ns,4701.1
-rast_lane,bench_idle_start_ns,261.1
+rast_lane,bench_idle_end_ns,4731.3
+rast_lane,bench_idle_start_ns,291.3
 rast_lane,bench_latency_first_beat_cycles,34
 rast_lane,bench_output_beats_per_cycle,1
 rast_lane,bench_quarter_accept_interval_cycles,20
-rast_lane,bench_quarter_end_ns,4903.1
-rast_lane,bench_quarter_start_ns,907.1
-rast_lane,bench_workload_end_ns,27105.8
-rast_lane,bench_workload_start_ns,20007.1
+rast_lane,bench_quarter_end_ns,4933.3
+rast_lane,bench_quarter_start_ns,937.3
+rast_lane,bench_workload_end_ns,27135.9
+rast_lane,bench_workload_start_ns,20037.3
 rast_lane,cell_area_um2,4387.12
 rast_lane,core_area_um2,6883.54
 rast_lane,die_area_um2,7254.34
@@ -24,30 +24,30 @@ rast_lane,synth_cells,27287
 rast_lane,timed_endpoints,14806
 rast_lane,wire_length_um,161462
 rast_top,bench_accept_interval_cycles,4.999
-rast_top,bench_cycles,32548
+rast_top,bench_cycles,32581
 rast_top,bench_head_to_pins_cycles,1
-rast_top,bench_idle_end_ns,4701.1
-rast_top,bench_idle_start_ns,261.1
+rast_top,bench_idle_end_ns,4731.3
+rast_top,bench_idle_start_ns,291.3
 rast_top,bench_latency_first_beat_cycles,34
 rast_top,bench_output_beats_per_cycle,1
 rast_top,bench_quarter_accept_interval_cycles,20
-rast_top,bench_quarter_end_ns,4903.1
-rast_top,bench_quarter_start_ns,907.1
-rast_top,bench_workload_end_ns,27105.8
-rast_top,bench_workload_start_ns,20007.1
-rast_top,cell_area_um2,3176.56
+rast_top,bench_quarter_end_ns,4933.3
+rast_top,bench_quarter_start_ns,937.3
+rast_top,bench_workload_end_ns,27135.9
+rast_top,bench_workload_start_ns,20037.3
+rast_top,cell_area_um2,3174.45
 rast_top,core_area_um2,14475.3
 rast_top,die_area_um2,74934
-rast_top,excepted_endpoints,548
+rast_top,excepted_endpoints,556
 rast_top,exceptions,15
-rast_top,hold_slack_ns,0.013425
+rast_top,hold_slack_ns,0.011927
 rast_top,max_delays_ns,5.8889
 rast_top,period_ns,0.8889
-rast_top,power_mw,78.5945
-rast_top,setup_slack_ns,0.052795
-rast_top,synth_cells,10987
-rast_top,timed_endpoints,29644
-rast_top,wire_length_um,515861
+rast_top,power_mw,78.529
+rast_top,setup_slack_ns,0.046356
+rast_top,synth_cells,11023
+rast_top,timed_endpoints,29672
+rast_top,wire_length_um,511121
 rast_top_eco,bench_accept_interval_cycles,4.999
 rast_top_eco,bench_cycles,32548
 rast_top_eco,bench_head_to_pins_cycles,1

@@ -663,6 +663,7 @@ Release  Commit       Run         Bytes   SHA-256     Signal pins
 1.0      ``7f146d5``  handoff-2   89,976  ccfab360    as placed in release 1.0
 1.1      ``2451170``  handoff-5   89,997  bcf1c091    moved along their edges from release 1.0
 2.0      ``0112184``  handoff-7   89,997  bcf1c091    release 1.1's, placed from a table
+2.1      ``3eeb6af``  handoff-8   89,997  bcf1c091    release 1.1's, placed from a table
 =======  ===========  ==========  ======  ==========  ==========================================
 
 The abstract of release 1.1 is the current one. Its outline, supply straps
@@ -693,3 +694,9 @@ both with release 1.1's copies. Every other view of both levels changes
 with the new layouts: the GDS, netlists, parasitics, timing models,
 standalone constraints and scan description. The spare cells appear in the
 netlists and the GDS, tied off, with no effect on the ports or their timing.
+
+Release 2.1 lays out the top again from its repaired RTL and keeps release
+1.1's abstract: the top's LEF is byte for byte release 1.1's. The lane's
+views are release 2.0's byte for byte. The top's GDS, netlist, parasitics,
+timing models, standalone constraints and scan description change with the
+new layout.

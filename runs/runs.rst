@@ -94,6 +94,10 @@ eco-signoff-2      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78
 eco-release-1      eco    9ad6cd6   PASS         +50.6      +14.2     0.54    78.3        0      93.3 / 90.0   ``release_1_2.rst``
 lane-signoff-13    lane   0112184   PASS         +53.1      +15.8     0.18    3.17        0      100.0 / 85.0  ``signoff/rast_lane_2_0.txt``
 top-signoff-17     top    0112184   PASS         +52.8      +13.4     0.51    78.6        0      93.3 / 90.0   ``signoff/rast_top_2_0.txt``
+lane-signoff-14    lane   336df74   FAIL         +53.1      +15.8     0.18    3.16        0      100.0 / 85.0  ``release_2_1.rst``
+top-signoff-18     top    14cd5e3   FAIL         +46.4      +11.9     0.67    78.5        0      93.3 / 90.0   ``release_2_1.rst``
+lane-signoff-15    lane   3eeb6af   PASS         +53.1      +15.8     0.18    3.16        0      100.0 / 85.0  ``signoff/rast_lane_2_1.txt``
+top-signoff-19     top    3eeb6af   PASS         +46.4      +11.9     0.67    78.5        0      93.3 / 90.0   ``signoff/rast_top_2_1.txt``
 =================  =====  ========  ===========  =========  ========  ======  ==========  =====  ============  ===========================
 
 Top sign-off 4 ran on the new floorplan beside the lane's run, so its levels
@@ -151,6 +155,7 @@ make-signoff-5  d3a50fd  lane-signoff-10  top-signoff-13   51       +49.1     +1
 make-signoff-6  2451170  lane-signoff-11  top-signoff-15   45       +48.4     +15.2    9.7     29.3       99.46    9.89    ``release_1_1.rst``
 make-signoff-7  9ad6cd6  lane-signoff-12  eco-signoff-2    75       +49.1     +15.2    9.7     29.3       99.46    9.88    ``release_1_2.rst``
 make-signoff-8  0112184  lane-signoff-13  top-signoff-17   51       +47.7     +14.4    10.2    29.6       99.46    9.82    ``release_2_0.rst``
+make-signoff-9  3eeb6af  lane-signoff-15  top-signoff-19   41       +47.3     +10.8    10.0    29.4       99.44    9.82    ``release_2_1.rst``
 ==============  =======  ===============  ===============  =======  ========  =======  ======  =========  =======  ======  =========================
 
 Make-signoff-2 rebuilt the layouts of make-signoff-1 byte for byte, and its
@@ -182,6 +187,8 @@ handoff-6         9ad6cd6   make-signoff-7   0.772     0.961     0.001     3.218
 handoff-probes-7  9ad6cd6   make-signoff-7   probes    probes    probes    n/a                            ``release_1_2.rst``
 handoff-7         0112184   make-signoff-8   0.779     1.013     0.001     3.413 / 9.911 / 33.499 mW      ``release_2_0.rst``
 handoff-probes-8  0112184   make-signoff-8   probes    probes    probes    n/a                            ``release_2_0.rst``
+handoff-8         3eeb6af   make-signoff-9   0.811     1.027     0.001     3.349 / 9.853 / 33.469 mW      ``release_2_1.rst``
+handoff-probes-9  3eeb6af   make-signoff-9   probes    probes    probes    n/a                            ``release_2_1.rst``
 ================  ========  ===============  ========  ========  ========  =============================  =================
 
 The working build's GDS files are byte for byte those of make-signoff-1 and
@@ -201,7 +208,9 @@ power; the ECO's top draws 3.226 / 9.701 / 33.147 mW (record
 Handoff-7 wrote release 2.0's views. Every check passed but that of the
 lane's views, whose worst pin read 1.013 ps from flat timing, a miss that
 ``signoff/pending`` lists; every probe of handoff-probes-8 failed its bad
-views.
+views. Handoff-8 wrote release 2.1's views. Every check passed, the lane's
+views with one listed miss inside the check (``u_lane2/tri_credit``,
+1.027 ps at SS); every probe of handoff-probes-9 failed its bad views.
 
 The layout trials of release 2.0 ran in scratch copies of the working tree
 at commits ``caa1876`` to ``d5451c8``, each from a copy of the working
@@ -211,6 +220,21 @@ section 7, with their figures. Run measure-2.0a is ``make measure`` on the
 working build of ``d5451c8``, whose layouts equal the release build's, and
 probes-2.0a is ``make probes`` and ``make spare-check-probe`` on it. CI runs
 ci-2.0a and ci-2.0b passed (``release_2_0.rst``, section 1).
+
+Lane-signoff-14 and top-signoff-18 are the whole runs of ``make signoff``
+on the working build of release 2.1, in a clone started at ``336df74`` that
+took ``14cd5e3`` (the bench's twelve runs, in ``tb/`` and
+``designs/rast_top.json`` only) before the top's run; the layouts equal the
+release build's byte for byte. Both failed only their record of figures
+(the bench's idle and quarter runs start 30 ns later, and the top has 8
+more excepted endpoints), and the top its levels check on the lane's run.
+Run record-2.1a then ran ``--only ... --record`` on the same build (lane:
+bench; top: bench, placement, routing, slack, constrained, exceptions,
+power and size) and wrote ``signoff.csv`` (``3eeb6af``). The top trials of
+release 2.1 ran in scratch copies of the working tree and are listed in
+``release_2_1.rst``, section 7. CI run ci-2.1a at ``336df74`` failed the
+design check on fourteen bench runs; ci-2.1b at ``14cd5e3`` (17.1 min) and
+ci-2.1c at ``3eeb6af`` (12.7 min) passed.
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,

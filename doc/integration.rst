@@ -326,12 +326,13 @@ edges from acceptance to a lane, so no triangle reaches a lane in reset.
 The two resets may be released in either order. An APB access that needs the
 core (a read of STATUS or a counter, or a write of CONTROL) ends with
 ``pslverr`` while the APB side still sees the core in reset. That lasts until
-at most 9 ``clk`` and 11 ``pclk`` cycles after the core leaves reset, which
-happens three ``clk`` edges after ``rst_n`` rises, so software waits that long
-or retries on ``pslverr``. Accesses that do not need the core work from the
-fifth ``pclk`` edge after ``presetn`` rises. After both resets the staging and
-the active configuration hold the same values (full scissor box, no culling,
-all lanes enabled), so triangles may be sent before any register is written.
+at most the time that the Crewkerne-RAST Specification, section 6.3, gives
+after the core leaves reset, which happens three ``clk`` edges after ``rst_n``
+rises, so software waits that long or retries on ``pslverr``. Accesses that do
+not need the core work from the fifth ``pclk`` edge after ``presetn`` rises.
+After both resets the staging and the active configuration hold the same
+values (full scissor box, no culling, all lanes enabled), so triangles may be
+sent before any register is written.
 
 4.4 Reset of one domain alone
 -----------------------------

@@ -283,9 +283,8 @@ CONTROL     9:8      cull            bit 8 culls det > 0 (front), bit 9 culls
 ``pslverr`` is 1 in the cases below and 0 otherwise. An access that ends with
 ``pslverr`` has ``prdata`` 0 and changes no register. The APB side sees the
 core in reset from the moment its synchronizer shows the core reset until it
-shows the core ready again, which happens at most 9 ``clk`` and 11 ``pclk``
-cycles after the core leaves reset (Crewkerne-RAST Specification, section
-6.3).
+shows the core ready again, within the time after the core leaves reset that
+the Crewkerne-RAST Specification, section 6.3, gives.
 
 +----------------------------------------------------+------------------------------------+
 | Access                                             | Response                           |
@@ -476,9 +475,9 @@ resource is listed below. Where the order is free, either outcome is correct.
 | Access that needs the core and starts while  | ``pslverr`` 1, no effect.                        |
 | the APB side sees the core in reset.         |                                                  |
 +----------------------------------------------+--------------------------------------------------+
-| Access that needs the core and starts within | Free. It ends with ``pslverr`` 1 or normally.    |
-| 9 ``clk`` and 11 ``pclk`` cycles after the   |                                                  |
-| core leaves reset.                           |                                                  |
+| Access that needs the core and starts after  | Free. It ends with ``pslverr`` 1 or normally.    |
+| the core leaves reset but before the APB     |                                                  |
+| side sees it ready.                          |                                                  |
 +----------------------------------------------+--------------------------------------------------+
 | Access that needs the core and starts later. | Normal.                                          |
 +----------------------------------------------+--------------------------------------------------+

@@ -234,7 +234,8 @@ power and size) and wrote ``signoff.csv`` (``3eeb6af``). The top trials of
 release 2.1 ran in scratch copies of the working tree and are listed in
 ``release_2_1.rst``, section 7. CI run ci-2.1a at ``336df74`` failed the
 design check on fourteen bench runs; ci-2.1b at ``14cd5e3`` (17.1 min) and
-ci-2.1c at ``3eeb6af`` (12.7 min) passed.
+ci-2.1c at ``3eeb6af`` (12.7 min) passed, and ci-2.1d at the record commit
+``6f818ca`` passed in 13.3 min.
 
 Records: ``lane_tiles_per_cycle.rst``, ``lane_place_1.rst``,
 ``top_place_1.rst``, ``lane_place_2.rst``, ``top_place_2.rst``,
